@@ -72,9 +72,13 @@ TOP_ROUTE_SIGNAL_LAYERS = M2-M7
 TOP_ROUTE_CLOCK_LAYERS = M4-M7
 TOP_ROUTE_ADJUSTMENTS = M2 0.4 M3 0.3 M4 0.15 M5 0.1 M6 0.1 M7 0.1
 TOP_ROUTE_END_ITERATION = 64
+# Slew and capacitance are repaired 20% inside the limits on the global route,
+# since the extracted wires of the bridge's long nets came out up to 20% over.
+TOP_DESIGN_RULE_MARGIN = 20
 
 # final, and the GDS with the routed stop's own
-TOP_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# RVT fillers too, for the RVT hold cells' implant
+TOP_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 TOP_STOP_GDS = $(TOP_STOP_VIEWS)/6_final.gds
 
 TOP_ENV = FLOW_DIR=$(FLOW_DIR) RESULTS=$(TOP_DIR) DESIGN=$(TOP_DESIGN) SDC=$(TOP_SDC) \
@@ -84,7 +88,7 @@ TOP_ENV = FLOW_DIR=$(FLOW_DIR) RESULTS=$(TOP_DIR) DESIGN=$(TOP_DESIGN) SDC=$(TOP
 TOP_COMMON_TCL = $(FLOW_DIR)/common/platform.tcl $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/checks.tcl
 TOP_STAGE_TCL = $(TOP_COMMON_TCL) $(FLOW_DIR)/top/constraints.tcl $(FLOW_DIR)/top/regions.tcl $(FLOW_DIR)/top/reports.tcl
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-final top-gds top-ir-maps top-clean print-%
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-final top-gds top-ir-maps top-clean print-%
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
@@ -93,6 +97,7 @@ top-place: $(TOP_DIR)/2_place.odb
 top-scan: $(TOP_DIR)/3_scan.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
+top-eco: $(TOP_DIR)/5_2_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
@@ -173,7 +178,8 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.inputs
 
 # the clock trees balanced again on a global route
 TOP_ROUTE_ENV = ROUTE_SIGNAL_LAYERS=$(TOP_ROUTE_SIGNAL_LAYERS) ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
-  ROUTE_ADJUSTMENTS='$(TOP_ROUTE_ADJUSTMENTS)' ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION)
+  ROUTE_ADJUSTMENTS='$(TOP_ROUTE_ADJUSTMENTS)' ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
+  DESIGN_RULE_MARGIN=$(TOP_DESIGN_RULE_MARGIN)
 $(TOP_DIR)/5_1_balance.inputs: $(TOP_DIR)/4_cts.odb FORCE
 	$(call stamp,$@,$(TOP_DIR)/4_cts.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/balance.tcl $(FLOW_DIR)/top/trunk.tcl \
 	  $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV))
@@ -191,10 +197,20 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.inputs
 	$(call run,$(TOP_DIR)/5_route.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(OPENROAD) $(FLOW_DIR)/top/route.tcl)
 	@grep -E "^(cells|SS: |FF: |global route|detailed route)" $(TOP_DIR)/5_route.log
 
+# stop taps balanced again on extracted parasitics, and the edited nets routed again
+$(TOP_DIR)/5_2_eco.inputs: $(TOP_DIR)/5_route.odb FORCE
+	$(call stamp,$@,$(TOP_DIR)/5_route.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/extract.tcl $(FLOW_DIR)/top/eco.tcl \
+	  $(FLOW_DIR)/top/trunk.tcl $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV))
+
+$(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_2_eco.inputs
+	$(call run,$(TOP_DIR)/5_2_extract.log,env $(TOP_ENV) $(OPENROAD) $(FLOW_DIR)/top/extract.tcl)
+	$(call run,$(TOP_DIR)/5_2_eco.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(OPENROAD) $(FLOW_DIR)/top/eco.tcl)
+	@grep -E "^(stop_clock_tap|SS: |FF: |detailed route)" $(TOP_DIR)/5_2_eco.log
+
 # fill, final database, DEF and netlist, with timing on extracted parasitics
 TOP_FINAL_ENV = TIMING_CORNERS='$(TOP_TIMING_CORNERS)' FILL_CELLS='$(TOP_FILL_CELLS)'
-$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/5_route.odb FORCE
-	$(call stamp,$@,$(TOP_DIR)/5_route.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/final.tcl $(FLOW_DIR)/top/trunk.tcl \
+$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/5_2_eco.odb FORCE
+	$(call stamp,$@,$(TOP_DIR)/5_2_eco.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/final.tcl $(FLOW_DIR)/top/trunk.tcl \
 	  $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_FINAL_ENV))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.inputs

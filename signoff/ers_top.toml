@@ -19,10 +19,10 @@ name = "shift"
 sdc = ["constraints/ers_top_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_stop*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains and lockup latches are stitched by the flow after placement; the RTL declares the ports and ties scan_out low"
+reason = "scan chains and lockup latches are stitched by the flow after placement; the RTL declares the ports, ties scan_out and the stops' scan inputs low, and the stops' scan inputs are read only while scan_en is high"
 
 # one lockup latch ahead of each stop on each ring chain
 [[allow]]

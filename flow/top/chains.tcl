@@ -81,17 +81,43 @@ proc chain_runs {index} {
   return $runs
 }
 
+# the pin after a run takes only scan data: a scan input, a lockup latch, a
+# stop's scan input, or the buffer of a scan output port
+proc scan_only {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master] || [string match DLL* $master] || [[$inst getMaster] isBlock]} {
+    return 1
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  return [llength [lmap bterm [$output getBTerms] {expr {[string match scan_out* [$bterm getName]] ? 1 : [continue]}}]]
+}
+
 # Each run is walked again by clock leaf: registers on one leaf net follow
 # each other in their old order, and the leaves in the order that the run
 # first reached them, so that a scan path crosses between leaves, whose skew
 # needs hold buffers, once for each leaf rather than at random. A
-# synchronizer's second stage stays right behind its first.
+# synchronizer's second stage stays right behind its first. Where a run ends
+# in a repair buffer that its last register's output shares with logic, that
+# register keeps its place, so that the logic keeps its driver.
 proc reorder_chains_by_leaf {chains pairs} {
   set crossings_before 0
   set crossings_after 0
   for {set index 0} {$index < $chains} {incr index} {
     foreach entry [chain_runs $index] {
       lassign $entry run end
+      if {![scan_only $end]} {
+        set kept [lindex $run end]
+        if {[lsearch -exact [dict values $pairs] $kept] >= 0} {
+          set kept [lindex $run end-1]
+        }
+        set run [lrange $run 0 [expr {[lsearch -exact $run $kept] - 1}]]
+        set end [$kept findITerm SI]
+      }
+      if {[llength $run] < 2} continue
       set followers [lmap inst $run {expr {[dict exists $pairs $inst] ? [dict get $pairs $inst] : [continue]}}]
       set leaves {}
       set previous ""

@@ -8,7 +8,7 @@ read_cell_libraries $::env(TIMING_CORNERS)
 foreach corner $::env(TIMING_CORNERS) {
   read_liberty -corner $corner $::env(STOP_LIB_$corner)
 }
-read_db $::env(RESULTS)/5_route.odb
+read_db $::env(RESULTS)/5_2_eco.odb
 
 # fill
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.

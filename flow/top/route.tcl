@@ -31,7 +31,7 @@ set ::clock_tree_built 1
 read_flow_constraints
 report_reference_pins
 report_corner_slack
-repair_design
+repair_design -slew_margin $::env(DESIGN_RULE_MARGIN) -cap_margin $::env(DESIGN_RULE_MARGIN)
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -50,7 +50,6 @@ check_supply_pins
 estimate_parasitics -global_routing
 report_cell_figures
 report_corner_slack
-write_db $::env(RESULTS)/5_1_grt.odb
 
 # detailed route
 set drc_report $::env(RESULTS)/5_route_drc.rpt

@@ -13,10 +13,12 @@ proc refresh_parasitics {} {
   }
 }
 
+# A buffer's output net takes a name apart from the buffer's own, since a SPEF
+# reader takes NAME:NODE for a pin of an instance NAME and drops the net.
 proc trunk_buffer {name master x y input} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
