@@ -36,9 +36,11 @@ global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $congestion_report
 
+# Hold is left to the ECO on the extracted wires. On global-route parasitics
+# the trunks read slower than extracted, and hold buffers placed here went to
+# registers that came out late, such as the ring's reset synchronizer (200 ps
+# after the mean), and cost setup where the clock came out early.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 global_route -start_incremental
 legalize
