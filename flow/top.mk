@@ -206,7 +206,7 @@ TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_L 20 HB2xp67_ASAP7_75t_L 31 HB3xp67_ASAP7_75t_L 42 HB4xp67_ASAP7_75t_L 55
 TOP_ECO_ENV = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_HOLD_CELLS='$(TOP_ECO_HOLD_CELLS)'
 $(TOP_DIR)/5_2_eco_clock.inputs: $(TOP_DIR)/5_route.odb FORCE
-	$(call stamp,$@,$(TOP_DIR)/5_route.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/extract.tcl $(FLOW_DIR)/top/eco_clock.tcl \
+	$(call stamp,$@,$(TOP_DIR)/5_route.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/extract.tcl $(FLOW_DIR)/top/eco_clock.tcl $(FLOW_DIR)/top/eco_procs.tcl \
 	  $(FLOW_DIR)/top/trunk.tcl $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV))
 
 $(TOP_DIR)/5_2_eco_clock.odb: $(TOP_DIR)/5_2_eco_clock.inputs
@@ -215,7 +215,7 @@ $(TOP_DIR)/5_2_eco_clock.odb: $(TOP_DIR)/5_2_eco_clock.inputs
 	@grep -E "^(clock balance|stop_clock_tap|ring_clk|fabric_clk|SS: |FF: |detailed route)" $(TOP_DIR)/5_2_eco_clock.log
 
 $(TOP_DIR)/5_3_eco.inputs: $(TOP_DIR)/5_2_eco_clock.odb FORCE
-	$(call stamp,$@,$(TOP_DIR)/5_2_eco_clock.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/extract.tcl $(FLOW_DIR)/top/eco.tcl \
+	$(call stamp,$@,$(TOP_DIR)/5_2_eco_clock.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/extract.tcl $(FLOW_DIR)/top/eco.tcl $(FLOW_DIR)/top/eco_procs.tcl \
 	  $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.inputs

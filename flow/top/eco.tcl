@@ -141,38 +141,17 @@ foreach pin [dict keys $refused] {
 }
 report_corner_slack
 
-# the new cells legalized with every other cell held, and their nets routed
-set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-place_new_cells {eco_hold_*}
+# the new cells' nets routed again, with only the new cells moved
 set edited {}
 foreach name $added {
-  set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
+  foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       lappend edited $net
     }
   }
 }
-foreach net [lsort -unique $edited] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-set drc_report $::env(RESULTS)/5_3_eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-set channel [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-puts "detailed route: $violations violations"
-if {![design_is_routed]} {
-  error "some nets are not routed"
-}
+route_edits [lsort -unique $edited] {eco_hold_*} $::env(RESULTS)/5_3_eco_drc.rpt
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -212,31 +212,10 @@ foreach tap $stop_taps {
 }
 report_stop_balance $stops
 
-# the edited nets routed again
-# Only the new buffers move: every other cell is held while they are legalized.
-set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-place_new_cells {*_eco_*}
+# the edited nets routed again, with only the new buffers moved
 set edited [lsort -unique $edited]
-foreach net $edited {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 puts "edited clock nets: [llength $edited]"
-global_route -end_incremental
-set drc_report $::env(RESULTS)/5_2_eco_clock_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-set channel [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-puts "detailed route: $violations violations"
-if {![design_is_routed]} {
-  error "some nets are not routed"
-}
+route_edits $edited {*_eco_*} $::env(RESULTS)/5_2_eco_clock_drc.rpt
 check_placement -verbose
 global_connect
 check_supply_pins
