@@ -19,6 +19,7 @@ VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 CELL_NAME = re.compile(r"[A-Za-z0-9]+_ASAP7_75t_(L|R|SL)$")
 PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP")
 SCAN_FLOP = re.compile(r"SDFH")
+LOCKUP_LATCH = re.compile(r"DLL")
 CHECK_WINDOW = 256
 
 results = []
@@ -39,8 +40,8 @@ def run(command, log, **options):
 
 
 # netlist from a database, with the physical cells left out
-def netlist_from_db(database, out_dir):
-    name = os.path.splitext(os.path.basename(database))[0]
+def netlist_from_db(database, out_dir, number):
+    name = f"{number}_{os.path.splitext(os.path.basename(database))[0]}"
     netlist = os.path.join(out_dir, f"{name}.v")
     script = os.path.join(out_dir, f"{name}_write.tcl")
     with open(script, "w") as output:
@@ -56,36 +57,62 @@ def netlist_from_db(database, out_dir):
     return netlist
 
 
+def net_name(token):
+    return token[1:] if token.startswith("\\") else token
+
+
 def read_netlist(path):
-    """Modules of a structural netlist: ports in order with direction and width, and instances by master."""
+    """Modules of a structural netlist: ports, vectors, instances with their pin connections, and assigns."""
     with open(path) as source:
         text = re.sub(r"/\*.*?\*/|//[^\n]*", "", source.read(), flags=re.S)
     modules = {}
     for match in re.finditer(r"\bmodule\s+(\S+)\s*\((.*?)\)\s*;(.*?)\bendmodule\b", text, re.S):
         name, body = match.group(1), match.group(3)
         ports = {}
-        for declaration in re.finditer(r"\b(input|output|inout)\s+(?:wire\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]+);",
-                                       body):
+        vectors = {}
+        for declaration in re.finditer(r"\b(input|output|inout|wire)\s+(?:wire\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\])?"
+                                       r"\s*([^;]+);", body):
             width = abs(int(declaration.group(3)) - int(declaration.group(4))) + 1 if declaration.group(2) else 1
             for port in declaration.group(5).split(","):
-                ports[port.strip()] = (declaration.group(1), width)
+                if declaration.group(2):
+                    vectors[net_name(port.strip())] = (int(declaration.group(3)), int(declaration.group(4)))
+                if declaration.group(1) != "wire":
+                    ports[port.strip()] = (declaration.group(1), width)
         masters = {}
+        instances = {}
+        assigns = {}
         for statement in body.split(";"):
+            assign = re.match(r"\s*assign\s+(\\\S+|[\w$.]+(?:\[\d+\])?)\s*=\s*(\\\S+|[\w$.]+(?:\[\d+\])?)\s*$",
+                              statement)
+            if assign:
+                assigns[net_name(assign.group(1))] = net_name(assign.group(2))
+                continue
             instance = re.match(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", statement)
             if instance and instance.group(1) not in ("input", "output", "inout", "wire", "assign", "reg"):
                 masters[instance.group(1)] = masters.get(instance.group(1), 0) + 1
-        modules[name] = {"ports": ports, "masters": masters}
+                pins = {}
+                for pin, expression in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s+|[^()\\])*?)\s*\)",
+                                                  statement[instance.end():]):
+                    bits = [net_name(token) for token in re.findall(r"\\\S+|[\w$.']+(?:\[\d+\])?", expression)]
+                    if len(bits) == 1 and bits[0] in vectors and "[" not in bits[0]:
+                        high, low = vectors[bits[0]]
+                        step = 1 if high >= low else -1
+                        bits = [f"{bits[0]}[{bit}]" for bit in range(high, low - step, -step)]
+                    pins[pin] = bits[::-1]
+                instances[net_name(instance.group(2))] = (instance.group(1), pins)
+        modules[name] = {"ports": ports, "masters": masters, "instances": instances, "assigns": assigns}
     if not modules:
         raise RuntimeError(f"{path} holds no module")
     return modules
 
 
 # Verilator refuses an instance named as a net, which the flow's buffer trees make, so every
-# instance is renamed in a copy of the netlist
-def renamed_copy(path, out_dir):
+# instance is renamed in a copy of the netlist. The copies are numbered, because the levels'
+# final netlists share a file name.
+def renamed_copy(path, out_dir, number):
     instance = re.compile(r"^(\s*(?!(?:input|output|inout|wire|assign|module|reg)\b)[A-Za-z_][\w$]*\s+)"
                           r"(\\\S+|[A-Za-z_][\w$]*)(\s*\()")
-    copy = os.path.join(out_dir, "renamed_" + os.path.basename(path))
+    copy = os.path.join(out_dir, f"renamed_{number}_{os.path.basename(path)}")
     with open(path) as source, open(copy, "w") as output:
         for line in source:
             output.write(instance.sub(r"\1\2_cell\3", line))
@@ -104,6 +131,147 @@ def scan_flops(modules, name):
 
 def leaf_masters(modules):
     return {master for module in modules.values() for master in module["masters"] if master not in modules}
+
+
+def cell_pins(models, modules):
+    """Inputs and outputs of every cell and block, and whether a one-input cell inverts."""
+    pins = {}
+    text = ""
+    for path in models:
+        with open(path) as source:
+            text += source.read()
+    for match in re.finditer(r"^module\s+(\S+?)\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M):
+        body = match.group(3)
+        inputs = [pin for names in re.findall(r"^\s*input\s+([\w\s,]+);", body, re.M)
+                  for pin in re.findall(r"\w+", names)]
+        outputs = [pin for names in re.findall(r"^\s*output\s+([\w\s,]+);", body, re.M)
+                   for pin in re.findall(r"\w+", names)]
+        pins[match.group(1)] = (inputs, outputs, "~" in body)
+    for name, module in modules.items():
+        inputs = [port for port, (direction, _) in module["ports"].items() if direction == "input"]
+        outputs = [port for port, (direction, _) in module["ports"].items() if direction == "output"]
+        pins[name] = (inputs, outputs, False)
+    return pins
+
+
+def drivers(module, pins):
+    found = {}
+    for inst, (master, connections) in module["instances"].items():
+        outputs = pins.get(master, ([], [], False))[1]
+        for pin, bits in connections.items():
+            if pin in outputs:
+                for bit, net in enumerate(bits):
+                    found[net] = (inst, pin, bit)
+    return found
+
+
+def pin_net(connections, pin, bit=0):
+    bits = connections.get(pin, [])
+    return bits[bit] if bit < len(bits) and bits[bit] else None
+
+
+def clock_root(module, found, pins, net):
+    """The port that a clock net comes from through buffers and inverters, and the number of inversions."""
+    inversions = 0
+    for _ in range(64):
+        if net in module["ports"] or re.sub(r"\[\d+\]$", "", net) in module["ports"]:
+            return net, inversions
+        net = module["assigns"].get(net, net)
+        if net not in found:
+            return None, inversions
+        inst, _, _ = found[net]
+        master, connections = module["instances"][inst]
+        inputs, outputs, inverting = pins[master]
+        if len(inputs) != 1 or len(outputs) != 1:
+            return None, inversions
+        inversions += inverting
+        net = pin_net(connections, inputs[0])
+        if net is None:
+            return None, inversions
+    return None, inversions
+
+
+def trace_chain(modules, pins, name, chain, cache):
+    """A chain walked back from scan_out to scan_in: its own flops, the blocks' chains that it threads
+    with the lockup latch ahead of each, and anything that is no part of a scan path."""
+    key = (name, chain)
+    if key in cache:
+        return cache[key]
+    module = modules[name]
+    if "drivers" not in module:
+        module["drivers"] = drivers(module, pins)
+    found = module["drivers"]
+    result = {"flops": 0, "latches": 0, "blocks": [], "problems": []}
+    net = f"scan_out[{chain}]"
+    waiting = None
+    visited = set()
+    while net != f"scan_in[{chain}]":
+        if net is None:
+            result["problems"].append(f"{inst} has an open scan input")
+            break
+        net = module["assigns"].get(net, net)
+        if net in visited:
+            result["problems"].append(f"loop at net {net}")
+            break
+        visited.add(net)
+        if net not in found:
+            result["problems"].append(f"net {net} has no driver")
+            break
+        inst, pin, bit = found[net]
+        master, connections = module["instances"][inst]
+        inputs, outputs, inverting = pins[master]
+        if master in modules:
+            if pin != "scan_out" or waiting:
+                result["problems"].append(f"{inst}/{pin}[{bit}] drives the chain" +
+                                          (f" straight into {waiting[0]}/scan_in[{waiting[1]}]" if waiting else ""))
+                break
+            inner = trace_chain(modules, pins, master, bit, cache)
+            if inner["problems"]:
+                result["problems"].append(f"{inst} chain {bit}: {inner['problems'][0]}")
+            result["flops"] += inner["flops"]
+            result["latches"] += inner["latches"]
+            result["blocks"].append({"instance": inst, "chain": bit, "flops": inner["flops"], "latch": None})
+            waiting = (inst, bit)
+            net = pin_net(connections, "scan_in", bit)
+        elif SCAN_FLOP.match(master) and pin in ("Q", "QN"):
+            if waiting:
+                result["problems"].append(f"{waiting[0]}/scan_in[{waiting[1]}] is reached from flop {inst} "
+                                          "without a lockup latch")
+                waiting = None
+            result["flops"] += 1
+            net = pin_net(connections, "SI")
+        elif LOCKUP_LATCH.match(master):
+            result["latches"] += 1
+            if waiting:
+                result["blocks"][-1]["latch"] = (inst, pin_net(connections, "CLK"))
+                waiting = None
+            net = pin_net(connections, "D")
+        elif len(inputs) == 1 and len(outputs) == 1:
+            net = pin_net(connections, inputs[0])
+        else:
+            result["problems"].append(f"net {net} is driven by {inst} ({master}), which is no scan cell or buffer")
+            break
+    if waiting and not result["problems"]:
+        result["problems"].append(f"{waiting[0]}/scan_in[{waiting[1]}] is fed from scan_in[{chain}] "
+                                  "without a lockup latch")
+
+    # each latch ahead of a block is clocked from the block's own clock port, open while it is low
+    for entry in result["blocks"]:
+        if entry["latch"] is None:
+            continue
+        inst, clock_net = entry["latch"]
+        master, connections = module["instances"][entry["instance"]]
+        clock_pins = [pin for pin in connections if re.fullmatch(r"\w*_clk", pin)]
+        if len(clock_pins) != 1:
+            result["problems"].append(f"{entry['instance']} has {len(clock_pins)} clock pins")
+            continue
+        latch_root, latch_inversions = clock_root(module, found, pins, clock_net)
+        block_root, block_inversions = clock_root(module, found, pins, pin_net(connections, clock_pins[0]))
+        if latch_root is None or latch_root != block_root or (latch_inversions - block_inversions) % 2:
+            result["problems"].append(f"lockup latch {inst} is clocked from {latch_root} with {latch_inversions} "
+                                      f"inversions, {entry['instance']} from {block_root} with {block_inversions}")
+    cache[key] = result
+    return result
 
 
 # cell models: Liberty functions through Yosys, and the clock gates written here
@@ -232,14 +400,18 @@ def main():
     try:
         os.makedirs(out_dir, exist_ok=True)
         netlists = []
-        for path in [arguments.netlist] + arguments.block:
+        for number, path in enumerate([arguments.netlist] + arguments.block):
             if not os.path.exists(path):
                 raise RuntimeError(f"missing {path}")
             path = os.path.abspath(path)
-            netlists.append(netlist_from_db(path, out_dir) if path.endswith(".odb") else path)
+            netlists.append(netlist_from_db(path, out_dir, number) if path.endswith(".odb") else path)
         modules = {}
         for path in netlists:
-            modules.update(read_netlist(path))
+            found = read_netlist(path)
+            twice = sorted(set(found) & set(modules))
+            if twice:
+                raise RuntimeError(f"module {twice[0]} is defined again in {path}")
+            modules.update(found)
         level = arguments.level
         if level not in modules:
             raise RuntimeError(f"no module {level} in {netlists[0]}")
@@ -268,12 +440,44 @@ def main():
             for bits in pattern:
                 output.write("".join(str(bit) for bit in reversed(bits)) + "\n")
         models = cell_models(leaf_masters(modules), arguments.corner, out_dir)
+
+        # chains as stitched, from each scan output back to its scan input
+        pins = cell_pins(models, modules)
+        instances = {block: sorted(inst for inst, (master, _) in modules[level]["instances"].items() if master == block)
+                     for block in blocks}
+        stitched = {}
+        cache = {}
+        for chain in range(chains):
+            path = trace_chain(modules, pins, level, chain, cache)
+            problems = list(path["problems"])
+            for block in blocks:
+                expected = instances[block] if chain < modules[block]["ports"]["scan_in"][1] else []
+                threaded = sorted(entry["instance"] for entry in path["blocks"]
+                                  if modules[level]["instances"][entry["instance"]][0] == block)
+                if threaded != expected:
+                    problems.append(f"threads chain {chain} of {len(threaded)} {block} instances, "
+                                    f"expected {len(expected)}")
+            for entry in path["blocks"]:
+                if entry["chain"] != chain:
+                    problems.append(f"threads chain {entry['chain']} of {entry['instance']}")
+            own = path["flops"] - sum(entry["flops"] for entry in path["blocks"])
+            detail = f"{path['flops']} flops"
+            if path["blocks"]:
+                sizes = sorted({entry["flops"] for entry in path["blocks"]})
+                size_text = str(sizes[0]) if len(sizes) == 1 else f"{sizes[0]} to {sizes[-1]}"
+                latched = sum(1 for entry in path["blocks"] if entry["latch"])
+                detail += (f", {own} of {level} and {len(path['blocks'])} block chains of {size_text} flops, "
+                           f"{latched} behind a lockup latch")
+            if not problems:
+                stitched[chain] = path["flops"]
+            report(f"path {chain}", not problems, detail + (f"; {'; '.join(problems[:3])}" if problems else ""))
+
         bench = testbench(level, ports, chains, cycles, out_dir)
         build = os.path.join(out_dir, "obj")
         run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-LATCH",
              "-Wno-COMBDLY", "-Wno-MULTIDRIVEN", "--top-module", "scan_shift_tb", "--Mdir", build,
              "-j", str(arguments.threads), "-CFLAGS", "-O1", "-o", "scan_shift"] + models
-            + [renamed_copy(path, out_dir) for path in netlists] + [bench],
+            + [renamed_copy(path, out_dir, number) for number, path in enumerate(netlists)] + [bench],
             os.path.join(out_dir, "verilator.log"))
         if os.path.exists(os.path.join(out_dir, "scan_out.txt")):
             os.remove(os.path.join(out_dir, "scan_out.txt"))
@@ -306,6 +510,8 @@ def main():
                 problems.append(f"expected {exact[chain]} flops")
             if chain in least and flops < least[chain]:
                 problems.append(f"expected at least {least[chain]} flops, its blocks' share")
+            if chain in stitched and flops != stitched[chain]:
+                problems.append(f"{stitched[chain]} flops on its stitched path")
             polarity = "inverted" if inverted else "true"
             report(f"chain {chain}", not problems, f"{flops} flops, {polarity} at scan_out"
                    + (f"; {'; '.join(problems)}" if problems else f", {cycles - delay} bits matched"))
@@ -318,4 +524,5 @@ def main():
     sys.exit(1 if failed or not results else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

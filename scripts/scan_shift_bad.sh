@@ -44,5 +44,25 @@ for edit in tests/cases/scan_shift/stop_*.tcl; do
   fi
 done
 
+# small tops written at run time: the good one must pass, the others fail the path that they break
+python3 tests/cases/scan_shift/make_cases.py "$out" || exit 1
+for entry in "top_good:" "top_no_lockup:path 1" "top_crossed:path 0"; do
+  name=${entry%%:*}
+  item=${entry#*:}
+  output=$(python3 scripts/scan_shift.py case_top "$out/$name/top.v" --block "$out/$name/stop.v" --out "$out/$name/run")
+  status=$?
+  if [[ -z $item && $status -eq 0 ]]; then
+    echo "ok      $name: $(tail -n 1 <<< "$output")"
+    passed=$((passed + 1))
+  elif [[ -n $item && $status -ne 0 ]] && grep -q "^FAIL $item:" <<< "$output"; then
+    echo "ok      $name: $(grep "^FAIL $item:" <<< "$output" | head -n 1 | cut -c1-150)"
+    passed=$((passed + 1))
+  else
+    echo "WRONG   $name: expected ${item:+FAIL $item, }exit $status"
+    sed 's/^/        /' <<< "$output"
+    failed=$((failed + 1))
+  fi
+done
+
 echo "scan shift cases: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
