@@ -67,6 +67,14 @@ def session_script(name, corner, design, netlists, spefs, blocks, views, sdc, ou
              f"read_sdc {sdc}",
              "set_propagated_clock [all_clocks]",
              "",
+             "# the register that each clock's port delays count from, as the constraints chose it",
+             "foreach {key pin} [array get ::clock_arrival::chosen] {",
+             "  lassign [split $key ,] clock label",
+             "  set early [get_property $pin arrival_min_rise]",
+             "  set late [get_property $pin arrival_max_rise]",
+             "  puts \"REFERENCE $clock $label [expr {($early + $late) / 2}]\"",
+             "}",
+             "",
              "# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, which would leave",
              "# the gated registers untimed in shift. The constant moves from scan_en to the scan flops' SE pins.",
              "set scan_enable [get_ports -quiet scan_en]",
@@ -131,13 +139,21 @@ def session_script(name, corner, design, netlists, spefs, blocks, views, sdc, ou
             "  }",
             "}",
             "",
-            "# registers beside each tile pin, inside the tile and outside it",
+            "# registers beside each tile pin, inside the tile and outside it, leaving out the clock pins,",
+            "# which reach every register of the tile",
             f"set static {tcl_list(STATIC_PINS)}",
+            "set clock_sources {}",
+            "foreach clock [all_clocks] {",
+            "  foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }",
+            "}",
             "foreach instance $instances {",
             "  foreach pin [get_pins $instance/*] {",
             "    if {[regsub {\\[.*} [get_name $pin] {}] in $static} continue",
             "    if {[get_property $pin direction] eq \"input\"} {",
             "      set outside [get_fanin -to $pin -startpoints_only -flat]",
+            "      set clocked 0",
+            "      foreach object $outside { if {[get_full_name $object] in $clock_sources} { set clocked 1 } }",
+            "      if {$clocked} continue",
             "      set inside [get_fanout -from $pin -endpoints_only -flat]",
             "    } else {",
             "      set outside [get_fanout -from $pin -endpoints_only -flat]",
@@ -147,7 +163,7 @@ def session_script(name, corner, design, netlists, spefs, blocks, views, sdc, ou
             "    foreach object $inside { puts \"INSIDE $instance [get_full_name $pin] [get_full_name $object]\" }",
             "  }",
             "}",
-            "foreach port [all_inputs] {",
+            "foreach port [all_inputs -no_clocks] {",
             "  foreach object [get_fanout -from $port -endpoints_only -flat] { puts \"PORT [get_full_name $port] "
             "[get_full_name $object]\" }",
             "}",
@@ -177,7 +193,7 @@ def run_session(name, script, out_dir, mode):
 
 
 def parse_session(name, text, out_dir):
-    figures = {"slack": {}, "arrivals": {}, "outside": [], "inside": [], "ports": []}
+    figures = {"slack": {}, "arrivals": {}, "outside": [], "inside": [], "ports": [], "references": {}}
     annotation = re.findall(r"^ANNOTATION Found (\d+) (unannotated|partially unannotated) drivers\.$", text, re.M)
     missing = re.findall(r"^MISSING (\d+)$", text, re.M)
     if len(annotation) != 2 or len(missing) != 1:
@@ -205,6 +221,10 @@ def parse_session(name, text, out_dir):
             if len(fields) != 4:
                 raise RuntimeError(f"{name}: unparsed line {line!r}")
             figures[key.lower()].append(tuple(fields[1:]))
+        elif key == "REFERENCE":
+            if len(fields) != 4:
+                raise RuntimeError(f"{name}: unparsed line {line!r}")
+            figures["references"][fields[1]] = (fields[2], float(fields[3]))
         elif key == "PORT":
             if len(fields) != 3:
                 raise RuntimeError(f"{name}: unparsed line {line!r}")
@@ -213,17 +233,24 @@ def parse_session(name, text, out_dir):
         raise RuntimeError(f"{name}: slack report incomplete")
     for side in ("max", "min"):
         figures[f"path_{side}"] = worst_path(os.path.join(out_dir, f"{name}_{side}.json"))
+        worst = figures["slack"][side][0]
+        path = figures[f"path_{side}"]
+        # the JSON report keeps four significant digits
+        if worst < NO_PATH and (path is None or abs(path[0] - worst) > 0.1 + 1e-3 * abs(worst)):
+            raise RuntimeError(f"{name}: worst {side} slack {worst:.1f} ps, but the reported path has "
+                               f"{'none' if path is None else f'{path[0]:.1f} ps'}")
         across = os.path.join(out_dir, f"{name}_across_{side}.json")
         figures[f"across_{side}"] = worst_path(across) if os.path.exists(across) else None
     return figures
 
 
+# report_checks gives one path for each path group, in no order of slack
 def worst_path(path):
     with open(path) as source:
         checks = json.load(source)["checks"]
     if not checks:
         return None
-    check = checks[0]
+    check = min(checks, key=lambda check: check["slack"])
     return check["slack"] * 1e12, check["startpoint"], check["endpoint"]
 
 
@@ -302,22 +329,22 @@ def judge_skew(figures, label, design):
                f"(limit {limit:.1f} ps)")
 
     # port registers of each level against their level's mean, as figures
-    sides = {instance: {register_of(other) for name, _, other in figures["inside"] if name == instance}
+    sides = {instance: {register_of(other): pin for name, pin, other in figures["inside"] if name == instance}
              for instance in instances}
-    sides[None] = {register_of(other) for port, other in figures["ports"]
+    sides[None] = {register_of(other): port for port, other in figures["ports"]
                    if port.split("[")[0] not in STATIC_PINS}
     for level, near in sides.items():
         worst = None
-        for register in near:
+        for register, pin in sorted(near.items()):
             if register not in registers or registers[register][3] != level:
                 continue
             clock, _, arrival, _ = registers[register]
             offset = arrival - means[(level, clock)]
             if worst is None or abs(offset) > abs(worst[0]):
-                worst = (offset, register)
+                worst = (offset, register, pin)
         if worst:
             print(f"figure port registers of {level or design} {label}: worst {worst[0]:+.1f} ps "
-                  f"from the mean of their level's registers ({worst[1]})")
+                  f"from the mean of their level's registers ({worst[1]}, at {worst[2]})")
 
 
 def main():
@@ -378,6 +405,8 @@ def main():
             for name, values in figures.items():
                 for note in values["notes"]:
                     print(f"note: {name}: {note}")
+                for clock, (pin, arrival) in sorted(values["references"].items()):
+                    print(f"note: {name}: port delays on {clock} count from {pin}, clocked at {arrival:.1f} ps")
                 if values["unannotated"]:
                     report(f"parasitics {name} {label}", False, f"{values['unannotated']} loaded drivers without "
                            f"parasitics or with some of their loads left out, e.g. "
