@@ -67,13 +67,23 @@ command                                        cases
 Scan shift
 ----------
 
-The netlist is simulated by Verilator with cell models that Yosys writes
+Each chain is first walked in the netlist, from its scan output back to its
+scan input, through buffers and inverters, and every scan flop on the way is
+counted. At a hardened block the walk continues on the block's chain of the
+same output bit. Where it leaves the block by its scan input, the next scan
+cell must be a lockup latch (``DLL``), clocked from the same clock port as the
+block with the same polarity, so that it is open while the block's clock is
+low.
+
+The netlist is then simulated by Verilator with cell models that Yosys writes
 from the kit's Liberty files at SS. Liberty gives the ICG cells no function
 that Yosys reads, so the check writes their model itself: a latch that is
 open while the clock is low and takes ``ENA`` or ``SE``, and an AND of that
 latch with the clock. The flow names some buffers like the nets that they
 drive, which Verilator refuses, so every instance is renamed in a copy of
-the netlist.
+the netlist. The copies are numbered, because the final netlists of both
+levels are named ``6_final.v``, and a module that two netlists define is
+refused.
 
 The testbench holds ``scan_en`` and ``test_mode`` at 1, drives every clock
 port with one 10 ns clock and every other input with 0, and applies a fixed
@@ -87,8 +97,13 @@ to match.
 =================  ============================================================
 item               passes when
 =================  ============================================================
+path ``k``         the walk reaches scan input ``k`` through scan cells and
+                   buffers alone, threads chain ``k`` of every block instance
+                   once and no other block chain, and finds a lockup latch
+                   ahead of each block
 chain ``k``        the scan output repeats the input with the polarity of its
-                   length, and the length is the one expected
+                   length, the length is the one expected, and it equals the
+                   flops counted on path ``k``
 flops on chains    the lengths add up to the number of scan flops in the
                    level, its blocks' included
 =================  ============================================================
@@ -100,8 +115,11 @@ together with registers of its own, so its chain ``k`` must hold at least
 eight times the tile's chain ``k``. ``--length K=N`` sets a chain's length
 where a flow cuts its chains otherwise.
 
-The failing cases are edits of a stitched tile database, applied by
-``scripts/scan_shift_bad.sh`` before the netlist is written.
+The failing cases of the tile are edits of a stitched tile database,
+applied by ``scripts/scan_shift_bad.sh`` before the netlist is written. Those
+of the top are small netlists that ``tests/cases/scan_shift/make_cases.py``
+writes at run time: a tile of two chains of three flops, placed twice in a
+top that threads both chains with a flop of its own at each end.
 
 ======================  ===========================================  ==========
 case                    edit                                         fails
@@ -111,7 +129,16 @@ case                    edit                                         fails
 ``stop_short_chain``    the 300th and 301st flops of chain 5 are     chain 5
                         bypassed, so the chain keeps its polarity
                         and is two flops short
+``top_good``            none                                         nothing
+``top_no_lockup``       the second tile's chain 1 is fed by the      path 1
+                        first tile's scan output, without a latch
+``top_crossed``         the second tile's chains 0 and 1 are         path 0
+                        swapped
 ======================  ===========================================  ==========
+
+The simulation passes both faulty tops, since a shift without delays needs
+no lockup latch and the crossed chains are equally long. Only the walk sees
+them.
 
 Flat timing
 -----------
@@ -133,6 +160,14 @@ so in ``shift`` the gated registers would go untimed. Where the constraints
 hold ``scan_en`` at 1, the check therefore moves that constant from the port
 to the scan flops' ``SE`` pins, and the clock gates see a free test enable.
 
+The top's port delays count from the register nearest the mean clock arrival
+(``at_mean_arrival``). In the flat session that mean includes the tiles'
+registers, which are clocked later than the top's own, so input paths from
+the top's ports lose as much setup slack as output paths gain against the
+top's own session. Each session prints the register that it counts from and
+its arrival. report_checks gives one path for each path group, and the path
+printed beside a worst slack is the worst of them.
+
 =================  ============================================================
 item               passes when
 =================  ============================================================
@@ -149,13 +184,19 @@ link skew          every register of the top beside a tile's pins (link
                    registers, 47 ps in ``func``
 =================  ============================================================
 
+OpenSTA reads a SPEF node such as ``scan_en_tree_0_446:104`` as a pin of an
+instance of that name, where there is one, and the net then loses its
+parasitics (Warning 1652). The flows therefore name nets apart from
+instances, and the parasitics item reports any driver left without them.
+
 The tile's port budgets are counted from the mean clock arrival at its
 registers, and they leave the top about 90 ps for skew and detours on each
 link. The link-skew limit of 5% of the period takes about half of that.
 Static tile pins (``scan_en``, ``scan_in``, ``scan_out``, ``stop_id``,
-``test_mode``) are left out. The worst offset of each level's port registers
-from the level's mean is printed as a figure, since sign-off judges it at
-each level.
+``test_mode``) are left out, and so are the clock pins and clock ports, which
+reach every register. The worst offset of each level's port registers from
+the level's mean is printed as a figure, with the pin or port beside it,
+since sign-off judges it at each level.
 
 The failing case is written at run time by
 ``tests/cases/flat_timing/make_cases.py``, because netlists, parasitics and
@@ -207,68 +248,218 @@ case                    edit                                               fails
 Results
 -------
 
-The tile's figures come from its final database written at 03:11 by the
-flow of commit 3cf82a5 with the ECO step of commit e68532c (``COMBINE_DEPTH``
-28). The top had reached its clock tree (``4_cts.odb``, 01:55) but not
-routing, so it has no final netlist or SPEF yet.
+The top's figures come from the top build of the previous flow, before
+commit 2d10a1e (``build/top_prev0721``, final database, netlist and SPEF
+written at 07:25). It was built against the tile's final of 05:09 from the
+flow of commit ef6c610 (``build/ers_stop``), whose netlist, SPEF and timing
+views these runs read, and the views match the ones recorded in the top's
+``6_final.inputs``. The scan shift check is that of commit f6fa08e, and
+flat timing that of commit 081c6c5.
+
+Scan shift of both levels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's final passed alone, with seven chains of 1,101 flops and one of
+1,095. On the top every chain passed both the walk and the simulation, and
+all 78,389 scan flops were shifted. Each ring chain threads the
+same-numbered chain of all eight tiles, each behind a lockup latch on
+``ring_clk``.
+
+=====  ======  ==========  =============  ===========  =======
+chain  flops   top's own   tiles' chains  scan_out     verdict
+=====  ======  ==========  =============  ===========  =======
+0      9,697   889         8 x 1,101      inverted     PASS
+1      9,697   889         8 x 1,101      inverted     PASS
+2      9,694   886         8 x 1,101      true         PASS
+3      9,700   892         8 x 1,101      true         PASS
+4      9,696   888         8 x 1,101      true         PASS
+5      9,697   889         8 x 1,101      inverted     PASS
+6      9,694   886         8 x 1,101      true         PASS
+7      9,648   888         8 x 1,095      true         PASS
+8      866     866         none           true         PASS
+=====  ======  ==========  =============  ===========  =======
+
+The check does not judge what the stitching does to the logic. The clock-leaf
+reordering of this build gave one fabric register's logic another register's
+output, which the workload run on the final netlist found as a wrong
+``fbus_out`` after the fabric reset, and which commit 2d10a1e fixes. Shifting
+is not affected by it.
+
+Flat timing of the block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack in ps. The flow's figures are the last lines of each level's
+``6_final.log``, timed in one session with both corners loaded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 30 14
+   :widths: 12 18 18 18 17 17
 
-   * - check
-     - inputs
-     - figures
-     - verdict
-   * - scan shift, tile
-     - ``build/ers_stop/6_final.v``
-     - 8 chains, seven of 1,101 flops and one of 1,095, all 8,802 scan flops
-       shifted
-     - PASS
-   * - scan shift, top
-     - ``build/ers_top/4_cts.odb`` with the tile's final netlist of 01:18,
-       and ``3_scan.odb`` (01:42) with the same result
-     - 8 ring chains of 9,648 to 9,702 flops, the fabric chain of 866, all
-       78,389 scan flops shifted through 64 lockup latches
-     - PASS
-   * - layout, tile
-     - ``build/ers_stop/6_final.odb``
-     - SLVT 1,967 of 32,884 cells (6.0%), utilization 60.2% (5,877 um2),
-       outline 121.284 x 81.000 um (1.497:1)
-     - PASS
-   * - layout, top
-     - ``build/ers_top/4_cts.odb``
-     - SLVT 0 of 41,296 cells, channels 10.044 and 11.880 um, 23.3% of the
-       free rows used
-     - PASS
-   * - timing of the tile alone
-     - ``build/ers_stop/6_final.v`` and ``6_final.spef``, four runs
-     - setup 11.8 ps at SS and 123.0 ps at FF in ``func``, 4,560.2 and
-       4,639.6 ps in ``shift``; hold -7.0 ps at SS ``func`` (7 endpoints, TNS
-       -15.3 ps), 1.1 ps at FF, 13.4 and 7.8 ps in ``shift``; every loaded
-       driver annotated; port registers at most 41.0 ps (SS) and 27.0 ps
-       (FF) from the mean
-     - FAIL: hold at SS ``func``
-   * - flat timing, trial
-     - the top's ``4_cts.odb`` with parasitics estimated from placement, the
-       tile's final netlist, SPEF and SS view of 01:18; SS ``func``
-     - flat setup -199.1 ps, hold -180.5 ps; top alone -441.7 and -424.8 ps;
-       link registers 217 to 265 ps after the tiles' mean
-     - FAIL, parasitics of 744 clock drivers of the top unread
+   * - run
+     - flat, setup / hold
+     - top alone
+     - tile alone
+     - flow, top
+     - flow, tile
+   * - SS func
+     - -87.4 / -57.1
+     - -62.2 / -60.7
+     - 2.9 / 0.9
+     - -61.9 / -59.9
+     - 5.2 / 6.2
+   * - FF func
+     - 154.7 / -27.8
+     - 168.1 / -25.1
+     - 125.3 / 2.2
+     - 168.3 / -25.6
+     - 120.9 / 4.9
+   * - SS shift
+     - 4,634.7 / -159.3
+     - 4,634.7 / -183.8
+     - 4,579.8 / 8.3
+     - not reported
+     - not reported
+   * - FF shift
+     - 4,750.5 / -74.0
+     - 4,750.5 / -90.2
+     - 4,654.0 / 4.8
+     - not reported
+     - not reported
 
-Both levels first failed the parasitics item for one cause. The flow named
-some buffers exactly like the nets that they drive (the tile's ``scan_en``
-tree, and the top's clock trunk, balance and delay buffers). OpenSTA then
-reads a SPEF node such as ``scan_en_tree_0_446:104`` as a pin of the buffer
-``scan_en_tree_0_446`` (Warning 1652), and the loads of those nets lose their
-parasitics: 546 drivers in the tile's final of 01:18 and 744 in the top's
-trial. Commit 3cf82a5 names the nets apart from the buffers, and the tile's
-final of 03:11 passes. The top's clock-tree database predates it, so the
-trial's clock arrivals at the tiles, and its link skew, are not to be trusted.
+Every driver with a load was annotated in every session, the tile's SPEF
+read under each of the eight instances, and every register was clocked
+(78,389 flat, 7,981 in the top alone, 8,802 in the tile). In ``func`` the
+tile alone gives the figures of its sign-off.
 
-With two threads the tile's scan shift took 2 minutes and the top's 13, most
-of it in Verilator's build, and one flat run of the whole block 7 minutes.
+The worst paths are misses of the top build, not of the check:
 
-Not run yet: flat timing and the top's scan shift on the routed top, since
-neither its final netlist nor its SPEF exists; the trial at FF and in
-``shift``.
+- Setup at SS in ``func``, flat: ``mesh_in_flit[13]`` into the bridge's mesh
+  buffer. The top's port delays count from a register clocked 27.0 ps later
+  in the flat session (711.2 against 684.2 ps, 11.8 ps at FF), which costs
+  the input paths that much against the top alone, whose worst path is the
+  tile's ``cl_inj_ready`` out to ``cl7_inj_ready``. That path reads -38.6 ps
+  in the flat session.
+- Hold in ``func``: the cluster's reply inputs (``cl7_rep_tid``) into stop 7's
+  combine table, -57.1 ps at SS and -27.8 ps at FF flat, and alike in the
+  top alone and in the flow's report.
+- Hold in ``shift``: ``ring_rst_n`` into the first stage of the ring reset
+  synchronizer, -159.3 ps at SS flat and -183.8 ps in the top alone. The
+  functional constraints exclude hold on that pin, and the shift
+  constraints do not. The stage's ``D`` is not used while ``scan_en`` is
+  held, but its Liberty has a hold arc without a condition, so OpenSTA
+  times it.
+
+Link skew failed at SS at five of the eight stops and passed at FF. In
+``shift`` the limit is 500 ps, and every stop passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 18 18
+
+   * - stop
+     - worst register of the top at SS
+     - SS func
+     - FF func
+   * - 0
+     - ``g_lower[0].u_ccw_link.out_flit[66]``
+     - -51.2 FAIL
+     - -27.9
+   * - 1
+     - ``eb_in_flit[1102]`` (a link stage's flit register)
+     - +58.7 FAIL
+     - -18.4
+   * - 2
+     - ``g_lower[2].u_ccw_link.out_flit[142]``
+     - -33.6
+     - -22.7
+   * - 3
+     - ``u_bridge.u_cw_merge.u_arbiter.token_age[3]``
+     - -46.1
+     - -25.2
+   * - 4
+     - ``u_ring_reset_pipe.g_stop[4].leaf_rst_n``
+     - -49.5 FAIL
+     - -25.3
+   * - 5
+     - ``eb_in_flit[408]`` (a link stage's flit register)
+     - +35.3
+     - -23.6
+   * - 6
+     - ``g_upper[6].u_cw_link.in_credit``
+     - +47.8 FAIL
+     - -19.2
+   * - 7
+     - ``g_upper[6].u_cw_link.out_flit[84]``
+     - -50.0 FAIL
+     - -27.0
+
+Offsets are in ps from the mean of the stop's own registers, and the limit
+is 47.2 ps. The port registers of each tile lie within +38.9 ps (SS) and
++31.4 ps (FF) of their tile's mean. The top's worst port register is the
+first stage of the ring reset synchronizer, +112.4 ps at SS and +34.2 ps at
+FF from the top's mean.
+
+Layout of both levels
+~~~~~~~~~~~~~~~~~~~~~
+
+=============  ===========================================  =======
+item           figures                                      verdict
+=============  ===========================================  =======
+slvt ers_top   0 of 35,904 cells                            PASS
+channels       7 channels of 10.044 and 11.880 um           PASS
+utilization    21.7% of the rows outside the tiles, 5,661   figure
+               um2 of cells
+slvt ers_stop  2,201 of 32,734 cells (6.7%)                 PASS
+utilization    60.1% of the tile's core, 5,868 um2          PASS
+aspect         121.284 x 81.000 um, 1.497:1                 PASS
+=============  ===========================================  =======
+
+The tile's rows come from its final of 05:09.
+
+Faults of the checks
+~~~~~~~~~~~~~~~~~~~~
+
+Three faults of the checks showed only on the top, and are fixed in commits
+f6fa08e and 081c6c5.
+
+- The scan shift check named its renamed copy of each netlist after the
+  file, and both final netlists are ``6_final.v``, so the tile's copy
+  replaced the top's and Verilator stopped with ``Cannot find file
+  containing module: 'ers_top'``.
+- Flat timing printed the first path of report_checks beside the worst
+  slack. The top has three path groups, and the first was the reset's
+  ``set_max_delay`` at +623.3 ps while the worst slack was -87.4 ps. The
+  path is now the worst of all groups, and a path that disagrees with the
+  worst slack fails the check.
+- The clock ports and the tiles' clock pins were taken as port pins, so the
+  figures of the port registers covered every register (+117.0 ps for the
+  top at SS, against +112.4 ps at its real worst port).
+
+The walk of each chain was added for the top, because the simulation passes
+a missing lockup latch or crossed tile chains.
+
+Run times
+~~~~~~~~~
+
+Runs were made with three threads on a machine that carried other jobs.
+
+==========================  ===============  ===========  ======================
+check                       wall time        peak memory  notes
+==========================  ===============  ===========  ======================
+scan shift, top             10 min and 14    3.5 GB       two runs, of which
+                            min                           Verilator's build
+                                                          took 584 and 816 s
+flat timing, each run       6 min 12 s to    5.4 to 5.7   three sta sessions at
+                            7 min 0 s        GB           once, one thread each
+scan shift, tile            97 s             0.76 GB
+layout, top                 4.8 s            0.66 GB
+layout, tile                2.7 s            0.29 GB
+==========================  ===============  ===========  ======================
+
+Not run
+~~~~~~~
+
+The drop maps of the top (``scripts/ir_map.py``) have no input, because
+sign-off's power and IR checks of this build failed on the workload run
+noted above. Nothing here has run on the top built by the flow of commit
+2d10a1e or later.
