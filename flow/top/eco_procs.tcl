@@ -51,79 +51,34 @@ proc place_new_cells {pattern} {
   }
 }
 
-# signal nets on the cells that touch a new cell's outline in its row
-proc neighbour_nets {pattern} {
-  set block [ord::get_db_block]
-  set rows {}
-  set new {}
-  foreach inst [$block getInsts] {
-    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
-    dict lappend rows [[$inst getBBox] yMin] $inst
-    if {[string match $pattern [$inst getName]]} {
-      lappend new $inst
-    }
-  }
-  set nets {}
-  foreach inst $new {
-    set box [$inst getBBox]
-    foreach other [dict get $rows [$box yMin]] {
-      set other_box [$other getBBox]
-      if {$other eq $inst || [$other_box xMax] < [$box xMin] || [$other_box xMin] > [$box xMax]} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
-# The edited nets and the nets of the new cells' neighbours routed again.
-# An ECO's detailed route can stop on a pin without an access point
-# (DRT-1231) beside a new cell, on a net that was not touched, so those nets
-# lose their wires too, and any pin named in that error has its net routed
-# again in a further round.
+# The edited nets get new guides from an incremental global route, and then
+# every net is routed again in detail on its guides. An ECO's detailed route
+# over the old wires stopped on a pin without an access point (DRT-1231)
+# beside a new cell, on a net that was not touched, and once that net's wire
+# was taken off too it ended with 3,992 violations after 64 iterations.
 proc route_edits {edited pattern drc_report} {
+  set block [ord::get_db_block]
   set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
   foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
   place_new_cells $pattern
-  set nets [concat $edited [neighbour_nets $pattern]]
-  puts "nets routed again: [llength [lsort -unique $nets]]"
-  foreach net [lsort -unique $nets] {
+  foreach net [lsort -unique $edited] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental
-  for {set round 1} {1} {incr round} {
-    set transcript $drc_report.log
-    if {![catch {tee -file $transcript [list detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]} message]} break
-    set channel [open $transcript]
-    set message "$message\n[read $channel]"
-    close $channel
-    if {$round >= 4 || ![regexp {does not have access point} $message]} {
-      error $message
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
-    set block [ord::get_db_block]
-    global_route -start_incremental
-    foreach {match inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $message] {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      set net [[$inst findITerm $pin_name] getNet]
-      puts "no access point at $inst_name/$pin_name: [$net getName] routed again"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
   }
+  puts "nets routed again in detail: $cleared"
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
   set channel [open $drc_report]
   set violations [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel

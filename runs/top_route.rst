@@ -1,0 +1,87 @@
+Top routing and ECO
+===================
+
+The route stage (``flow/top/route.tcl``) starts from the clock stage's
+database after the trees are balanced again on a global route
+(``flow/top/balance.tcl``), repairs setup and the design rules on the
+global route, and routes on M2 to M7 with M8 and M9 left to the power grid.
+The runs below are on the working tree of commit ed3f6bc and after, with the
+tile's views and GDS from run stop-route-4.
+
+Global-route and extracted clocks
+---------------------------------
+
+The first complete pass of the top (working tree before commit 2d10a1e)
+repaired hold on global-route parasitics and then reached the final stage
+with hold missed by 60 ps at SS and setup by 62 ps. Its clocks, read on the
+extracted wires, were not those that the balance and the hold repair had
+worked on. The same happened on the current flow, whose balance stage reads
+the global route:
+
+=========================================  =================  ==============
+ring_clk at SS, 7,171 top registers        global route       extracted
+=========================================  =================  ==============
+mean arrival                               798.7 ps           693.2 ps
+earliest to latest                         750.6 to 873.1 ps  645.5 to 836.5 ps
+stops' registers from the top's mean       +1.0 ps            +26.5 ps
+=========================================  =================  ==============
+
+The trunks' long wires read about 100 ps slower from the global route than
+from extraction, and the branches that the balance had delayed to meet them
+came out late. The ring's reset synchronizer, for one, was clocked 200 ps
+after the mean in the previous pass, which the hold repair at global route
+had met with delay on the other side, and the 264 ps of hold cells on the
+mesh inputs then cost 58 ps of setup.
+
+The route stage therefore repairs only setup and the design rules, and an
+ECO on the extracted wires does the rest in two rounds, each routed again
+and extracted in a session of its own:
+
+1. ``flow/top/eco_clock.tcl`` walks each clock tree from its root and moves
+   every branch by whole ``BUFx4`` delay buffers toward the mean arrival,
+   with the count fitted to SS and FF at once as in the earlier balancing.
+   A branch whose registers are all early gets buffers ahead of it; a branch
+   with a late register loses delay buffers of its own chain. The stop taps
+   follow, against the stops' insertion from their views.
+2. ``flow/top/eco.tcl`` swaps LVT cells of failing setup paths to SLVT, then
+   puts hold cells (``HB1xp67`` to ``HB4xp67``, chosen by the shortfall) ahead
+   of every endpoint short of 5 ps of hold, keeping each only where setup
+   still holds at the endpoint.
+
+Route stage
+-----------
+
+::
+
+    global route: no overflow
+    cells: 32595 of the top's own, 5429 um2, 20.8% of the free rows
+    SS: setup wns -29.5 tns -210.0, hold wns -43.6 tns -12598.1 ps
+    FF: setup wns 143.3 tns 0.0, hold wns -37.9 tns -21520.6 ps
+    detailed route: 0 violations
+
+Clock ECO
+---------
+
+::
+
+    ring_clk: target 0.80 delay buffers after the mean
+    clock balance: 730 delay buffers added, 6 removed, 78 registers left late by a buffer or more
+
+=========================================  =================  ==============
+extracted, before the routing of the ECO   before             after
+=========================================  =================  ==============
+ring_clk at SS                             645.5 to 836.5 ps  682.7 to 755.0 ps
+ring_clk at FF                             398.7 to 467.3 ps  365.8 to 460.8 ps
+fabric_clk at SS                           465.5 to 577.2 ps  467.1 to 527.0 ps
+stops' registers from the mean, SS         +26.5 ps           -7.1 ps
+=========================================  =================  ==============
+
+Its detailed route over the old wires stopped with ``[ERROR DRT-1231] Pin
+u_bridge.u_mesh_port.u_credit.count\[3\]$_SDFF_PN0_/SE does not have access
+point``, on a scan-enable net that the ECO had not touched, although the
+nets of every cell beside a new cell had lost their wires. With that net's
+wire taken off as well, the router got past the pin but ended after 64
+iterations with 3,992 violations (1,980 shorts, 1,261 end-of-line keep-outs),
+against none in the route stage. The ECO rounds now give the edited nets new
+guides by an incremental global route and then route every net again in
+detail on its guides.
