@@ -77,8 +77,8 @@ TOP_ROUTE_END_ITERATION = 64
 TOP_DESIGN_RULE_MARGIN = 20
 
 # final, and the GDS with the routed stop's own
-# fillers of every Vt, for the implant beside the RVT hold cells and the SLVT cells of the ECO
-TOP_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+# RVT fillers too, for the implant beside the RVT hold cells
+TOP_FILL_CELLS = $(foreach vt,L R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TOP_STOP_GDS = $(TOP_STOP_VIEWS)/6_final.gds
 
 TOP_ENV = FLOW_DIR=$(FLOW_DIR) RESULTS=$(TOP_DIR) DESIGN=$(TOP_DESIGN) SDC=$(TOP_SDC) \
@@ -88,7 +88,7 @@ TOP_ENV = FLOW_DIR=$(FLOW_DIR) RESULTS=$(TOP_DIR) DESIGN=$(TOP_DESIGN) SDC=$(TOP
 TOP_COMMON_TCL = $(FLOW_DIR)/common/platform.tcl $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/checks.tcl
 TOP_STAGE_TCL = $(TOP_COMMON_TCL) $(FLOW_DIR)/top/constraints.tcl $(FLOW_DIR)/top/regions.tcl $(FLOW_DIR)/top/reports.tcl
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco-clock top-eco top-final top-gds top-ir-maps top-clean print-%
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-final top-gds top-ir-maps top-clean print-%
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
@@ -97,7 +97,6 @@ top-place: $(TOP_DIR)/2_place.odb
 top-scan: $(TOP_DIR)/3_scan.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
-top-eco-clock: $(TOP_DIR)/5_2_eco_clock.odb
 top-eco: $(TOP_DIR)/5_3_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
@@ -198,30 +197,21 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.inputs
 	$(call run,$(TOP_DIR)/5_route.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(OPENROAD) $(FLOW_DIR)/top/route.tcl)
 	@grep -E "^(cells|SS: |FF: |global route|detailed route)" $(TOP_DIR)/5_route.log
 
-# ECO on extracted parasitics: leaves and stop taps balanced again by whole
-# delay buffers, then hold and setup repaired on the paths, each round routed
-# again and extracted in a session of its own
+# ECO on extracted parasitics: the clock trees and stop taps balanced again
+# by whole delay buffers, then setup and hold repaired on the paths, and the
+# design routed again on its guides
 # Hold cells by their delay at SS (ps) on a light load, from the kit's Liberty.
 TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_L 20 HB2xp67_ASAP7_75t_L 31 HB3xp67_ASAP7_75t_L 42 HB4xp67_ASAP7_75t_L 55
 TOP_ECO_ENV = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_HOLD_CELLS='$(TOP_ECO_HOLD_CELLS)'
-$(TOP_DIR)/5_2_eco_clock.inputs: $(TOP_DIR)/5_route.odb FORCE
-	$(call stamp,$@,$(TOP_DIR)/5_route.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/extract.tcl $(FLOW_DIR)/top/eco_clock.tcl $(FLOW_DIR)/top/eco_procs.tcl \
-	  $(FLOW_DIR)/top/trunk.tcl $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV))
-
-$(TOP_DIR)/5_2_eco_clock.odb: $(TOP_DIR)/5_2_eco_clock.inputs
-	$(call run,$(TOP_DIR)/5_route_extract.log,env $(TOP_ENV) STAGE=5_route $(OPENROAD) $(FLOW_DIR)/top/extract.tcl)
-	$(call run,$(TOP_DIR)/5_2_eco_clock.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(OPENROAD) $(FLOW_DIR)/top/eco_clock.tcl)
-	@grep -E "^(clock balance|stop_clock_tap|ring_clk|fabric_clk|SS: |FF: |detailed route)" $(TOP_DIR)/5_2_eco_clock.log
-
-$(TOP_DIR)/5_3_eco.inputs: $(TOP_DIR)/5_2_eco_clock.odb FORCE
-	$(call stamp,$@,$(TOP_DIR)/5_2_eco_clock.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/extract.tcl $(FLOW_DIR)/top/eco.tcl $(FLOW_DIR)/top/eco_procs.tcl \
-	  $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV))
+$(TOP_DIR)/5_3_eco.inputs: $(TOP_DIR)/5_route.odb FORCE
+	$(call stamp,$@,$(TOP_DIR)/5_route.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/extract.tcl $(FLOW_DIR)/top/eco.tcl \
+	  $(FLOW_DIR)/top/eco_procs.tcl $(FLOW_DIR)/top/trunk.tcl $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.inputs
-	$(call run,$(TOP_DIR)/5_2_eco_clock_extract.log,env $(TOP_ENV) STAGE=5_2_eco_clock $(OPENROAD) $(FLOW_DIR)/top/extract.tcl)
+	$(call run,$(TOP_DIR)/5_route_extract.log,env $(TOP_ENV) STAGE=5_route $(OPENROAD) $(FLOW_DIR)/top/extract.tcl)
 	$(call run,$(TOP_DIR)/5_3_eco.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(OPENROAD) $(FLOW_DIR)/top/eco.tcl)
-	@grep -E "^(eco|SS: |FF: |detailed route)" $(TOP_DIR)/5_3_eco.log
+	@grep -E "^(eco|clock balance|stop_clock_tap|ring_clk|fabric_clk|SS: |FF: |detailed route)" $(TOP_DIR)/5_3_eco.log
 
 # fill, final database, DEF and netlist, with timing on extracted parasitics
 TOP_FINAL_ENV = TIMING_CORNERS='$(TOP_TIMING_CORNERS)' FILL_CELLS='$(TOP_FILL_CELLS)'

@@ -34,19 +34,21 @@ had met with delay on the other side, and the 264 ps of hold cells on the
 mesh inputs then cost 58 ps of setup.
 
 The route stage therefore repairs only setup and the design rules, and an
-ECO on the extracted wires does the rest in two rounds, each routed again
-and extracted in a session of its own:
+ECO on the extracted wires (``flow/top/eco.tcl``, after extraction in a
+session of its own) does the rest:
 
-1. ``flow/top/eco_clock.tcl`` walks each clock tree from its root and moves
-   every branch by whole ``BUFx4`` delay buffers toward the mean arrival,
-   with the count fitted to SS and FF at once as in the earlier balancing.
-   A branch whose registers are all early gets buffers ahead of it; a branch
-   with a late register loses delay buffers of its own chain. The stop taps
-   follow, against the stops' insertion from their views.
-2. ``flow/top/eco.tcl`` swaps LVT cells of failing setup paths to SLVT, then
-   puts hold cells (``HB1xp67`` to ``HB4xp67``, chosen by the shortfall) ahead
-   of every endpoint short of 5 ps of hold, keeping each only where setup
-   still holds at the endpoint.
+1. Each clock tree is walked from its root, and every branch is moved by
+   whole ``BUFx4`` delay buffers toward the mean arrival, with the count
+   fitted to SS and FF at once as in the earlier balancing. A branch whose
+   registers are all early gets buffers ahead of it, and a branch with a
+   late register loses delay buffers of its own chain. The stop taps follow,
+   against the stops' insertion from their views.
+2. LVT cells of failing setup paths are swapped to SLVT.
+3. Hold cells (``HB1xp67`` to ``HB4xp67``, chosen by the shortfall) go ahead
+   of every endpoint short of 5 ps of hold, each kept only where setup still
+   holds at the endpoint.
+4. The edited nets get new guides by an incremental global route, and every
+   net is routed again in detail on its guides.
 
 Route stage
 -----------
@@ -59,8 +61,12 @@ Route stage
     FF: setup wns 143.3 tns 0.0, hold wns -37.9 tns -21520.6 ps
     detailed route: 0 violations
 
-Clock ECO
----------
+ECO
+---
+
+The clock balance was first run as a round of its own, routed and extracted
+before the timing repair. Its figures, on the extracted wires of the route
+stage and before its own routing:
 
 ::
 
@@ -82,6 +88,10 @@ point``, on a scan-enable net that the ECO had not touched, although the
 nets of every cell beside a new cell had lost their wires. With that net's
 wire taken off as well, the router got past the pin but ended after 64
 iterations with 3,992 violations (1,980 shorts, 1,261 end-of-line keep-outs),
-against none in the route stage. The ECO rounds now give the edited nets new
-guides by an incremental global route and then route every net again in
-detail on its guides.
+against none in the route stage. Routed again in detail on the guides, the
+round reached no violations in 20 iterations (35 minutes at 8 threads), but
+``design_is_routed`` then found nets without wires, and the run stopped
+without naming them. To save one routing pass, the clock balance and the
+timing repair now share one round and one routing, and a net left without a
+wire is made dirty, given a guide and routed again; the hold cells are then
+chosen on clock nets whose new parts carry no parasitics yet.

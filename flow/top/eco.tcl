@@ -7,15 +7,12 @@ source $::env(FLOW_DIR)/top/trunk.tcl
 
 read_cell_libraries $::env(TIMING_CORNERS)
 foreach corner $::env(TIMING_CORNERS) {
-  foreach lib [liberty_files $corner SLVT] {
-    read_liberty -corner $corner $lib
-  }
   read_liberty -corner $corner $::env(STOP_LIB_$corner)
 }
-read_db $::env(RESULTS)/5_2_eco_clock.odb
+read_db $::env(RESULTS)/5_route.odb
 foreach pass {constraints loads} {
   foreach corner $::env(TIMING_CORNERS) {
-    read_spef -corner $corner $::env(RESULTS)/5_2_eco_clock.spef
+    read_spef -corner $corner $::env(RESULTS)/5_route.spef
   }
   if {$pass eq "constraints"} {
     set ::clock_tree_built 1
@@ -31,26 +28,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin $::env(ECO_HOLD_MARGIN)
 
-proc flavour {master suffix} {
-  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base current] || $current eq $suffix} {
-    return {}
-  }
-  return [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$suffix] 0]
-}
-
-proc path_cells {path_end} {
-  set cells {}
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
-    set cell [get_cells -quiet -of_objects $pin]
-    if {[llength $cell] && ![string match HB* [get_property $cell ref_name]]} {
-      lappend cells $cell
-    }
-  }
-  return $cells
-}
-
+# clock trees and stop taps balanced again on the extracted wires
+# The new buffers' nets carry no parasitics until the next extraction, which
+# for a chain placed among its loads reads a few ps early.
+set delay_buffer [[ord::get_db] findMaster BUFx[lindex $::env(TREE_BUFFER_SIZES) 0]_ASAP7_75t_$primary_suffix]
+set edited [balance_trees $delay_buffer $::env(BALANCE_STEPS)]
+lappend edited {*}[balance_taps $delay_buffer $::env(BALANCE_STEPS)]
+puts "eco: after the clock balance"
+report_corner_slack
+report_stop_balance [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 
 proc pin_slack {pin side} {
   set slack [get_property $pin slack_$side]
@@ -59,33 +45,6 @@ proc pin_slack {pin side} {
   }
   return $slack
 }
-
-# threshold swaps for setup
-# Every Vt of a cell has the same footprint and pins, so a swap needs no new
-# routing. The resizer stops on SPEF parasitics alone, so the swaps are chosen
-# from the extracted paths, LVT to SLVT on the cells of each failing path.
-set swaps 0
-for {set round 1} {$round <= 20} {incr round} {
-  set names {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    foreach cell [path_cells $path_end] {
-      lappend names [get_full_name $cell]
-    }
-  }
-  set changed 0
-  foreach name [lsort -unique $names] {
-    set cell [get_cells $name]
-    set master [get_property $cell ref_name]
-    set faster [flavour $master SL]
-    if {[llength $faster] && [string match *_L $master] && ![string match ICG* $master]} {
-      replace_cell $cell $faster
-      incr changed
-    }
-  }
-  incr swaps $changed
-  if {!$changed} break
-}
-puts "eco: $swaps cells swapped to SLVT for setup"
 
 # hold cells at the failing endpoints
 # Each endpoint short of the margin at either corner gets one more delay cell
@@ -102,6 +61,7 @@ proc hold_cell {shortfall} {
 
 set added {}
 set refused {}
+set serial 0
 for {set round 1} {$round <= 6} {incr round} {
   set endpoints {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
@@ -118,7 +78,7 @@ for {set round 1} {$round <= 6} {incr round} {
     set box [[sta::sta_to_db_pin $sta_pin] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set name eco_hold_[llength $added]
+    set name eco_hold_[incr serial]
     insert_buffer -buffer_cell [hold_cell $shortfall] -net $net -load_pins [list $sta_pin] -location [list $x $y] \
       -buffer_name $name -net_name ${name}_net
     lappend added $name
@@ -141,8 +101,7 @@ foreach pin [dict keys $refused] {
 }
 report_corner_slack
 
-# the new cells' nets routed again, with only the new cells moved
-set edited {}
+# the edited and new nets routed again, with only the new cells moved
 foreach name $added {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -151,7 +110,7 @@ foreach name $added {
     }
   }
 }
-route_edits [lsort -unique $edited] {eco_hold_*} $::env(RESULTS)/5_3_eco_drc.rpt
+route_edits [lsort -unique $edited] {_eco_|^eco_hold_} $::env(RESULTS)/5_3_eco_drc.rpt
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -13,7 +13,7 @@ proc splice_out {buffer} {
   return $input
 }
 
-# The cells that match a pattern are legalized with every other cell held.
+# The cells whose names match a regular expression are legalized with every other cell held.
 # The regions are taken off meanwhile, since a new cell inside an exclusive
 # region that it is not a member of stops the legalizer (DPL-0036), and they
 # come back with the same members.
@@ -30,7 +30,7 @@ proc place_new_cells {pattern} {
   }
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match $pattern [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![regexp $pattern [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -79,11 +79,226 @@ proc route_edits {edited pattern drc_report} {
   }
   puts "nets routed again in detail: $cleared"
   detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+
+  # A net that the detailed route left without a wire is made dirty by
+  # connecting one of its pins again, given a guide, and routed once more.
+  for {set round 1} {![design_is_routed]} {incr round} {
+    set unrouted {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted $net
+      }
+    }
+    puts "detailed route left [llength $unrouted] nets without wires, such as [lmap net [lrange $unrouted 0 9] {$net getName}]"
+    if {$round > 2 || ![llength $unrouted]} {
+      design_is_routed -verbose
+      error "some nets are not routed"
+    }
+    global_route -start_incremental
+    foreach net $unrouted {
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  }
   set channel [open $drc_report]
   set violations [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
   puts "detailed route: $violations violations"
-  if {![design_is_routed]} {
-    error "some nets are not routed"
+}
+
+proc is_delay_buffer {inst} {
+  return [expr {[regexp {_(balance|route|delay|eco)_} [$inst getName]] && [string match BUFx* [[$inst getMaster] getName]]}]
+}
+
+# a delay buffer and the delay buffers that follow it alone, top first
+proc down_chain {inst} {
+  set chain {}
+  while {[is_delay_buffer $inst]} {
+    lappend chain $inst
+    set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
   }
+  return $chain
+}
+
+
+# least and greatest need of the registers under a net
+proc need_range {net needs} {
+  lassign [tree_loads $net] buffers sinks
+  set values {}
+  foreach entry $buffers {
+    set range [need_range [lindex $entry 1] $needs]
+    if {[llength $range]} {
+      lappend values {*}$range
+    }
+  }
+  foreach sink $sinks {
+    set name [[$sink getInst] getName]/[[$sink getMTerm] getName]
+    if {[dict exists $needs $name]} {
+      lappend values [dict get $needs $name]
+    }
+  }
+  if {![llength $values]} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# delay buffers that the walk below could take out above each register
+proc removable {net count} {
+  lassign [tree_loads $net] buffers sinks
+  set result {}
+  foreach entry $buffers {
+    lassign $entry input output
+    set chain [down_chain [$input getInst]]
+    if {[llength $chain]} {
+      set result [dict merge $result [removable [[[lindex $chain end] findITerm Y] getNet] \
+        [expr {$count + [llength $chain] - 1}]]]
+    } else {
+      set result [dict merge $result [removable $output $count]]
+    }
+  }
+  foreach sink $sinks {
+    dict set result [[$sink getInst] getName]/[[$sink getMTerm] getName] $count
+  }
+  return $result
+}
+
+# Top down, a branch whose registers are all early by whole buffers takes
+# them ahead of it, and one with a late register loses as many delay buffers
+# of its own chain as that register needs, keeping the last. Registers still
+# early at a leaf share a chain for each count; those still late are counted.
+proc rebalance {net needs offset master prefix} {
+  upvar #0 ::eco_added added ::eco_removed removed ::eco_edited edited ::eco_late late
+  lassign [tree_loads $net] buffers sinks
+  foreach entry $buffers {
+    lassign $entry input output
+    set range [need_range $output $needs]
+    if {![llength $range]} continue
+    lassign $range least most
+    set applied 0
+    if {$least - $offset >= 1.0} {
+      set applied [expr {int(floor($least - $offset))}]
+      lappend edited [$input getNet]
+      delay_pins [list $input] $applied $master ${prefix}_[incr ::eco_serial]
+      incr added $applied
+    } elseif {$offset - $least >= 1.0} {
+      set chain [down_chain [$input getInst]]
+      set count [expr {min(int(floor($offset - $least)), [llength $chain] - 1)}]
+      if {$count > 0} {
+        foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
+          lappend edited [splice_out $buffer]
+        }
+        set output [[[lindex $chain end] findITerm Y] getNet]
+        set applied [expr {-$count}]
+        incr removed $count
+      }
+    }
+    rebalance $output $needs [expr {$offset + $applied}] $master $prefix
+  }
+  set shared {}
+  foreach sink $sinks {
+    set name [[$sink getInst] getName]/[[$sink getMTerm] getName]
+    if {![dict exists $needs $name]} continue
+    set count [expr {round([dict get $needs $name] - $offset)}]
+    if {$count > 0} {
+      dict lappend shared $count $sink
+    } elseif {$count < 0} {
+      incr late
+    }
+  }
+  dict for {count pins} $shared {
+    lappend edited $net
+    delay_pins $pins $count $master ${prefix}_[incr ::eco_serial]
+    incr added $count
+  }
+}
+
+# Clock balance on the extracted wires. The trunks' long wires come out of
+# extraction faster than the global route gave them, so the branches that
+# were delayed to meet them there now come late. Every register's need, in
+# delay buffers, is fitted to its lag behind the clock's mean arrival at all
+# corners at once, as in the earlier balancing, and the tree is walked from
+# the root.
+proc balance_trees {delay_buffer steps} {
+  set block [ord::get_db_block]
+  set weight [tcl::mathop::+ {*}[lmap {corner step} $steps {expr {$step * $step}}]]
+  set ::eco_added 0
+  set ::eco_removed 0
+  set ::eco_edited {}
+  set ::eco_late 0
+  set ::eco_serial 0
+  foreach clock {ring_clk fabric_clk} {
+    set needs {}
+    dict for {corner step} $steps {
+      set arrivals [register_latencies $clock $corner]
+      set values [lmap {name time} $arrivals {expr {[string match scan_lockup_* $name] ? [continue] : $time}}]
+      set target [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      dict for {name time} $arrivals {
+        if {[string match scan_lockup_* $name]} continue
+        dict set needs $name [expr {([dict exists $needs $name] ? [dict get $needs $name] : 0.0) + \
+          ($target - $time) * $step / $weight}]
+      }
+    }
+    # The target moves later where a register is later than the delay buffers
+    # above it can make up, so that every register can reach it.
+    set root [[$block findBTerm $clock] getNet]
+    set spare [removable $root 0]
+    set shift 0.0
+    dict for {name need} $needs {
+      if {[dict exists $spare $name]} {
+        set shift [expr {max($shift, -$need - [dict get $spare $name])}]
+      }
+    }
+    puts [format "%s: target %.2f delay buffers after the mean" $clock $shift]
+    dict for {name need} $needs {
+      dict set needs $name [expr {$need + $shift}]
+    }
+    rebalance $root $needs 0.0 $delay_buffer ${clock}_eco
+  }
+  puts "clock balance: $::eco_added delay buffers added, $::eco_removed removed, $::eco_late registers left late by a buffer or more"
+  return $::eco_edited
+}
+
+# Stop taps toward the new mean, by the same fit, against the stops'
+# insertion from their views. Returns the edited nets.
+proc balance_taps {delay_buffer steps} {
+  set block [ord::get_db_block]
+  set weight [tcl::mathop::+ {*}[lmap {corner step} $steps {expr {$step * $step}}]]
+  set stop_taps [lmap inst [$block getInsts] {expr {[regexp {^stop_clock_tap_\d+$} [$inst getName]] ? $inst : [continue]}}]
+  set edited {}
+  set ring_targets {}
+  foreach corner [sta::scenes] {
+    dict set ring_targets $corner [lindex [dict get [register_arrivals ring_clk] $corner] 0]
+  }
+  foreach tap $stop_taps {
+    set need 0.0
+    dict for {corner step} $steps {
+      set times {}
+      foreach iterm [[output_net $tap] getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        set pin [get_pins [[$iterm getInst] getName]/ring_clk]
+        lappend times [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] ring_clk $corner]]
+      }
+      set insertion [stop_insertion_delay $::env(STOP_LIB_$corner)]
+      set lag [expr {[dict get $ring_targets $corner] - [tcl::mathop::+ {*}$times] / [llength $times] - $insertion}]
+      set need [expr {$need + $lag * $step / $weight}]
+    }
+    set count [expr {round($need)}]
+    set input [$tap findITerm A]
+    if {$count > 0} {
+      lappend edited [$input getNet]
+      delay_pins [list $input] $count $delay_buffer [$tap getName]_delay_eco
+    }
+    foreach delay [lrange [tap_delays $tap] 0 [expr {-$count - 1}]] {
+      lappend edited [splice_out $delay]
+    }
+    puts "[$tap getName]: [expr {$count > 0 ? "+$count" : $count}] delay buffers"
+  }
+  return $edited
 }

@@ -6,9 +6,6 @@ source $::env(FLOW_DIR)/top/trunk.tcl
 
 read_cell_libraries $::env(TIMING_CORNERS)
 foreach corner $::env(TIMING_CORNERS) {
-  foreach lib [liberty_files $corner SLVT] {
-    read_liberty -corner $corner $lib
-  }
   read_liberty -corner $corner $::env(STOP_LIB_$corner)
 }
 read_db $::env(RESULTS)/5_3_eco.odb
