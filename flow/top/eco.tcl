@@ -59,7 +59,6 @@ proc hold_cell {shortfall} {
   return $cell
 }
 
-set added {}
 set refused {}
 set serial 0
 for {set round 1} {$round <= 6} {incr round} {
@@ -81,7 +80,6 @@ for {set round 1} {$round <= 6} {incr round} {
     set name eco_hold_[incr serial]
     insert_buffer -buffer_cell [hold_cell $shortfall] -net $net -load_pins [list $sta_pin] -location [list $x $y] \
       -buffer_name $name -net_name ${name}_net
-    lappend added $name
     incr inserted
   }
   foreach pin [dict keys $endpoints] {
@@ -89,12 +87,13 @@ for {set round 1} {$round <= 6} {incr round} {
       set buffer [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
       set buffer [$buffer getInst]
       dict set refused $pin 1
-      set added [lsearch -all -inline -not -exact $added [$buffer getName]]
       splice_out $buffer
     }
   }
   puts "eco: hold round $round, $inserted cells inserted, [dict size $refused] endpoints refused for setup"
 }
+# insert_buffer appends a number to the names that it is given
+set added [lmap inst [$block getInsts] {expr {[string match eco_hold_* [$inst getName]] ? $inst : [continue]}}]
 puts "eco: [llength $added] hold cells inserted"
 foreach pin [dict keys $refused] {
   puts "eco: hold left at $pin, hold [format %.1f [pin_slack [get_pins $pin] min]] setup [format %.1f [pin_slack [get_pins $pin] max]] ps"
@@ -102,8 +101,8 @@ foreach pin [dict keys $refused] {
 report_corner_slack
 
 # the edited and new nets routed again, with only the new cells moved
-foreach name $added {
-  foreach iterm [[$block findInst $name] getITerms] {
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       lappend edited $net
