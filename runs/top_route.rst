@@ -43,11 +43,10 @@ session of its own) does the rest:
    registers are all early gets buffers ahead of it, and a branch with a
    late register loses delay buffers of its own chain. The stop taps follow,
    against the stops' insertion from their views.
-2. LVT cells of failing setup paths are swapped to SLVT.
-3. Hold cells (``HB1xp67`` to ``HB4xp67``, chosen by the shortfall) go ahead
+2. Hold cells (``HB1xp67`` to ``HB4xp67``, chosen by the shortfall) go ahead
    of every endpoint short of 5 ps of hold, each kept only where setup still
    holds at the endpoint.
-4. The edited nets get new guides by an incremental global route, and every
+3. The edited nets get new guides by an incremental global route, and every
    net is routed again in detail on its guides.
 
 Route stage
@@ -94,4 +93,6 @@ round reached no violations in 20 iterations (35 minutes at 8 threads), but
 without naming them. To save one routing pass, the clock balance and the
 timing repair now share one round and one routing, and a net left without a
 wire is made dirty, given a guide and routed again; the hold cells are then
-chosen on clock nets whose new parts carry no parasitics yet.
+chosen on clock nets whose new parts carry no parasitics yet. A first
+attempt also swapped LVT cells of failing setup paths to SLVT, and crashed in
+``swapMaster``: the top's database holds only the LVT and RVT cells.

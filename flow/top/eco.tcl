@@ -46,7 +46,8 @@ proc pin_slack {pin side} {
   return $slack
 }
 
-# hold cells at the failing endpoints
+# hold cells at the failing endpoints, in the functional mode and on the
+# reset pins in shift
 # Each endpoint short of the margin at either corner gets one more delay cell
 # ahead of its pin in a round, the least whose delay at SS covers the
 # shortfall, and keeps it only where setup still holds there.
@@ -59,9 +60,12 @@ proc hold_cell {shortfall} {
   return $cell
 }
 
+add_shift_reset_hold
+report_corner_slack
+
 set refused {}
 set serial 0
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
   set endpoints {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
     set pin [get_full_name [get_property $path_end endpoint]]

@@ -302,3 +302,22 @@ proc balance_taps {delay_buffer steps} {
   }
   return $edited
 }
+
+# The shift mode's hold on the reset pins, for the hold repair. The functional
+# constraints exclude hold on them, since the pins are asynchronous there; in
+# shift the tester drives them with the other ports, 0 ps after the mean clock
+# arrival (constraints/ers_top_shift.sdc), and test_mode, which the flow leaves
+# free, bypasses the synchronizers. Only the minimum delay is replaced: the
+# maximum keeps its bound from the clock edge.
+proc add_shift_reset_hold {} {
+  foreach {port clock} {ring_rst_n ring_clk fabric_rst_n fabric_clk} {
+    unset_path_exceptions -hold -from [get_ports $port]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+    set worst [lindex [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1] 0]
+    if {$worst eq ""} {
+      error "no hold path from $port"
+    }
+    puts [format "eco: shift hold from %s: %.1f ps at %s" $port [get_property $worst slack] \
+      [get_full_name [get_property $worst endpoint]]]
+  }
+}
