@@ -43,9 +43,17 @@ Closed:
 - Python reference model with 52 passing tests, and the vectors it writes.
 - RTL of both levels at full size, `COMBINE_DEPTH` 28.
 - Testbench: all 12 runs pass on the RTL of both levels under `signoff`;
-  mutants 26 of 30 at each level (control draw 17 of 20 at the top, 18 of
-  20 at the tile); line coverage 100% and branch coverage 98.6% at both
-  levels; `FIGURE stop_gbps` 135.73 Gb/s. Coverage and mutants run in CI.
+  mutants 26 of 30 at the top (control draw 17 of 20); line coverage 100%
+  and branch coverage 98.6% at both levels; `FIGURE stop_gbps` 135.73 Gb/s.
+  The tile also has a testbench of its own (`tb/ers_stop_tb.sv`, one run for
+  each of the straps 0, 3, 4 and 7), which drives configuration, unicasts,
+  broadcasts and the token through both ring ports. With both testbenches
+  the tile caught 29 of 30 mutants (control draw 19 of 20) on a loaded
+  machine. The survivor changes only the direction of a flit from stop 4 to
+  itself, which is dropped in either direction, but its proof of
+  equivalence ran past its time. `signoff` counts only the top's
+  testbench at a release, and by it alone the same run read 25 of 30.
+  Coverage and mutants run in CI.
 - Four-state reset check in Icarus (`scripts/check_xprop.sh`), scan shift
   through every chain (`scripts/scan_shift.py`), flat timing
   (`scripts/flat_timing.py`) and the layout check (`scripts/check_layout.py`),
@@ -109,7 +117,7 @@ figures from the run named in the last column.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | the self-checking top-level testbench and its cluster, mesh and configuration models |
+| `tb/` | the self-checking top-level testbench with its cluster, mesh and configuration models, and the tile's own testbench |
 | `ref/` | the Python reference model and the generator of `tests/cases/*.hex` |
 | `model/` | the Rumur protocol models (`make model`, outside CI) |
 | `constraints/` | SDC by level and mode, in ps and fF |
