@@ -680,8 +680,11 @@ under Protocol models below, and their findings are listed in Eremurus-RS
 design review, Protocol models.
 
 The top testbench is self-checking and is written from this specification
-and the interface manual. The tile is tested where it stands, in the top.
-The runs take under 40 s together.
+and the interface manual. The tile is tested where it stands, in the top,
+and by a testbench of its own, which drives configuration, unicasts,
+broadcasts and the token through both of its ring ports, so that the east
+port's configuration path, which the top never uses, is reached too. The
+runs of both take under 40 s together.
 
 .. list-table::
    :header-rows: 1
