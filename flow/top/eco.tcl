@@ -10,6 +10,7 @@ foreach corner $::env(TIMING_CORNERS) {
   read_liberty -corner $corner $::env(STOP_LIB_$corner)
 }
 read_db $::env(RESULTS)/5_route.odb
+read_slvt_cells
 foreach pass {constraints loads} {
   foreach corner $::env(TIMING_CORNERS) {
     read_spef -corner $corner $::env(RESULTS)/5_route.spef
@@ -37,6 +38,9 @@ lappend edited {*}[balance_taps $delay_buffer $::env(BALANCE_STEPS)]
 puts "eco: after the clock balance"
 report_corner_slack
 report_stop_balance [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+
+swap_for_setup 20
+report_corner_slack
 
 proc pin_slack {pin side} {
   set slack [get_property $pin slack_$side]

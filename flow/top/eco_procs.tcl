@@ -321,3 +321,65 @@ proc add_shift_reset_hold {} {
       [get_full_name [get_property $worst endpoint]]]
   }
 }
+
+# SLVT cells for the setup swaps, which the top's database has not held
+# before: their LEF joins the database, and their Liberty each corner.
+proc read_slvt_cells {} {
+  global platform_dir
+  read_lef $platform_dir/lef/asap7sc7p5t_28_[vt_suffix SLVT]_1x_220121a.lef
+  foreach corner $::env(TIMING_CORNERS) {
+    foreach lib [liberty_files $corner SLVT] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc faster_flavour {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base] || [string match ICG* $master] || [string match HB* $master]} {
+    return {}
+  }
+  return [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+}
+
+# clock tree cells keep their Vt, so that the balance holds
+proc drives_clock {cell} {
+  foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# LVT and RVT cells of the failing setup paths swapped to SLVT. Every Vt of a cell
+# has the same footprint and pins, so a swap needs no new routing. A swap
+# moves the paths found before it, so each round takes the names first.
+proc swap_for_setup {rounds} {
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell]} {
+          lappend names [get_full_name $cell]
+        }
+      }
+    }
+    set changed 0
+    foreach name [lsort -unique $names] {
+      set cell [get_cells $name]
+      set faster [faster_flavour [get_property $cell ref_name]]
+      if {[llength $faster] && ![drives_clock $cell]} {
+        replace_cell $cell $faster
+        incr changed
+      }
+    }
+    incr swaps $changed
+    if {!$changed} break
+  }
+  puts "eco: $swaps cells swapped to SLVT for setup"
+}

@@ -5,6 +5,12 @@ source $::env(FLOW_DIR)/top/reports.tcl
 source $::env(FLOW_DIR)/top/trunk.tcl
 
 read_cell_libraries $::env(TIMING_CORNERS)
+# the ECO's SLVT swaps
+foreach corner $::env(TIMING_CORNERS) {
+  foreach lib [liberty_files $corner SLVT] {
+    read_liberty -corner $corner $lib
+  }
+}
 foreach corner $::env(TIMING_CORNERS) {
   read_liberty -corner $corner $::env(STOP_LIB_$corner)
 }
