@@ -88,7 +88,7 @@ TOP_ENV = FLOW_DIR=$(FLOW_DIR) RESULTS=$(TOP_DIR) DESIGN=$(TOP_DESIGN) SDC=$(TOP
 TOP_COMMON_TCL = $(FLOW_DIR)/common/platform.tcl $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/checks.tcl
 TOP_STAGE_TCL = $(TOP_COMMON_TCL) $(FLOW_DIR)/top/constraints.tcl $(FLOW_DIR)/top/regions.tcl $(FLOW_DIR)/top/reports.tcl
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-final top-gds top-ir-maps top-clean print-%
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-final top-gds top-picture top-ir-maps top-clean print-%
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
@@ -231,6 +231,13 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final_gds.inputs
 	$(call run,$(TOP_DIR)/6_final_gds.log,env FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) $(FLOW_DIR)/top/gds.py \
 	  $(TOP_DIR)/6_final.def $(TOP_DESIGN) $(TOP_STOP_LEF) $(TOP_STOP_GDS) $@)
 	@tail -n 1 $(TOP_DIR)/6_final_gds.log
+
+# picture of the routed top, M1 to M7
+TOP_PICTURE_WIDTH = 2400
+top-picture: $(TOP_DIR)/6_final.png
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.gds $(FLOW_DIR)/stop/picture.py
+	$(call run,$(TOP_DIR)/6_final_png.log,klayout -zz -r $(FLOW_DIR)/stop/picture.py \
+	  -rd layout=$(TOP_DIR)/6_final.gds -rd image=$@ -rd width=$(TOP_PICTURE_WIDTH) -rd layers=19,20,30,40,50,60,70)
 
 # drop maps of both rails from a sign-off run's ir check, into the documents
 # (make top-ir-maps TOP_IR_RUN=build/signoff/NAME)

@@ -49,7 +49,7 @@ flat_timing() {
 step stop-gds make -C flow stop-gds stop-picture NUM_THREADS="$JOBS"
 step stop-views make -C flow stop-views NUM_THREADS="$JOBS"
 step stop-signoff signoff_level ers_stop
-step top-gds make -C flow top-gds NUM_THREADS="$JOBS"
+step top-gds make -C flow top-gds top-picture NUM_THREADS="$JOBS"
 step top-signoff signoff_level ers_top
 
 # the project's own checks
