@@ -55,20 +55,24 @@ proc pin_slack {pin side} {
 # Each endpoint short of the margin at either corner gets one more delay cell
 # ahead of its pin in a round, the least whose delay at SS covers the
 # shortfall, and keeps it only where setup still holds there.
-proc hold_cell {shortfall} {
+proc hold_cell {shortfall largest} {
+  set index 0
   foreach {cell delay} $::env(ECO_HOLD_CELLS) {
-    if {$delay >= $shortfall} {
-      return $cell
-    }
+    if {$delay >= $shortfall || $index >= $largest} break
+    incr index
   }
-  return $cell
+  return $index
 }
 
 add_shift_reset_hold
 report_corner_slack
 
+# A cell that costs an endpoint its setup is taken out again, and the
+# endpoint tries the next smaller cell in the following round.
+set largest {}
 set refused {}
 set serial 0
+set last [expr {[llength $::env(ECO_HOLD_CELLS)] / 2 - 1}]
 for {set round 1} {$round <= 10} {incr round} {
   set endpoints {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
@@ -79,23 +83,31 @@ for {set round 1} {$round <= 10} {incr round} {
   }
   if {![dict size $endpoints]} break
   set inserted 0
+  set chosen {}
   dict for {pin shortfall} $endpoints {
     set sta_pin [get_pins $pin]
     set net [get_full_name [get_nets -of_objects $sta_pin]]
     set box [[sta::sta_to_db_pin $sta_pin] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set index [hold_cell $shortfall [expr {[dict exists $largest $pin] ? [dict get $largest $pin] : $last}]]
+    dict set chosen $pin $index
     set name eco_hold_[incr serial]
-    insert_buffer -buffer_cell [hold_cell $shortfall] -net $net -load_pins [list $sta_pin] -location [list $x $y] \
-      -buffer_name $name -net_name ${name}_net
+    insert_buffer -buffer_cell [lindex $::env(ECO_HOLD_CELLS) [expr {2 * $index}]] -net $net -load_pins [list $sta_pin] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
     incr inserted
   }
   foreach pin [dict keys $endpoints] {
     if {[pin_slack [get_pins $pin] max] < 0} {
       set buffer [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
       set buffer [$buffer getInst]
-      dict set refused $pin 1
       splice_out $buffer
+      set index [dict get $chosen $pin]
+      if {$index == 0} {
+        dict set refused $pin 1
+      } else {
+        dict set largest $pin [expr {$index - 1}]
+      }
     }
   }
   puts "eco: hold round $round, $inserted cells inserted, [dict size $refused] endpoints refused for setup"

@@ -307,18 +307,26 @@ proc balance_taps {delay_buffer steps} {
 # constraints exclude hold on them, since the pins are asynchronous there; in
 # shift the tester drives them with the other ports, 0 ps after the mean clock
 # arrival (constraints/ers_top_shift.sdc), and test_mode, which the flow leaves
-# free, bypasses the synchronizers. Only the minimum delay is replaced: the
-# maximum keeps its bound from the clock edge.
+# free, bypasses the synchronizers. An input delay has one reference pin for
+# both limits, so the maximum now counts from that pin too, and its bound
+# moves out by the pin's latest arrival.
 proc add_shift_reset_hold {} {
   foreach {port clock} {ring_rst_n ring_clk fabric_rst_n fabric_clk} {
-    unset_path_exceptions -hold -from [get_ports $port]
+    set reference [lindex [at_mean_arrival $clock] end]
+    set latest 0.0
+    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise] $clock] {
+      set latest [expr {max($latest, [sta::time_sta_ui $time])}]
+    }
+    set bound [expr {[get_property [get_clocks $clock] period] + 1.05 * $latest}]
+    unset_path_exceptions -from [get_ports $port]
     set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+    set_max_delay $bound -ignore_clock_latency -from [get_ports $port]
     set worst [lindex [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1] 0]
     if {$worst eq ""} {
       error "no hold path from $port"
     }
-    puts [format "eco: shift hold from %s: %.1f ps at %s" $port [get_property $worst slack] \
-      [get_full_name [get_property $worst endpoint]]]
+    puts [format "eco: shift hold from %s: %.1f ps at %s, maximum delay %.1f ps" $port [get_property $worst slack] \
+      [get_full_name [get_property $worst endpoint]] $bound]
   }
 }
 
