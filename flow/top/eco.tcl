@@ -67,6 +67,26 @@ proc hold_cell {shortfall largest} {
 add_shift_reset_hold
 report_corner_slack
 
+# A stop's input pin loads a hold cell with up to 8 fF, which made the
+# smallest cost 80 ps of setup there, so the cell goes ahead of the buffer
+# that drives the pin alone.
+proc hold_target {pin} {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {![[[$db_pin getInst] getMaster] isBlock]} {
+    return $pin
+  }
+  set net [$db_pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+    return $pin
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    return $pin
+  }
+  return [get_pins [$inst getName]/A]
+}
+
 # A cell that costs an endpoint its setup is taken out again, and the
 # endpoint tries the next smaller cell in the following round.
 set largest {}
@@ -84,8 +104,10 @@ for {set round 1} {$round <= 10} {incr round} {
   if {![dict size $endpoints]} break
   set inserted 0
   set chosen {}
+  set targets {}
   dict for {pin shortfall} $endpoints {
-    set sta_pin [get_pins $pin]
+    set sta_pin [hold_target [get_pins $pin]]
+    dict set targets $pin $sta_pin
     set net [get_full_name [get_nets -of_objects $sta_pin]]
     set box [[sta::sta_to_db_pin $sta_pin] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -99,7 +121,7 @@ for {set round 1} {$round <= 10} {incr round} {
   }
   foreach pin [dict keys $endpoints] {
     if {[pin_slack [get_pins $pin] max] < 0} {
-      set buffer [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+      set buffer [[[sta::sta_to_db_pin [dict get $targets $pin]] getNet] getFirstOutput]
       set buffer [$buffer getInst]
       splice_out $buffer
       set index [dict get $chosen $pin]
