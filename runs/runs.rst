@@ -131,9 +131,22 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,903
+   * - stop-route-5
+     - 212b71c
+     - ers_stop
+     - final, ECO, GDS, views, sign-off (commit 6a5f3a1)
+     - +5.2 (ECO; -13.3 before)
+     - 0
+     - +6.2 SS, +4.9 FF (ECO; -4.4, -1.4 before)
+     - 0
+     - 0
+     - 5,903
 
 The protocol model runs are recorded in ``runs/models.rst``, the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``, and the tile's
 clock tree, routing and ECO in ``runs/stop_cts.rst`` and
 ``runs/stop_route.rst``. The tile's rows from stop-route-1 on give timing on
 the SPEF extracted by the flow; stop-route-2 was stopped at global route.
+stop-route-5 rebuilt the tile from a clean build folder with the tile flow
+of stop-route-4, whose views are since written with the clock propagated
+(commit 2d0f10a), and came out with the same cells and figures.

@@ -43,10 +43,14 @@ session of its own) does the rest:
    registers are all early gets buffers ahead of it, and a branch with a
    late register loses delay buffers of its own chain. The stop taps follow,
    against the stops' insertion from their views.
-2. Hold cells (``HB1xp67`` to ``HB4xp67``, chosen by the shortfall) go ahead
-   of every endpoint short of 5 ps of hold, each kept only where setup still
-   holds at the endpoint.
-3. The edited nets get new guides by an incremental global route, and every
+2. LVT and RVT cells of the failing setup paths are swapped to SLVT, clock
+   tree cells aside. The SLVT LEF is read into the database for it.
+3. Hold cells (``HB1xp67`` to ``HB4xp67``, chosen by the shortfall) go ahead
+   of every endpoint short of 5 ps of hold, in the functional mode and, on
+   the reset pins, in shift. A cell that costs its endpoint setup is taken
+   out, and the endpoint tries the next smaller cell in the next round. At a
+   stop's input pin the cell goes ahead of the buffer that drives the pin.
+4. The edited nets get new guides by an incremental global route, and every
    net is routed again in detail on its guides.
 
 Route stage
@@ -95,4 +99,5 @@ timing repair now share one round and one routing, and a net left without a
 wire is made dirty, given a guide and routed again; the hold cells are then
 chosen on clock nets whose new parts carry no parasitics yet. A first
 attempt also swapped LVT cells of failing setup paths to SLVT, and crashed in
-``swapMaster``: the top's database holds only the LVT and RVT cells.
+``swapMaster``: the top's database held only the LVT and RVT cells, so the
+ECO now reads the SLVT LEF into it first.
