@@ -28,6 +28,7 @@ report_stop_balance [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst get
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin $::env(ECO_HOLD_MARGIN)
+start_route_edits
 
 # clock trees and stop taps balanced again on the extracted wires
 # The new buffers' nets carry no parasitics until the next extraction, which

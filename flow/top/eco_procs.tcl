@@ -56,13 +56,19 @@ proc place_new_cells {pattern} {
 # over the old wires stopped on a pin without an access point (DRT-1231)
 # beside a new cell, on a net that was not touched, and once that net's wire
 # was taken off too it ended with 3,992 violations after 64 iterations.
-proc route_edits {edited pattern drc_report} {
-  set block [ord::get_db_block]
+# The incremental global route starts ahead of the first edit: a net that
+# was made before it, and whose cells the legalizer then left in place, got
+# no guide and no wire (722 nets of the clock balance).
+proc start_route_edits {} {
   set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
   foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
+}
+
+proc route_edits {edited pattern drc_report} {
+  set block [ord::get_db_block]
   place_new_cells $pattern
   foreach net [lsort -unique $edited] {
     if {[$net getWire] ne "NULL"} {
