@@ -21,14 +21,16 @@ drop maps.
 
 The tile is built from a clean checkout by make to GDS, with its clock tree,
 scan chains, routing, ECO stage and hand-off views, and its whole `signoff`
-run gives SIGNOFF PASS (figures below). The top is built through scan
-stitching and clock trees; its routing, GDS and sign-off were not finished
-in this state of the repository, so the block as a whole is not signed off.
+run gives SIGNOFF PASS (figures below). The top is built from the tile's
+views through placement, scan stitching, clock trees and routing (global
+route without overflow, detailed route without violations). Its ECO on the
+extracted wires (clock balance, SLVT swaps, hold cells) has not yet written
+a database, so the top has no final database, GDS, IR drop or `signoff`
+run in this state of the repository, and the block as a whole is not
+signed off.
 
-A trial of `make test` in a clean clone of commit 597fb46, with an empty
-HOME, passed 16 of its 17 steps; the tile's function step read 25 of 30
-mutants on a machine loaded with other runs, and 26 of 30 (a pass) when run
-again alone on the same clone.
+A trial of `make test` in a clean clone of commit 10955d2, with an empty
+HOME, passed all 17 steps in 55 minutes.
 
 The RTL is frozen at commit 0d6c14e (`COMBINE_DEPTH` 28): nothing under
 `rtl/` has changed since, and a later change needs a reason from a report,
@@ -48,12 +50,10 @@ Closed:
   The tile also has a testbench of its own (`tb/ers_stop_tb.sv`, one run for
   each of the straps 0, 3, 4 and 7), which drives configuration, unicasts,
   broadcasts and the token through both ring ports. With both testbenches
-  the tile caught 29 of 30 mutants (control draw 19 of 20) on a loaded
-  machine. The survivor changes only the direction of a flit from stop 4 to
-  itself, which is dropped in either direction, but its proof of
-  equivalence ran past its time. `signoff` counts only the top's
-  testbench at a release, and by it alone the same run read 25 of 30.
-  Coverage and mutants run in CI.
+  the tile catches 29 of 30 mutants (control draw 19 of 20) in its sign-off
+  run and in the CI trial. The survivor changes only the direction of a
+  flit from stop 4 to itself, which is dropped in either direction, but its
+  proof of equivalence ran past its time. Coverage and mutants run in CI.
 - Four-state reset check in Icarus (`scripts/check_xprop.sh`), scan shift
   through every chain (`scripts/scan_shift.py`), flat timing
   (`scripts/flat_timing.py`) and the layout check (`scripts/check_layout.py`),
@@ -62,21 +62,31 @@ Closed:
   location and clock leaf, routing on M1 to M5 with no violations, an ECO
   stage of threshold swaps on the extracted paths, GDS, LEF and one Liberty
   view a corner written in a session of its own with the clock propagated.
+  The scan shift check passes on its final netlist (8,802 scan flops) and
+  the layout check on its final database.
+- Top through routing: scan chains through the eight tiles with lockup
+  latches and the fabric chain, the ring trunk and the fabric tree balanced
+  on a global route, and routing on M2 to M7 (`runs/top_route.rst`).
 
 Open:
 
-- The top's routing, final power grid with the bump sources, GDS, IR drop
-  and sign-off (`make -C flow top-route top-final top-gds`; the stages exist,
-  and their state is in `runs/top_cts.rst`).
-- Flat timing across both levels and the top's scan shift on a final top
-  netlist: the checks exist and have run on the top's clock-tree database
-  only (`doc/checks.rst`).
-- Both levels catch exactly 26 of 30 mutants, the bar. The survivors left
-  change only timing or are unreachable from the top (configuration through
-  the tile's east port), so no short test reaches them. With no margin, a
-  proof of equivalence that runs past its minute counts its mutant as a
-  survivor: one CI trial on a machine loaded with other runs read 25 of 30
-  at the tile.
+- The top's ECO, final database, GDS, IR drop and sign-off (`make -C flow
+  top-gds`, then `make signoff`). The ECO's last run met hold at both
+  corners and left SS setup at -10.2 ps in its own timing, but its routing
+  left 722 nets of the clock balance without wires, because the incremental
+  global route started after they were made. The start is moved ahead of the
+  first edit (a test chain then got its guides); the whole ECO has not run
+  again. State and figures are in `runs/top_route.rst`.
+- Flat timing across both levels, the top's scan shift and the layout check
+  on a final top: the checks exist and ran on the previous flow's top build
+  (`doc/checks.rst`), whose misses (cluster reply hold into the stops, the
+  ring reset's hold in shift, link skew at five stops at SS) the ECO now
+  works on.
+- The top's own testbench catches 26 of 30 mutants, exactly the bar, and
+  the tile's passes only with its own testbench: by the top's testbench
+  alone, which is what a release counts, the tile reads 25 of 30 (83.3%).
+  Configuration through the tile's east port is reached only by the tile's
+  own testbench, since the top never sends it there.
 - The workload balances its directions by a fixed SNOOP direction per stop;
   traffic that frees unequal numbers of slots per direction cannot keep the
   ring full, because the cluster port's one edge register serves both
@@ -87,22 +97,27 @@ Open:
 - The tile signs off with 2.9 ps of setup and 0.9 ps of hold slack at SS,
   less than the 4 to 6 ps by which hold inside a block can read worse in flat
   timing, which has not run on a routed top.
+- The top's ECO chooses its hold cells before the new clock buffers' nets
+  carry parasitics, and the flow times the shift mode only on the reset
+  pins; both are judged only by a sign-off run on the final top, which is
+  still to come.
 
 ## Targets and results
 
-Tile figures come from the `signoff` run of commit 597fb46 on the tile built
-by the flow of commit ef6c610 (run stop-route-4 of `runs/runs.rst`); top
-figures from the run named in the last column.
+Tile figures come from the `signoff` run of commit 6a5f3a1 on the tile built
+by the flow of commit 212b71c (run stop-route-5 of `runs/runs.rst`, the
+same cells and figures as stop-route-4 and its sign-off of commit 597fb46);
+top figures from the run named in the last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | ring clock, tile | 0.943 ns at SS, every mode and corner | setup +2.9 ps at SS, +109 ps at TT, +125 ps at FF; hold +0.9 ps at SS, +4.5 ps at TT, +2.2 ps at FF (func and shift alike) | tile sign-off |
 | ring and fabric clocks, top | 0.943 and 0.833 ns, no worse than -47 and -42 ps at placement | placed: ring -0.9 ps, fabric +150.0 ps; 25,943 own cells, no overflow in a trial global route | top placement on the routed tile's views, flow of commit b105816 with the working-tree changes of `runs/top_cts.rst` |
 | tile cells | 28,000 planned (limit 56,000) | 26,864 synthesized, 32,734 placed (with clock tree, hold and repair cells) | tile sign-off |
-| top own cells | 16,000 planned (limit 32,000) | 18,895 synthesized, 25,781 placed | top-place, commit bc1acb1 |
+| top own cells | 16,000 planned (limit 32,000) | 18,895 synthesized, 25,943 placed, 32,686 after routing (with scan, clock trees and repair) | top placement and route stage of the flow of commit bc41319 |
 | tile outline | about 1.5:1 at 52% | 121.284 x 81.000 um (2,246 sites, 300 rows), 1.497:1, 52.3% at floorplan, 60.5% routed | tile sign-off |
 | channels | at most 12 um | 10.044 um vertical, 11.88 um horizontal | top-place |
-| SLVT share | at most 32% of cells | tile 6.7% (2,201 of 32,734 cells) | `scripts/check_layout.py` on stop-route-4 |
+| SLVT share | at most 32% of cells | tile 6.7% (2,201 of 32,734 cells) | `scripts/check_layout.py` on stop-route-4 and stop-route-5 |
 | tile port skew | within 5% of the period (47 ps) of the mean | 38.8 ps at SS | tile sign-off |
 | data rate per stop direction | 135.6 Gb/s | 135.73 Gb/s (lowest of sixteen) | `workload` run, commit 45a2f80 |
 | stop crossing | at most 3 cycles | 2 cycles by design (`stream` run) | bench |
@@ -110,7 +125,8 @@ figures from the run named in the last column.
 | tile power at TT | | 11.29 mW on the workload | tile sign-off |
 | static IR drop, tile | 0.5% per rail (its share of 3% at 1.25x) | VDD 0.28%, VSS 0.29% | tile sign-off |
 | static IR drop, top | 1.9% per rail | not run | |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (26 checks passed, 8 not applicable); top not run | |
+| top timing after routing | 0.943 and 0.833 ns at SS and FF, hold at both | route stage (global-route parasitics): SS setup -51.3 ps, hold repaired in the ECO; ECO on the extracted wires, its own timing before routing: SS setup -38.1 to -10.2 ps, hold -61.1 (SS) and -38.6 (FF) to +5.0 ps at both | top route stage and ECO, commit bc41319 (the ECO's routing then failed, see Open) |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks passed, 7 not applicable); top not run | tile sign-off |
 
 ## Layout of the repository
 
