@@ -101,3 +101,64 @@ chosen on clock nets whose new parts carry no parasitics yet. A first
 attempt also swapped LVT cells of failing setup paths to SLVT, and crashed in
 ``swapMaster``: the top's database held only the LVT and RVT cells, so the
 ECO now reads the SLVT LEF into it first.
+
+Rebuild with the tile of stop-route-5
+-------------------------------------
+
+The whole top was rebuilt from a clean build folder on the tile's new views
+(flow of commit 7d00ba8 through the route stage). Placement repeated the
+earlier figures (25,943 cells, ring -0.9 ps, fabric +150.0 ps), and the
+route stage gave:
+
+::
+
+    global route: no overflow
+    cells: 32686 of the top's own, 5439 um2, 20.9% of the free rows
+    SS: setup wns -51.3 tns -369.1, hold wns -68.8 tns -13831.2 ps
+    FF: setup wns 144.2 tns 0.0, hold wns -49.0 tns -28833.8 ps
+    detailed route: 0 violations
+
+Three ECO runs followed on its extracted wires. Their analysis up to the
+routing is the same in all three:
+
+::
+
+    eco: before
+    SS: setup wns -38.1 tns -381.9, hold wns -61.1 tns -21308.6 ps
+    FF: setup wns 157.9 tns 0.0, hold wns -38.6 tns -18637.4 ps
+    clock balance: 470 delay buffers added, 6 removed, 115 registers left late by a buffer or more
+    eco: 14 cells swapped to SLVT for setup
+    SS: setup wns -10.2 tns -40.0, hold wns -20.1 tns -2187.0 ps
+    eco: shift hold from ring_rst_n: -69.6 ps at u_ring_reset_sync.u_sync.stage[0]$_DFF_P_/D
+
+=======================================  ==================  ==================
+extracted, before the ECO's routing      before the ECO      after the analysis
+=======================================  ==================  ==================
+ring_clk at SS, top registers            643.3 to 857.3 ps   672.4 to 762.5 ps
+ring_clk at FF, top registers            414.3 to 481.6 ps   365.7 to 465.8 ps
+fabric_clk at SS                         477.9 to 527.7 ps   509.3 to 527.8 ps
+stops' registers from the mean, SS       +37.9 ps            -3.8 ps
+setup at SS                              -38.1 ps            -10.2 ps
+hold at SS / FF                          -61.1 / -38.6 ps    +5.0 / +5.0 ps
+=======================================  ==================  ==================
+
+- The first run refused hold cells at 18 cluster reply inputs of the stops
+  (``u_stop4/cl_rep_tid[1]`` left at -12.9 ps at FF), whose setup had 35 to
+  58 ps. A stop's input pin loads the hold cell with up to 8 fF, and even
+  ``HB1xp67`` then took 82 ps at SS. The cell now goes ahead of the buffer
+  that drives the pin alone, and an endpoint whose cell costs it setup tries
+  the next smaller cell; the third run inserted 2,541 cells and refused
+  none. The first run also moved the reset pins' maximum delay to count
+  from the reference register along with the shift mode's minimum (setup
+  -386.9 ps in its own report); the bound now moves out by that register's
+  latest arrival.
+- The third run routed every net again on its guides, 37,109 of them, and
+  reached no violations in 21 iterations (48 minutes at 8 threads, with CI
+  running beside it), but 722 nets of the clock balance had no wire, such
+  as ``ring_clk_eco_7_0_clock``. Making them dirty and routing again did
+  not help, and the run was stopped. They had no guide: the incremental
+  global route had started only after the balance made them, and the
+  legalizer left their cells in place, so nothing marked them. The start
+  now comes ahead of the first edit; on the route stage's database a chain
+  of two delay buffers made after it got 9 and 5 guide boxes. The whole
+  ECO has not run again to its end in this state of the repository.
