@@ -260,7 +260,10 @@ Scan shift of both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tile's final passed alone, with seven chains of 1,101 flops and one of
-1,095. On the top every chain passed both the walk and the simulation, and
+1,095. It passed again (8,802 of 8,802 scan flops, 17 items) on the tile
+rebuilt from a clean build folder with the flow of commit 212b71c (run
+stop-route-5), whose layout check passed too (SLVT 6.7%, 60.1% of the core,
+1.497:1). On the top every chain passed both the walk and the simulation, and
 all 78,389 scan flops were shifted. Each ring chain threads the
 same-numbered chain of all eight tiles, each behind a lockup latch on
 ``ring_clk``.
