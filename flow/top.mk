@@ -77,8 +77,8 @@ TOP_ROUTE_END_ITERATION = 64
 TOP_DESIGN_RULE_MARGIN = 20
 
 # final, and the GDS with the routed stop's own
-# RVT fillers too, for the implant beside the RVT hold cells
-TOP_FILL_CELLS = $(foreach vt,L R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+# RVT and SLVT fillers too, for the implants beside the RVT hold cells and the ECO's SLVT swaps
+TOP_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TOP_STOP_GDS = $(TOP_STOP_VIEWS)/6_final.gds
 
 TOP_ENV = FLOW_DIR=$(FLOW_DIR) RESULTS=$(TOP_DIR) DESIGN=$(TOP_DESIGN) SDC=$(TOP_SDC) \
