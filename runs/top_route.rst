@@ -160,5 +160,10 @@ hold at SS / FF                          -61.1 / -38.6 ps    +5.0 / +5.0 ps
   global route had started only after the balance made them, and the
   legalizer left their cells in place, so nothing marked them. The start
   now comes ahead of the first edit; on the route stage's database a chain
-  of two delay buffers made after it got 9 and 5 guide boxes. The whole
-  ECO has not run again to its end in this state of the repository.
+  of two delay buffers made after it got 9 and 5 guide boxes.
+- The fourth run (the ECO of commit 380d11c) made the same edits and routed
+  37,082 nets again on their guides: no violations after 21 iterations
+  (38 minutes at 10 threads), and every net wired, so no second routing was
+  needed. The final stage then stopped at fill with ``[ERROR DPL-0050] No
+  fillers found for SLVTN``: the SLVT swaps need SLVT fillers, which the
+  final's filler list now holds.
