@@ -167,3 +167,23 @@ hold at SS / FF                          -61.1 / -38.6 ps    +5.0 / +5.0 ps
   needed. The final stage then stopped at fill with ``[ERROR DPL-0050] No
   fillers found for SLVTN``: the SLVT swaps need SLVT fillers, which the
   final's filler list now holds.
+
+Final
+-----
+
+With the SLVT fillers the final stage and the GDS ran in five minutes:
+
+::
+
+    cells: 35685 of the top's own, 5638 um2, 21.6% of the free rows
+    SS: setup wns -23.6 tns -128.4, hold wns -18.7 tns -438.3 ps
+    FF: setup wns 153.1 tns 0.0, hold wns -10.1 tns -601.6 ps
+    ring_clk SS: 7171 top registers, mean 705.5 min 653.8 max 772.0 ps; stops -4.1 ps from the top's mean
+    ring_clk FF: 7171 top registers, mean 440.2 min 382.0 max 456.3 ps; stops +2.1 ps from the top's mean
+    fabric_clk SS: 866 registers, mean 524.2 min 509.6 max 535.1 ps
+    6_final.gds: 1180490 instances in ers_top, 8 of ers_stop
+
+Hold reads 24 ps (SS) and 15 ps (FF) worse than the ECO's own timing,
+which chose its cells before the nets of the 470 new delay buffers carried
+parasitics, and setup 13 ps worse. The next ECO round is to choose hold on
+a fresh extraction of the ECO's own routing.

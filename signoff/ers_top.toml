@@ -37,12 +37,6 @@ from = ["ring_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each synchronized in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["ring_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers during shift, so the pins drive the reset pipelines directly"
-
 # the stop tile, hardened once and placed eight times
 [[macro]]
 name = "ers_stop"

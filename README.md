@@ -23,11 +23,13 @@ The tile is built from a clean checkout by make to GDS, with its clock tree,
 scan chains, routing, ECO stage and hand-off views, and its whole `signoff`
 run gives SIGNOFF PASS (figures below). The top is built from the tile's
 views through placement, scan stitching, clock trees, routing (global route
-without overflow, detailed route without violations) and an ECO on the
+without overflow, detailed route without violations), an ECO on the
 extracted wires (clock balance, SLVT swaps and hold cells, routed again
-with no violations). Its final stage, GDS, IR drop and `signoff` run were
-not reached in this state of the repository, so the block as a whole is
-not signed off.
+with no violations), its final stage and GDS. Its final timing misses
+setup at SS by 23.6 ps and hold by 18.7 ps at SS and 10.1 ps at FF (the
+flow's own report on extracted parasitics), and its `signoff` run was
+started but had not ended when this state was committed, so the block as
+a whole is not signed off.
 
 A trial of `make test` in a clean clone of commit 10955d2, with an empty
 HOME, passed all 17 steps in 55 minutes.
@@ -70,13 +72,16 @@ Closed:
 
 Open:
 
-- The top's final database, GDS, IR drop and sign-off (`make -C flow
-  top-gds`, then `make signoff`). The ECO met hold at both corners in its
-  own timing and left SS setup at -10.2 ps, timed before the new clock
-  buffers' nets had parasitics. Its routing reached no violations with
-  every net wired; the final stage then stopped at fill for want of SLVT
-  fillers, which its list now holds, and has not run again to its end.
-  State and figures are in `runs/top_route.rst`.
+- The top's timing, IR drop and sign-off. The final stage (flow of commit
+  84430bb) gives SS setup -23.6 ps (TNS -128.4 ps), hold -18.7 ps at SS and
+  -10.1 ps at FF (TNS -438.3 and -601.6 ps) on extracted parasitics, with
+  35,685 cells of the top's own. The ECO had read hold at +5.0 ps at both
+  corners before its new clock buffers' nets carried parasitics. The first
+  sign-off groups to end failed `structure` (listed in `signoff/pending`)
+  and `crossings`, whose shift-mode entry matched nothing since the command
+  does not search the shift mode; that entry is removed and the check was
+  run again. The remaining groups, the IR maps and the routed picture were
+  not reached. State and figures are in `runs/top_route.rst`.
 - Flat timing across both levels, the top's scan shift and the layout check
   on a final top: the checks exist and ran on the previous flow's top build
   (`doc/checks.rst`), whose misses (cluster reply hold into the stops, the
@@ -125,7 +130,7 @@ top figures from the run named in the last column.
 | tile power at TT | | 11.29 mW on the workload | tile sign-off |
 | static IR drop, tile | 0.5% per rail (its share of 3% at 1.25x) | VDD 0.28%, VSS 0.29% | tile sign-off |
 | static IR drop, top | 1.9% per rail | not run | |
-| top timing after routing | 0.943 and 0.833 ns at SS and FF, hold at both | route stage (global-route parasitics): SS setup -51.3 ps, hold repaired in the ECO; ECO on the extracted wires, its own timing before routing: SS setup -38.1 to -10.2 ps, hold -61.1 (SS) and -38.6 (FF) to +5.0 ps at both | top route stage and ECO, commit 380d11c |
+| top timing after routing | 0.943 and 0.833 ns at SS and FF, hold at both | route stage (global-route parasitics): SS setup -51.3 ps; ECO, its own timing before its routing: SS setup -38.1 to -10.2 ps, hold -61.1 (SS) and -38.6 (FF) to +5.0 ps; final on extracted parasitics: SS setup -23.6 ps, hold -18.7 ps (SS) and -10.1 ps (FF), FF setup +153.1 ps | top route stage, ECO and final of the flow of commit 84430bb |
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks passed, 7 not applicable); top not run | tile sign-off |
 
 ## Layout of the repository
