@@ -76,12 +76,19 @@ Open:
   84430bb) gives SS setup -23.6 ps (TNS -128.4 ps), hold -18.7 ps at SS and
   -10.1 ps at FF (TNS -438.3 and -601.6 ps) on extracted parasitics, with
   35,685 cells of the top's own. The ECO had read hold at +5.0 ps at both
-  corners before its new clock buffers' nets carried parasitics. The first
-  sign-off groups to end failed `structure` (listed in `signoff/pending`)
-  and `crossings`, whose shift-mode entry matched nothing since the command
-  does not search the shift mode; that entry is removed and the check was
-  run again. The remaining groups, the IR maps and the routed picture were
-  not reached. State and figures are in `runs/top_route.rst`.
+  corners before its new clock buffers' nets carried parasitics. A
+  `signoff` run of the top's layout and timing groups (`ers_top_timing`)
+  passed size, placement, macros, parasitics and corners, and failed
+  `structure` (nine unread mesh inputs), `slack` (setup -27.6 ps at SS in
+  func; hold -18.7 ps at SS and -10.1 ps at FF, in func and shift alike)
+  and `electrical` (one pin 4 ps over the slew limit), each listed with its
+  figure in `signoff/pending`. The ring reset's hold in shift no longer
+  shows among the misses. `crossings` failed on a shift-mode entry that
+  matched nothing, since the command does not search that mode; with the
+  entry removed it passed (run `top_crossings`). The run's other groups,
+  the power and IR run, the IR maps and the routed picture had not ended
+  when this state was committed. State and figures are in
+  `runs/top_route.rst`.
 - Flat timing across both levels, the top's scan shift and the layout check
   on a final top: the checks exist and ran on the previous flow's top build
   (`doc/checks.rst`), whose misses (cluster reply hold into the stops, the
