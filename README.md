@@ -78,7 +78,7 @@ Open:
   35,685 cells of the top's own. The ECO had read hold at +5.0 ps at both
   corners before its new clock buffers' nets carried parasitics. A
   `signoff` run of the top's layout and timing groups (`ers_top_timing`)
-  passed size, placement, macros, parasitics and corners, and failed
+  passed size, placement, macros, parasitics, corners and routing, and failed
   `structure` (nine unread mesh inputs), `slack` (setup -27.6 ps at SS in
   func; hold -18.7 ps at SS and -10.1 ps at FF, in func and shift alike)
   and `electrical` (one pin 4 ps over the slew limit), each listed with its
