@@ -88,7 +88,7 @@ TOP_ENV = FLOW_DIR=$(FLOW_DIR) RESULTS=$(TOP_DIR) DESIGN=$(TOP_DESIGN) SDC=$(TOP
 TOP_COMMON_TCL = $(FLOW_DIR)/common/platform.tcl $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/checks.tcl
 TOP_STAGE_TCL = $(TOP_COMMON_TCL) $(FLOW_DIR)/top/constraints.tcl $(FLOW_DIR)/top/regions.tcl $(FLOW_DIR)/top/reports.tcl
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-final top-gds top-picture top-ir-maps top-clean print-%
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-repair top-final top-gds top-picture top-ir-maps top-clean print-%
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
@@ -98,6 +98,7 @@ top-scan: $(TOP_DIR)/3_scan.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-eco: $(TOP_DIR)/5_3_eco.odb
+top-repair: $(TOP_DIR)/5_4_repair.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
@@ -213,10 +214,28 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.inputs
 	$(call run,$(TOP_DIR)/5_3_eco.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(OPENROAD) $(FLOW_DIR)/top/eco.tcl)
 	@grep -E "^(eco|clock balance|stop_clock_tap|ring_clk|fabric_clk|SS: |FF: |detailed route)" $(TOP_DIR)/5_3_eco.log
 
+# repair on the extracted wires of the ECO's routing: delay buffers moved
+# ahead of clock gates whose enable misses setup (at most this many a gate),
+# a buffer at the driver of each net within the margin (%) of the slew limit,
+# SLVT swaps and hold cells as in the ECO, and the design routed again
+TOP_REPAIR_GATE_DELAYS = 2
+TOP_REPAIR_SLEW_MARGIN = 10
+TOP_REPAIR_ENV = REPAIR_GATE_DELAYS=$(TOP_REPAIR_GATE_DELAYS) REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN)
+$(TOP_DIR)/5_4_repair.inputs: $(TOP_DIR)/5_3_eco.odb FORCE
+	$(call stamp,$@,$(TOP_DIR)/5_3_eco.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/extract.tcl $(FLOW_DIR)/top/repair.tcl \
+	  $(FLOW_DIR)/top/repair_procs.tcl $(FLOW_DIR)/top/eco_procs.tcl $(FLOW_DIR)/top/trunk.tcl $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) \
+	  $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_REPAIR_ENV))
+
+$(TOP_DIR)/5_4_repair.odb: $(TOP_DIR)/5_4_repair.inputs
+	$(call run,$(TOP_DIR)/5_3_eco_extract.log,env $(TOP_ENV) STAGE=5_3_eco $(OPENROAD) $(FLOW_DIR)/top/extract.tcl)
+	$(call run,$(TOP_DIR)/5_4_repair.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_REPAIR_ENV) \
+	  $(OPENROAD) $(FLOW_DIR)/top/repair.tcl)
+	@grep -E "^(repair|eco|SS: |FF: |detailed route)" $(TOP_DIR)/5_4_repair.log
+
 # fill, final database, DEF and netlist, with timing on extracted parasitics
 TOP_FINAL_ENV = TIMING_CORNERS='$(TOP_TIMING_CORNERS)' FILL_CELLS='$(TOP_FILL_CELLS)'
-$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/5_3_eco.odb FORCE
-	$(call stamp,$@,$(TOP_DIR)/5_3_eco.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/final.tcl $(FLOW_DIR)/top/trunk.tcl \
+$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/5_4_repair.odb FORCE
+	$(call stamp,$@,$(TOP_DIR)/5_4_repair.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/final.tcl $(FLOW_DIR)/top/trunk.tcl \
 	  $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_FINAL_ENV))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.inputs
@@ -232,12 +251,13 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final_gds.inputs
 	  $(TOP_DIR)/6_final.def $(TOP_DESIGN) $(TOP_STOP_LEF) $(TOP_STOP_GDS) $@)
 	@tail -n 1 $(TOP_DIR)/6_final_gds.log
 
-# picture of the routed top, M1 to M7
+# picture of the routed top, M2 to M7: at this scale the rows' M1 rails fill
+# every pixel and hide the rest
 TOP_PICTURE_WIDTH = 2400
 top-picture: $(TOP_DIR)/6_final.png
 $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.gds $(FLOW_DIR)/stop/picture.py
 	$(call run,$(TOP_DIR)/6_final_png.log,klayout -zz -r $(FLOW_DIR)/stop/picture.py \
-	  -rd layout=$(TOP_DIR)/6_final.gds -rd image=$@ -rd width=$(TOP_PICTURE_WIDTH) -rd layers=19,20,30,40,50,60,70)
+	  -rd layout=$(TOP_DIR)/6_final.gds -rd image=$@ -rd width=$(TOP_PICTURE_WIDTH) -rd layers=20,30,40,50,60,70)
 
 # drop maps of both rails from a sign-off run's ir check, into the documents
 # (make top-ir-maps TOP_IR_RUN=build/signoff/NAME)

@@ -30,6 +30,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, open while the ring clock is low, which launch each stop's scan input half a cycle late for the stop's deeper clock tree"
 
+# the bridge stamps src and tid of every flit from the mesh
+[[allow]]
+what = "unread_input"
+names = ["mesh_in_flit[144]", "mesh_in_flit[145]", "mesh_in_flit[146]", "mesh_in_flit[147]", "mesh_in_flit[148]",
+  "mesh_in_flit[149]", "mesh_in_flit[150]", "mesh_in_flit[151]", "mesh_in_flit[152]"]
+reason = "the bridge writes 8 into src and zero into tid of every flit from the mesh, so the mesh's bits [152:144] are not read (Eremurus-RS interface, Mesh link)"
+
 # both reset pins are asynchronous to their clocks and enter a two-stage synchronizer
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,76 @@
+# Repair on the extracted wires of the ECO's routing. The ECO chose its hold
+# cells while its new clock-balance nets had no parasitics yet, and those
+# nets came out of extraction later than it read them; here every clock net
+# has its extracted wire. Clock gates whose enable misses setup take delay
+# buffers from under them, nets near the slew limit get a buffer at their
+# driver, setup paths swap to SLVT, and hold cells go in as in the ECO. Only
+# the edited nets get new guides; every net is then routed again in detail.
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/top/constraints.tcl
+source $::env(FLOW_DIR)/top/eco_procs.tcl
+source $::env(FLOW_DIR)/top/repair_procs.tcl
+source $::env(FLOW_DIR)/top/reports.tcl
+source $::env(FLOW_DIR)/top/trunk.tcl
+
+read_cell_libraries $::env(TIMING_CORNERS)
+# the ECO's SLVT cells, whose LEF the database holds
+foreach corner $::env(TIMING_CORNERS) {
+  foreach lib [liberty_files $corner SLVT] {
+    read_liberty -corner $corner $lib
+  }
+}
+foreach corner $::env(TIMING_CORNERS) {
+  read_liberty -corner $corner $::env(STOP_LIB_$corner)
+}
+read_db $::env(RESULTS)/5_3_eco.odb
+foreach pass {constraints loads} {
+  foreach corner $::env(TIMING_CORNERS) {
+    read_spef -corner $corner $::env(RESULTS)/5_3_eco.spef
+  }
+  if {$pass eq "constraints"} {
+    set ::clock_tree_built 1
+    read_flow_constraints
+  }
+}
+report_reference_pins
+puts "repair: before"
+report_corner_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set block [ord::get_db_block]
+start_route_edits
+
+set delay_buffer [[ord::get_db] findMaster BUFx[lindex $::env(TREE_BUFFER_SIZES) 0]_ASAP7_75t_$primary_suffix]
+set edited {}
+set serial 0
+foreach gate [failing_gate_enables] {
+  lappend edited {*}[hoist_gate_delays $gate $::env(REPAIR_GATE_DELAYS) $delay_buffer ring_clk_repair_[incr serial]]
+}
+puts "repair: after the clock gates"
+report_corner_slack
+
+lappend edited {*}[repair_slew $::env(REPAIR_SLEW_MARGIN) repair_slew]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+swap_for_setup 20
+report_corner_slack
+
+add_shift_reset_hold
+set added [repair_hold $::env(ECO_HOLD_MARGIN) 10 repair_hold]
+report_corner_slack
+
+foreach inst [concat $added [lmap inst [$block getInsts] {expr {[string match repair_slew_* [$inst getName]] ? $inst : [continue]}}]] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend edited $net
+    }
+  }
+}
+route_edits [lsort -unique $edited] {^(ring_clk_repair|repair_hold|repair_slew)_} $::env(RESULTS)/5_4_repair_drc.rpt
+check_placement -verbose
+global_connect
+check_supply_pins
+
+write_db $::env(RESULTS)/5_4_repair.odb

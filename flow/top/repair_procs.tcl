@@ -1,0 +1,140 @@
+# procedures of the repair on the ECO's extracted wires
+
+# the fewest delay buffers on the way from a clock net down to any register
+# under it, or empty with no register below; the clock tree's dummy loads
+# (inverters) are no registers
+proc fewest_delays {net} {
+  lassign [tree_loads $net] buffers sinks
+  set fewest ""
+  foreach entry $buffers {
+    lassign $entry input output
+    set below [fewest_delays $output]
+    if {$below eq ""} continue
+    if {[is_delay_buffer [$input getInst]]} {
+      incr below
+    }
+    set fewest [expr {$fewest eq "" ? $below : min($fewest, $below)}]
+  }
+  foreach sink $sinks {
+    if {![string match INV* [[[$sink getInst] getMaster] getName]]} {
+      set fewest 0
+    }
+  }
+  return $fewest
+}
+
+# The first count delay buffers on every way down from a net taken out, top
+# first. Returns the nets that were edited.
+proc take_delays {net count} {
+  if {$count <= 0} {
+    return {}
+  }
+  set edited {}
+  lassign [tree_loads $net] buffers sinks
+  foreach entry $buffers {
+    lassign $entry input output
+    set inst [$input getInst]
+    if {[is_delay_buffer $inst]} {
+      lappend edited {*}[take_delays $output [expr {$count - 1}]]
+      lappend edited [splice_out $inst]
+    } else {
+      lappend edited {*}[take_delays $output $count]
+    }
+  }
+  return $edited
+}
+
+# A clock gate is clocked ahead of its registers by the whole depth of its own
+# tree, so an enable that comes from an input port, whose budget counts from
+# the registers' mean arrival, has that much less time. Delay buffers under
+# such a gate move up ahead of its clock pin: as many as every way down to its
+# registers holds, and at most count. The registers keep their arrival to
+# within the delay of the moved buffers' loads, and the gate's enable gains the
+# delay of the buffers moved. Returns the edited nets.
+proc hoist_gate_delays {gate count master prefix} {
+  set output [[$gate findITerm GCLK] getNet]
+  set fewest [fewest_delays $output]
+  if {$fewest eq ""} {
+    set fewest 0
+  }
+  set moved [expr {min($count, $fewest)}]
+  puts "repair: [$gate getName] has $fewest delay buffers on each way down, $moved moved ahead of it"
+  if {$moved == 0} {
+    return {}
+  }
+  set clock_pin [$gate findITerm CLK]
+  set edited [list [$clock_pin getNet]]
+  lappend edited {*}[take_delays $output $moved]
+  delay_pins [list $clock_pin] $moved $master $prefix
+  return $edited
+}
+
+# the clock gates whose enable misses setup, by instance
+proc failing_gate_enables {} {
+  set gates {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    if {$pin eq "NULL"} continue
+    set inst [$pin getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$pin getMTerm] getName] eq "ENA"} {
+      lappend gates $inst
+    }
+  }
+  return [lsort -unique $gates]
+}
+
+# Pins whose slew comes within margin percent of the limit at any corner. The
+# limit is the kit's default transition, which the design limit tightens for
+# the count alone.
+proc slew_pins {margin} {
+  set limit [expr {320.0 * (1.0 - $margin / 100.0)}]
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  set failed [catch {report_check_types -max_slew -violators} message]
+  set report [sta::redirect_string_end]
+  set_max_transition 320 [current_design]
+  if {$failed} {
+    error $message
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "slew report line not read: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Each net with such a pin gets a buffer beside its driver, which then drives
+# the net's wire to every load. Returns the edited nets; the buffers' names
+# start with the prefix.
+proc repair_slew {margin prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+  set edited {}
+  set serial 0
+  set nets {}
+  foreach pin [slew_pins $margin] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "SIGNAL"} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  dict for {name net} $nets {
+    set driver [[sta::sta_to_db_net $net] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set buffer ${prefix}_[incr serial]
+    lappend edited [sta::sta_to_db_net $net]
+    insert_buffer -buffer_cell $master -net $name -load_pins $loads -location [list $x $y] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    puts "repair: $name buffered at its driver [[$driver getInst] getName], [llength $loads] loads"
+  }
+  return $edited
+}
