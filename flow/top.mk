@@ -253,11 +253,13 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final_gds.inputs
 
 # picture of the routed top, M2 to M7: at this scale the rows' M1 rails fill
 # every pixel and hide the rest
+# The layer list is a variable, since a comma in call's argument would end it.
 TOP_PICTURE_WIDTH = 2400
+TOP_PICTURE_LAYERS = 20,30,40,50,60,70
 top-picture: $(TOP_DIR)/6_final.png
 $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.gds $(FLOW_DIR)/stop/picture.py
 	$(call run,$(TOP_DIR)/6_final_png.log,klayout -zz -r $(FLOW_DIR)/stop/picture.py \
-	  -rd layout=$(TOP_DIR)/6_final.gds -rd image=$@ -rd width=$(TOP_PICTURE_WIDTH) -rd layers=20,30,40,50,60,70)
+	  -rd layout=$(TOP_DIR)/6_final.gds -rd image=$@ -rd width=$(TOP_PICTURE_WIDTH) -rd layers=$(TOP_PICTURE_LAYERS))
 
 # drop maps of both rails from a sign-off run's ir check, into the documents
 # (make top-ir-maps TOP_IR_RUN=build/signoff/NAME)
