@@ -248,13 +248,12 @@ case                    edit                                               fails
 Results
 -------
 
-The top's figures come from the top build of the previous flow, before
-commit 2d10a1e (``build/top_prev0721``, final database, netlist and SPEF
-written at 07:25). It was built against the tile's final of 05:09 from the
-flow of commit ef6c610 (``build/ers_stop``), whose netlist, SPEF and timing
-views these runs read, and the views match the ones recorded in the top's
-``6_final.inputs``. The scan shift check is that of commit f6fa08e, and
-flat timing that of commit 081c6c5.
+The top's figures come from the top built by the flow of commit 5c428fd
+(final database, netlist and SPEF of 20:15 to 20:19, after the repair
+stage), against the tile of run stop-route-5 (flow of commit 212b71c),
+whose netlist, SPEF and timing views these runs read. The checks are those
+of commit 5c428fd. The figures of earlier top builds stand in the history
+of this file.
 
 Scan shift of both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,8 +262,8 @@ The tile's final passed alone, with seven chains of 1,101 flops and one of
 1,095. It passed again (8,802 of 8,802 scan flops, 17 items) on the tile
 rebuilt from a clean build folder with the flow of commit 212b71c (run
 stop-route-5), whose layout check passed too (SLVT 6.7%, 60.1% of the core,
-1.497:1). On the top every chain passed both the walk and the simulation, and
-all 78,389 scan flops were shifted. Each ring chain threads the
+1.497:1). On the top of commit 5c428fd every chain passed both the walk and the
+simulation (19 items), and all 78,389 scan flops were shifted. Each ring chain threads the
 same-numbered chain of all eight tiles, each behind a lockup latch on
 ``ring_clk``.
 
@@ -305,26 +304,26 @@ Worst slack in ps. The flow's figures are the last lines of each level's
      - flow, top
      - flow, tile
    * - SS func
-     - -87.4 / -57.1
-     - -62.2 / -60.7
+     - -25.6 / -15.1
+     - -4.3 / 1.8
      - 2.9 / 0.9
-     - -61.9 / -59.9
+     - -0.8 / 1.8
      - 5.2 / 6.2
    * - FF func
-     - 154.7 / -27.8
-     - 168.1 / -25.1
+     - 174.1 / -4.4
+     - 172.3 / -4.3
      - 125.3 / 2.2
-     - 168.3 / -25.6
+     - 169.9 / -4.3
      - 120.9 / 4.9
    * - SS shift
-     - 4,634.7 / -159.3
-     - 4,634.7 / -183.8
+     - 4,636.5 / -11.3
+     - 4,636.5 / 1.8
      - 4,579.8 / 8.3
      - not reported
      - not reported
    * - FF shift
-     - 4,750.5 / -74.0
-     - 4,750.5 / -90.2
+     - 4,731.0 / -4.4
+     - 4,731.0 / -4.3
      - 4,654.0 / 4.8
      - not reported
      - not reported
@@ -332,75 +331,39 @@ Worst slack in ps. The flow's figures are the last lines of each level's
 Every driver with a load was annotated in every session, the tile's SPEF
 read under each of the eight instances, and every register was clocked
 (78,389 flat, 7,981 in the top alone, 8,802 in the tile). In ``func`` the
-tile alone gives the figures of its sign-off.
+tile alone gives the figures of its sign-off. The flat session's port delays
+count from a register clocked at 706.4 ps at SS, the top's own from one at
+706.0 ps, so the reference no longer moves the top's port paths.
 
-The worst paths are misses of the top build, not of the check:
+The flat session finds misses that neither level shows alone:
 
-- Setup at SS in ``func``, flat: ``mesh_in_flit[13]`` into the bridge's mesh
-  buffer. The top's port delays count from a register clocked 27.0 ps later
-  in the flat session (711.2 against 684.2 ps, 11.8 ps at FF), which costs
-  the input paths that much against the top alone, whose worst path is the
-  tile's ``cl_inj_ready`` out to ``cl7_inj_ready``. That path reads -38.6 ps
-  in the flat session.
-- Hold in ``func``: the cluster's reply inputs (``cl7_rep_tid``) into stop 7's
-  combine table, -57.1 ps at SS and -27.8 ps at FF flat, and alike in the
-  top alone and in the flow's report.
-- Hold in ``shift``: ``ring_rst_n`` into the first stage of the ring reset
-  synchronizer, -159.3 ps at SS flat and -183.8 ps in the top alone. The
-  functional constraints exclude hold on that pin, and the shift
-  constraints do not. The stage's ``D`` is not used while ``scan_en`` is
-  held, but its Liberty has a hold arc without a condition, so OpenSTA
-  times it.
+- Setup at SS in ``func``: the cluster reply inputs (``cl2_rep_tid[1]``)
+  through the top into the combine table's payload clock gates
+  (``u_stop2/combine_table.g_entry[20].payload_gate.gate/ENA``), -25.6 ps,
+  147 endpoints and -1,932.5 ps in all. The top with the tile's timing view
+  reads -4.3 ps at the tile's pins (15 endpoints), and the tile alone, with
+  its 420 ps budget at those pins, +2.9 ps.
+- Hold at SS: ``cl7_rep_data[24]`` into the table's entries
+  (``u_stop7/combine_table.entry_data[1624]``), -15.1 ps in ``func`` and
+  532 endpoints; in ``shift`` the worst is the stops' west outputs into the
+  top's link stages (``u_stop5/wb_out_flit[142]`` to
+  ``g_upper[5].u_cw_link.out_flit[142]``), -11.3 ps, where the top alone
+  reads +1.8 ps.
+- Hold at FF: that same link path, -4.4 ps flat (245 endpoints in
+  ``func``), against -4.3 ps at three endpoints of the bridge in the top
+  alone.
 
-Link skew failed at SS at five of the eight stops and passed at FF. In
-``shift`` the limit is 500 ps, and every stop passed.
+Why the tile's timing views give its cluster reply pins some 20 ps more
+setup and its link outputs more hold than the flat session reads has not
+been traced.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 8 56 18 18
-
-   * - stop
-     - worst register of the top at SS
-     - SS func
-     - FF func
-   * - 0
-     - ``g_lower[0].u_ccw_link.out_flit[66]``
-     - -51.2 FAIL
-     - -27.9
-   * - 1
-     - ``eb_in_flit[1102]`` (a link stage's flit register)
-     - +58.7 FAIL
-     - -18.4
-   * - 2
-     - ``g_lower[2].u_ccw_link.out_flit[142]``
-     - -33.6
-     - -22.7
-   * - 3
-     - ``u_bridge.u_cw_merge.u_arbiter.token_age[3]``
-     - -46.1
-     - -25.2
-   * - 4
-     - ``u_ring_reset_pipe.g_stop[4].leaf_rst_n``
-     - -49.5 FAIL
-     - -25.3
-   * - 5
-     - ``eb_in_flit[408]`` (a link stage's flit register)
-     - +35.3
-     - -23.6
-   * - 6
-     - ``g_upper[6].u_cw_link.in_credit``
-     - +47.8 FAIL
-     - -19.2
-   * - 7
-     - ``g_upper[6].u_cw_link.out_flit[84]``
-     - -50.0 FAIL
-     - -27.0
-
-Offsets are in ps from the mean of the stop's own registers, and the limit
-is 47.2 ps. The port registers of each tile lie within +38.9 ps (SS) and
-+31.4 ps (FF) of their tile's mean. The top's worst port register is the
-first stage of the ring reset synchronizer, +112.4 ps at SS and +34.2 ps at
-FF from the top's mean.
+Link skew passed at every stop in every run: at SS the worst register of
+the top beside a tile is +37.2 ps from that tile's mean (stop 6, the ring
+reset pipeline's leaf), and at FF -17.7 ps (stop 4), against 47.2 ps. The
+port registers of each tile lie within +38.9 ps (SS) and +31.4 ps (FF) of
+their tile's mean, and the top's worst port register is +26.5 ps at SS (the
+first stage of the ring reset synchronizer) and +26.9 ps at FF
+(``fbus_out[1]``) from the top's mean.
 
 Layout of both levels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -408,16 +371,17 @@ Layout of both levels
 =============  ===========================================  =======
 item           figures                                      verdict
 =============  ===========================================  =======
-slvt ers_top   0 of 35,904 cells                            PASS
+slvt ers_top   22 of 36,285 cells (0.1%)                    PASS
 channels       7 channels of 10.044 and 11.880 um           PASS
-utilization    21.7% of the rows outside the tiles, 5,661   figure
+utilization    21.7% of the rows outside the tiles, 5,668   figure
                um2 of cells
 slvt ers_stop  2,201 of 32,734 cells (6.7%)                 PASS
 utilization    60.1% of the tile's core, 5,868 um2          PASS
 aspect         121.284 x 81.000 um, 1.497:1                 PASS
 =============  ===========================================  =======
 
-The tile's rows come from its final of 05:09.
+The tile's rows come from its final of run stop-route-5, the top's from the
+final of the flow of commit 5c428fd.
 
 Faults of the checks
 ~~~~~~~~~~~~~~~~~~~~
@@ -459,10 +423,12 @@ layout, top                 4.8 s            0.66 GB
 layout, tile                2.7 s            0.29 GB
 ==========================  ===============  ===========  ======================
 
-Not run
-~~~~~~~
+Drop maps
+~~~~~~~~~
 
-The drop maps of the top (``scripts/ir_map.py``) have no input, because
-sign-off's power and IR checks of this build failed on the workload run
-noted above. Nothing here has run on the top built by the flow of commit
-2d10a1e or later.
+The drop maps of the top (``make -C flow top-ir-maps``, which runs
+``scripts/ir_map.py`` on sign-off's ``ir/NET.voltage.csv``) come from the
+sign-off run ``ers_top`` of the top of commit 5c428fd:
+``doc/images/ers_top_ir_VDD.png`` (worst 27.52 mV at 265.7 x 86.9 um) and
+``ers_top_ir_VSS.png`` (30.53 mV at 265.4 x 87.2 um), each against the
+1.9% limit (13.3 mV).

@@ -141,11 +141,32 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,903
+   * - top-route-1
+     - 84430bb
+     - ers_top
+     - final, ECO, GDS, sign-off (run ers_top_full0)
+     - -23.6 (final; -10.2 ECO)
+     - -128.4
+     - -18.7 SS, -10.1 FF
+     - 0
+     - 0
+     - 5,639
+   * - top-route-2
+     - 5c428fd
+     - ers_top
+     - final, ECO, repair, GDS, sign-off (run ers_top)
+     - -0.8 (final; +0.6 repair)
+     - -1.6
+     - +1.8 SS, -4.3 FF
+     - 0
+     - 0
+     - 5,667
 
-The protocol model runs are recorded in ``runs/models.rst``, the placement
-records in ``runs/stop_place.rst`` and ``runs/top_place.rst``, and the tile's
+The protocol model runs are recorded in ``runs/models.rst``; the placement
+records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's
 clock tree, routing and ECO in ``runs/stop_cts.rst`` and
-``runs/stop_route.rst``. The tile's rows from stop-route-1 on give timing on
+``runs/stop_route.rst``; and the top's routing, ECO, repair and sign-off in
+``runs/top_route.rst``, whose cell areas are the top's own cells. The tile's rows from stop-route-1 on give timing on
 the SPEF extracted by the flow; stop-route-2 was stopped at global route.
 stop-route-5 rebuilt the tile from a clean build folder with the tile flow
 of stop-route-4, whose views are since written with the clock propagated

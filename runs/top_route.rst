@@ -187,3 +187,108 @@ Hold reads 24 ps (SS) and 15 ps (FF) worse than the ECO's own timing,
 which chose its cells before the nets of the 470 new delay buffers carried
 parasitics, and setup 13 ps worse. The next ECO round is to choose hold on
 a fresh extraction of the ECO's own routing.
+
+Sign-off of that top
+--------------------
+
+A whole ``signoff`` run on that top (run ``ers_top_full0``, the final of
+the flow of commit 84430bb) took 87 minutes at six jobs, 86 of them in DRC
+and the mutants. It passed 25 checks: size, design, placement, equivalence,
+grid, parasitics, corners, crossings, bench, coverage, macros, LVS, power
+(134.03 mW), routing, RTL and gate-level simulation, exceptions, clocks,
+constraints, SDC, mutants, DRC, levels, goals and lock. It failed
+``structure`` (the nine mesh bits that the bridge stamps, which now stand
+under ``[[allow]]``), ``electrical`` (one pin at 0.324 ns against 0.32 ns),
+``slack`` (setup -27.6 ps, hold -18.7 ps at SS and -10.1 ps at FF),
+``ir`` (3.93% and 4.36%) and ``record`` (no row yet).
+
+Repair stage
+------------
+
+The repair stage (``flow/top/repair.tcl``, ``make -C flow top-repair``)
+extracts the ECO's routed database in a session of its own and repairs on
+those wires, where every clock net that the ECO made has its wire:
+
+1. The mesh port's clock gates missed setup at their enables by up to
+   23.6 ps. Their enables come from ``mesh_peer_up``, whose 500 ps input
+   delay counts from the registers' mean arrival, while each gate is
+   clocked ahead of its registers by the depth of its own tree (about
+   330 ps). Every way down from the five entry gates held three delay
+   buffers, and from the output gate one: the first two (one) of them on
+   each way down move ahead of the gate's clock pin, so the registers keep
+   their arrival and the enable gains about 50 ps (25 ps).
+2. Each net with a pin within 10% of the 320 ps slew limit gets a
+   ``BUFx4`` beside its driver, which then drives the net's wire: 23 nets,
+   most of them scan connections from a flop's ``QN`` across a tile.
+3. SLVT swaps on the failing setup paths, and hold cells as in the ECO,
+   whose hold loop both stages now share (``repair_hold``). The ECO run
+   again with the shared procedure gave the same figures.
+4. The edited nets get new guides, and every net is routed again in detail.
+
+::
+
+    repair: before
+    SS: setup wns -23.6 tns -128.4, hold wns -18.7 tns -438.3 ps
+    FF: setup wns 153.1 tns 0.0, hold wns -10.1 tns -601.6 ps
+    repair: after the clock gates
+    SS: setup wns -5.8 tns -9.3, hold wns -18.7 tns -438.3 ps
+    eco: 8 cells swapped to SLVT for setup
+    SS: setup wns 0.6 tns 0.0, hold wns -18.7 tns -438.3 ps
+    eco: shift hold from ring_rst_n: -17.9 ps at u_ring_reset_sync.u_sync.stage[0]$_DFF_P_/D
+    eco: 669 hold cells inserted
+    SS: setup wns 0.6 tns 0.0, hold wns 5.2 tns 0.0 ps
+    FF: setup wns 169.2 tns 0.0, hold wns 5.0 tns 0.0 ps
+    detailed route: 0 violations
+
+The detailed route reached no violations after 21 iterations, from 7,243
+after the first. The stage ran 45 minutes at 10 threads with its
+extraction, 37 of them in detailed route, beside the CI trial. The final
+stage then gave:
+
+::
+
+    cells: 36261 of the top's own, 5667 um2, 21.7% of the free rows
+    SS: setup wns -0.8 tns -1.6, hold wns 1.8 tns 0.0 ps
+    FF: setup wns 169.9 tns 0.0, hold wns -4.3 tns -6.9 ps
+    ring_clk SS: 7171 top registers, mean 706.3 min 654.3 max 772.0 ps; stops -4.8 ps from the top's mean
+    ring_clk FF: 7171 top registers, mean 440.5 min 382.2 max 457.2 ps; stops +1.8 ps from the top's mean
+    6_final.gds: 1182568 instances in ers_top, 8 of ers_stop
+
+The ECO's log of its second run lost its first part: a ``make top-ir-maps``
+started during that run found the final database out of date and began the
+ECO again in the same folder, and was stopped at once. The ECO's database
+was written by the first run alone.
+
+Sign-off of the repaired top
+----------------------------
+
+Run ``ers_top`` (``signoff run signoff/ers_top.toml --record``, eight jobs)
+on the top of the flow of commit 5c428fd:
+
+- Passed (25): lock, size, design, placement, equivalence, parasitics,
+  bench, corners, crossings, coverage, grid, macros, gate-level simulation,
+  power (134.16 mW on the workload), LVS, routing, RTL, exceptions, clocks,
+  constraints, SDC, mutants (26 of 30 by the top's testbench), DRC, levels
+  and goals. DRC ran on 221 of the die's 1,102 windows, which the command
+  draws, and left 125,557 markers in 17 rules that stock blocks break too
+  unjudged.
+- Open: ``slack``, setup -5.3 ps at SS in ``func`` (the cluster reply
+  inputs into the stops' pins, ``cl3_rep_valid`` to ``u_stop3``, 15 of
+  20,554 endpoints, 54.5 ps in all) and hold -4.3 ps at FF in ``func`` and
+  ``shift`` (``u_bridge.inbound_flit[35]`` to the scan input of
+  ``mesh_out_flit[35]``, 3 endpoints). TT and SS hold are met.
+- Failed: ``ir``, 3.93% on VDD (27.5 mV) and 4.36% on VSS (30.5 mV)
+  against 1.9%, worst at the lower edge of the horizontal channel;
+  ``structure`` and ``electrical`` failed only because the pending rows of
+  the nine mesh bits and the slew pin, which this run found passing, were
+  still listed when it started.
+- ``record`` wrote the run's 17 figures into ``runs/signoff.csv``.
+
+The drop map (``doc/images/ers_top_ir_VDD.png``) is 10 to 17 mV over the
+strips and the vertical channels and over 13.3 mV along the whole
+horizontal channel. Sign-off reads M6 to M9 at 0.38 to 0.401 ohm a square.
+The M8 and M9 grid is one strap pair to each 50 um bump pitch, 1.6 um wide,
+and the deck allows M8 and M9 2 um at most, so more pairs, not wider ones,
+lower it; and the M6 and M7 straps stop at the fabric bands on both sides of
+the horizontal channel, whose cells draw through the M6 pair on its centre
+line and through the M5 straps of the vertical channels.

@@ -13,9 +13,17 @@ the top (`ers_top`). The kit is ASAP7, and the ring clock is 1.06 GHz at SS,
 The picture shows the routed tile (`make -C flow stop-picture`, M1 to M5):
 the east-bound datapath in the north half, the west-bound one in the south
 half, and the combine table's M5 wiring between them.
-`doc/images/ers_top_placed.png` shows the placed top and
+
+![ers_top routed](doc/images/ers_top_routed.png)
+
+The routed top (`make -C flow top-picture`, M2 to M7, flow of commit
+5c428fd): the eight tiles in two rows of four, the horizontal channel with
+the link stages and the ring trunk between them, the vertical channels, the
+bridge and injector in the east end region, and the M6 and M7 straps over
+it all. `doc/images/ers_top_placed.png` shows the placed top,
 `doc/images/ers_stop_ir_VDD.png` and `ers_stop_ir_VSS.png` the tile's static
-drop maps.
+drop maps, and `doc/images/ers_top_ir_VDD.png` and `ers_top_ir_VSS.png` the
+top's.
 
 ## Status
 
@@ -24,15 +32,18 @@ scan chains, routing, ECO stage and hand-off views, and its whole `signoff`
 run gives SIGNOFF PASS (figures below). The top is built from the tile's
 views through placement, scan stitching, clock trees, routing (global route
 without overflow, detailed route without violations), an ECO on the
-extracted wires (clock balance, SLVT swaps and hold cells, routed again
-with no violations), its final stage and GDS. Its final timing misses
-setup at SS by 23.6 ps and hold by 18.7 ps at SS and 10.1 ps at FF (the
-flow's own report on extracted parasitics), and its `signoff` run was
-started but had not ended when this state was committed, so the block as
-a whole is not signed off.
+extracted wires (clock balance, SLVT swaps and hold cells), a repair stage
+on the ECO's own extracted wires (delay moved ahead of the mesh port's clock
+gates, slew buffers, SLVT swaps and hold cells), its final stage and GDS.
+Its whole `signoff` run (run `ers_top` on the top built by the flow of
+commit 5c428fd) passed 25 checks, DRC and LVS among them, and left setup
+(-5.3 ps at SS), hold (-4.3 ps at FF) and static IR drop (3.93% and 4.36%
+against 1.9%) open, so the block as a whole is not signed off
+(`runs/top_route.rst`).
 
-A trial of `make test` in a clean clone of commit 10955d2, with an empty
-HOME, passed all 17 steps in 55 minutes.
+A trial of `make test` in a clean clone of commit 5c428fd, with an empty
+HOME, passed all 17 steps in 55 minutes. Later commits change the top's
+picture rule, documents, pictures and the pending list.
 
 The RTL is frozen at commit 0d6c14e (`COMBINE_DEPTH` 28): nothing under
 `rtl/` has changed since, and a later change needs a reason from a report,
@@ -66,34 +77,40 @@ Closed:
   view a corner written in a session of its own with the clock propagated.
   The scan shift check passes on its final netlist (8,802 scan flops) and
   the layout check on its final database.
-- Top through routing: scan chains through the eight tiles with lockup
-  latches and the fabric chain, the ring trunk and the fabric tree balanced
-  on a global route, and routing on M2 to M7 (`runs/top_route.rst`).
+- Top to GDS: scan chains through the eight tiles with lockup latches and
+  the fabric chain, the ring trunk and the fabric tree, routing on M2 to M7,
+  the ECO and the repair stage (`runs/top_route.rst`). Its sign-off passes
+  size, placement, macros, grid, routing, DRC, LVS, parasitics, corners,
+  crossings, equivalence, gate-level simulation, power (134.2 mW on the
+  workload), bench, coverage and mutants, and structure and electrical
+  passed in a run of their own (`ers_top_pending`) once the two pending
+  rows that they had found passing were gone. The scan shift check
+  passes on its final netlist (nine chains, 9,648 to 9,700 flops on the
+  ring chains and 866 on the fabric chain), and the layout check on its
+  final database (channels 10.044 and 11.880 um).
 
 Open:
 
-- The top's timing, IR drop and sign-off. The final stage (flow of commit
-  84430bb) gives SS setup -23.6 ps (TNS -128.4 ps), hold -18.7 ps at SS and
-  -10.1 ps at FF (TNS -438.3 and -601.6 ps) on extracted parasitics, with
-  35,685 cells of the top's own. The ECO had read hold at +5.0 ps at both
-  corners before its new clock buffers' nets carried parasitics. A
-  `signoff` run of the top's layout and timing groups (`ers_top_timing`)
-  passed size, placement, macros, parasitics, corners and routing, and failed
-  `structure` (nine unread mesh inputs), `slack` (setup -27.6 ps at SS in
-  func; hold -18.7 ps at SS and -10.1 ps at FF, in func and shift alike)
-  and `electrical` (one pin 4 ps over the slew limit), each listed with its
-  figure in `signoff/pending`. The ring reset's hold in shift no longer
-  shows among the misses. `crossings` failed on a shift-mode entry that
-  matched nothing, since the command does not search that mode; with the
-  entry removed it passed (run `top_crossings`). The run's other groups,
-  the power and IR run, the IR maps and the routed picture had not ended
-  when this state was committed. State and figures are in
-  `runs/top_route.rst`.
-- Flat timing across both levels, the top's scan shift and the layout check
-  on a final top: the checks exist and ran on the previous flow's top build
-  (`doc/checks.rst`), whose misses (cluster reply hold into the stops, the
-  ring reset's hold in shift, link skew at five stops at SS) the ECO now
-  works on.
+- The top's setup and hold: -5.3 ps at SS from the cluster reply inputs to
+  the stops' pins (15 endpoints) and -4.3 ps at FF at three endpoints, the
+  worst the scan input of `mesh_out_flit[35]`, in `signoff/pending`.
+- The top's static IR drop: 3.93% on VDD and 4.36% on VSS against 1.9%
+  (`doc/images/ers_top_ir_VDD.png`, `ers_top_ir_VSS.png`), worst at the
+  lower edge of the horizontal channel. The M8 and M9 strap pairs stand one
+  pair to a 50 um bump pitch at 1.6 um, and the deck allows 2 um at most,
+  so the fix is more pairs rather than wider ones; the M6 and M7 straps
+  stop at the fabric bands on both sides of the horizontal channel, whose
+  cells draw through the M6 pair on its centre line and the M5 straps of
+  the vertical channels. A grid change rebuilds the top from its power grid
+  stage on.
+- Flat timing across both levels (`doc/checks.rst`) misses where each level
+  alone nearly meets: at SS in `func`, setup -25.6 ps from the cluster reply
+  inputs (`cl2_rep_tid[1]`) to the combine table's payload clock gates in
+  the stops (147 endpoints), and hold -15.1 ps from `cl7_rep_data[24]` into
+  the table's entries (532 endpoints); at FF, hold -4.4 ps from the stops'
+  west outputs into the link stages. The top with the tile's timing views
+  reads -4.3 ps of setup there. Why the views give the cluster reply pins
+  some 20 ps more than the flat session has not been traced.
 - The top's own testbench catches 26 of 30 mutants, exactly the bar, and
   the tile's passes only with its own testbench: by the top's testbench
   alone, which is what a release counts, the tile reads 25 of 30 (83.3%).
@@ -107,12 +124,11 @@ Open:
   ownership requests to the clusters' back-off, and a lost token is not
   detected (Eremurus-RS design review, CR-03 and CR-11).
 - The tile signs off with 2.9 ps of setup and 0.9 ps of hold slack at SS,
-  less than the 4 to 6 ps by which hold inside a block can read worse in flat
-  timing, which has not run on a routed top.
-- The top's ECO chooses its hold cells before the new clock buffers' nets
-  carry parasitics, and the flow times the shift mode only on the reset
-  pins; both are judged only by a sign-off run on the final top, which is
-  still to come.
+  and the flat session reads the tile's hold up to 15 ps worse at its
+  cluster reply pins.
+- The flow times the shift mode only on the reset pins; sign-off's run on
+  the final top found no other shift-mode miss beyond the three FF hold
+  endpoints, which miss in `func` too.
 
 ## Targets and results
 
@@ -126,19 +142,19 @@ top figures from the run named in the last column.
 | ring clock, tile | 0.943 ns at SS, every mode and corner | setup +2.9 ps at SS, +109 ps at TT, +125 ps at FF; hold +0.9 ps at SS, +4.5 ps at TT, +2.2 ps at FF (func and shift alike) | tile sign-off |
 | ring and fabric clocks, top | 0.943 and 0.833 ns, no worse than -47 and -42 ps at placement | placed: ring -0.9 ps, fabric +150.0 ps; 25,943 own cells, no overflow in a trial global route | top placement on the routed tile's views, flow of commit b105816 with the working-tree changes of `runs/top_cts.rst` |
 | tile cells | 28,000 planned (limit 56,000) | 26,864 synthesized, 32,734 placed (with clock tree, hold and repair cells) | tile sign-off |
-| top own cells | 16,000 planned (limit 32,000) | 18,895 synthesized, 25,943 placed, 32,686 after routing (with scan, clock trees and repair) | top placement and route stage of the flow of commit bc41319 |
+| top own cells | 16,000 planned (limit 32,000) | 18,887 synthesized (sign-off's count), 25,943 placed, 32,686 after routing, 36,261 final (with scan, clock trees, repair, hold and ECO cells) | top placement, route stage and final of the flow of commit 5c428fd; sign-off run `ers_top` |
 | tile outline | about 1.5:1 at 52% | 121.284 x 81.000 um (2,246 sites, 300 rows), 1.497:1, 52.3% at floorplan, 60.5% routed | tile sign-off |
-| channels | at most 12 um | 10.044 um vertical, 11.88 um horizontal | top-place |
-| SLVT share | at most 32% of cells | tile 6.7% (2,201 of 32,734 cells) | `scripts/check_layout.py` on stop-route-4 and stop-route-5 |
+| channels | at most 12 um | 10.044 um vertical, 11.88 um horizontal | `scripts/check_layout.py` on the top of commit 5c428fd |
+| SLVT share | at most 32% of cells | tile 6.7% (2,201 of 32,734 cells); top 0.1% (22 of 36,285) | `scripts/check_layout.py` on stop-route-5 and on the top of commit 5c428fd |
 | tile port skew | within 5% of the period (47 ps) of the mean | 38.8 ps at SS | tile sign-off |
 | data rate per stop direction | 135.6 Gb/s | 135.73 Gb/s (lowest of sixteen) | `workload` run, commit 45a2f80 |
 | stop crossing | at most 3 cycles | 2 cycles by design (`stream` run) | bench |
 | fabric bus latency | exactly 3 fabric cycles | 3, checked every cycle | `fabric_reset` and `workload` runs |
-| tile power at TT | | 11.29 mW on the workload | tile sign-off |
+| power at TT | | tile 11.29 mW, top 134.2 mW with the eight tiles, on the workload | tile sign-off; sign-off run `ers_top` |
 | static IR drop, tile | 0.5% per rail (its share of 3% at 1.25x) | VDD 0.28%, VSS 0.29% | tile sign-off |
-| static IR drop, top | 1.9% per rail | not run | |
-| top timing after routing | 0.943 and 0.833 ns at SS and FF, hold at both | route stage (global-route parasitics): SS setup -51.3 ps; ECO, its own timing before its routing: SS setup -38.1 to -10.2 ps, hold -61.1 (SS) and -38.6 (FF) to +5.0 ps; final on extracted parasitics: SS setup -23.6 ps, hold -18.7 ps (SS) and -10.1 ps (FF), FF setup +153.1 ps | top route stage, ECO and final of the flow of commit 84430bb |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks passed, 7 not applicable); top not run | tile sign-off |
+| static IR drop, top | 1.9% per rail | VDD 3.93% (27.5 mV), VSS 4.36% (30.5 mV), worst at the horizontal channel: open | sign-off run `ers_top`, top of commit 5c428fd |
+| top timing after routing | 0.943 and 0.833 ns at SS and FF, hold at both | final on extracted parasitics: SS setup -0.8 ps, hold +1.8 ps (SS) and -4.3 ps (FF), FF setup +169.9 ps; sign-off: setup -5.3 ps at SS, hold -4.3 ps at FF, TT met; flat across both levels: setup -25.6 ps and hold -15.1 ps at SS | repair stage and final of the flow of commit 5c428fd, sign-off run `ers_top`, `scripts/flat_timing.py` |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks passed, 7 not applicable); top SIGNOFF FAIL: 25 passed, setup and hold open, IR failed, and structure and electrical failed only on two pending rows that the run found passing (DRC on 221 of 1,102 windows, as the command draws them) | tile sign-off; sign-off run `ers_top`, top of commit 5c428fd |
 
 ## Layout of the repository
 
