@@ -292,3 +292,39 @@ and the deck allows M8 and M9 2 um at most, so more pairs, not wider ones,
 lower it; and the M6 and M7 straps stop at the fabric bands on both sides of
 the horizontal channel, whose cells draw through the M6 pair on its centre
 line and through the M5 straps of the vertical channels.
+
+Grid trial
+----------
+
+A trial on the working tree of commit 7f82d80, with the M8 and M9 strap
+pairs every 10 um in place of every 50 um (five pairs to each bump pitch,
+each still centred under its bump row or column, 1.6 um wide), rebuilt the
+top in a separate build folder from its power grid stage on. Placement came
+out as before (25,943 cells, ring -0.9 ps), since nothing below M8 changed.
+Its route stage's database was given to ``signoff run --only power,ir`` in
+a configuration of its own that differs from ``signoff/ers_top.toml`` only
+in that database:
+
+==========================  ====================  ====================
+static drop, workload        final of 5c428fd      trial, route stage
+==========================  ====================  ====================
+worst, VDD                   27.5 mV (3.93%)       22.4 mV (3.20%)
+worst, VSS                   30.5 mV (4.36%)       25.6 mV (3.66%)
+average, VDD                 11.8 mV               6.1 mV
+outside the band, VDD/VSS    18.5 / 18.2 mV        13.6 / 14.2 mV
+==========================  ====================  ====================
+
+The first column is the final top's own sign-off run (134.16 mW), the
+second the trial's route stage (133.02 mW), before its ECO and repair
+cells. The band from y 70 to 110 um holds the horizontal channel and the
+fabric bands beside it; the last row is the worst point outside it. The denser M8 and M9 halve the average drop and
+bring most of the strips and vertical channels within the 13.3 mV limit,
+their worst points to within 1 mV of it, but the horizontal channel and
+the tile rows beside it stay far over it, at the same place (265.6 x
+86.9 um, the lower fabric band's upper edge). There the drop is local: no M6 or M7
+strap crosses the fabric bands, so the channel's cells draw through the M6
+pair on its centre line and thin M5 straps, and the tiles' rows under the
+bands through the tiles' own M5 to the nearest M6 strap outside them. The
+trial was stopped after its route stage, and its flow change is not
+committed; the grid's next change has to reach into the channel and the
+bands as well.

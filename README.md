@@ -43,7 +43,8 @@ against 1.9%) open, so the block as a whole is not signed off
 
 A trial of `make test` in a clean clone of commit 5c428fd, with an empty
 HOME, passed all 17 steps in 55 minutes. Later commits change the top's
-picture rule, documents, pictures and the pending list.
+picture rule, documents, pictures, the pending list and the sign-off record
+(`runs/signoff.csv`).
 
 The RTL is frozen at commit 0d6c14e (`COMBINE_DEPTH` 28): nothing under
 `rtl/` has changed since, and a later change needs a reason from a report,
@@ -96,13 +97,14 @@ Open:
   worst the scan input of `mesh_out_flit[35]`, in `signoff/pending`.
 - The top's static IR drop: 3.93% on VDD and 4.36% on VSS against 1.9%
   (`doc/images/ers_top_ir_VDD.png`, `ers_top_ir_VSS.png`), worst at the
-  lower edge of the horizontal channel. The M8 and M9 strap pairs stand one
-  pair to a 50 um bump pitch at 1.6 um, and the deck allows 2 um at most,
-  so the fix is more pairs rather than wider ones; the M6 and M7 straps
-  stop at the fabric bands on both sides of the horizontal channel, whose
-  cells draw through the M6 pair on its centre line and the M5 straps of
-  the vertical channels. A grid change rebuilds the top from its power grid
-  stage on.
+  lower edge of the horizontal channel. A trial with M8 and M9 strap pairs
+  every 10 um in place of every 50 um (the deck allows them 2 um at most,
+  so more pairs rather than wider ones) halved the average drop and
+  brought most of the strips within the limit, but left the channel at
+  3.20% and 3.66%: no M6 or M7 strap crosses the fabric bands on either side of it,
+  so its cells draw through the M6 pair on its centre line and thin M5
+  straps (`runs/top_route.rst`, Grid trial). A grid change rebuilds the top
+  from its power grid stage on.
 - Flat timing across both levels (`doc/checks.rst`) misses where each level
   alone nearly meets: at SS in `func`, setup -25.6 ps from the cluster reply
   inputs (`cl2_rep_tid[1]`) to the combine table's payload clock gates in
