@@ -101,10 +101,10 @@ Open:
   every 10 um in place of every 50 um (the deck allows them 2 um at most,
   so more pairs rather than wider ones) halved the average drop and
   brought most of the strips within the limit, but left the channel at
-  3.20% and 3.66%: no M6 or M7 strap crosses the fabric bands on either side of it,
-  so its cells draw through the M6 pair on its centre line and thin M5
-  straps (`runs/top_route.rst`, Grid trial). A grid change rebuilds the top
-  from its power grid stage on.
+  3.20% and 3.66%: no M6 or M7 strap crosses the fabric bands on either
+  side of it, so its cells draw through the M6 pair on its centre line and
+  thin M5 straps (`runs/top_route.rst`, Grid trial). A grid change rebuilds
+  the top from its power grid stage on.
 - Flat timing across both levels (`doc/checks.rst`) misses where each level
   alone nearly meets: at SS in `func`, setup -25.6 ps from the cluster reply
   inputs (`cl2_rep_tid[1]`) to the combine table's payload clock gates in
@@ -128,9 +128,10 @@ Open:
 - The tile signs off with 2.9 ps of setup and 0.9 ps of hold slack at SS,
   and the flat session reads the tile's hold up to 15 ps worse at its
   cluster reply pins.
-- The flow times the shift mode only on the reset pins; sign-off's run on
-  the final top found no other shift-mode miss beyond the three FF hold
-  endpoints, which miss in `func` too.
+- The flow times the shift mode only on the reset pins. Sign-off's run on
+  the final top found no shift-mode miss beyond the three FF hold endpoints,
+  which miss in `func` too, but flat timing in `shift` reads hold -11.3 ps
+  at SS from the stops' west outputs into the link stages.
 
 ## Targets and results
 
