@@ -192,6 +192,6 @@ for the protocol models, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make stop-place`, `make top-place` | the flow of a level through placement |
 | `make -C flow stop-gds stop-views` | the tile to GDS and its hand-off views |
 | `make -C flow top-gds top-picture` | the top to GDS from the tile's views, through its ECO and repair stages, and its routed picture |
-| `make -C flow top-ir-maps TOP_IR_RUN=build/signoff/NAME` | the top's drop maps from a sign-off run's IR results, into `doc/images/` |
+| `make -C flow top-ir-maps` | the top's drop maps from the IR results of sign-off run `build/signoff/ers_top` (another run by `TOP_IR_RUN=` and its absolute path), into `doc/images/` |
 | `make model` | the protocol models |
 | `make vectors` | regenerates `tests/cases/*.hex` |
