@@ -262,7 +262,7 @@ $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.gds $(FLOW_DIR)/stop/picture.py
 	  -rd layout=$(TOP_DIR)/6_final.gds -rd image=$@ -rd width=$(TOP_PICTURE_WIDTH) -rd layers=$(TOP_PICTURE_LAYERS))
 
 # drop maps of both rails from a sign-off run's ir check, into the documents
-# (make top-ir-maps TOP_IR_RUN=build/signoff/NAME)
+# (make top-ir-maps TOP_IR_RUN=ABSOLUTE_PATH/build/signoff/NAME; relative paths count from flow/)
 TOP_IR_RUN ?= $(ROOT)/build/signoff/ers_top
 TOP_IR_SUPPLY = 0.7
 TOP_IR_LIMIT_PCT = 1.9
