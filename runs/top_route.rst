@@ -325,6 +325,18 @@ the tile rows beside it stay far over it, at the same place (265.6 x
 strap crosses the fabric bands, so the channel's cells draw through the M6
 pair on its centre line and thin M5 straps, and the tiles' rows under the
 bands through the tiles' own M5 to the nearest M6 strap outside them. The
-trial was stopped after its route stage, and its flow change is not
-committed; the grid's next change has to reach into the channel and the
-bands as well.
+trial was stopped after its route stage.
+
+A second trial added M7 straps across the fabric bands to the first one's
+change (the bands then keep only M6 free of straps, where the plan keeps
+both free), rebuilt in a folder of its own up to the route stage. Global
+route had no overflow, detailed route no violation, and setup at SS read
+-22.0 ps there (-51.3 ps on the grid of 5c428fd). The same power and IR
+run on its route stage's database (133.05 mW) read 3.02% on VDD (21.2 mV)
+and 3.51% on VSS (24.6 mV), still at 265.6 x 86.9 um, and 1,603 of its
+40,108 supply pins over 13.3 mV. Along the horizontal channel the worst of
+each 20 um is now 8 to 16 mV, and the misses are local: 18 to 21 mV at
+x 260 to 280 um and near x 380 um, where the ring trunk's delay-buffer
+chains (``ring_clk_route_*``) stand close together. Neither trial's flow
+change is committed. The next grid change takes both, and the channel's
+clock delay chains are to be spread or given denser M5 and M6 straps.
