@@ -335,8 +335,9 @@ route had no overflow, detailed route no violation, and setup at SS read
 run on its route stage's database (133.05 mW) read 3.02% on VDD (21.2 mV)
 and 3.51% on VSS (24.6 mV), still at 265.6 x 86.9 um, and 1,603 of its
 40,108 supply pins over 13.3 mV. Along the horizontal channel the worst of
-each 20 um is now 8 to 16 mV, and the misses are local: 18 to 21 mV at
-x 260 to 280 um and near x 380 um, where the ring trunk's delay-buffer
-chains (``ring_clk_route_*``) stand close together. Neither trial's flow
-change is committed. The next grid change takes both, and the channel's
-clock delay chains are to be spread or given denser M5 and M6 straps.
+each 20 um is now 8 to 16 mV, and the misses are local: 21.2 mV at x 260
+to 280 um, among the ring trunk's delay buffers (``ring_clk_route_*`` and
+``ring_clk_balance_*``), and 17.8 mV near x 380 um, among long-wire buffers
+(``wire*``). Neither trial's flow change is committed. The next grid change
+takes both, and those clusters are to be spread or given denser M5 and M6
+straps.

@@ -104,9 +104,9 @@ Open:
   3.20% and 3.66%: no M6 or M7 strap crosses the fabric bands on either
   side of it, so its cells draw through the M6 pair on its centre line and
   thin M5 straps. A second trial that also let M7 straps cross the bands
-  routed cleanly and read 3.02% and 3.51%, the misses now local to the ring
-  trunk's delay-buffer chains in the channel (`runs/top_route.rst`, Grid
-  trial). A grid change rebuilds the top from its power grid stage on.
+  routed cleanly and read 3.02% and 3.51%, the misses now local to two
+  clusters of clock delay and wire buffers in the channel
+  (`runs/top_route.rst`, Grid trial). A grid change rebuilds the top from its power grid stage on.
 - Flat timing across both levels (`doc/checks.rst`) misses where each level
   alone nearly meets: at SS in `func`, setup -25.6 ps from the cluster reply
   inputs (`cl2_rep_tid[1]`) to the combine table's payload clock gates in
