@@ -42,9 +42,9 @@ against 1.9%) open, so the block as a whole is not signed off
 (`runs/top_route.rst`).
 
 A trial of `make test` in a clean clone of commit 5c428fd, with an empty
-HOME, passed all 17 steps in 55 minutes. Later commits change the top's
-picture rule, documents, pictures, the pending list and the sign-off record
-(`runs/signoff.csv`).
+HOME, passed all 17 steps in 55 minutes. Later commits change
+`flow/top.mk` (the picture rule and a comment), documents, pictures, the
+pending list and the sign-off record (`runs/signoff.csv`).
 
 The RTL is frozen at commit 0d6c14e (`COMBINE_DEPTH` 28): nothing under
 `rtl/` has changed since, and a later change needs a reason from a report,
