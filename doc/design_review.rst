@@ -352,3 +352,98 @@ counterexample is reproduced by ``make -C model counterexamples``.
        parked flit re-enters merged.
      - merge-stage model; ``late_reply``
 
+
+Review of the top grid change
+-----------------------------
+
+The top's first whole sign-off run read 3.93% (VDD) and 4.36% (VSS) of
+static drop against 1.9%, so the top grid was changed: M8 and M9 pairs every
+10 um in place of every 50 um (one pair still under each bump row and
+column), M5 pairs every 2.7 um in place of 5.4 um over every region that
+holds rows, and a second and third M6 pair inside the edges of the
+horizontal channel, the fabric bands staying free of M6 and M7 straps. A
+reviewer given only the requirements and that change found the faults
+below. The change was revised for GR-02, GR-05 and GR-08 before it was
+built, and the revision was not reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 35 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - GR-01
+     - high
+     - Nothing showed that the change meets 1.9%. The denser M8 and M9 alone
+       had read 3.20% and 3.66% in a trial, so the rest of the change must
+       remove 41% and 48% of the drop that is left.
+     - The change is adopted only on a static IR run under the virus load,
+       on the route stage's database first and then on the final one.
+     - top-route-3 in the run table, and the top's sign-off run
+   * - GR-02
+     - medium
+     - The worst point lies where a fabric band crosses a vertical channel
+       (six crossings of 10.044 by 9.6 um), which only M5 feeds: a cell at
+       the lower edge of a crossing hangs on about 10 um of 0.12 um M5 from
+       the nearest M6 strap above.
+     - Each vertical channel and end region takes a second M5 pair between
+       each two of the 5.4 um pattern, three pairs to a vertical channel.
+       Clock delay buffers are not yet kept out of the crossings.
+     - The drop map; the crossings' clock cells are an open item
+   * - GR-03
+     - medium
+     - The new M6 pairs take 54 of the channel's 185 M6 tracks, and only 10
+       tracks remain between each tile row and its new strap for the tiles'
+       north-edge pins and the fabric bus drops.
+     - None beyond the check: the change stands if global route has no
+       overflow there and detailed route no open pin.
+     - The route stage's global and detailed route
+   * - GR-04
+     - medium
+     - Nets pushed off M6 in the channel go to M4 or detour, which can slow
+       the clock trunk and the fabric bus between its stages.
+     - The top is rebuilt from its grid stage on, so every later stage times
+       the changed grid.
+     - Setup and hold of the rebuilt top at SS and FF
+   * - GR-05
+     - medium
+     - M5 pairs every 2.7 um in the strips block 14% of the M5 columns under
+       the tiles' south edges, where the cluster pins leave on M5, and the
+       pattern's phase moves by 1.728 um from one tile column to the next.
+     - The strips keep the 5.4 um pitch. The second pairs go only into the
+       vertical channels and end regions, at least 0.5 um from the tiles.
+     - Detailed route with no violation, DRC and LVS
+   * - GR-06
+     - low
+     - Full-width M6 pairs can meet side ports at mid-height if those are on
+       M6.
+     - Not a fault: the side ports are on M4.
+     - Pin placement in the floorplan stage
+   * - GR-07
+     - low
+     - A 2.7 um M5 pitch and the edge pairs' offsets lie off the routing
+       tracks and waste partial tracks.
+     - Not taken. The M5 pitch stays 5.4 um outside the vertical channels
+       and end regions.
+     - Routing without overflow
+   * - GR-08
+     - low
+     - Both new M6 pairs put VDD next to the tiles, although VSS is the worse
+       rail.
+     - VSS is the outer strap of both pairs.
+     - The drop of each rail
+   * - GR-09
+     - low
+     - Electromigration of the new pairs and of the single-cut via stacks
+       under the clock buffer clusters was not checked.
+     - None: the kit gives no current limits (its technology LEF has no
+       DC current density), so the currents in sign-off's IR results stand
+       unjudged.
+     - Not checked
+
+The reviewer also asked whether the virus power was computed at 0.63 V and
+turned into current at 0.7 V. It is not: sign-off computes the power at TT,
+whose supply is 0.7 V.

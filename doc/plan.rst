@@ -524,11 +524,18 @@ Power
 ~~~~~
 
 Bumps sit on a 50 um grid over the whole block, alternating VDD and VSS in a
-checkerboard. M9 and M8 carry power alone, in straps under the bumps. M7 and
-M6 straps join them to the tiles' M5 straps and to every region that holds
-top cells (channels, strips and end regions). Over the tiles the M6 and M7
+checkerboard. M9 and M8 carry power alone, in strap pairs every 10 um with
+one pair under each bump row and column. M7 and M6 straps join them to the
+tiles' M5 straps and to every region that holds top cells (channels, strips
+and end regions). The horizontal channel holds three M6 pairs, one on its
+centre line and one inside each edge with VSS next to the tiles. M5 pairs
+run every 5.4 um over the rows, and every 2.7 um in the vertical channels
+and end regions, because the repeaters and clock buffers where the fabric
+bands cross those regions are fed by M5 alone. Over the tiles the M6 and M7
 straps take at most a quarter of the tracks, and none is placed inside the
-fabric bands. Sign-off feeds the top grid at the bump locations.
+fabric bands. Sign-off feeds the top grid at the bump locations. The grid
+took this form after the first sign-off run of the top (Eremurus-RS design
+review, Review of the top grid change).
 
 Static drop is linear in current, so the limit at 1.25 times the virus power
 is scaled to the simulated virus power and then shared between the levels,

@@ -26,16 +26,23 @@ TOP_HALO_ROWS = 2
 TOP_TAP_DISTANCE = 25
 
 # power grid
-# Bumps on a 50 um checkerboard over the block; M9 and M8 strap pairs under
-# their columns and rows; M7 and M6 straps join them to the stops and the rows.
+# Bumps on a 50 um checkerboard over the block; M9 and M8 strap pairs every
+# 10 um, one under each bump column and row; M7 and M6 straps join them to the
+# stops and the rows, with two more M6 pairs along the horizontal channel's
+# edges. M5 pairs every 5.4 um over the regions that hold rows, and every
+# 2.7 um in the vertical channels and end regions, at least the clearance (um)
+# from the stops.
 TOP_BUMP_PITCH = 50
 TOP_BUMP_STRAP_WIDTH = 1.6
 TOP_BUMP_STRAP_SPACING = 2.4
+TOP_BUMP_STRAP_PITCH = 10
 TOP_UPPER_STRAP_WIDTH = 0.544
 TOP_UPPER_STRAP_PITCH = 10.8
 TOP_M5_STRAP_WIDTH = 0.12
 TOP_M5_STRAP_SPACING = 0.072
 TOP_M5_STRAP_PITCH = 5.4
+TOP_M5_STRAP_CLEARANCE = 0.5
+TOP_CHANNEL_EDGE_INSET = 1.5
 TOP_FABRIC_BAND_TRACKS = 150
 
 # placement
@@ -130,9 +137,10 @@ $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/2_1_floorplan.inputs
 
 # power grid
 TOP_PDN_ENV = BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_STRAP_WIDTH=$(TOP_BUMP_STRAP_WIDTH) \
-  BUMP_STRAP_SPACING=$(TOP_BUMP_STRAP_SPACING) UPPER_STRAP_WIDTH=$(TOP_UPPER_STRAP_WIDTH) \
+  BUMP_STRAP_SPACING=$(TOP_BUMP_STRAP_SPACING) BUMP_STRAP_PITCH=$(TOP_BUMP_STRAP_PITCH) UPPER_STRAP_WIDTH=$(TOP_UPPER_STRAP_WIDTH) \
   UPPER_STRAP_PITCH=$(TOP_UPPER_STRAP_PITCH) M5_STRAP_WIDTH=$(TOP_M5_STRAP_WIDTH) \
   M5_STRAP_SPACING=$(TOP_M5_STRAP_SPACING) M5_STRAP_PITCH=$(TOP_M5_STRAP_PITCH) \
+  M5_STRAP_CLEARANCE=$(TOP_M5_STRAP_CLEARANCE) CHANNEL_EDGE_INSET=$(TOP_CHANNEL_EDGE_INSET) \
   FABRIC_BAND_TRACKS=$(TOP_FABRIC_BAND_TRACKS)
 $(TOP_DIR)/2_2_pdn.inputs: $(TOP_DIR)/2_1_floorplan.odb FORCE
 	$(call stamp,$@,$(TOP_DIR)/2_1_floorplan.odb $(FLOW_DIR)/top/pdn.tcl $(TOP_COMMON_TCL),$(TOP_PDN_ENV))

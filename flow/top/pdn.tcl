@@ -26,9 +26,11 @@ set lower_top 0
 set upper_bottom $die_height
 set stops_west $die_width
 set stops_east 0
+set stop_columns {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
+  lappend stop_columns [list [$box xMin] [$box xMax]]
   if {[$box yMax] < $middle_y} {
     set lower_bottom [expr {min($lower_bottom, [$box yMin])}]
     set lower_top [expr {max($lower_top, [$box yMax])}]
@@ -74,9 +76,41 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 # rails, and M5 straps in every region that holds rows (the stops block M5 over themselves)
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width $::env(M5_STRAP_WIDTH) -spacing $::env(M5_STRAP_SPACING) \
-  -pitch $::env(M5_STRAP_PITCH) -offset [pair_offset $middle_x 0 [expr {round($::env(M5_STRAP_WIDTH) * $dbu)}] \
-  [expr {round($::env(M5_STRAP_SPACING) * $dbu)}] [expr {round($::env(M5_STRAP_PITCH) * $dbu)}]]
+set m5_width [expr {round($::env(M5_STRAP_WIDTH) * $dbu)}]
+set m5_spacing [expr {round($::env(M5_STRAP_SPACING) * $dbu)}]
+set m5_pitch [expr {round($::env(M5_STRAP_PITCH) * $dbu)}]
+add_pdn_stripe -grid top -layer M5 -width [um $m5_width] -spacing [um $m5_spacing] -pitch [um $m5_pitch] \
+  -offset [pair_offset $middle_x 0 $m5_width $m5_spacing $m5_pitch]
+
+# A single strap pair is a stripe whose pitch exceeds the die.
+set once [expr {2 * max($die_width, $die_height)}]
+
+# The vertical channels and end regions hold the repeaters and clock buffers
+# where the fabric bands cross them, fed from above and below by M5 alone, so
+# they take a second M5 pair between each two. The strips keep the plain
+# pitch, since the cluster pins leave the stops on M5 there.
+set half_pair [expr {$m5_width + $m5_spacing / 2}]
+set clearance [expr {round($::env(M5_STRAP_CLEARANCE) * $dbu)}]
+set gaps {}
+set west 0
+foreach column [lsort -unique -integer -index 0 $stop_columns] {
+  lappend gaps [list $west [lindex $column 0]]
+  set west [lindex $column 1]
+}
+lappend gaps [list $west $die_width]
+set extra_pairs 0
+foreach gap $gaps {
+  lassign $gap west east
+  set centre [expr {$middle_x + $m5_pitch / 2 + \
+    int(ceil(double($west + $half_pair + $clearance - $middle_x - $m5_pitch / 2) / $m5_pitch)) * $m5_pitch}]
+  while {$centre + $half_pair + $clearance <= $east} {
+    add_pdn_stripe -grid top -layer M5 -width [um $m5_width] -spacing [um $m5_spacing] -pitch [um $once] \
+      -number_of_straps 1 -offset [pair_offset $centre 0 $m5_width $m5_spacing $once]
+    incr extra_pairs
+    set centre [expr {$centre + $m5_pitch}]
+  }
+}
+puts "straps: $extra_pairs more M5 pairs in the vertical channels and end regions"
 
 # M6 pairs mirror about the middle of the horizontal channel, with a pair on its
 # centre line and one in each strip, about UPPER_STRAP_PITCH apart
@@ -88,18 +122,29 @@ set m6_pitch [expr {($middle_y - $strip_centre) / $steps}]
 add_pdn_stripe -grid top -layer M6 -width [um $width] -spacing [um $spacing] -pitch [um $m6_pitch] \
   -offset [pair_offset $middle_y $core_y $width $spacing $m6_pitch]
 
+# One more M6 pair inside each edge of the horizontal channel, for the
+# repeaters and clock buffers that bunch where the vertical channels and the
+# fabric bands meet it, with VSS, the worse rail, next to the stops
+set inset [expr {round($::env(CHANNEL_EDGE_INSET) * $dbu)}]
+foreach {centre first} [list [expr {$lower_top + $inset}] GROUND [expr {$upper_bottom - $inset}] POWER] {
+  add_pdn_stripe -grid top -layer M6 -width [um $width] -spacing [um $spacing] -pitch [um $once] \
+    -number_of_straps 1 -starts_with $first -offset [pair_offset $centre $core_y $width $spacing $once]
+}
+
 # M7 pairs about UPPER_STRAP_PITCH apart, mirrored about the middle of the block
 set m7_pitch [expr {round($::env(UPPER_STRAP_PITCH) * $dbu)}]
 add_pdn_stripe -grid top -layer M7 -width [um $width] -spacing [um $spacing] -pitch [um $m7_pitch] \
   -offset [pair_offset $middle_x 0 $width $spacing $m7_pitch]
 
-# M8 pairs under the bump rows, M9 pairs under the bump columns
+# M8 and M9 pairs every BUMP_STRAP_PITCH, one under each bump row and column
+# and the rest between them
 set bump_width [expr {round($::env(BUMP_STRAP_WIDTH) * $dbu)}]
 set bump_spacing [expr {round($::env(BUMP_STRAP_SPACING) * $dbu)}]
-add_pdn_stripe -grid top -layer M8 -width [um $bump_width] -spacing [um $bump_spacing] -pitch [um $bump_pitch] \
-  -offset [pair_offset $first_row $core_y $bump_width $bump_spacing $bump_pitch]
-add_pdn_stripe -grid top -layer M9 -width [um $bump_width] -spacing [um $bump_spacing] -pitch [um $bump_pitch] \
-  -offset [pair_offset $first_column 0 $bump_width $bump_spacing $bump_pitch]
+set strap_pitch [expr {round($::env(BUMP_STRAP_PITCH) * $dbu)}]
+add_pdn_stripe -grid top -layer M8 -width [um $bump_width] -spacing [um $bump_spacing] -pitch [um $strap_pitch] \
+  -offset [pair_offset $first_row $core_y $bump_width $bump_spacing $strap_pitch]
+add_pdn_stripe -grid top -layer M9 -width [um $bump_width] -spacing [um $bump_spacing] -pitch [um $strap_pitch] \
+  -offset [pair_offset $first_column 0 $bump_width $bump_spacing $strap_pitch]
 
 # Vias above M5 stand apart by the deck's cut spacing: pdngen's default arrays
 # break V6 spacing (0.045) and the M8 to M9 cuts fail the GDS wire check.
