@@ -369,11 +369,11 @@ proc drives_clock {cell} {
 # LVT and RVT cells of the failing setup paths swapped to SLVT. Every Vt of a cell
 # has the same footprint and pins, so a swap needs no new routing. A swap
 # moves the paths found before it, so each round takes the names first.
-proc swap_for_setup {rounds} {
+proc swap_for_setup {rounds {margin 0}} {
   set swaps 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set names {}
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
       foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} continue

@@ -44,20 +44,44 @@ start_route_edits
 set delay_buffer [[ord::get_db] findMaster BUFx[lindex $::env(TREE_BUFFER_SIZES) 0]_ASAP7_75t_$primary_suffix]
 set edited {}
 set serial 0
+set hoisted {}
 foreach gate [failing_gate_enables] {
-  lappend edited {*}[hoist_gate_delays $gate $::env(REPAIR_GATE_DELAYS) $delay_buffer ring_clk_repair_[incr serial]]
+  set nets [hoist_gate_delays $gate $::env(REPAIR_GATE_DELAYS) $delay_buffer ring_clk_repair_[incr serial]]
+  if {[llength $nets]} {
+    lappend hoisted $gate
+  }
+  lappend edited {*}$nets
 }
 puts "repair: after the clock gates"
 report_corner_slack
 
+# The moved buffers' nets and the merged nets under the gates have no
+# extracted wire until they are routed, so those registers' clocks read early
+# here. Their hold is repaired against a larger uncertainty, which the final
+# timing gives back (a 9 ps miss at FF under the mesh port's output gate).
+set hoisted_registers {}
+foreach gate $hoisted {
+  lappend hoisted_registers {*}[gate_registers $gate]
+}
+if {[llength $hoisted_registers]} {
+  set_clock_uncertainty -hold $::env(REPAIR_HOISTED_HOLD_UNCERTAINTY) $hoisted_registers
+  puts "repair: [llength $hoisted_registers] registers under moved clock gates take $::env(REPAIR_HOISTED_HOLD_UNCERTAINTY) ps of hold uncertainty"
+}
+
 lappend edited {*}[repair_slew $::env(REPAIR_SLEW_MARGIN) repair_slew]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-swap_for_setup 20
+# Sign-off times each corner in a session of its own, so its port delays
+# count from the register nearest that corner's mean arrival, a few ps from
+# the one chosen here for both corners.
+swap_for_setup 20 $::env(REPAIR_SETUP_MARGIN)
 report_corner_slack
 
 add_shift_reset_hold
 set added [repair_hold $::env(ECO_HOLD_MARGIN) 10 repair_hold]
+if {[llength $hoisted_registers]} {
+  unset_clock_uncertainty -hold $hoisted_registers
+}
 report_corner_slack
 
 foreach inst [concat $added [lmap inst [$block getInsts] {expr {[string match repair_slew_* [$inst getName]] ? $inst : [continue]}}]] {

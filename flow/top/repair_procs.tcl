@@ -138,3 +138,20 @@ proc repair_slew {margin prefix} {
   }
   return $edited
 }
+
+# the clock pins of the registers under a clock gate
+proc gate_registers {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lassign [tree_loads $net] buffers sinks
+    foreach entry $buffers {
+      lappend nets [lindex $entry 1]
+    }
+    foreach sink $sinks {
+      lappend pins [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+    }
+  }
+  return $pins
+}
