@@ -226,13 +226,17 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.inputs
 # ahead of clock gates whose enable misses setup (at most this many a gate),
 # a buffer at the driver of each net within the margin (%) of the slew limit,
 # SLVT swaps and hold cells as in the ECO, and the design routed again
-# The registers under a moved gate take the clocks' 8 ps of hold uncertainty
-# and 10 more; SLVT swaps go in on paths within the setup margin (ps).
+# A gate whose enable still misses takes up to TOP_REPAIR_GATE_ADDED new delay
+# buffers ahead of it. The registers under a moved gate take the clocks' 8 ps
+# of hold uncertainty and 10 more; SLVT swaps go in on paths within the setup
+# margin (ps).
 TOP_REPAIR_GATE_DELAYS = 2
+TOP_REPAIR_GATE_ADDED = 2
 TOP_REPAIR_SLEW_MARGIN = 10
 TOP_REPAIR_HOISTED_HOLD_UNCERTAINTY = 18
 TOP_REPAIR_SETUP_MARGIN = 8
-TOP_REPAIR_ENV = REPAIR_GATE_DELAYS=$(TOP_REPAIR_GATE_DELAYS) REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) \
+TOP_REPAIR_ENV = REPAIR_GATE_DELAYS=$(TOP_REPAIR_GATE_DELAYS) REPAIR_GATE_ADDED=$(TOP_REPAIR_GATE_ADDED) \
+  REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) \
   REPAIR_HOISTED_HOLD_UNCERTAINTY=$(TOP_REPAIR_HOISTED_HOLD_UNCERTAINTY) REPAIR_SETUP_MARGIN=$(TOP_REPAIR_SETUP_MARGIN)
 $(TOP_DIR)/5_4_repair.inputs: $(TOP_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$@,$(TOP_DIR)/5_3_eco.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/extract.tcl $(FLOW_DIR)/top/repair.tcl \

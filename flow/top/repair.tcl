@@ -2,9 +2,10 @@
 # cells while its new clock-balance nets had no parasitics yet, and those
 # nets came out of extraction later than it read them; here every clock net
 # has its extracted wire. Clock gates whose enable misses setup take delay
-# buffers from under them, nets near the slew limit get a buffer at their
-# driver, setup paths swap to SLVT, and hold cells go in as in the ECO. Only
-# the edited nets get new guides; every net is then routed again in detail.
+# buffers from under them, or new ones where too few stand under them, nets
+# near the slew limit get a buffer at their driver, setup paths swap to SLVT,
+# and hold cells go in as in the ECO. Only the edited nets get new guides;
+# every net is then routed again in detail.
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/top/constraints.tcl
@@ -47,6 +48,14 @@ set serial 0
 set hoisted {}
 foreach gate [failing_gate_enables] {
   set nets [hoist_gate_delays $gate $::env(REPAIR_GATE_DELAYS) $delay_buffer ring_clk_repair_[incr serial]]
+  if {[llength $nets]} {
+    lappend hoisted $gate
+  }
+  lappend edited {*}$nets
+}
+foreach gate [failing_gate_enables] {
+  set nets [delay_gate $gate $::env(REPAIR_GATE_ADDED) [lindex $::env(BALANCE_STEPS) 1] $delay_buffer \
+    ring_clk_repair_[incr serial]]
   if {[llength $nets]} {
     lappend hoisted $gate
   }

@@ -155,3 +155,19 @@ proc gate_registers {gate} {
   }
   return $pins
 }
+
+# A gate whose enable still misses setup takes whole delay buffers of step ps
+# ahead of its clock pin, at most limit, and its registers are clocked that
+# much later with it. Returns the nets that were edited.
+proc delay_gate {gate limit step master prefix} {
+  set slack [pin_slack [get_pins [$gate getName]/ENA] max]
+  set count [expr {min($limit, int(ceil(-$slack / $step)))}]
+  puts "repair: [$gate getName] enable at [format %.1f $slack] ps, $count delay buffers put ahead of it"
+  if {$count <= 0} {
+    return {}
+  }
+  set clock_pin [$gate findITerm CLK]
+  set edited [list [$clock_pin getNet]]
+  delay_pins [list $clock_pin] $count $master $prefix
+  return $edited
+}
