@@ -290,8 +290,9 @@ is not affected by it.
 Flat timing of the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Worst slack in ps. The flow's figures are the last lines of each level's
-``6_final.log``, timed in one session with both corners loaded.
+Worst slack in ps, on the top built by the flow of commit 94e0166. The
+flow's figures are the last lines of each level's ``6_final.log``, timed in
+one session with both corners loaded.
 
 .. list-table::
    :header-rows: 1
@@ -304,26 +305,26 @@ Worst slack in ps. The flow's figures are the last lines of each level's
      - flow, top
      - flow, tile
    * - SS func
-     - -25.6 / -15.1
-     - -4.3 / 1.8
+     - -15.8 / -7.7
+     - -4.8 / 4.8
      - 2.9 / 0.9
-     - -0.8 / 1.8
+     - -5.3 / 4.8
      - 5.2 / 6.2
    * - FF func
-     - 174.1 / -4.4
-     - 172.3 / -4.3
+     - 172.7 / -6.5
+     - 172.8 / -2.3
      - 125.3 / 2.2
-     - 169.9 / -4.3
+     - 172.5 / -1.9
      - 120.9 / 4.9
    * - SS shift
-     - 4,636.5 / -11.3
-     - 4,636.5 / 1.8
+     - 4,639.8 / -7.7
+     - 4,639.8 / 4.8
      - 4,579.8 / 8.3
      - not reported
      - not reported
    * - FF shift
-     - 4,731.0 / -4.4
-     - 4,731.0 / -4.3
+     - 4,740.9 / -5.1
+     - 4,740.9 / -12.4
      - 4,654.0 / 4.8
      - not reported
      - not reported
@@ -332,38 +333,51 @@ Every driver with a load was annotated in every session, the tile's SPEF
 read under each of the eight instances, and every register was clocked
 (78,389 flat, 7,981 in the top alone, 8,802 in the tile). In ``func`` the
 tile alone gives the figures of its sign-off. The flat session's port delays
-count from a register clocked at 706.4 ps at SS, the top's own from one at
-706.0 ps, so the reference no longer moves the top's port paths.
+count from a register clocked at 717.6 ps at SS, the top's own from one at
+715.7 ps.
 
 The flat session finds misses that neither level shows alone:
 
-- Setup at SS in ``func``: the cluster reply inputs (``cl2_rep_tid[1]``)
+- Setup at SS in ``func``: the cluster reply inputs (``cl3_rep_tid[1]``)
   through the top into the combine table's payload clock gates
-  (``u_stop2/combine_table.g_entry[20].payload_gate.gate/ENA``), -25.6 ps,
-  147 endpoints and -1,932.5 ps in all. The top with the tile's timing view
-  reads -4.3 ps at the tile's pins (15 endpoints), and the tile alone, with
-  its 420 ps budget at those pins, +2.9 ps.
-- Hold at SS: ``cl7_rep_data[24]`` into the table's entries
-  (``u_stop7/combine_table.entry_data[1624]``), -15.1 ps in ``func`` and
-  532 endpoints; in ``shift`` the worst is the stops' west outputs into the
-  top's link stages (``u_stop5/wb_out_flit[142]`` to
-  ``g_upper[5].u_cw_link.out_flit[142]``), -11.3 ps, where the top alone
-  reads +1.8 ps.
-- Hold at FF: that same link path, -4.4 ps flat (245 endpoints in
-  ``func``), against -4.3 ps at three endpoints of the bridge in the top
-  alone.
+  (``u_stop3/combine_table.g_entry[20].payload_gate.gate/ENA``), -15.8 ps,
+  76 endpoints and -566.6 ps in all. The top alone meets setup at those
+  pins, and the tile alone, with its 420 ps budget there, reads +2.9 ps.
+- Hold at SS: a stop's west output into the top's link stage
+  (``u_stop2/wb_out_flit[105]`` to ``g_lower[1].u_ccw_link.out_flit[105]``),
+  -7.7 ps in ``func`` (184 endpoints) and in ``shift`` (80 endpoints),
+  where the top alone reads +4.8 ps.
+- Hold at FF: ``cl1_rep_data[63]`` into the table's entries
+  (``u_stop1/combine_table.entry_data[1023]``), -6.5 ps in ``func``
+  (490 endpoints) and -5.1 ps in ``shift``.
 
-Why the tile's timing views give its cluster reply pins some 20 ps more
-setup and its link outputs more hold than the flat session reads has not
-been traced.
+The top alone in ``shift`` at FF reads -12.4 ps (298 endpoints) at the mesh
+inputs into the mesh port's buffer entries, where sign-off's ``shift`` run
+reads -2.0 ps. In that session the port delays count from a register
+clocked at 431.8 ps, against 443.8 ps in ``func``, which has not been
+traced.
+
+Part of the difference at the cluster reply pins was traced on one path.
+The tile's SS view gives ``cl_rep_tid[1]`` a setup of 121.3 ps (rising).
+The flat session, on the top of commit 5c428fd, times the same path inside
+the tile as 203 ps from the pin to the clock gate's enable and 76 ps of gate
+setup, less 150 ps of early clock from the tile's clock pin to the gate,
+129 ps in all. A session of the tile alone (``sta`` on its final netlist,
+SPEF and constraints) puts that gate's clock 144 ps after the clock pin
+early and 166 ps late. The view's figure implies 158 ps of clock, nearer
+the late arrival than the early one that a setup check takes, which makes
+the view about 10 ps kinder. The views are written without a driving cell
+on the clock, which may account for the rest of that gap. The rest of the
+difference, and the link outputs' hold, have not been traced.
 
 Link skew passed at every stop in every run: at SS the worst register of
-the top beside a tile is +37.2 ps from that tile's mean (stop 6, the ring
-reset pipeline's leaf), and at FF -17.7 ps (stop 4), against 47.2 ps. The
-port registers of each tile lie within +38.9 ps (SS) and +31.4 ps (FF) of
-their tile's mean, and the top's worst port register is +26.5 ps at SS (the
-first stage of the ring reset synchronizer) and +26.9 ps at FF
-(``fbus_out[1]``) from the top's mean.
+the top beside a tile is -30.4 ps from that tile's mean (stop 3, an entry
+of the bridge's clockwise buffer), and at FF -22.3 ps (stop 1), against
+47.2 ps. The port registers of each tile lie within +38.9 ps (SS) and
++31.4 ps (FF) of their tile's mean, and the top's worst port register is
++39.7 ps at SS and +28.6 ps at FF (``mesh_out_flit[29]``, under the mesh
+port's output gate, which the repair stage clocks one delay buffer later)
+from the top's mean.
 
 Layout of both levels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -371,9 +385,9 @@ Layout of both levels
 =============  ===========================================  =======
 item           figures                                      verdict
 =============  ===========================================  =======
-slvt ers_top   22 of 36,285 cells (0.1%)                    PASS
+slvt ers_top   62 of 34,653 cells (0.2%)                    PASS
 channels       7 channels of 10.044 and 11.880 um           PASS
-utilization    21.7% of the rows outside the tiles, 5,668   figure
+utilization    21.4% of the rows outside the tiles, 5,572   figure
                um2 of cells
 slvt ers_stop  2,201 of 32,734 cells (6.7%)                 PASS
 utilization    60.1% of the tile's core, 5,868 um2          PASS
@@ -381,7 +395,7 @@ aspect         121.284 x 81.000 um, 1.497:1                 PASS
 =============  ===========================================  =======
 
 The tile's rows come from its final of run stop-route-5, the top's from the
-final of the flow of commit 5c428fd.
+final of the flow of commit 94e0166.
 
 Faults of the checks
 ~~~~~~~~~~~~~~~~~~~~
@@ -428,7 +442,8 @@ Drop maps
 
 The drop maps of the top (``make -C flow top-ir-maps``, which runs
 ``scripts/ir_map.py`` on sign-off's ``ir/NET.voltage.csv``) come from the
-sign-off run ``ers_top`` of the top of commit 5c428fd:
-``doc/images/ers_top_ir_VDD.png`` (worst 27.52 mV at 265.7 x 86.9 um) and
-``ers_top_ir_VSS.png`` (30.53 mV at 265.4 x 87.2 um), each against the
-1.9% limit (13.3 mV).
+sign-off run ``ers_top`` of the top built by the flow of commit 94e0166:
+``doc/images/ers_top_ir_VDD.png`` (worst 11.62 mV at 11.2 x 83.2 um, the
+west end region) and ``ers_top_ir_VSS.png`` (13.00 mV at 572.0 x 78.6 um,
+the east edge), each against the 1.9% limit (13.3 mV). The top of commit
+5c428fd, on the grid before the change, read 27.52 and 30.53 mV.

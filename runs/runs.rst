@@ -161,6 +161,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,667
+   * - top-route-3
+     - 94e0166
+     - ers_top
+     - final, ECO, repair, GDS, sign-off (run ers_top), on the grid of ebe9f7d
+     - -5.3 (final; +1.9 repair)
+     - -5.3
+     - +4.8 SS, -1.9 FF
+     - 0
+     - 0
+     - 5,571
 
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's

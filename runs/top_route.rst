@@ -341,3 +341,102 @@ to 280 um, among the ring trunk's delay buffers (``ring_clk_route_*`` and
 (``wire*``). Neither trial's flow change is committed. The next grid change
 takes both, and those clusters are to be spread or given denser M5 and M6
 straps.
+
+Grid change
+-----------
+
+The grid of commit ebe9f7d takes the first trial's M8 and M9 pairs every
+10 um, keeps the fabric bands free of M6 and M7 straps, and adds two kinds
+of strap where the trials' misses were (Eremurus-RS design review, Review of
+the top grid change): a second M5 pair between each two of the 5.4 um
+pattern in the vertical channels and end regions, which feed the cells
+where the bands cross them (three pairs to a vertical channel in place of
+one), and an M6 pair inside each edge of the horizontal channel, VSS
+outermost, so that the channel holds three pairs. The strips keep the
+5.4 um M5 pitch, since the cluster pins leave the tiles on M5 there. The
+top was rebuilt from its grid stage on with the flow of commit 5c95ae0
+(run top-route-3). Placement was unchanged (25,943 cells, ring -0.9 ps).
+Global route had no overflow, with M6 at 4.9% and M5 at 13.5% of their
+capacity, and detailed route reached no violation after 21 iterations, as
+on the old grid (11,265 after the first, against 9,988). Setup at SS read
+-47.9 ps after the route stage's repair (-51.3 ps on the old grid).
+
+The route stage's database, given to ``signoff run --only power,ir`` in a
+configuration that differs from ``signoff/ers_top.toml`` only in that
+database (133.33 mW), met the limit on both rails:
+
+==========================  ====================  ====================
+static drop, workload        final of 5c428fd      route stage, new grid
+==========================  ====================  ====================
+worst, VDD                   27.5 mV (3.93%)       11.7 mV (1.67%)
+worst, VSS                   30.5 mV (4.36%)       12.6 mV (1.80%)
+average, VDD / VSS           11.8 mV / --          5.3 / 6.2 mV
+supply pins over 13.3 mV     --                    0 / 0
+==========================  ====================  ====================
+
+The worst points moved to the middle of the horizontal channel, among
+fabric stage 2 and its clock (``fabric_clk_balance_4_0`` at 304.5 x
+88.6 um on VDD) and the long-wire buffers beside it (``wire4477`` at 305.0
+x 95.9 um on VSS). VSS keeps 0.7 mV of margin there, before the ECO's and
+the repair's cells.
+
+The ECO then balanced the clocks again (631 delay buffers), swapped 54
+cells to SLVT and put in 1,083 hold cells, and left SS setup at -26.0 ps,
+at the enables of the mesh port's clock gates, as on the old grid. Two
+repair-stage changes came from the last sign-off run's misses:
+
+- Sign-off times each corner in a session of its own, so its port delays
+  count from the register nearest that corner's mean arrival, a few ps
+  from the register that the flow chooses for both corners together. The
+  cluster reply inputs read -0.8 ps in the flow and -5.3 ps at sign-off.
+  SLVT swaps now go in on every path within 8 ps of setup.
+- The registers under a clock gate whose delay buffers moved ahead of it
+  read their clocks early in the repair stage, since the moved buffers'
+  nets and the merged nets under the gate have no extracted wire until
+  they are routed. The final top missed hold by 4.3 ps at FF under the
+  mesh port's output gate. Those registers are now repaired for hold
+  against 18 ps of uncertainty in place of 8.
+
+On the new grid the output gate had no delay buffer under it to move, and
+its enable still missed setup by 14.4 ps once the entry gates' buffers had
+moved. Such a gate now takes new delay buffers ahead of its clock pin, at
+most two, and its registers are clocked later with it (commit 94e0166):
+
+::
+
+    repair: before
+    SS: setup wns -29.6 tns -82.3, hold wns -6.9 tns -52.2 ps
+    FF: setup wns 155.1 tns 0.0, hold wns -3.1 tns -17.0 ps
+    repair: u_bridge.u_mesh_port.u_out_gate.gate enable at -14.4 ps, 1 delay buffers put ahead of it
+    repair: after the clock gates
+    SS: setup wns -3.2 tns -3.2, hold wns -23.8 tns -125.2 ps
+    repair: 932 registers under moved clock gates take 18 ps of hold uncertainty
+    eco: 8 cells swapped to SLVT for setup
+    SS: setup wns 1.9 tns 0.0, hold wns -33.8 tns -192.3 ps
+    eco: 415 hold cells inserted
+    eco: hold left at u_bridge.inbound_flit[94]$_DFF_P_/D, hold 3.5 setup 19.8 ps
+    SS: setup wns 1.9 tns 0.0, hold wns 5.0 tns 0.0 ps
+    FF: setup wns 172.5 tns 0.0, hold wns 3.5 tns 0.0 ps
+
+The repair's detailed route reached no violation after 21 iterations, and
+the final stage gave:
+
+::
+
+    cells: 34629 of the top's own, 5571 um2, 21.4% of the free rows
+    SS: setup wns -5.3 tns -5.3, hold wns 4.8 tns 0.0 ps
+    FF: setup wns 172.5 tns 0.0, hold wns -1.9 tns -4.3 ps
+    ring_clk SS: 7171 top registers, mean 716.0 min 662.7 max 764.0 ps; ... -3.1 ps from the top's mean
+    ring_clk FF: 7171 top registers, mean 444.0 min 384.5 max 473.0 ps; ... +2.5 ps from the top's mean
+    6_final.gds: 1215807 instances in ers_top, 8 of ers_stop
+
+The one setup miss is ``mesh_in_flit[25]`` into ``u_bridge.inbound_flit[25]``,
+whose second hold cell (``hold7683``, an ``HB2xp67`` from the clock-tree
+stage's hold repair) drives 10.9 fF with a 206 ps slew and takes 119 ps. That
+slew lies below the repair stage's 10% band under the 320 ps limit, so no
+buffer went in at its driver. The FF hold misses are three ``mesh_in_flit``
+inputs into the entry registers of the mesh port's buffer, under the entry
+gates whose delay buffers moved (-1.9 ps at ``entry_data[121]``): they were
+repaired against the larger uncertainty, and the final wires and the port
+delays' reference register still leave them short. Neither is repaired yet;
+each takes another routed repair round, which this build had no time for.

@@ -17,7 +17,7 @@ half, and the combine table's M5 wiring between them.
 ![ers_top routed](doc/images/ers_top_routed.png)
 
 The routed top (`make -C flow top-picture`, M2 to M7, flow of commit
-5c428fd): the eight tiles in two rows of four, the horizontal channel with
+94e0166): the eight tiles in two rows of four, the horizontal channel with
 the link stages and the ring trunk between them, the vertical channels, the
 bridge and injector in the east end region, and the M6 and M7 straps over
 it all. `doc/images/ers_top_placed.png` shows the placed top,
@@ -35,16 +35,21 @@ without overflow, detailed route without violations), an ECO on the
 extracted wires (clock balance, SLVT swaps and hold cells), a repair stage
 on the ECO's own extracted wires (delay moved ahead of the mesh port's clock
 gates, slew buffers, SLVT swaps and hold cells), its final stage and GDS.
-Its whole `signoff` run (run `ers_top` on the top built by the flow of
-commit 5c428fd) passed 25 checks, DRC and LVS among them, and left setup
-(-5.3 ps at SS), hold (-4.3 ps at FF) and static IR drop (3.93% and 4.36%
-against 1.9%) open, so the block as a whole is not signed off
-(`runs/top_route.rst`).
+The top's grid was changed after its first whole sign-off run, which read
+3.93% and 4.36% of static drop (Eremurus-RS design review, Review of the
+top grid change), and the top was rebuilt from its grid stage on. Its whole
+`signoff` run on that build (run `ers_top`, top built by the flow of commit
+94e0166) passes static IR drop (1.66% on VDD and 1.86% on VSS against 1.9%)
+and every other check but three, each a few ps or a fraction of a fF: setup
+-4.35 ps at SS and hold -2.0 ps at FF on the mesh input paths, and one pin
+0.3 fF over its capacitance limit. These stand in `signoff/pending`, so the
+block as a whole is not signed off (`runs/top_route.rst`, Grid change).
 
-A trial of `make test` in a clean clone of commit 5c428fd, with an empty
-HOME, passed all 17 steps in 55 minutes. Later commits change
-`flow/top.mk` (the picture rule and a comment), documents, pictures, the
-pending list and the sign-off record (`runs/signoff.csv`).
+A trial of `make test` in a clean clone of commit 5c95ae0, with an empty
+HOME, passed all 17 steps in 54 minutes. The later commits change only the
+top's repair stage (`flow/top/repair.tcl`, `flow/top/repair_procs.tcl`,
+`flow/top.mk`), which CI does not run, documents, pictures, the pending
+list and the sign-off record (`runs/signoff.csv`).
 
 The RTL is frozen at commit 0d6c14e (`COMBINE_DEPTH` 28): nothing under
 `rtl/` has changed since, and a later change needs a reason from a report,
@@ -79,42 +84,44 @@ Closed:
   The scan shift check passes on its final netlist (8,802 scan flops) and
   the layout check on its final database.
 - Top to GDS: scan chains through the eight tiles with lockup latches and
-  the fabric chain, the ring trunk and the fabric tree, routing on M2 to M7,
-  the ECO and the repair stage (`runs/top_route.rst`). Its sign-off passes
-  size, placement, macros, grid, routing, DRC, LVS, parasitics, corners,
-  crossings, equivalence, gate-level simulation, power (134.2 mW on the
-  workload), bench, coverage and mutants, and structure and electrical
-  passed in a run of their own (`ers_top_pending`) once the two pending
-  rows that they had found passing were gone. The scan shift check
-  passes on its final netlist (nine chains, 9,648 to 9,700 flops on the
-  ring chains and 866 on the fabric chain), and the layout check on its
-  final database (channels 10.044 and 11.880 um).
+  the fabric chain, the ring trunk and the fabric tree, the grid of commit
+  ebe9f7d, routing on M2 to M7, the ECO and the repair stage
+  (`runs/top_route.rst`). Its sign-off run `ers_top` passes size,
+  placement, macros, grid, routing, DRC, LVS, parasitics, corners,
+  crossings, structure, equivalence, gate-level simulation, power
+  (133.9 mW on the workload), static IR drop, bench, coverage and mutants.
+  The scan shift check passes on its final netlist (nine chains, 9,648 to
+  9,700 flops on the ring chains and 866 on the fabric chain), and the
+  layout check on its final database (channels 10.044 and 11.880 um).
+- The top's static IR drop under the workload: 11.6 mV (1.66%) on VDD in
+  the west end region and 13.0 mV (1.86%) on VSS at the east edge, against
+  13.3 mV (`doc/images/ers_top_ir_VDD.png`, `ers_top_ir_VSS.png`).
 
 Open:
 
-- The top's setup and hold: -5.3 ps at SS from the cluster reply inputs to
-  the stops' pins (15 endpoints) and -4.3 ps at FF at three endpoints, the
-  worst the scan input of `mesh_out_flit[35]`, in `signoff/pending`.
-- The top's static IR drop: 3.93% on VDD and 4.36% on VSS against 1.9%
-  (`doc/images/ers_top_ir_VDD.png`, `ers_top_ir_VSS.png`), worst at the
-  lower edge of the horizontal channel. A trial with M8 and M9 strap pairs
-  every 10 um in place of every 50 um (the deck allows them 2 um at most,
-  so more pairs rather than wider ones) halved the average drop and
-  brought most of the strips within the limit, but left the channel at
-  3.20% and 3.66%: no M6 or M7 strap crosses the fabric bands on either
-  side of it, so its cells draw through the M6 pair on its centre line and
-  thin M5 straps. A second trial that also let M7 straps cross the bands
-  routed cleanly and read 3.02% and 3.51%, the misses now local to two
-  clusters of clock delay and wire buffers in the channel
-  (`runs/top_route.rst`, Grid trial). A grid change rebuilds the top from its power grid stage on.
+- The top's setup and hold, in `signoff/pending`: -4.35 ps at SS at one
+  endpoint (`mesh_in_flit[25]` into `u_bridge.inbound_flit[25]`, whose
+  second hold cell drives 10.9 fF at a 206 ps slew), and -2.0 ps at FF at
+  five endpoints from `mesh_in_flit` into the mesh port's buffer entries,
+  under the entry gates whose delay buffers moved. Each needs another
+  routed repair round, which was not run.
+- One pin over its capacitance limit, in `signoff/pending`: `_18267_/Y`
+  drives 23.34 fF at SS against 23.04 fF. The repair stage buffers nets
+  near the slew limit, not the capacitance limit.
+- The static drop leaves 0.3 mV of margin on VSS. The clock delay buffers
+  where the fabric bands cross the vertical channels were not kept out of
+  those crossings, which the grid's review asked for (GR-02), and the
+  grid's currents are not judged for electromigration, since the kit gives
+  no limits (GR-09).
 - Flat timing across both levels (`doc/checks.rst`) misses where each level
-  alone nearly meets: at SS in `func`, setup -25.6 ps from the cluster reply
-  inputs (`cl2_rep_tid[1]`) to the combine table's payload clock gates in
-  the stops (147 endpoints), and hold -15.1 ps from `cl7_rep_data[24]` into
-  the table's entries (532 endpoints); at FF, hold -4.4 ps from the stops'
-  west outputs into the link stages. The top with the tile's timing views
-  reads -4.3 ps of setup there. Why the views give the cluster reply pins
-  some 20 ps more than the flat session has not been traced.
+  alone nearly meets: at SS in `func`, setup -15.8 ps from the cluster reply
+  inputs (`cl3_rep_tid[1]`) to the combine table's payload clock gates in
+  the stops (76 endpoints), and hold -7.7 ps from a stop's west output into
+  a link stage (184 endpoints); at FF, hold -6.5 ps from `cl1_rep_data[63]`
+  into the table's entries (490 endpoints). The tile's SS view takes the
+  clock gate's clock nearer its late arrival than its early one, which
+  makes it about 10 ps kinder at the cluster reply pins; the rest of the
+  difference has not been traced.
 - The top's own testbench catches 26 of 30 mutants, exactly the bar, and
   the tile's passes only with its own testbench: by the top's testbench
   alone, which is what a release counts, the tile reads 25 of 30 (83.3%).
@@ -131,9 +138,13 @@ Open:
   and the flat session reads the tile's hold up to 15 ps worse at its
   cluster reply pins.
 - The flow times the shift mode only on the reset pins. Sign-off's run on
-  the final top found no shift-mode miss beyond the three FF hold endpoints,
-  which miss in `func` too, but flat timing in `shift` reads hold -11.3 ps
-  at SS from the stops' west outputs into the link stages.
+  the final top found no shift-mode miss beyond the five FF hold endpoints,
+  which miss in `func` too, but flat timing in `shift` reads hold -7.7 ps
+  at SS (80 endpoints) and -5.1 ps at FF (330 endpoints). Its session of
+  the top alone in `shift` at FF reads -12.4 ps at the mesh input endpoint
+  where sign-off reads -2.0 ps: there the port delays count from a
+  register clocked at 431.8 ps, against 443.8 ps in `func`, which has not
+  been traced.
 
 ## Targets and results
 
@@ -147,18 +158,18 @@ top figures from the run named in the last column.
 | ring clock, tile | 0.943 ns at SS, every mode and corner | setup +2.9 ps at SS, +109 ps at TT, +125 ps at FF; hold +0.9 ps at SS, +4.5 ps at TT, +2.2 ps at FF (func and shift alike) | tile sign-off |
 | ring and fabric clocks, top | 0.943 and 0.833 ns, no worse than -47 and -42 ps at placement | placed: ring -0.9 ps, fabric +150.0 ps; 25,943 own cells, no overflow in a trial global route | top placement on the routed tile's views, flow of commit b105816 with the working-tree changes of `runs/top_cts.rst` |
 | tile cells | 28,000 planned (limit 56,000) | 26,864 synthesized, 32,734 placed (with clock tree, hold and repair cells) | tile sign-off |
-| top own cells | 16,000 planned (limit 32,000) | 18,887 synthesized (sign-off's count), 25,943 placed, 32,686 after routing, 36,261 final (with scan, clock trees, repair, hold and ECO cells) | top placement, route stage and final of the flow of commit 5c428fd; sign-off run `ers_top` |
+| top own cells | 16,000 planned (limit 32,000) | 18,887 synthesized (sign-off's count), 25,943 placed, 32,599 after routing, 34,629 final (with scan, clock trees, repair, hold and ECO cells) | top placement, route stage and final of the flow of commit 94e0166; sign-off run `ers_top` |
 | tile outline | about 1.5:1 at 52% | 121.284 x 81.000 um (2,246 sites, 300 rows), 1.497:1, 52.3% at floorplan, 60.5% routed | tile sign-off |
-| channels | at most 12 um | 10.044 um vertical, 11.88 um horizontal | `scripts/check_layout.py` on the top of commit 5c428fd |
-| SLVT share | at most 32% of cells | tile 6.7% (2,201 of 32,734 cells); top 0.1% (22 of 36,285) | `scripts/check_layout.py` on stop-route-5 and on the top of commit 5c428fd |
+| channels | at most 12 um | 10.044 um vertical, 11.88 um horizontal | `scripts/check_layout.py` on the top of commit 94e0166 |
+| SLVT share | at most 32% of cells | tile 6.7% (2,201 of 32,734 cells); top 0.2% (62 of 34,653) | `scripts/check_layout.py` on stop-route-5 and on the top of commit 94e0166 |
 | tile port skew | within 5% of the period (47 ps) of the mean | 38.8 ps at SS | tile sign-off |
 | data rate per stop direction | 135.6 Gb/s | 135.73 Gb/s (lowest of sixteen) | `workload` run, commit 45a2f80 |
 | stop crossing | at most 3 cycles | 2 cycles by design (`stream` run) | bench |
 | fabric bus latency | exactly 3 fabric cycles | 3, checked every cycle | `fabric_reset` and `workload` runs |
 | power at TT | | tile 11.29 mW, top 134.2 mW with the eight tiles, on the workload | tile sign-off; sign-off run `ers_top` |
 | static IR drop, tile | 0.5% per rail (its share of 3% at 1.25x) | VDD 0.28%, VSS 0.29% | tile sign-off |
-| static IR drop, top | 1.9% per rail | VDD 3.93% (27.5 mV), VSS 4.36% (30.5 mV), worst at the horizontal channel: open | sign-off run `ers_top`, top of commit 5c428fd |
-| top timing after routing | 0.943 and 0.833 ns at SS and FF, hold at both | final on extracted parasitics: SS setup -0.8 ps, hold +1.8 ps (SS) and -4.3 ps (FF), FF setup +169.9 ps; sign-off: setup -5.3 ps at SS, hold -4.3 ps at FF, TT met; flat across both levels: setup -25.6 ps and hold -15.1 ps at SS | repair stage and final of the flow of commit 5c428fd, sign-off run `ers_top`, `scripts/flat_timing.py` |
+| static IR drop, top | 1.9% per rail | VDD 1.66% (11.6 mV, west end region), VSS 1.86% (13.0 mV, east edge) | sign-off run `ers_top`, top of commit 94e0166 |
+| top timing after routing | 0.943 and 0.833 ns at SS and FF, hold at both | final on extracted parasitics: SS setup -5.3 ps, hold +4.8 ps (SS) and -1.9 ps (FF), FF setup +172.5 ps; sign-off: setup -4.35 ps at SS, hold -2.0 ps at FF, TT met; flat across both levels: setup -15.8 ps and hold -7.7 ps at SS, hold -6.5 ps at FF | final of the flow of commit 94e0166, sign-off run `ers_top`, `scripts/flat_timing.py` |
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks passed, 7 not applicable); top SIGNOFF FAIL: 25 passed, setup and hold open, IR failed, and structure and electrical failed only on two pending rows that the run found passing (DRC on 221 of 1,102 windows, as the command draws them) | tile sign-off; sign-off run `ers_top`, top of commit 5c428fd |
 
 ## Layout of the repository
