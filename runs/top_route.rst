@@ -440,3 +440,31 @@ gates whose delay buffers moved (-1.9 ps at ``entry_data[121]``): they were
 repaired against the larger uncertainty, and the final wires and the port
 delays' reference register still leave them short. Neither is repaired yet;
 each takes another routed repair round, which this build had no time for.
+
+Sign-off of the top on the new grid
+-----------------------------------
+
+Run ``ers_top`` (``signoff run signoff/ers_top.toml --record``, eight jobs,
+69 minutes) on the top of the flow of commit 94e0166:
+
+- Passed (26): lock, size, design, structure, equivalence, bench,
+  placement, parasitics, corners, crossings, coverage, grid, gate-level
+  simulation, macros, power (134.4 mW on the workload), RTL, LVS, routing,
+  exceptions, clocks, constraints, SDC, mutants, DRC, levels and goals. DRC
+  ran on 221 of the die's 1,102 windows and left 187,572 markers in 17
+  rules that stock blocks break too unjudged.
+- ``ir`` failed only on its pending row, which the run found passing:
+  1.66% on VDD (11.6 mV at 11.2 x 83.2 um) and 1.86% on VSS (13.0 mV at
+  572.0 x 78.6 um) against 1.9%.
+- Open: ``slack``, setup -4.35 ps at SS in ``func`` (``mesh_in_flit[25]``
+  to ``u_bridge.inbound_flit[25]``, one of 20,554 endpoints) and hold
+  -2.0 ps at FF in ``func`` and ``shift`` (five ``mesh_in_flit`` endpoints
+  into the mesh port's buffer entries).
+- ``electrical`` failed on one pin over its capacitance limit, which had
+  no pending row: ``_18267_/Y`` drives 23.34 fF at SS (23.45 fF at FF)
+  against 23.04 fF.
+- ``record`` wrote the run's 17 figures into ``runs/signoff.csv``.
+
+With the IR row removed and a row for the capacitance pin, a run of
+``electrical``, ``slack`` and ``ir`` alone (``ers_top_pending``) gave
+``ir`` PASS and ``electrical`` and ``slack`` OPEN.

@@ -89,7 +89,7 @@ Closed:
   (`runs/top_route.rst`). Its sign-off run `ers_top` passes size,
   placement, macros, grid, routing, DRC, LVS, parasitics, corners,
   crossings, structure, equivalence, gate-level simulation, power
-  (133.9 mW on the workload), static IR drop, bench, coverage and mutants.
+  (134.4 mW on the workload), static IR drop, bench, coverage and mutants.
   The scan shift check passes on its final netlist (nine chains, 9,648 to
   9,700 flops on the ring chains and 866 on the fabric chain), and the
   layout check on its final database (channels 10.044 and 11.880 um).
@@ -166,11 +166,11 @@ top figures from the run named in the last column.
 | data rate per stop direction | 135.6 Gb/s | 135.73 Gb/s (lowest of sixteen) | `workload` run, commit 45a2f80 |
 | stop crossing | at most 3 cycles | 2 cycles by design (`stream` run) | bench |
 | fabric bus latency | exactly 3 fabric cycles | 3, checked every cycle | `fabric_reset` and `workload` runs |
-| power at TT | | tile 11.29 mW, top 134.2 mW with the eight tiles, on the workload | tile sign-off; sign-off run `ers_top` |
+| power at TT | | tile 11.29 mW, top 134.4 mW with the eight tiles, on the workload | tile sign-off; sign-off run `ers_top`, top of commit 94e0166 |
 | static IR drop, tile | 0.5% per rail (its share of 3% at 1.25x) | VDD 0.28%, VSS 0.29% | tile sign-off |
 | static IR drop, top | 1.9% per rail | VDD 1.66% (11.6 mV, west end region), VSS 1.86% (13.0 mV, east edge) | sign-off run `ers_top`, top of commit 94e0166 |
 | top timing after routing | 0.943 and 0.833 ns at SS and FF, hold at both | final on extracted parasitics: SS setup -5.3 ps, hold +4.8 ps (SS) and -1.9 ps (FF), FF setup +172.5 ps; sign-off: setup -4.35 ps at SS, hold -2.0 ps at FF, TT met; flat across both levels: setup -15.8 ps and hold -7.7 ps at SS, hold -6.5 ps at FF | final of the flow of commit 94e0166, sign-off run `ers_top`, `scripts/flat_timing.py` |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks passed, 7 not applicable); top SIGNOFF FAIL: 25 passed, setup and hold open, IR failed, and structure and electrical failed only on two pending rows that the run found passing (DRC on 221 of 1,102 windows, as the command draws them) | tile sign-off; sign-off run `ers_top`, top of commit 5c428fd |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks passed, 7 not applicable); top SIGNOFF FAIL: 26 passed, setup and hold open, IR failed only on its pending row, which the run found passing, and electrical on one capacitance pin that had no row yet; with the rows corrected, a run of those three groups (`ers_top_pending`) gives IR PASS and setup, hold and capacitance OPEN (DRC on 221 of 1,102 windows, as the command draws them) | tile sign-off; sign-off runs `ers_top` and `ers_top_pending`, top of commit 94e0166 |
 
 ## Layout of the repository
 
