@@ -95,7 +95,7 @@ TOP_ENV = FLOW_DIR=$(FLOW_DIR) RESULTS=$(TOP_DIR) DESIGN=$(TOP_DESIGN) SDC=$(TOP
 TOP_COMMON_TCL = $(FLOW_DIR)/common/platform.tcl $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/checks.tcl
 TOP_STAGE_TCL = $(TOP_COMMON_TCL) $(FLOW_DIR)/top/constraints.tcl $(FLOW_DIR)/top/regions.tcl $(FLOW_DIR)/top/reports.tcl
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-repair top-final top-gds top-picture top-ir-maps top-clean print-%
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-repair top-closure top-final top-gds top-picture top-ir-maps top-clean print-%
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
@@ -106,6 +106,7 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-eco: $(TOP_DIR)/5_3_eco.odb
 top-repair: $(TOP_DIR)/5_4_repair.odb
+top-closure: $(TOP_DIR)/5_5_closure.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
@@ -249,10 +250,31 @@ $(TOP_DIR)/5_4_repair.odb: $(TOP_DIR)/5_4_repair.inputs
 	  $(OPENROAD) $(FLOW_DIR)/top/repair.tcl)
 	@grep -E "^(repair|eco|SS: |FF: |detailed route)" $(TOP_DIR)/5_4_repair.log
 
+# closure on the extracted wires of the repair's routing: a buffer at the
+# driver of each net within the margins (%) of the slew and capacitance
+# limits, and of each driver slower than TOP_CLOSURE_SLOW_SLEW (ps) on a path
+# within TOP_CLOSURE_SETUP_MARGIN (ps) of setup; SLVT swaps on those paths and
+# hold cells as in the ECO, and the design routed again. No clock net is edited.
+TOP_CLOSURE_CAP_MARGIN = 10
+TOP_CLOSURE_SETUP_MARGIN = 15
+TOP_CLOSURE_SLOW_SLEW = 150
+TOP_CLOSURE_ENV = CLOSURE_CAP_MARGIN=$(TOP_CLOSURE_CAP_MARGIN) CLOSURE_SETUP_MARGIN=$(TOP_CLOSURE_SETUP_MARGIN) \
+  CLOSURE_SLOW_SLEW=$(TOP_CLOSURE_SLOW_SLEW)
+$(TOP_DIR)/5_5_closure.inputs: $(TOP_DIR)/5_4_repair.odb FORCE
+	$(call stamp,$@,$(TOP_DIR)/5_4_repair.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/extract.tcl $(FLOW_DIR)/top/closure.tcl \
+	  $(FLOW_DIR)/top/closure_procs.tcl $(FLOW_DIR)/top/repair_procs.tcl $(FLOW_DIR)/top/eco_procs.tcl $(FLOW_DIR)/top/trunk.tcl \
+	  $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_REPAIR_ENV) $(TOP_CLOSURE_ENV))
+
+$(TOP_DIR)/5_5_closure.odb: $(TOP_DIR)/5_5_closure.inputs
+	$(call run,$(TOP_DIR)/5_4_repair_extract.log,env $(TOP_ENV) STAGE=5_4_repair $(OPENROAD) $(FLOW_DIR)/top/extract.tcl)
+	$(call run,$(TOP_DIR)/5_5_closure.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_REPAIR_ENV) \
+	  $(TOP_CLOSURE_ENV) $(OPENROAD) $(FLOW_DIR)/top/closure.tcl)
+	@grep -E "^(closure|eco|SS: |FF: |detailed route)" $(TOP_DIR)/5_5_closure.log
+
 # fill, final database, DEF and netlist, with timing on extracted parasitics
 TOP_FINAL_ENV = TIMING_CORNERS='$(TOP_TIMING_CORNERS)' FILL_CELLS='$(TOP_FILL_CELLS)'
-$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/5_4_repair.odb FORCE
-	$(call stamp,$@,$(TOP_DIR)/5_4_repair.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/final.tcl $(FLOW_DIR)/top/trunk.tcl \
+$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/5_5_closure.odb FORCE
+	$(call stamp,$@,$(TOP_DIR)/5_5_closure.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/final.tcl $(FLOW_DIR)/top/trunk.tcl \
 	  $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_FINAL_ENV))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.inputs

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/top/reports.tcl
 source $::env(FLOW_DIR)/top/trunk.tcl
 
 read_cell_libraries $::env(TIMING_CORNERS)
-# the SLVT swaps of the ECO and the repair
+# the SLVT swaps of the ECO, the repair and the closure
 foreach corner $::env(TIMING_CORNERS) {
   foreach lib [liberty_files $corner SLVT] {
     read_liberty -corner $corner $lib
@@ -14,7 +14,7 @@ foreach corner $::env(TIMING_CORNERS) {
 foreach corner $::env(TIMING_CORNERS) {
   read_liberty -corner $corner $::env(STOP_LIB_$corner)
 }
-read_db $::env(RESULTS)/5_4_repair.odb
+read_db $::env(RESULTS)/5_5_closure.odb
 
 # fill
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.

@@ -1,0 +1,79 @@
+# Closure round on the extracted wires of the repair's routing. The repair
+# chose its cells on the ECO's wires, and routing every net again moved
+# slack and loads by a few ps and fF; here every net has its final extracted
+# wire, and no clock net is edited. Nets near the slew or capacitance limit
+# get a buffer at their driver, and so do slow drivers on paths near setup
+# (a hold cell that drives a long wire); those paths swap to SLVT, and hold
+# cells go in as in the ECO. Only the edited nets get new guides; every net
+# is then routed again in detail.
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/top/constraints.tcl
+source $::env(FLOW_DIR)/top/eco_procs.tcl
+source $::env(FLOW_DIR)/top/repair_procs.tcl
+source $::env(FLOW_DIR)/top/closure_procs.tcl
+source $::env(FLOW_DIR)/top/reports.tcl
+source $::env(FLOW_DIR)/top/trunk.tcl
+
+read_cell_libraries $::env(TIMING_CORNERS)
+# the SLVT cells of the ECO and the repair, whose LEF the database holds
+foreach corner $::env(TIMING_CORNERS) {
+  foreach lib [liberty_files $corner SLVT] {
+    read_liberty -corner $corner $lib
+  }
+}
+foreach corner $::env(TIMING_CORNERS) {
+  read_liberty -corner $corner $::env(STOP_LIB_$corner)
+}
+read_db $::env(RESULTS)/5_4_repair.odb
+foreach pass {constraints loads} {
+  foreach corner $::env(TIMING_CORNERS) {
+    read_spef -corner $corner $::env(RESULTS)/5_4_repair.spef
+  }
+  if {$pass eq "constraints"} {
+    set ::clock_tree_built 1
+    read_flow_constraints
+  }
+}
+report_reference_pins
+puts "closure: before"
+report_corner_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set block [ord::get_db_block]
+start_route_edits
+
+buffer_at_drivers [slew_pins $::env(REPAIR_SLEW_MARGIN)] BUFx4_ASAP7_75t_L closure_slew
+buffer_at_drivers [capacitance_pins $::env(CLOSURE_CAP_MARGIN)] BUFx4_ASAP7_75t_L closure_cap
+buffer_at_drivers [slow_path_pins $::env(CLOSURE_SETUP_MARGIN) $::env(CLOSURE_SLOW_SLEW)] BUFx4_ASAP7_75t_L closure_slow
+puts "closure: after the buffers"
+report_corner_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+swap_for_setup 20 $::env(CLOSURE_SETUP_MARGIN)
+report_corner_slack
+
+add_shift_reset_hold
+repair_hold $::env(ECO_HOLD_MARGIN) 10 closure_hold
+puts "closure: after hold"
+report_corner_slack
+
+# Every edited net touches one of the new cells: a buffer's two nets, and a
+# hold cell's input and output.
+set edited {}
+foreach inst [$block getInsts] {
+  if {![regexp {^closure_(slew|cap|slow|hold)_} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend edited $net
+    }
+  }
+}
+puts "closure: [llength [lsort -unique $edited]] nets edited"
+route_edits [lsort -unique $edited] {^closure_(slew|cap|slow|hold)_} $::env(RESULTS)/5_5_closure_drc.rpt
+check_placement -verbose
+global_connect
+check_supply_pins
+
+write_db $::env(RESULTS)/5_5_closure.odb

@@ -1,0 +1,112 @@
+# procedures of the closure round on the extracted wires of the repair's routing
+
+# Pins whose load comes within margin percent of their capacitance limit at
+# any corner, read from the checker's own list of the pins nearest their
+# limits, worst first. The list must reach past the margin, or the count is
+# not known to be whole.
+proc capacitance_pins {margin {count 2000}} {
+  sta::redirect_string_begin
+  set failed [catch {sta::report_capacitance_checks NULL $count 0 0 [sta::scenes] max} message]
+  set report [sta::redirect_string_end]
+  if {$failed} {
+    error $message
+  }
+  set pins {}
+  set rows 0
+  set last_inside 0
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit load slack]} {
+      incr rows
+      set last_inside [expr {$slack < $limit * $margin / 100.0}]
+      if {$last_inside} {
+        lappend pins $pin
+      }
+    } elseif {[regexp {\((MET|VIOLATED)\)} $line]} {
+      error "capacitance report line not read: $line"
+    }
+  }
+  if {$rows == 0} {
+    error "the capacitance report lists no pin"
+  }
+  if {$last_inside && $rows >= $count} {
+    error "all $count pins of the capacitance report lie within $margin% of their limits"
+  }
+  return [lsort -unique $pins]
+}
+
+# Driver pins on the paths within margin ps of setup whose slew passes the
+# given limit (ps) at any corner, clock and port drivers aside. The pins are
+# named from every path first, since a query between them can end the paths'
+# objects.
+proc slow_path_pins {margin slew} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      lappend names [get_full_name [get_property $point pin]]
+    }
+  }
+  set pins {}
+  foreach name [lsort -unique $names] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    if {[drives_clock $cell] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    if {[get_property $pin slew_max] > $slew} {
+      puts [format "closure: %s drives at a slew of %.1f ps on a path within %s ps of setup" $name \
+        [get_property $pin slew_max] $margin]
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+# Each signal net of the given pins gets a buffer beside its driver, which
+# then drives the net's wire to every load. The net is taken apart and two new
+# nets join the driver, the buffer and the loads, since a net that kept its
+# name would keep its extracted wire in the timing that follows, now on the
+# driver's short side; the new nets have no wire until they are routed, which
+# reads their loads' side a few ps early. A net that reaches a port is left
+# as it is and named. The buffers' names start with the prefix.
+proc buffer_at_drivers {pins master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set nets {}
+  foreach pin $pins {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+    if {[$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set serial 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      puts "closure: $name reaches a port and is left unbuffered"
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {$iterm ne $driver ? $iterm : [continue]}}]
+    set buffer_name ${prefix}_[incr serial]
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set input [odb::dbNet_create $block ${buffer_name}_in]
+    set output [odb::dbNet_create $block ${buffer_name}_out]
+    foreach new [list $input $output] {
+      $new setSigType SIGNAL
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $driver disconnect
+    odb::dbNet_destroy $net
+    $driver connect $input
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    puts "closure: $name buffered at its driver [[$driver getInst] getName], [llength $loads] loads"
+  }
+}
