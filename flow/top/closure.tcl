@@ -1,11 +1,13 @@
 # Closure round on the extracted wires of the repair's routing. The repair
 # chose its cells on the ECO's wires, and routing every net again moved
 # slack and loads by a few ps and fF; here every net has its final extracted
-# wire, and no clock net is edited. Nets near the slew or capacitance limit
-# get a buffer at their driver, and so do slow drivers on paths near setup
-# (a hold cell that drives a long wire); those paths swap to SLVT, and hold
-# cells go in as in the ECO. Only the edited nets get new guides; every net
-# is then routed again in detail.
+# wire. A clock gate whose enable comes near setup takes one more delay
+# buffer ahead of its clock pin where its registers leave room; no other
+# clock net is edited. Nets near the slew or capacitance limit get a buffer
+# at their driver, and so do slow drivers on paths near setup (a hold cell
+# that drives a long wire); those paths swap to SLVT, and hold cells go in as
+# in the ECO. Only the edited nets get new guides; every net is then routed
+# again in detail.
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/top/constraints.tcl
@@ -43,6 +45,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set block [ord::get_db_block]
 start_route_edits
 
+# The sign-off reads the clock gates' enables a fraction of a ps worse than
+# this session, so an enable within the margin is not left there.
+set delay_buffer [[ord::get_db] findMaster BUFx[lindex $::env(TREE_BUFFER_SIZES) 0]_ASAP7_75t_$primary_suffix]
+lassign [delay_near_gates $::env(CLOSURE_GATE_MARGIN) $::env(ECO_HOLD_MARGIN) [lindex $::env(BALANCE_STEPS) 1] \
+  $delay_buffer closure_gate] clock_edits delayed_gates
+set delayed_registers {}
+foreach gate $delayed_gates {
+  lappend delayed_registers {*}[gate_registers $gate]
+}
+puts "closure: after the clock gates"
+report_corner_slack
+
 buffer_at_drivers [slew_pins $::env(REPAIR_SLEW_MARGIN)] BUFx4_ASAP7_75t_L closure_slew
 buffer_at_drivers [capacitance_pins $::env(CLOSURE_CAP_MARGIN)] BUFx4_ASAP7_75t_L closure_cap
 buffer_at_drivers [slow_path_pins $::env(CLOSURE_SETUP_MARGIN) $::env(CLOSURE_SLOW_SLEW)] BUFx4_ASAP7_75t_L closure_slow
@@ -53,14 +67,25 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 swap_for_setup 20 $::env(CLOSURE_SETUP_MARGIN)
 report_corner_slack
 
+# The delayed gates' new clock nets have no extracted wire until they are
+# routed, so their registers' hold is repaired against the repair stage's
+# larger uncertainty.
+if {[llength $delayed_registers]} {
+  set_clock_uncertainty -hold $::env(REPAIR_HOISTED_HOLD_UNCERTAINTY) $delayed_registers
+  puts "closure: [llength $delayed_registers] registers under delayed clock gates take $::env(REPAIR_HOISTED_HOLD_UNCERTAINTY) ps of hold uncertainty"
+}
 add_shift_reset_hold
 repair_hold $::env(ECO_HOLD_MARGIN) 10 closure_hold
+if {[llength $delayed_registers]} {
+  unset_clock_uncertainty -hold $delayed_registers
+}
 puts "closure: after hold"
 report_corner_slack
 
-# Every edited net touches one of the new cells: a buffer's two nets, and a
-# hold cell's input and output.
-set edited {}
+# Every edited signal net touches one of the new cells: a buffer's two nets,
+# and a hold cell's input and output; the delayed gates' clock nets come on
+# top.
+set edited $clock_edits
 foreach inst [$block getInsts] {
   if {![regexp {^closure_(slew|cap|slow|hold)_} [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
@@ -71,7 +96,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "closure: [llength [lsort -unique $edited]] nets edited"
-route_edits [lsort -unique $edited] {^closure_(slew|cap|slow|hold)_} $::env(RESULTS)/5_5_closure_drc.rpt
+route_edits [lsort -unique $edited] {^closure_(gate|slew|cap|slow|hold)_} $::env(RESULTS)/5_5_closure_drc.rpt
 check_placement -verbose
 global_connect
 check_supply_pins

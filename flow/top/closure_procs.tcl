@@ -110,3 +110,41 @@ proc buffer_at_drivers {pins master_name prefix} {
     puts "closure: $name buffered at its driver [[$driver getInst] getName], [llength $loads] loads"
   }
 }
+
+# Clock gates whose enable comes within margin ps of setup take one more delay
+# buffer of step ps ahead of their clock pin, where there is room for it: the
+# enable's hold slack must pass the step by the hold margin, and the setup
+# slack of every path that the registers under the gate launch must pass it
+# by the margin. A gate without that room is named and left. Returns the
+# edited clock nets and the delayed gates.
+proc delay_near_gates {margin hold_margin step master prefix} {
+  set edited {}
+  set delayed {}
+  set serial 0
+  foreach gate [failing_gate_enables $margin] {
+    set name [$gate getName]
+    set enable [get_pins $name/ENA]
+    set setup [pin_slack $enable max]
+    set hold [pin_slack $enable min]
+    set launch 1e6
+    set registers [gate_registers $gate]
+    foreach clock_pin $registers {
+      foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == output"] {
+        set launch [expr {min($launch, [pin_slack $pin max])}]
+      }
+    }
+    set line [format "%s enable at %.1f ps, its hold at %.1f ps, launch from its %d registers at %.1f ps" \
+      $name $setup $hold [llength $registers] $launch]
+    if {$hold < $step + $hold_margin || $launch < $step + $margin} {
+      puts "closure: $line, left for want of room"
+      continue
+    }
+    puts "closure: $line, one delay buffer put ahead of it"
+    set clock_pin [$gate findITerm CLK]
+    lappend edited [$clock_pin getNet]
+    delay_pins [list $clock_pin] 1 $master ${prefix}_[incr serial]
+    lappend edited [$clock_pin getNet]
+    lappend delayed $gate
+  }
+  return [list $edited $delayed]
+}

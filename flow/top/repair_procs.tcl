@@ -69,10 +69,11 @@ proc hoist_gate_delays {gate count master prefix} {
   return $edited
 }
 
-# the clock gates whose enable misses setup, by instance
-proc failing_gate_enables {} {
+# the clock gates whose enable misses setup, or comes within margin ps of it,
+# by instance
+proc failing_gate_enables {{margin 0}} {
   set gates {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
     set pin [sta::sta_to_db_pin [get_property $path_end endpoint]]
     if {$pin eq "NULL"} continue
     set inst [$pin getInst]
