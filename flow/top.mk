@@ -254,15 +254,16 @@ $(TOP_DIR)/5_4_repair.odb: $(TOP_DIR)/5_4_repair.inputs
 # driver of each net within the margins (%) of the slew and capacitance
 # limits, and of each driver slower than TOP_CLOSURE_SLOW_SLEW (ps) on a path
 # within TOP_CLOSURE_SETUP_MARGIN (ps) of setup; SLVT swaps on those paths and
-# hold cells as in the ECO, and the design routed again. A clock gate whose
-# enable comes within TOP_CLOSURE_GATE_MARGIN (ps) of setup takes one more
-# delay buffer ahead of its clock pin where its registers leave room; no
-# other clock net is edited.
-TOP_CLOSURE_GATE_MARGIN = 5
+# hold cells as in the ECO, and the design routed again. On the paths within
+# TOP_CLOSURE_NEAR_SETUP (ps) of setup, a clock gate's enable takes one more
+# delay buffer ahead of the gate's clock pin where its registers leave room,
+# and hold cells come out where hold keeps its margin without them; no other
+# clock net is edited.
+TOP_CLOSURE_NEAR_SETUP = 5
 TOP_CLOSURE_CAP_MARGIN = 10
 TOP_CLOSURE_SETUP_MARGIN = 15
 TOP_CLOSURE_SLOW_SLEW = 150
-TOP_CLOSURE_ENV = CLOSURE_GATE_MARGIN=$(TOP_CLOSURE_GATE_MARGIN) CLOSURE_CAP_MARGIN=$(TOP_CLOSURE_CAP_MARGIN) CLOSURE_SETUP_MARGIN=$(TOP_CLOSURE_SETUP_MARGIN) \
+TOP_CLOSURE_ENV = CLOSURE_NEAR_SETUP=$(TOP_CLOSURE_NEAR_SETUP) CLOSURE_CAP_MARGIN=$(TOP_CLOSURE_CAP_MARGIN) CLOSURE_SETUP_MARGIN=$(TOP_CLOSURE_SETUP_MARGIN) \
   CLOSURE_SLOW_SLEW=$(TOP_CLOSURE_SLOW_SLEW)
 $(TOP_DIR)/5_5_closure.inputs: $(TOP_DIR)/5_4_repair.odb FORCE
 	$(call stamp,$@,$(TOP_DIR)/5_4_repair.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/extract.tcl $(FLOW_DIR)/top/closure.tcl \

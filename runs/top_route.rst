@@ -468,3 +468,56 @@ Run ``ers_top`` (``signoff run signoff/ers_top.toml --record``, eight jobs,
 With the IR row removed and a row for the capacitance pin, a run of
 ``electrical``, ``slack`` and ``ir`` alone (``ers_top_pending``) gave
 ``ir`` PASS and ``electrical`` and ``slack`` OPEN.
+
+Closure round
+-------------
+
+The closure stage (``flow/top/closure.tcl``, ``make -C flow top-closure``,
+commit f24bab1) extracts the repair's routed database in a session of its
+own and works on those wires, since routing every net again had moved
+slack and loads by a few ps and fF:
+
+1. Each net with a pin within 10% of its capacitance limit, read from the
+   timer's own list of the pins nearest their limits, gets a ``BUFx4``
+   beside its driver; so does each net within 10% of the slew limit, and
+   each driver slower than 150 ps on a path within 15 ps of setup (a hold
+   cell that drives a long wire). The net is taken apart and two new nets
+   join driver, buffer and loads, so that no stale extracted wire stays on
+   the driver's short side.
+2. SLVT swaps on the paths within 15 ps of setup, and hold cells as in the
+   ECO.
+3. The edited nets get new guides, and every net is routed again in detail.
+
+On the top of the flow of commit f24bab1 (10 threads) the stage's log gave
+these figures; the log itself did not survive:
+
+- before: SS setup -5.3 ps, FF hold -1.9 ps;
+- four nets buffered for capacitance (``_00112_``, ``_00078_``,
+  ``_00063_`` and ``_00055_``, driven by ``_18267_``, ``_18186_``,
+  ``_18233_`` and ``_18236_``) and the nets of 13 hold cells on paths
+  near setup (``hold7359`` to ``hold7683``, slews of 153 to 209 ps);
+- after the buffers: SS setup +0.8 ps, FF hold -3.4 ps;
+- 41 cells swapped to SLVT, 129 hold cells put in, none refused;
+- after: SS setup +0.8 ps and hold +5.8 ps, FF hold +5.0 ps;
+- 279 nets edited, 40,374 nets routed again in detail.
+
+The detailed route reached no violation after 20 iterations; the stage took
+62 minutes, most of them in detailed route. The final stage gave 34,775
+cells, 5,580 um2 (21.4% of the free rows), SS setup +0.3 ps (from
+``mesh_in_valid`` into the enable of
+``u_bridge.u_mesh_port.u_buffer.head_gate``; the next endpoints +4.25 ps
+at ``mesh_in_flit[158]`` and +6.27 ps at ``mesh_in_flit[78]``), SS hold
++6.1 ps, FF setup +171.1 ps and FF hold +4.2 ps, with no slew,
+capacitance or fanout violator.
+
+Its whole sign-off run (``ers_top``, eight jobs, ``--record``) wrote into
+``runs/signoff.csv`` a worst setup slack of -0.013 ps and a worst hold
+slack of +3.9 ps; its report did not survive, so the failing endpoint is
+not known from it. The flow's worst endpoint, 0.3 ps above it in the flow,
+is the clock gate's enable. The closure stage therefore now also gives a
+clock gate whose enable comes within 5 ps of setup one more delay buffer
+ahead of its clock pin (commit c303f1c), where there is room: the enable's
+hold must pass the buffer's 24 ps (at SS) by the 5 ps hold margin, and
+every path that the registers under the gate launch must pass it by 5 ps.
+Their hold is then repaired against the repair stage's 18 ps of
+uncertainty, since the new clock nets have no extracted wire yet.

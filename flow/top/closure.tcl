@@ -3,7 +3,8 @@
 # slack and loads by a few ps and fF; here every net has its final extracted
 # wire. A clock gate whose enable comes near setup takes one more delay
 # buffer ahead of its clock pin where its registers leave room; no other
-# clock net is edited. Nets near the slew or capacitance limit get a buffer
+# clock net is edited. Hold cells that hold no longer needs come out of the
+# paths near setup. Nets near the slew or capacitance limit get a buffer
 # at their driver, and so do slow drivers on paths near setup (a hold cell
 # that drives a long wire); those paths swap to SLVT, and hold cells go in as
 # in the ECO. Only the edited nets get new guides; every net is then routed
@@ -45,16 +46,23 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set block [ord::get_db_block]
 start_route_edits
 
-# The sign-off reads the clock gates' enables a fraction of a ps worse than
-# this session, so an enable within the margin is not left there.
+# The sign-off reads some paths a few ps worse than this session, so no
+# path is left within CLOSURE_NEAR_SETUP (ps) of setup where a clock gate or
+# a spare hold cell can give it more.
 set delay_buffer [[ord::get_db] findMaster BUFx[lindex $::env(TREE_BUFFER_SIZES) 0]_ASAP7_75t_$primary_suffix]
-lassign [delay_near_gates $::env(CLOSURE_GATE_MARGIN) $::env(ECO_HOLD_MARGIN) [lindex $::env(BALANCE_STEPS) 1] \
+lassign [delay_near_gates $::env(CLOSURE_NEAR_SETUP) $::env(ECO_HOLD_MARGIN) [lindex $::env(BALANCE_STEPS) 1] \
   $delay_buffer closure_gate] clock_edits delayed_gates
 set delayed_registers {}
 foreach gate $delayed_gates {
   lappend delayed_registers {*}[gate_registers $gate]
 }
 puts "closure: after the clock gates"
+report_corner_slack
+
+# The repair put its hold cells in against a larger uncertainty under the
+# clock gates that it moved, and some of them are spare on the final wires.
+set spliced [remove_spare_hold_cells $::env(CLOSURE_NEAR_SETUP) $::env(ECO_HOLD_MARGIN)]
+puts "closure: after the spare hold cells"
 report_corner_slack
 
 buffer_at_drivers [slew_pins $::env(REPAIR_SLEW_MARGIN)] BUFx4_ASAP7_75t_L closure_slew
@@ -83,9 +91,9 @@ puts "closure: after hold"
 report_corner_slack
 
 # Every edited signal net touches one of the new cells: a buffer's two nets,
-# and a hold cell's input and output; the delayed gates' clock nets come on
-# top.
-set edited $clock_edits
+# and a hold cell's input and output; the delayed gates' clock nets and the
+# nets that took the removed hold cells' loads come on top.
+set edited [concat $clock_edits $spliced]
 foreach inst [$block getInsts] {
   if {![regexp {^closure_(slew|cap|slow|hold)_} [$inst getName]]} continue
   foreach iterm [$inst getITerms] {

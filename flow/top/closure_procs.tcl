@@ -148,3 +148,45 @@ proc delay_near_gates {margin hold_margin step master prefix} {
   }
   return [list $edited $delayed]
 }
+
+# Hold cells on the paths within margin ps of setup that hold no longer
+# needs: a cell of the ECO's hold cells (ECO_HOLD_CELLS, with its delay at
+# SS), or its SLVT swap, comes out where the hold slack through its output
+# passes that delay by the hold margin. At the fast corner the cell takes
+# less than that delay, so hold keeps at least the margin. The cells are
+# named from every path first and judged one at a time, each on the timing
+# that the earlier removals left. Returns the nets that took the removed
+# cells' loads.
+proc remove_spare_hold_cells {margin hold_margin} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell]} {
+        lappend names [get_full_name $cell]
+      }
+    }
+  }
+  set delays [dict create {*}$::env(ECO_HOLD_CELLS)]
+  set edited {}
+  foreach name [lsort -unique $names] {
+    set cell [get_cells $name]
+    if {![regexp {^(HB[0-9]xp67_ASAP7_75t)_(L|SL)$} [get_property $cell ref_name] -> base]} continue
+    if {![dict exists $delays ${base}_L]} continue
+    set delay [dict get $delays ${base}_L]
+    set output [get_pins $name/Y]
+    set setup [pin_slack $output max]
+    set hold [pin_slack $output min]
+    set line [format "%s (%s) on a path at %.1f ps of setup, hold through it %.1f ps" $name \
+      [get_property $cell ref_name] $setup $hold]
+    if {$hold < $delay + $hold_margin} {
+      puts "closure: hold cell $line, kept"
+      continue
+    }
+    puts "closure: hold cell $line, taken out"
+    lappend edited [splice_out [sta::sta_to_db_inst $cell]]
+  }
+  return $edited
+}
