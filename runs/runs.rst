@@ -171,6 +171,26 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,571
+   * - top-route-4
+     - f24bab1
+     - ers_top
+     - final, ECO, repair, closure, GDS, sign-off (run ers_top)
+     - +0.3 (final; +0.8 closure)
+     - 0
+     - +6.1 SS, +4.2 FF
+     - 0
+     - 0
+     - 5,580
+   * - top-route-5
+     - 22c7a52
+     - ers_top
+     - final, ECO, repair, closure, GDS, sign-off (run ers_top); both levels from an empty build folder, top at 14 threads
+     - +5.1 (final; +5.0 closure)
+     - 0
+     - +5.1 SS, +2.9 FF
+     - 0
+     - 0
+     - 5,651
 
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's

@@ -521,3 +521,85 @@ hold must pass the buffer's 24 ps (at SS) by the 5 ps hold margin, and
 every path that the registers under the gate launch must pass it by 5 ps.
 Their hold is then repaired against the repair stage's 18 ps of
 uncertainty, since the new clock nets have no extracted wire yet.
+
+Rebuild from a clean build folder, and the closure's hold-cell step
+------------------------------------------------------------------
+
+Both levels were built again from an empty build folder: the tile with
+``make -C flow stop-gds stop-picture stop-views NUM_THREADS=8`` (36
+minutes), which came out with the cells and figures of stop-route-5
+(32,734 cells, 5,903 um2, ECO setup +5.2 ps, hold +6.2 ps at SS and
++4.9 ps at FF), and whose whole sign-off run again gave SIGNOFF PASS (27
+checks) with the recorded figures (setup +2.864 ps, hold +0.922 ps). The
+top was built with ``make -C flow top-gds top-picture NUM_THREADS=14`` by
+the flow of commit c303f1c. Placement was unchanged (25,943 cells), but
+from the clock tree on the top came out otherwise than the builds before
+it, at another thread count:
+
+- route stage: global route without overflow, detailed route without
+  violations after 21 iterations (7,919 after the first); SS setup
+  -54.2 ps after its repair;
+- ECO: 582 delay buffers, 52 SLVT swaps and 1,799 hold cells; SS setup
+  -32.2 ps;
+- repair: the five entry gates and the head gate of the mesh port's
+  buffer moved two delay buffers each ahead of their clock pins, the
+  output gate took one new one (enable at -18.0 ps); 17 SLVT swaps and
+  1,042 hold cells, with 1,088 registers under moved gates repaired
+  against 18 ps of hold uncertainty; SS setup -23.7 ps after its hold
+  cells;
+- closure (first form): before -19.7 ps, after its buffers, swaps and 107
+  hold cells -16.7 ps; the final stage then read SS setup -10.4 ps, hold
+  +5.8 ps, FF hold +2.4 ps.
+
+The one setup miss was ``mesh_in_flit[60]`` into
+``u_bridge.inbound_flit[60]``, whose last cell was a hold cell of the
+repair stage (``repair_hold_73813603``, an ``HB1xp67`` of 26 ps at SS),
+put in against the 18 ps of uncertainty under the moved head gate. On the
+final wires hold there was +26.3 ps. A run of ``signoff run --only slack``
+on a copy of that final database read the same endpoint at -10.8 ps, and
+hold +2.3 ps at FF, within 0.4 ps of the flow on both.
+
+The closure stage now takes such cells out (commit 22c7a52): on each path
+within 5 ps of setup, a hold cell of the ECO's kinds (``HB1xp67`` to
+``HB4xp67``, LVT or its SLVT swap) comes out where the hold slack through
+its output passes its delay at SS by the 5 ps hold margin, judged one at a
+time. The closure stage run again on the same repair gave:
+
+::
+
+    closure: before
+    SS: setup wns -19.7 tns -36.3, hold wns 4.7 tns 0.0 ps
+    FF: setup wns 181.1 tns 0.0, hold wns 1.0 tns 0.0 ps
+    closure: hold cell hold7677 (HB1xp67_ASAP7_75t_L) on a path at 3.9 ps of setup, hold through it 63.5 ps, taken out
+    closure: hold cell repair_hold_3712902 (HB1xp67_ASAP7_75t_L) on a path at -19.7 ps of setup, hold through it 26.4 ps, taken out
+    closure: hold cell repair_hold_5512920 (HB1xp67_ASAP7_75t_L) on a path at 1.0 ps of setup, hold through it 27.1 ps, taken out
+    closure: hold cell repair_hold_73813603 (HB1xp67_ASAP7_75t_L) on a path at -16.7 ps of setup, hold through it 26.6 ps, taken out
+    eco: 14 cells swapped to SLVT for setup
+    eco: 104 hold cells inserted
+    closure: after hold
+    SS: setup wns 5.0 tns 0.0, hold wns 5.7 tns 0.0 ps
+    FF: setup wns 181.1 tns 0.0, hold wns 5.0 tns 0.0 ps
+    closure: 223 nets edited
+    detailed route: 0 violations
+
+Four other hold cells on such paths were kept, short of the margin (hold
+14.9 to 18.8 ps through them). No clock gate's enable came within 5 ps of
+setup, so the gate step of commit c303f1c put in no buffer. Between the
+removals and the hold cells the stage's summary line read SS setup
+-1554.3 ps and FF setup -1123.6 ps; a probe session that repeated the
+removals on the same database found no path below -100 ps with
+``find_timing_paths``, and the reading was gone once the hold cells had
+gone in. That summary line, not a path, is wrong there, and its cause was
+not traced. The detailed route reached no violation after 21 iterations,
+with 41,744 nets routed again; the stage with its extraction, the final
+stage, the GDS and the picture took 17.5 minutes at 14 threads. The final
+stage gave:
+
+::
+
+    cells: 36008 of the top's own, 5651 um2, 21.7% of the free rows
+    SS: setup wns 5.1 tns 0.0, hold wns 5.1 tns 0.0 ps
+    FF: setup wns 181.8 tns 0.0, hold wns 2.9 tns 0.0 ps
+    ring_clk SS: 7171 top registers, mean 732.4 min 682.1 max 784.6 ps; ... -8.7 ps from the top's mean
+    ring_clk FF: 7171 top registers, mean 458.1 min 386.4 max 482.7 ps; ... -2.0 ps from the top's mean
+    6_final.gds: 195 cells, 1221999 instances in ers_top, 8 of ers_stop
