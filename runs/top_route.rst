@@ -603,3 +603,40 @@ stage gave:
     ring_clk SS: 7171 top registers, mean 732.4 min 682.1 max 784.6 ps; ... -8.7 ps from the top's mean
     ring_clk FF: 7171 top registers, mean 458.1 min 386.4 max 482.7 ps; ... -2.0 ps from the top's mean
     6_final.gds: 195 cells, 1221999 instances in ers_top, 8 of ers_stop
+
+Sign-off of the rebuilt top
+---------------------------
+
+Run ``ers_top`` (``signoff run signoff/ers_top.toml --record -j 12``, 20
+minutes, most of it in DRC) on the top of the flow of commit 22c7a52, run
+top-route-5, with an empty pending list, gave SIGNOFF PASS: 29 checks
+passed, and frozen, antenna, rebuilt, faults and record had nothing to
+judge.
+
+- ``slack``: 30 of 30 items; worst setup +3.44 ps and worst hold +3.36 ps
+  over both modes and all three corners (``runs/signoff.csv``).
+- ``ir``: 1.66% on VDD (11.6 mV at 11.151 x 83.16 um, beside
+  ``fabric_clk_eco_553_0``) and 1.87% on VSS (13.1 mV at 572.049 x
+  78.57 um, ``output3985``) against 1.9%
+  (``doc/images/ers_top_ir_VDD.png``, ``ers_top_ir_VSS.png``, drawn by
+  ``make -C flow top-ir-maps`` from this run).
+- ``power``: 134.5 mW at TT on the workload, 90.3 mW of it the eight
+  tiles.
+- ``drc``: the deck ran 258 rules on 221 of the die's 1,102 windows, which
+  the command draws; 188,258 markers in 17 rules that stock blocks break
+  too are not judged.
+- ``mutants``: passed with five survivors named in the run's notes, in the
+  inject arbiter, the park buffer's candidate match and the inject queue's
+  full flag.
+- ``record`` wrote the run's 17 figures into ``runs/signoff.csv``.
+
+The tile's whole sign-off run on its rebuild (``ers_stop``, four and then
+two jobs, not recorded, since its figures equal the record) gave SIGNOFF
+PASS with 27 checks passed.
+
+A run of ``signoff run --only slack`` on a copy of the final database before
+the closure's hold-cell step (``probe_slack``, in a configuration that
+differed from ``signoff/ers_top.toml`` only in its database paths, not
+committed) read the cluster reply inputs into ``u_stop2`` at +4.5 ps where
+the flow read +4.9 ps, and the mesh port's entry registers' hold at FF at
++2.3 ps where the flow read +2.4 ps.
