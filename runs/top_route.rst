@@ -613,8 +613,12 @@ top-route-5, with an empty pending list, gave SIGNOFF PASS: 29 checks
 passed, and frozen, antenna, rebuilt, faults and record had nothing to
 judge.
 
-- ``slack``: 30 of 30 items; worst setup +3.44 ps and worst hold +3.36 ps
-  over both modes and all three corners (``runs/signoff.csv``).
+- ``slack``: 30 of 30 items; worst setup +3.44 ps at SS in ``func``
+  (``cl2_rep_valid`` into ``u_stop2``) and worst hold +3.36 ps at FF in
+  both modes (``mesh_in_flit[79]`` into
+  ``u_bridge.u_mesh_port.u_buffer.g_entry[3].entry_data[79]``)
+  (``runs/signoff.csv``); port skew of ``ring_clk`` at SS 32.4 ps against
+  47.2 ps.
 - ``ir``: 1.66% on VDD (11.6 mV at 11.151 x 83.16 um, beside
   ``fabric_clk_eco_553_0``) and 1.87% on VSS (13.1 mV at 572.049 x
   78.57 um, ``output3985``) against 1.9%
@@ -625,9 +629,10 @@ judge.
 - ``drc``: the deck ran 258 rules on 221 of the die's 1,102 windows, which
   the command draws; 188,258 markers in 17 rules that stock blocks break
   too are not judged.
-- ``mutants``: passed with five survivors named in the run's notes, in the
-  inject arbiter, the park buffer's candidate match and the inject queue's
-  full flag.
+- ``mutants``: 26 of 30 caught by the top's testbench (86.7%, at least
+  85%; two more proved equivalent) and 17 of 20 of the control draw; the
+  survivors lie in the inject arbiter, the stops' candidate match, the
+  inject queue's full flag and the park buffer.
 - ``record`` wrote the run's 17 figures into ``runs/signoff.csv``.
 
 The tile's whole sign-off run on its rebuild (``ers_stop``, four and then
