@@ -248,22 +248,20 @@ case                    edit                                               fails
 Results
 -------
 
-The top's figures come from the top built by the flow of commit 5c428fd
-(final database, netlist and SPEF of 20:15 to 20:19, after the repair
-stage), against the tile of run stop-route-5 (flow of commit 212b71c),
-whose netlist, SPEF and timing views these runs read. The checks are those
-of commit 5c428fd. The figures of earlier top builds stand in the history
-of this file.
+The figures come from both levels built from an empty build folder by the
+flow of commit 22c7a52 (run top-route-5 of the top, after its closure
+stage; the tile came out with the cells and figures of run stop-route-5),
+with the checks of commit 22c7a52, each run once on those final databases,
+netlists and SPEF. The figures of earlier builds stand in the history of
+this file.
 
 Scan shift of both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tile's final passed alone, with seven chains of 1,101 flops and one of
-1,095. It passed again (8,802 of 8,802 scan flops, 17 items) on the tile
-rebuilt from a clean build folder with the flow of commit 212b71c (run
-stop-route-5), whose layout check passed too (SLVT 6.7%, 60.1% of the core,
-1.497:1). On the top of commit 5c428fd every chain passed both the walk and the
-simulation (19 items), and all 78,389 scan flops were shifted. Each ring chain threads the
+1,095 (8,802 of 8,802 scan flops, 17 items). On the top every chain passed
+both the walk and the simulation (19 items), and all 78,389 scan flops
+were shifted. Each ring chain threads the
 same-numbered chain of all eight tiles, each behind a lockup latch on
 ``ring_clk``.
 
@@ -290,9 +288,8 @@ is not affected by it.
 Flat timing of the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Worst slack in ps, on the top built by the flow of commit 94e0166. The
-flow's figures are the last lines of each level's ``6_final.log``, timed in
-one session with both corners loaded.
+Worst slack in ps. The flow's figures are the last lines of each level's
+``6_final.log``, timed in one session with both corners loaded.
 
 .. list-table::
    :header-rows: 1
@@ -305,26 +302,26 @@ one session with both corners loaded.
      - flow, top
      - flow, tile
    * - SS func
-     - -15.8 / -7.7
-     - -4.8 / 4.8
+     - -10.6 / -20.1
+     - 4.6 / 5.7
      - 2.9 / 0.9
-     - -5.3 / 4.8
+     - 5.1 / 5.1
      - 5.2 / 6.2
    * - FF func
-     - 172.7 / -6.5
-     - 172.8 / -2.3
+     - 184.9 / -10.3
+     - 181.3 / 3.5
      - 125.3 / 2.2
-     - 172.5 / -1.9
+     - 181.8 / 2.9
      - 120.9 / 4.9
    * - SS shift
-     - 4,639.8 / -7.7
-     - 4,639.8 / 4.8
+     - 4,611.6 / -14.1
+     - 4,611.6 / 2.7
      - 4,579.8 / 8.3
      - not reported
      - not reported
    * - FF shift
-     - 4,740.9 / -5.1
-     - 4,740.9 / -12.4
+     - 4,729.4 / -8.6
+     - 4,729.4 / -6.6
      - 4,654.0 / 4.8
      - not reported
      - not reported
@@ -332,30 +329,30 @@ one session with both corners loaded.
 Every driver with a load was annotated in every session, the tile's SPEF
 read under each of the eight instances, and every register was clocked
 (78,389 flat, 7,981 in the top alone, 8,802 in the tile). In ``func`` the
-tile alone gives the figures of its sign-off. The flat session's port delays
-count from a register clocked at 717.6 ps at SS, the top's own from one at
-715.7 ps.
+tile alone gives the figures of its sign-off. At SS in ``func`` the flat
+session's port delays on ``ring_clk`` count from a register clocked at
+728.9 ps, the top's own from one at 732.1 ps.
 
-The flat session finds misses that neither level shows alone:
+The flat session finds misses that neither level shows alone, all of them
+at the stops' cluster reply pins:
 
-- Setup at SS in ``func``: the cluster reply inputs (``cl3_rep_tid[1]``)
-  through the top into the combine table's payload clock gates
-  (``u_stop3/combine_table.g_entry[20].payload_gate.gate/ENA``), -15.8 ps,
-  76 endpoints and -566.6 ps in all. The top alone meets setup at those
+- Setup at SS in ``func``: ``cl2_rep_valid`` through the top into the
+  combine table's payload clock gates
+  (``u_stop2/combine_table.g_entry[15].payload_gate.gate/ENA``), -10.6 ps,
+  34 endpoints and -144.1 ps in all. The top alone meets setup at those
   pins, and the tile alone, with its 420 ps budget there, reads +2.9 ps.
-- Hold at SS: a stop's west output into the top's link stage
-  (``u_stop2/wb_out_flit[105]`` to ``g_lower[1].u_ccw_link.out_flit[105]``),
-  -7.7 ps in ``func`` (184 endpoints) and in ``shift`` (80 endpoints),
-  where the top alone reads +4.8 ps.
-- Hold at FF: ``cl1_rep_data[63]`` into the table's entries
-  (``u_stop1/combine_table.entry_data[1023]``), -6.5 ps in ``func``
-  (490 endpoints) and -5.1 ps in ``shift``.
+- Hold at SS: ``cl1_rep_data[15]`` into the table's entries
+  (``u_stop1/combine_table.entry_data[271]``), -20.1 ps in ``func`` (356
+  endpoints) and -14.1 ps in ``shift`` (203 endpoints).
+- Hold at FF: ``cl5_rep_data[16]`` into
+  ``u_stop5/combine_table.entry_data[976]``, -10.3 ps in ``func`` (606
+  endpoints) and -8.6 ps in ``shift`` (441 endpoints).
 
-The top alone in ``shift`` at FF reads -12.4 ps (298 endpoints) at the mesh
-inputs into the mesh port's buffer entries, where sign-off's ``shift`` run
-reads -2.0 ps. In that session the port delays count from a register
-clocked at 431.8 ps, against 443.8 ps in ``func``, which has not been
-traced.
+The top alone in ``shift`` at FF reads -6.6 ps (163 endpoints), where
+sign-off's ``shift`` run reads +3.4 ps. In that session the port delays on
+``ring_clk`` count from a register clocked at 446.1 ps; on an earlier build
+the ``shift`` session's reference register lay 12 ps from the ``func``
+one, and the difference has not been traced further.
 
 Part of the difference at the cluster reply pins was traced on one path.
 The tile's SS view gives ``cl_rep_tid[1]`` a setup of 121.3 ps (rising).
@@ -371,13 +368,14 @@ on the clock, which may account for the rest of that gap. The rest of the
 difference, and the link outputs' hold, have not been traced.
 
 Link skew passed at every stop in every run: at SS the worst register of
-the top beside a tile is -30.4 ps from that tile's mean (stop 3, an entry
-of the bridge's clockwise buffer), and at FF -22.3 ps (stop 1), against
-47.2 ps. The port registers of each tile lie within +38.9 ps (SS) and
-+31.4 ps (FF) of their tile's mean, and the top's worst port register is
-+39.7 ps at SS and +28.6 ps at FF (``mesh_out_flit[29]``, under the mesh
-port's output gate, which the repair stage clocks one delay buffer later)
-from the top's mean.
+the top beside a tile is +33.6 ps from that tile's mean (stop 4,
+``ccw_ack_flit[144]``), and at FF +18.6 ps (stop 4, in the bridge's
+counter-clockwise arbiter), against 47.2 ps. The port registers of each
+tile lie within +38.9 ps (SS) and +31.4 ps (FF) of their tile's mean, and
+the top's worst port register is +32.4 ps at SS (``mesh_out_flit[36]``,
+under the mesh port's output gate, which the repair stage clocks one delay
+buffer later) and -25.5 ps at FF (the ring reset synchronizer's first
+stage) from the top's mean.
 
 Layout of both levels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -385,17 +383,16 @@ Layout of both levels
 =============  ===========================================  =======
 item           figures                                      verdict
 =============  ===========================================  =======
-slvt ers_top   62 of 34,653 cells (0.2%)                    PASS
+slvt ers_top   83 of 36,032 cells (0.2%)                    PASS
 channels       7 channels of 10.044 and 11.880 um           PASS
-utilization    21.4% of the rows outside the tiles, 5,572   figure
+utilization    21.7% of the rows outside the tiles, 5,652   figure
                um2 of cells
 slvt ers_stop  2,201 of 32,734 cells (6.7%)                 PASS
 utilization    60.1% of the tile's core, 5,868 um2          PASS
 aspect         121.284 x 81.000 um, 1.497:1                 PASS
 =============  ===========================================  =======
 
-The tile's rows come from its final of run stop-route-5, the top's from the
-final of the flow of commit 94e0166.
+Both levels' rows come from the finals of the build of commit 22c7a52.
 
 Faults of the checks
 ~~~~~~~~~~~~~~~~~~~~

@@ -17,7 +17,7 @@ half, and the combine table's M5 wiring between them.
 ![ers_top routed](doc/images/ers_top_routed.png)
 
 The routed top (`make -C flow top-picture`, M2 to M7, flow of commit
-94e0166): the eight tiles in two rows of four, the horizontal channel with
+22c7a52, run top-route-5): the eight tiles in two rows of four, the horizontal channel with
 the link stages and the ring trunk between them, the vertical channels, the
 bridge and injector in the east end region, and the M6 and M7 straps over
 it all. `doc/images/ers_top_placed.png` shows the placed top,
@@ -27,29 +27,34 @@ top's.
 
 ## Status
 
-The tile is built from a clean checkout by make to GDS, with its clock tree,
-scan chains, routing, ECO stage and hand-off views, and its whole `signoff`
-run gives SIGNOFF PASS (figures below). The top is built from the tile's
-views through placement, scan stitching, clock trees, routing (global route
-without overflow, detailed route without violations), an ECO on the
-extracted wires (clock balance, SLVT swaps and hold cells), a repair stage
-on the ECO's own extracted wires (delay moved ahead of the mesh port's clock
-gates, slew buffers, SLVT swaps and hold cells), its final stage and GDS.
-The top's grid was changed after its first whole sign-off run, which read
-3.93% and 4.36% of static drop (Eremurus-RS design review, Review of the
-top grid change), and the top was rebuilt from its grid stage on. Its whole
-`signoff` run on that build (run `ers_top`, top built by the flow of commit
-94e0166) passes static IR drop (1.66% on VDD and 1.86% on VSS against 1.9%)
-and every other check but three, each a few ps or a fraction of a fF: setup
--4.35 ps at SS and hold -2.0 ps at FF on the mesh input paths, and one pin
-0.3 fF over its capacitance limit. These stand in `signoff/pending`, so the
-block as a whole is not signed off (`runs/top_route.rst`, Grid change).
+Both levels give SIGNOFF PASS. The tile is built from a clean checkout by
+make to GDS, with its clock tree, scan chains, routing, ECO stage and
+hand-off views. The top is built from the tile's views through placement,
+scan stitching, clock trees, routing (global route without overflow,
+detailed route without violations), an ECO on the extracted wires (clock
+balance, SLVT swaps and hold cells), a repair stage on the ECO's extracted
+wires (delay moved ahead of the mesh port's clock gates, slew buffers, SLVT
+swaps and hold cells), a closure stage on the repair's extracted wires
+(spare hold cells out of the paths near setup, buffers at nets near their
+slew or capacitance limits and at slow drivers near setup, SLVT swaps and
+hold cells), its final stage and GDS.
 
-A trial of `make test` in a clean clone of commit 5c95ae0, with an empty
-HOME, passed all 17 steps in 54 minutes. The later commits change only the
-top's repair stage (`flow/top/repair.tcl`, `flow/top/repair_procs.tcl`,
-`flow/top.mk`), which CI does not run, documents, pictures, the pending
-list and the sign-off record (`runs/signoff.csv`).
+Both levels were last built from an empty build folder by the flow of
+commit 22c7a52 (tile at 8 threads, run stop-route-5's cells and figures
+again; top at 14 threads, run top-route-5). The tile's whole `signoff` run
+gives SIGNOFF PASS (27 checks), and the top's whole run `ers_top` gives
+SIGNOFF PASS (29 checks): setup +3.44 ps and hold +3.36 ps, static drop
+1.66% on VDD and 1.87% on VSS against 1.9% under the workload, 134.5 mW
+(`runs/top_route.rst`, Sign-off of the rebuilt top). `signoff/pending` is
+empty. The project's own checks ran on that build: scan shift and layout
+pass at both levels, the four-state reset check passes, and flat timing
+across both levels fails (Open, below).
+
+A trial of `make test` in a clean clone of commit c303f1c, with an empty
+HOME, passed all 17 steps in 32 minutes, beside the tile's build. The later
+commits change only the top's closure stage (`flow/top/closure.tcl`,
+`flow/top/closure_procs.tcl`, `flow/top.mk`), which CI does not run,
+documents, pictures and the sign-off record (`runs/signoff.csv`).
 
 The RTL is frozen at commit 0d6c14e (`COMBINE_DEPTH` 28): nothing under
 `rtl/` has changed since, and a later change needs a reason from a report,
@@ -85,43 +90,39 @@ Closed:
   the layout check on its final database.
 - Top to GDS: scan chains through the eight tiles with lockup latches and
   the fabric chain, the ring trunk and the fabric tree, the grid of commit
-  ebe9f7d, routing on M2 to M7, the ECO and the repair stage
-  (`runs/top_route.rst`). Its sign-off run `ers_top` passes size,
-  placement, macros, grid, routing, DRC, LVS, parasitics, corners,
-  crossings, structure, equivalence, gate-level simulation, power
-  (134.4 mW on the workload), static IR drop, bench, coverage and mutants.
-  The scan shift check passes on its final netlist (nine chains, 9,648 to
-  9,700 flops on the ring chains and 866 on the fabric chain), and the
-  layout check on its final database (channels 10.044 and 11.880 um).
+  ebe9f7d, routing on M2 to M7, the ECO, the repair and the closure stage
+  (`runs/top_route.rst`). Its whole sign-off run `ers_top` on the build of
+  commit 22c7a52 gives SIGNOFF PASS: every check, timing in both modes at
+  SS, TT and FF, DRC, LVS, power (134.5 mW on the workload) and static IR
+  drop among them. The scan shift check passes on its final netlist (nine
+  chains, 9,648 to 9,700 flops on the ring chains and 866 on the fabric
+  chain, 78,389 flops shifted), and the layout check on its final database
+  (channels 10.044 and 11.880 um, SLVT 0.2%).
 - The top's static IR drop under the workload: 11.6 mV (1.66%) on VDD in
-  the west end region and 13.0 mV (1.86%) on VSS at the east edge, against
+  the west end region and 13.1 mV (1.87%) on VSS at the east edge, against
   13.3 mV (`doc/images/ers_top_ir_VDD.png`, `ers_top_ir_VSS.png`).
 
 Open:
 
-- The top's setup and hold, in `signoff/pending`: -4.35 ps at SS at one
-  endpoint (`mesh_in_flit[25]` into `u_bridge.inbound_flit[25]`, whose
-  second hold cell drives 10.9 fF at a 206 ps slew), and -2.0 ps at FF at
-  five endpoints from `mesh_in_flit` into the mesh port's buffer entries,
-  under the entry gates whose delay buffers moved. Each needs another
-  routed repair round, which was not run.
-- One pin over its capacitance limit, in `signoff/pending`: `_18267_/Y`
-  drives 23.34 fF at SS against 23.04 fF. The repair stage buffers nets
-  near the slew limit, not the capacitance limit.
-- The static drop leaves 0.3 mV of margin on VSS. The clock delay buffers
+- The top signs off with 3.4 ps of setup and 3.4 ps of hold slack, and
+  its build depends on the thread count: at 14 threads the clock tree,
+  ECO and repair came out otherwise than at the counts of earlier builds,
+  and its closure stage needed a new step (spare hold cells out) to meet
+  setup. A build at another thread count is not known to pass.
+- The static drop leaves 0.2 mV of margin on VSS. The clock delay buffers
   where the fabric bands cross the vertical channels were not kept out of
   those crossings, which the grid's review asked for (GR-02), and the
   grid's currents are not judged for electromigration, since the kit gives
   no limits (GR-09).
-- Flat timing across both levels (`doc/checks.rst`) misses where each level
-  alone nearly meets: at SS in `func`, setup -15.8 ps from the cluster reply
-  inputs (`cl3_rep_tid[1]`) to the combine table's payload clock gates in
-  the stops (76 endpoints), and hold -7.7 ps from a stop's west output into
-  a link stage (184 endpoints); at FF, hold -6.5 ps from `cl1_rep_data[63]`
-  into the table's entries (490 endpoints). The tile's SS view takes the
-  clock gate's clock nearer its late arrival than its early one, which
-  makes it about 10 ps kinder at the cluster reply pins; the rest of the
-  difference has not been traced.
+- Flat timing across both levels (`doc/checks.rst`, on the build of
+  commit 22c7a52) misses where each level alone meets, all of it at the
+  cluster reply pins of the stops: at SS in `func`, setup -10.6 ps from
+  `cl2_rep_valid` to the combine table's payload clock gates in the stops
+  (34 endpoints) and hold -20.1 ps from `cl1_rep_data[15]` into the
+  table's entries (356 endpoints); at FF, hold -10.3 ps (606 endpoints).
+  The tile's SS view takes the clock gate's clock nearer its late arrival
+  than its early one, which makes it about 10 ps kinder at those pins; the
+  rest of the difference has not been traced.
 - The top's own testbench catches 26 of 30 mutants, exactly the bar, and
   the tile's passes only with its own testbench: by the top's testbench
   alone, which is what a release counts, the tile reads 25 of 30 (83.3%).
@@ -137,40 +138,48 @@ Open:
 - The tile signs off with 2.9 ps of setup and 0.9 ps of hold slack at SS,
   and the flat session reads the tile's hold up to 15 ps worse at its
   cluster reply pins.
-- The flow times the shift mode only on the reset pins. Sign-off's run on
-  the final top found no shift-mode miss beyond the five FF hold endpoints,
-  which miss in `func` too, but flat timing in `shift` reads hold -7.7 ps
-  at SS (80 endpoints) and -5.1 ps at FF (330 endpoints). Its session of
-  the top alone in `shift` at FF reads -12.4 ps at the mesh input endpoint
-  where sign-off reads -2.0 ps: there the port delays count from a
-  register clocked at 431.8 ps, against 443.8 ps in `func`, which has not
-  been traced.
+- The flow times the shift mode only on the reset pins. Sign-off's run
+  finds no shift-mode miss, but flat timing in `shift` reads hold -14.1 ps
+  at SS (203 endpoints) and -8.6 ps at FF (441 endpoints), and its session
+  of the top alone in `shift` at FF reads -6.6 ps (163 endpoints) where
+  sign-off reads +3.4 ps. Earlier builds traced part of this to the port
+  delays' reference register, which that session picks otherwise in
+  `shift`; the rest has not been traced.
+- In the closure stage, the summary line between the hold-cell removals
+  and the new hold cells read -1554.3 ps of setup while no path below
+  -100 ps was found (`runs/top_route.rst`); the cause was not traced. The
+  stage repeats the session-opening lines of the repair and final stages
+  rather than sharing them.
 
 ## Targets and results
 
 Tile figures come from the `signoff` run of commit 6a5f3a1 on the tile built
 by the flow of commit 212b71c (run stop-route-5 of `runs/runs.rst`, the
-same cells and figures as stop-route-4 and its sign-off of commit 597fb46);
-top figures from the run named in the last column.
+same cells and figures as stop-route-4 and its sign-off of commit 597fb46,
+and again when rebuilt from an empty build folder by the flow of commit
+22c7a52, whose whole sign-off run gave the same figures); top figures from
+the run named in the last column, where "the rebuild" is the top built by
+the flow of commit 22c7a52 (run top-route-5) and "sign-off run `ers_top`"
+its whole run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | ring clock, tile | 0.943 ns at SS, every mode and corner | setup +2.9 ps at SS, +109 ps at TT, +125 ps at FF; hold +0.9 ps at SS, +4.5 ps at TT, +2.2 ps at FF (func and shift alike) | tile sign-off |
 | ring and fabric clocks, top | 0.943 and 0.833 ns, no worse than -47 and -42 ps at placement | placed: ring -0.9 ps, fabric +150.0 ps; 25,943 own cells, no overflow in a trial global route | top placement on the routed tile's views, flow of commit b105816 with the working-tree changes of `runs/top_cts.rst` |
 | tile cells | 28,000 planned (limit 56,000) | 26,864 synthesized, 32,734 placed (with clock tree, hold and repair cells) | tile sign-off |
-| top own cells | 16,000 planned (limit 32,000) | 18,887 synthesized (sign-off's count), 25,943 placed, 32,599 after routing, 34,629 final (with scan, clock trees, repair, hold and ECO cells) | top placement, route stage and final of the flow of commit 94e0166; sign-off run `ers_top` |
+| top own cells | 16,000 planned (limit 32,000) | 18,887 synthesized (sign-off's count), 25,943 placed, 32,598 after routing, 36,008 final (with scan, clock trees, repair, hold, ECO and closure cells) | route stage and final of the rebuild; sign-off run `ers_top` |
 | tile outline | about 1.5:1 at 52% | 121.284 x 81.000 um (2,246 sites, 300 rows), 1.497:1, 52.3% at floorplan, 60.5% routed | tile sign-off |
-| channels | at most 12 um | 10.044 um vertical, 11.88 um horizontal | `scripts/check_layout.py` on the top of commit 94e0166 |
-| SLVT share | at most 32% of cells | tile 6.7% (2,201 of 32,734 cells); top 0.2% (62 of 34,653) | `scripts/check_layout.py` on stop-route-5 and on the top of commit 94e0166 |
+| channels | at most 12 um | 10.044 um vertical, 11.88 um horizontal | `scripts/check_layout.py` on the rebuild |
+| SLVT share | at most 32% of cells | tile 6.7% (2,201 of 32,734 cells); top 0.2% (83 of 36,032) | `scripts/check_layout.py` on the rebuilt tile and top |
 | tile port skew | within 5% of the period (47 ps) of the mean | 38.8 ps at SS | tile sign-off |
 | data rate per stop direction | 135.6 Gb/s | 135.73 Gb/s (lowest of sixteen) | `workload` run, commit 45a2f80 |
 | stop crossing | at most 3 cycles | 2 cycles by design (`stream` run) | bench |
 | fabric bus latency | exactly 3 fabric cycles | 3, checked every cycle | `fabric_reset` and `workload` runs |
-| power at TT | | tile 11.29 mW, top 134.4 mW with the eight tiles, on the workload | tile sign-off; sign-off run `ers_top`, top of commit 94e0166 |
+| power at TT | | tile 11.29 mW, top 134.5 mW with the eight tiles (90.3 mW), on the workload | tile sign-off; sign-off run `ers_top` |
 | static IR drop, tile | 0.5% per rail (its share of 3% at 1.25x) | VDD 0.28%, VSS 0.29% | tile sign-off |
-| static IR drop, top | 1.9% per rail | VDD 1.66% (11.6 mV, west end region), VSS 1.86% (13.0 mV, east edge) | sign-off run `ers_top`, top of commit 94e0166 |
-| top timing after routing | 0.943 and 0.833 ns at SS and FF, hold at both | final on extracted parasitics: SS setup -5.3 ps, hold +4.8 ps (SS) and -1.9 ps (FF), FF setup +172.5 ps; sign-off: setup -4.35 ps at SS, hold -2.0 ps at FF, TT met; flat across both levels: setup -15.8 ps and hold -7.7 ps at SS, hold -6.5 ps at FF | final of the flow of commit 94e0166, sign-off run `ers_top`, `scripts/flat_timing.py` |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks passed, 7 not applicable); top SIGNOFF FAIL: 26 passed, setup and hold open, IR failed only on its pending row, which the run found passing, and electrical on one capacitance pin that had no row yet; with the rows corrected, a run of those three groups (`ers_top_pending`) gives IR PASS and setup, hold and capacitance OPEN (DRC on 221 of 1,102 windows, as the command draws them) | tile sign-off; sign-off runs `ers_top` and `ers_top_pending`, top of commit 94e0166 |
+| static IR drop, top | 1.9% per rail | VDD 1.66% (11.6 mV, west end region), VSS 1.87% (13.1 mV, east edge) | sign-off run `ers_top` |
+| top timing after routing | 0.943 and 0.833 ns at SS and FF, hold at both | final on extracted parasitics: SS setup +5.1 ps, hold +5.1 ps (SS) and +2.9 ps (FF), FF setup +181.8 ps; sign-off: setup +3.44 ps at SS, hold +3.36 ps at FF, every mode and corner met; flat across both levels in `func`: setup -10.6 ps and hold -20.1 ps at SS, hold -10.3 ps at FF | final of the rebuild, sign-off run `ers_top`, `scripts/flat_timing.py` on the rebuild |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks passed, 7 not applicable); top SIGNOFF PASS (29 checks passed, 5 not applicable; DRC on 221 of 1,102 windows, as the command draws them), pending list empty | tile sign-off on the rebuilt tile; sign-off run `ers_top` |
 
 ## Layout of the repository
 
@@ -204,7 +213,7 @@ for the protocol models, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make bench` | the testbench under `signoff`, both levels |
 | `make stop-place`, `make top-place` | the flow of a level through placement |
 | `make -C flow stop-gds stop-views` | the tile to GDS and its hand-off views |
-| `make -C flow top-gds top-picture` | the top to GDS from the tile's views, through its ECO and repair stages, and its routed picture |
+| `make -C flow top-gds top-picture` | the top to GDS from the tile's views, through its ECO, repair and closure stages, and its routed picture |
 | `make -C flow top-ir-maps` | the top's drop maps from the IR results of sign-off run `build/signoff/ers_top` (another run by `TOP_IR_RUN=` and its absolute path), into `doc/images/` |
 | `make model` | the protocol models |
 | `make vectors` | regenerates `tests/cases/*.hex` |
