@@ -88,8 +88,14 @@ TOP_DESIGN_RULE_MARGIN = 20
 TOP_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TOP_STOP_GDS = $(TOP_STOP_VIEWS)/6_final.gds
 
+# The top's stages run at a fixed thread count, whatever NUM_THREADS says:
+# from the clock tree on, the top came out otherwise at other counts, and
+# the signed-off build (run top-route-5) ran at 14.
+TOP_NUM_THREADS = 14
+TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_NUM_THREADS) -exit
+
 TOP_ENV = FLOW_DIR=$(FLOW_DIR) RESULTS=$(TOP_DIR) DESIGN=$(TOP_DESIGN) SDC=$(TOP_SDC) \
-  NUM_THREADS=$(NUM_THREADS) CELL_VTS='$(TOP_CELL_VTS)' STOP_LEF=$(TOP_STOP_LEF) \
+  NUM_THREADS=$(TOP_NUM_THREADS) CELL_VTS='$(TOP_CELL_VTS)' STOP_LEF=$(TOP_STOP_LEF) \
   STOP_LIB_SS=$(TOP_STOP_VIEWS)/ers_stop_SS.lib STOP_LIB_TT=$(TOP_STOP_VIEWS)/ers_stop_TT.lib \
   STOP_LIB_FF=$(TOP_STOP_VIEWS)/ers_stop_FF.lib
 TOP_COMMON_TCL = $(FLOW_DIR)/common/platform.tcl $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/checks.tcl
@@ -133,7 +139,7 @@ $(TOP_DIR)/2_1_floorplan.inputs: $(TOP_DIR)/1_synth.v $(TOP_STOP_LEF) FORCE
 	  $(FLOW_DIR)/top/pins.tcl $(TOP_COMMON_TCL),$(TOP_FLOORPLAN_ENV))
 
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/2_1_floorplan.inputs
-	$(call run,$(TOP_DIR)/2_1_floorplan.log,env $(TOP_ENV) $(TOP_FLOORPLAN_ENV) $(OPENROAD) $(FLOW_DIR)/top/floorplan.tcl)
+	$(call run,$(TOP_DIR)/2_1_floorplan.log,env $(TOP_ENV) $(TOP_FLOORPLAN_ENV) $(TOP_OPENROAD) $(FLOW_DIR)/top/floorplan.tcl)
 	@grep -E "^(die|scan flops|region)" $(TOP_DIR)/2_1_floorplan.log
 
 # power grid
@@ -147,7 +153,7 @@ $(TOP_DIR)/2_2_pdn.inputs: $(TOP_DIR)/2_1_floorplan.odb FORCE
 	$(call stamp,$@,$(TOP_DIR)/2_1_floorplan.odb $(FLOW_DIR)/top/pdn.tcl $(TOP_COMMON_TCL),$(TOP_PDN_ENV))
 
 $(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/2_2_pdn.inputs
-	$(call run,$(TOP_DIR)/2_2_pdn.log,env $(TOP_ENV) $(TOP_PDN_ENV) $(OPENROAD) $(FLOW_DIR)/top/pdn.tcl)
+	$(call run,$(TOP_DIR)/2_2_pdn.log,env $(TOP_ENV) $(TOP_PDN_ENV) $(TOP_OPENROAD) $(FLOW_DIR)/top/pdn.tcl)
 	@grep -E "^(bumps|straps)" $(TOP_DIR)/2_2_pdn.log
 
 # placement
@@ -158,7 +164,7 @@ $(TOP_DIR)/2_place.inputs: $(TOP_DIR)/2_2_pdn.odb $(TOP_STOP_LIBS) FORCE
 	$(call stamp,$@,$(TOP_DIR)/2_2_pdn.odb $(TOP_SDC) $(TOP_STOP_LIBS) $(FLOW_DIR)/top/place.tcl $(TOP_STAGE_TCL),$(TOP_PLACE_ENV))
 
 $(TOP_DIR)/2_place.odb: $(TOP_DIR)/2_place.inputs
-	$(call run,$(TOP_DIR)/2_place.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(OPENROAD) $(FLOW_DIR)/top/place.tcl)
+	$(call run,$(TOP_DIR)/2_place.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_OPENROAD) $(FLOW_DIR)/top/place.tcl)
 	@grep -E "^(cells|port buffers|overflow|wns|tns)" $(TOP_DIR)/2_place.log
 
 # scan chains through the stops, with lockup latches, and the fabric chain
@@ -167,7 +173,7 @@ $(TOP_DIR)/3_scan.inputs: $(TOP_DIR)/2_place.odb FORCE
 	$(call stamp,$@,$(TOP_DIR)/2_place.odb $(TOP_SDC) $(TOP_STOP_LIBS) $(FLOW_DIR)/top/scan.tcl $(FLOW_DIR)/top/chains.tcl $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_SCAN_ENV))
 
 $(TOP_DIR)/3_scan.odb: $(TOP_DIR)/3_scan.inputs
-	$(call run,$(TOP_DIR)/3_scan.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_SCAN_ENV) $(OPENROAD) $(FLOW_DIR)/top/scan.tcl)
+	$(call run,$(TOP_DIR)/3_scan.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_SCAN_ENV) $(TOP_OPENROAD) $(FLOW_DIR)/top/scan.tcl)
 	@grep -E "^(scan|ties|cells|wns)" $(TOP_DIR)/3_scan.log
 
 top-clean:
@@ -183,7 +189,7 @@ $(TOP_DIR)/4_cts.inputs: $(TOP_DIR)/3_scan.odb FORCE
 	  $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_CTS_ENV))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.inputs
-	$(call run,$(TOP_DIR)/4_cts.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(OPENROAD) $(FLOW_DIR)/top/cts.tcl)
+	$(call run,$(TOP_DIR)/4_cts.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_OPENROAD) $(FLOW_DIR)/top/cts.tcl)
 	@grep -E "^(stop |ring_clk|fabric_clk|cells|SS: |FF: )" $(TOP_DIR)/4_cts.log
 
 # the clock trees balanced again on a global route
@@ -195,7 +201,7 @@ $(TOP_DIR)/5_1_balance.inputs: $(TOP_DIR)/4_cts.odb FORCE
 	  $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV))
 
 $(TOP_DIR)/5_1_balance.odb: $(TOP_DIR)/5_1_balance.inputs
-	$(call run,$(TOP_DIR)/5_1_balance.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(OPENROAD) $(FLOW_DIR)/top/balance.tcl)
+	$(call run,$(TOP_DIR)/5_1_balance.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) $(FLOW_DIR)/top/balance.tcl)
 	@grep -E "^(ring_clk |fabric_clk |stop_clock_tap)" $(TOP_DIR)/5_1_balance.log
 
 # global and detailed routing, with repair on global-route parasitics
@@ -204,7 +210,7 @@ $(TOP_DIR)/5_route.inputs: $(TOP_DIR)/5_1_balance.odb FORCE
 	  $(TOP_CTS_ENV) $(TOP_ROUTE_ENV))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.inputs
-	$(call run,$(TOP_DIR)/5_route.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(OPENROAD) $(FLOW_DIR)/top/route.tcl)
+	$(call run,$(TOP_DIR)/5_route.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) $(FLOW_DIR)/top/route.tcl)
 	@grep -E "^(cells|SS: |FF: |global route|detailed route)" $(TOP_DIR)/5_route.log
 
 # ECO on extracted parasitics: the clock trees and stop taps balanced again
@@ -219,8 +225,8 @@ $(TOP_DIR)/5_3_eco.inputs: $(TOP_DIR)/5_route.odb FORCE
 	  $(FLOW_DIR)/top/eco_procs.tcl $(FLOW_DIR)/top/trunk.tcl $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.inputs
-	$(call run,$(TOP_DIR)/5_route_extract.log,env $(TOP_ENV) STAGE=5_route $(OPENROAD) $(FLOW_DIR)/top/extract.tcl)
-	$(call run,$(TOP_DIR)/5_3_eco.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(OPENROAD) $(FLOW_DIR)/top/eco.tcl)
+	$(call run,$(TOP_DIR)/5_route_extract.log,env $(TOP_ENV) STAGE=5_route $(TOP_OPENROAD) $(FLOW_DIR)/top/extract.tcl)
+	$(call run,$(TOP_DIR)/5_3_eco.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_OPENROAD) $(FLOW_DIR)/top/eco.tcl)
 	@grep -E "^(eco|clock balance|stop_clock_tap|ring_clk|fabric_clk|SS: |FF: |detailed route)" $(TOP_DIR)/5_3_eco.log
 
 # repair on the extracted wires of the ECO's routing: delay buffers moved
@@ -245,9 +251,9 @@ $(TOP_DIR)/5_4_repair.inputs: $(TOP_DIR)/5_3_eco.odb FORCE
 	  $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_REPAIR_ENV))
 
 $(TOP_DIR)/5_4_repair.odb: $(TOP_DIR)/5_4_repair.inputs
-	$(call run,$(TOP_DIR)/5_3_eco_extract.log,env $(TOP_ENV) STAGE=5_3_eco $(OPENROAD) $(FLOW_DIR)/top/extract.tcl)
+	$(call run,$(TOP_DIR)/5_3_eco_extract.log,env $(TOP_ENV) STAGE=5_3_eco $(TOP_OPENROAD) $(FLOW_DIR)/top/extract.tcl)
 	$(call run,$(TOP_DIR)/5_4_repair.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_REPAIR_ENV) \
-	  $(OPENROAD) $(FLOW_DIR)/top/repair.tcl)
+	  $(TOP_OPENROAD) $(FLOW_DIR)/top/repair.tcl)
 	@grep -E "^(repair|eco|SS: |FF: |detailed route)" $(TOP_DIR)/5_4_repair.log
 
 # closure on the extracted wires of the repair's routing: a buffer at the
@@ -271,9 +277,9 @@ $(TOP_DIR)/5_5_closure.inputs: $(TOP_DIR)/5_4_repair.odb FORCE
 	  $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_REPAIR_ENV) $(TOP_CLOSURE_ENV))
 
 $(TOP_DIR)/5_5_closure.odb: $(TOP_DIR)/5_5_closure.inputs
-	$(call run,$(TOP_DIR)/5_4_repair_extract.log,env $(TOP_ENV) STAGE=5_4_repair $(OPENROAD) $(FLOW_DIR)/top/extract.tcl)
+	$(call run,$(TOP_DIR)/5_4_repair_extract.log,env $(TOP_ENV) STAGE=5_4_repair $(TOP_OPENROAD) $(FLOW_DIR)/top/extract.tcl)
 	$(call run,$(TOP_DIR)/5_5_closure.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_REPAIR_ENV) \
-	  $(TOP_CLOSURE_ENV) $(OPENROAD) $(FLOW_DIR)/top/closure.tcl)
+	  $(TOP_CLOSURE_ENV) $(TOP_OPENROAD) $(FLOW_DIR)/top/closure.tcl)
 	@grep -E "^(closure|eco|SS: |FF: |detailed route)" $(TOP_DIR)/5_5_closure.log
 
 # fill, final database, DEF and netlist, with timing on extracted parasitics
@@ -283,7 +289,7 @@ $(TOP_DIR)/6_final.inputs: $(TOP_DIR)/5_5_closure.odb FORCE
 	  $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_FINAL_ENV))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.inputs
-	$(call run,$(TOP_DIR)/6_final.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_FINAL_ENV) $(OPENROAD) $(FLOW_DIR)/top/final.tcl)
+	$(call run,$(TOP_DIR)/6_final.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_FINAL_ENV) $(TOP_OPENROAD) $(FLOW_DIR)/top/final.tcl)
 	@grep -E "^(cells|SS: |FF: |ring_clk|fabric_clk)" $(TOP_DIR)/6_final.log
 
 # GDS from the final DEF, the kit's cell layouts and the routed stop's GDS
