@@ -89,8 +89,10 @@ TOP_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_
 TOP_STOP_GDS = $(TOP_STOP_VIEWS)/6_final.gds
 
 # The top's stages run at a fixed thread count, whatever NUM_THREADS says:
-# from the clock tree on, the top came out otherwise at other counts, and
-# the signed-off build (run top-route-5) ran at 14.
+# the count of the signed-off build (run top-route-5). Builds at other counts
+# came out otherwise from the route stage on, and even at this count a second
+# build from a clean clone diverged in the route stage's global route
+# (runs/top_route.rst), so a rebuild is not the same layout.
 TOP_NUM_THREADS = 14
 TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_NUM_THREADS) -exit
 
