@@ -50,11 +50,9 @@ empty. The project's own checks ran on that build: scan shift and layout
 pass at both levels, the four-state reset check passes, and flat timing
 across both levels fails (Open, below).
 
-A trial of `make test` in a clean clone of commit c303f1c, with an empty
-HOME, passed all 17 steps in 32 minutes, beside the tile's build. The later
-commits change only the top's closure stage (`flow/top/closure.tcl`,
-`flow/top/closure_procs.tcl`, `flow/top.mk`), which CI does not run,
-documents, pictures and the sign-off record (`runs/signoff.csv`).
+A trial of `.ci/run` in a clean clone of commit c70925b, with an empty
+HOME, passed all 17 steps of `make test` in 30 minutes. The later commits
+change only a comment in `flow/top.mk`, documents and records.
 
 The RTL is frozen at commit 0d6c14e (`COMBINE_DEPTH` 28): nothing under
 `rtl/` has changed since, and a later change needs a reason from a report,
