@@ -645,3 +645,39 @@ differed from ``signoff/ers_top.toml`` only in its database paths, not
 committed) read the cluster reply inputs into ``u_stop2`` at +4.5 ps where
 the flow read +4.9 ps, and the mesh port's entry registers' hold at FF at
 +2.3 ps where the flow read +2.4 ps.
+
+Second build from a clean clone
+-------------------------------
+
+To see whether the committed flow rebuilds the signed-off top, a clean
+clone of commit c70925b (the flow of top-route-5 with the top pinned at 14
+threads) built the top again with ``make -C flow top-gds top-picture``
+(73 minutes), in a build folder of its own that held a copy of the rebuilt
+tile. Synthesis, floorplan, placement and the clock tree gave the same log
+figures as top-route-5, but the route stage's first global route already
+differed (M2 capacity 992,987 against 992,985 tracks, 0.01% more usage),
+and the build went its own way from there:
+
+==================================  ===================  ===================
+figure                              top-route-5          second build
+==================================  ===================  ===================
+route stage, cells / SS setup       32,598 / -54.2 ps    32,549 / -56.3 ps
+ECO: delay buffers, hold cells      582, 1,799           544, 1,894
+repair: hold cells / SS setup       1,042 / -23.7 ps     927 / -22.9 ps
+closure before, SS setup            -19.7 ps             -18.9 ps
+closure: hold cells taken out       4                    5 (11 kept)
+final cells, area                   36,008, 5,651 um2    35,873, 5,642 um2
+final SS setup / FF hold            +5.1 / +2.9 ps       -1.7 / +1.2 ps
+==================================  ===================  ===================
+
+Every detailed route of the second build reached no violation after 21
+iterations. Its final stage misses setup at three endpoints, the cluster
+reply valid inputs into ``u_stop2``, ``u_stop5`` and ``u_stop3`` (-1.69,
+-1.48 and -0.74 ps), each through an ECO hold cell that the closure kept
+with 16.4 to 16.6 ps of hold through it: the rule judges a cell by its
+delay at SS (20 ps for ``HB1xp67``) plus the 5 ps margin, while hold is
+lost only by its smaller delay at FF. A run of ``signoff run --only slack``
+on that build (``repro_slack``) read those paths otherwise and passed:
+setup +0.985 ps and hold +1.84 ps. So the committed flow rebuilds a top
+that meets the sign-off's timing by about 1 ps, not the same layout, and
+its own final report does not always agree with sign-off in sign.

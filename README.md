@@ -102,11 +102,14 @@ Closed:
 
 Open:
 
-- The top signs off with 3.4 ps of setup and 3.4 ps of hold slack, and
-  its build depends on the thread count: at 14 threads the clock tree,
-  ECO and repair came out otherwise than at the counts of earlier builds,
-  and its closure stage needed a new step (spare hold cells out) to meet
-  setup. A build at another thread count is not known to pass.
+- The top signs off with 3.4 ps of setup and 3.4 ps of hold slack, and a
+  rebuild is not the same layout. The top's flow is pinned at 14 threads,
+  but a second build from a clean clone at that count diverged in the
+  route stage's global route; its final report misses setup by 1.7 ps at
+  three cluster reply inputs, where sign-off's slack check passes it by
+  1.0 ps (`runs/top_route.rst`, Second build from a clean clone). The
+  closure's hold-cell rule judges a cell by its delay at SS, and kept the
+  hold cells on those paths.
 - The static drop leaves 0.2 mV of margin on VSS. The clock delay buffers
   where the fabric bands cross the vertical channels were not kept out of
   those crossings, which the grid's review asked for (GR-02), and the
