@@ -191,6 +191,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,651
+   * - top-route-6
+     - c70925b
+     - ers_top
+     - final, GDS, sign-off (run ers_top_repro, not recorded); second build from a clean clone at 14 threads
+     - -1.7 (final; -0.9 closure; sign-off +1.0)
+     - -4.3
+     - +5.1 SS, +1.2 FF
+     - 0
+     - 0
+     - 5,642
 
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's

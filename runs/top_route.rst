@@ -681,3 +681,21 @@ on that build (``repro_slack``) read those paths otherwise and passed:
 setup +0.985 ps and hold +1.84 ps. So the committed flow rebuilds a top
 that meets the sign-off's timing by about 1 ps, not the same layout, and
 its own final report does not always agree with sign-off in sign.
+
+A whole sign-off run of the second build (``ers_top_repro``, 12 jobs, not
+recorded) gave SIGNOFF FAIL, 26 checks passed:
+
+- ``clocks`` failed on port skew of ``ring_clk``: at SS the registers of
+  ``mesh_out_flit`` under the mesh port's output gate are 63.1 ps from the
+  mean (``mesh_out_flit[29]``, 51 of 1,234 port registers over 47.15 ps),
+  and at TT 51.4 ps (one register). In this build the repair stage put two
+  delay buffers ahead of that gate (its enable at -25.6 ps), where
+  top-route-5 put one (-18.0 ps, port skew 32.4 ps), and the repair does not
+  weigh the gate's port registers' skew. That is a fault of the repair
+  stage, which a build that happens to need one buffer hides.
+- ``levels`` failed because the clone's build folder held a copy of the
+  tile's build but no sign-off run of the tile; without it the tiles' own
+  power was not counted, so ``power`` read 43.98 mW in place of 134.5 mW
+  and ``record`` failed on that figure. For the same reason the run's
+  ``ir`` pass is not a judgement of this build's drop.
+- ``slack`` passed as in ``repro_slack``; DRC, LVS and the rest passed.

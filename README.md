@@ -109,7 +109,11 @@ Open:
   three cluster reply inputs, where sign-off's slack check passes it by
   1.0 ps (`runs/top_route.rst`, Second build from a clean clone). The
   closure's hold-cell rule judges a cell by its delay at SS, and kept the
-  hold cells on those paths.
+  hold cells on those paths. That build's whole sign-off run failed port
+  skew: its repair stage put two delay buffers ahead of the mesh port's
+  output gate where the signed-off build put one, which clocks
+  `mesh_out_flit` 63.1 ps from the mean at SS against 47.15 ps; the
+  repair does not weigh port skew when it delays a gate.
 - The static drop leaves 0.2 mV of margin on VSS. The clock delay buffers
   where the fabric bands cross the vertical channels were not kept out of
   those crossings, which the grid's review asked for (GR-02), and the
