@@ -48,7 +48,10 @@ SIGNOFF PASS (29 checks): setup +3.44 ps and hold +3.36 ps, static drop
 (`runs/top_route.rst`, Sign-off of the rebuilt top). `signoff/pending` is
 empty. The project's own checks ran on that build: scan shift and layout
 pass at both levels, the four-state reset check passes, and flat timing
-across both levels fails (Open, below).
+across both levels fails (Open, below). A second build of the top from a
+clean clone came out as another layout, and its sign-off run fails port
+skew under the mesh port's output gate (Open, below), so the signed-off
+top is that one build, not every build of the committed flow.
 
 A trial of `.ci/run` in a clean clone of commit c70925b, with an empty
 HOME, passed all 17 steps of `make test` in 30 minutes. The later commits
