@@ -244,8 +244,19 @@ TOP_REPAIR_GATE_ADDED = 2
 TOP_REPAIR_SLEW_MARGIN = 10
 TOP_REPAIR_HOISTED_HOLD_UNCERTAINTY = 18
 TOP_REPAIR_SETUP_MARGIN = 8
+# A gate's new delay buffers, in the repair and the closure, also keep the
+# registers on port paths under it within the sign-off's port skew limit of
+# the clock's mean arrival at every corner (5% of the period at ASAP7), less
+# a margin for the moved clock nets, which have no extracted wire yet. Scan
+# enable and test mode, held by case analysis in both modes, start no port
+# path. (A second build put two buffers ahead of the mesh port's output gate
+# and failed port skew at 63.1 ps.)
+TOP_PORT_SKEW_LIMIT = 47.15
+TOP_PORT_SKEW_MARGIN = 6
+TOP_STATIC_INPUTS = scan_en test_mode
 TOP_REPAIR_ENV = REPAIR_GATE_DELAYS=$(TOP_REPAIR_GATE_DELAYS) REPAIR_GATE_ADDED=$(TOP_REPAIR_GATE_ADDED) \
-  REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) \
+  REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) PORT_SKEW_LIMIT=$(TOP_PORT_SKEW_LIMIT) \
+  PORT_SKEW_MARGIN=$(TOP_PORT_SKEW_MARGIN) STATIC_INPUTS='$(TOP_STATIC_INPUTS)' \
   REPAIR_HOISTED_HOLD_UNCERTAINTY=$(TOP_REPAIR_HOISTED_HOLD_UNCERTAINTY) REPAIR_SETUP_MARGIN=$(TOP_REPAIR_SETUP_MARGIN)
 $(TOP_DIR)/5_4_repair.inputs: $(TOP_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$@,$(TOP_DIR)/5_3_eco.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/extract.tcl $(FLOW_DIR)/top/repair.tcl \
@@ -256,7 +267,7 @@ $(TOP_DIR)/5_4_repair.odb: $(TOP_DIR)/5_4_repair.inputs
 	$(call run,$(TOP_DIR)/5_3_eco_extract.log,env $(TOP_ENV) STAGE=5_3_eco $(TOP_OPENROAD) $(FLOW_DIR)/top/extract.tcl)
 	$(call run,$(TOP_DIR)/5_4_repair.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_REPAIR_ENV) \
 	  $(TOP_OPENROAD) $(FLOW_DIR)/top/repair.tcl)
-	@grep -E "^(repair|eco|SS: |FF: |detailed route)" $(TOP_DIR)/5_4_repair.log
+	@grep -E "^(repair|port skew|eco|SS: |FF: |detailed route)" $(TOP_DIR)/5_4_repair.log
 
 # closure on the extracted wires of the repair's routing: a buffer at the
 # driver of each net within the margins (%) of the slew and capacitance
@@ -282,7 +293,7 @@ $(TOP_DIR)/5_5_closure.odb: $(TOP_DIR)/5_5_closure.inputs
 	$(call run,$(TOP_DIR)/5_4_repair_extract.log,env $(TOP_ENV) STAGE=5_4_repair $(TOP_OPENROAD) $(FLOW_DIR)/top/extract.tcl)
 	$(call run,$(TOP_DIR)/5_5_closure.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_REPAIR_ENV) \
 	  $(TOP_CLOSURE_ENV) $(TOP_OPENROAD) $(FLOW_DIR)/top/closure.tcl)
-	@grep -E "^(closure|eco|SS: |FF: |detailed route)" $(TOP_DIR)/5_5_closure.log
+	@grep -E "^(closure|port skew|eco|SS: |FF: |detailed route)" $(TOP_DIR)/5_5_closure.log
 
 # fill, final database, DEF and netlist, with timing on extracted parasitics
 TOP_FINAL_ENV = TIMING_CORNERS='$(TOP_TIMING_CORNERS)' FILL_CELLS='$(TOP_FILL_CELLS)'

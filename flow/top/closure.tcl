@@ -50,8 +50,8 @@ start_route_edits
 # path is left within CLOSURE_NEAR_SETUP (ps) of setup where a clock gate or
 # a spare hold cell can give it more.
 set delay_buffer [[ord::get_db] findMaster BUFx[lindex $::env(TREE_BUFFER_SIZES) 0]_ASAP7_75t_$primary_suffix]
-lassign [delay_near_gates $::env(CLOSURE_NEAR_SETUP) $::env(ECO_HOLD_MARGIN) [lindex $::env(BALANCE_STEPS) 1] \
-  $delay_buffer closure_gate] clock_edits delayed_gates
+lassign [delay_near_gates $::env(CLOSURE_NEAR_SETUP) $::env(ECO_HOLD_MARGIN) $::env(BALANCE_STEPS) $::env(STATIC_INPUTS) \
+  $::env(PORT_SKEW_LIMIT) $::env(PORT_SKEW_MARGIN) $delay_buffer closure_gate] clock_edits delayed_gates
 set delayed_registers {}
 foreach gate $delayed_gates {
   lappend delayed_registers {*}[gate_registers $gate]

@@ -113,11 +113,14 @@ proc buffer_at_drivers {pins master_name prefix} {
 
 # Clock gates whose enable comes within margin ps of setup take one more delay
 # buffer of step ps ahead of their clock pin, where there is room for it: the
-# enable's hold slack must pass the step by the hold margin, and the setup
-# slack of every path that the registers under the gate launch must pass it
-# by the margin. A gate without that room is named and left. Returns the
-# edited clock nets and the delayed gates.
-proc delay_near_gates {margin hold_margin step master prefix} {
+# enable's hold slack must pass the step by the hold margin, the setup slack
+# of every path that the registers under the gate launch must pass it by the
+# margin, and the port registers under the gate must keep within the port
+# skew limit (skew_limit less skew_margin, ps) of the mean at every corner,
+# for a buffer's delay by corner (steps). A gate without that room is named
+# and left. Returns the edited clock nets and the delayed gates.
+proc delay_near_gates {margin hold_margin steps static_inputs skew_limit skew_margin master prefix} {
+  set step [lindex $steps 1]
   set edited {}
   set delayed {}
   set serial 0
@@ -139,6 +142,10 @@ proc delay_near_gates {margin hold_margin step master prefix} {
       puts "closure: $line, left for want of room"
       continue
     }
+    if {[port_skew_buffers $gate $static_inputs $skew_limit $skew_margin $steps] < 1} {
+      puts "closure: $line, left for want of port skew room"
+      continue
+    }
     puts "closure: $line, one delay buffer put ahead of it"
     set clock_pin [$gate findITerm CLK]
     lappend edited [$clock_pin getNet]
@@ -149,14 +156,38 @@ proc delay_near_gates {margin hold_margin step master prefix} {
   return [list $edited $delayed]
 }
 
+# The worst hold slack through a cell's output at one corner, and the cell's
+# own delay on that path (ps); a slack of 1e6 and a delay of 0 where no hold
+# path runs through it there.
+proc hold_through_cell {name scene} {
+  set worst ""
+  foreach path_end [find_timing_paths -through [get_pins $name/Y] -path_delay min -scenes $scene \
+    -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+      set worst $path_end
+    }
+  }
+  if {$worst eq ""} {
+    return {1e6 0.0}
+  }
+  set arrivals {}
+  foreach point [get_property $worst points] {
+    dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+  }
+  if {![dict exists $arrivals $name/A] || ![dict exists $arrivals $name/Y]} {
+    error "hold path through $name/Y at $scene does not name both of its pins"
+  }
+  return [list [get_property $worst slack] [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]]
+}
+
 # Hold cells on the paths within margin ps of setup that hold no longer
-# needs: a cell of the ECO's hold cells (ECO_HOLD_CELLS, with its delay at
-# SS), or its SLVT swap, comes out where the hold slack through its output
-# passes that delay by the hold margin. At the fast corner the cell takes
-# less than that delay, so hold keeps at least the margin. The cells are
-# named from every path first and judged one at a time, each on the timing
-# that the earlier removals left. Returns the nets that took the removed
-# cells' loads.
+# needs: a cell of the ECO's hold cells (HB1xp67 to HB4xp67, or its SLVT
+# swap) comes out where, at every corner, the hold slack through its output
+# passes the cell's own delay on that path by the hold margin, so that hold
+# keeps at least the margin at each corner once the cell is gone. The cells
+# are named from every path first and judged one at a time, each on the
+# timing that the earlier removals left. Returns the nets that took the
+# removed cells' loads.
 proc remove_spare_hold_cells {margin hold_margin} {
   set names {}
   foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
@@ -169,19 +200,23 @@ proc remove_spare_hold_cells {margin hold_margin} {
       }
     }
   }
-  set delays [dict create {*}$::env(ECO_HOLD_CELLS)]
   set edited {}
   foreach name [lsort -unique $names] {
     set cell [get_cells $name]
-    if {![regexp {^(HB[0-9]xp67_ASAP7_75t)_(L|SL)$} [get_property $cell ref_name] -> base]} continue
-    if {![dict exists $delays ${base}_L]} continue
-    set delay [dict get $delays ${base}_L]
-    set output [get_pins $name/Y]
-    set setup [pin_slack $output max]
-    set hold [pin_slack $output min]
-    set line [format "%s (%s) on a path at %.1f ps of setup, hold through it %.1f ps" $name \
-      [get_property $cell ref_name] $setup $hold]
-    if {$hold < $delay + $hold_margin} {
+    if {![regexp {^HB[1-4]xp67_ASAP7_75t_(L|SL)$} [get_property $cell ref_name]]} continue
+    set setup [pin_slack [get_pins $name/Y] max]
+    set spare 1
+    set figures {}
+    foreach scene [sta::scenes] {
+      lassign [hold_through_cell $name $scene] hold delay
+      lappend figures [format "%s hold %.1f ps over its %.1f ps" $scene $hold $delay]
+      if {$hold < $delay + $hold_margin} {
+        set spare 0
+      }
+    }
+    set line [format "%s (%s) on a path at %.1f ps of setup, %s" $name [get_property $cell ref_name] $setup \
+      [join $figures ", "]]
+    if {!$spare} {
       puts "closure: hold cell $line, kept"
       continue
     }

@@ -54,7 +54,8 @@ foreach gate [failing_gate_enables] {
   lappend edited {*}$nets
 }
 foreach gate [failing_gate_enables] {
-  set nets [delay_gate $gate $::env(REPAIR_GATE_ADDED) [lindex $::env(BALANCE_STEPS) 1] $delay_buffer \
+  set nets [delay_gate $gate $::env(REPAIR_GATE_ADDED) $::env(BALANCE_STEPS) $::env(STATIC_INPUTS) \
+    $::env(PORT_SKEW_LIMIT) $::env(PORT_SKEW_MARGIN) $delay_buffer \
     ring_clk_repair_[incr serial]]
   if {[llength $nets]} {
     lappend hoisted $gate

@@ -157,13 +157,99 @@ proc gate_registers {gate} {
   return $pins
 }
 
+# The registers on port paths, by instance name: those that an input port
+# reaches, the test controls that the signed-off modes hold by case analysis
+# aside, and those that reach an output port. Sign-off holds each of them
+# within its port skew limit of the clock's mean arrival at every corner.
+proc port_register_names {static_inputs} {
+  if {[info exists ::port_register_names]} {
+    return $::port_register_names
+  }
+  set inputs [lmap port [all_inputs -no_clocks] {
+    if {[get_full_name $port] in $static_inputs} continue
+    set port
+  }]
+  set names {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set inst [get_cells -quiet -of_objects $pin]
+    if {[llength $inst]} {
+      dict set names [get_full_name $inst] 1
+    }
+  }
+  set ::port_register_names $names
+  return $names
+}
+
+# The room (ps) that the port registers under a clock gate leave for a later
+# clock, by corner: the port skew limit less the margin and less the latest of
+# them from its clock's mean arrival over the top's registers, as sign-off
+# takes that mean. Empty where no port register stands under the gate.
+proc port_skew_room {gate static_inputs limit margin} {
+  set ports [port_register_names $static_inputs]
+  set names {}
+  foreach clock_pin [gate_registers $gate] {
+    set name [get_full_name [get_cells -of_objects $clock_pin]]
+    if {[dict exists $ports $name]} {
+      dict set names $name 1
+    }
+  }
+  if {![dict size $names]} {
+    return {}
+  }
+  set room {}
+  foreach clock [lmap clock [all_clocks] {get_full_name $clock}] {
+    lassign [::clock_arrival::measure $clock] - pins means
+    dict for {pin corners} $pins {
+      if {![dict exists $names [get_full_name [get_cells -of_objects $pin]]]} continue
+      dict for {corner time} $corners {
+        set offset [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+        set left [expr {$limit - $margin - $offset}]
+        if {![dict exists $room $corner] || $left < [dict get $room $corner]} {
+          dict set room $corner $left
+        }
+      }
+    }
+  }
+  if {![dict size $room]} {
+    error "port_skew_room: no clock arrival read at the registers under [$gate getName]"
+  }
+  return $room
+}
+
+# The most delay buffers that a gate's port registers take: the least, over
+# the corners, of their room over the buffer's step at that corner (steps is
+# a list of corner and step). No limit (a large count) without port registers.
+proc port_skew_buffers {gate static_inputs limit margin steps} {
+  set room [port_skew_room $gate $static_inputs $limit $margin]
+  set most 1000
+  dict for {corner left} $room {
+    if {![dict exists $steps $corner]} {
+      error "port_skew_buffers: no delay step given for corner $corner"
+    }
+    set most [expr {min($most, max(0, int(floor($left / [dict get $steps $corner]))))}]
+  }
+  set text [join [lmap {corner left} $room {format "%s %.1f ps" $corner $left}] ", "]
+  puts "port skew: [$gate getName] room [expr {$text eq "" ? "unlimited" : $text}], at most $most delay buffers"
+  return $most
+}
+
 # A gate whose enable still misses setup takes whole delay buffers of step ps
 # ahead of its clock pin, at most limit, and its registers are clocked that
-# much later with it. Returns the nets that were edited.
-proc delay_gate {gate limit step master prefix} {
+# much later with it. The registers on port paths under it must stay within
+# the port skew limit (skew_limit, ps, less skew_margin) of the mean at every
+# corner, which caps the count; the steps give a buffer's delay by corner.
+# Returns the nets that were edited.
+proc delay_gate {gate limit steps static_inputs skew_limit skew_margin master prefix} {
   set slack [pin_slack [get_pins [$gate getName]/ENA] max]
-  set count [expr {min($limit, int(ceil(-$slack / $step)))}]
-  puts "repair: [$gate getName] enable at [format %.1f $slack] ps, $count delay buffers put ahead of it"
+  set step [lindex $steps 1]
+  set wanted [expr {min($limit, int(ceil(-$slack / $step)))}]
+  set count $wanted
+  if {$count > 0} {
+    set count [expr {min($count, [port_skew_buffers $gate $static_inputs $skew_limit $skew_margin $steps])}]
+  }
+  puts "repair: [$gate getName] enable at [format %.1f $slack] ps, $count delay buffers put ahead of it\
+    [expr {$count < $wanted ? "($wanted wanted, capped by port skew)" : ""}]"
   if {$count <= 0} {
     return {}
   }
