@@ -276,8 +276,9 @@ $(TOP_DIR)/5_4_repair.odb: $(TOP_DIR)/5_4_repair.inputs
 # hold cells as in the ECO, and the design routed again. On the paths within
 # TOP_CLOSURE_NEAR_SETUP (ps) of setup, a clock gate's enable takes one more
 # delay buffer ahead of the gate's clock pin where its registers leave room,
-# and hold cells come out where hold keeps its margin without them; no other
-# clock net is edited.
+# and hold cells come out where hold keeps its margin without them at every
+# corner, or else swap to SLVT where it keeps its margin with the swap; no
+# other clock net is edited.
 TOP_CLOSURE_NEAR_SETUP = 5
 TOP_CLOSURE_CAP_MARGIN = 10
 TOP_CLOSURE_SETUP_MARGIN = 15

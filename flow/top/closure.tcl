@@ -4,7 +4,8 @@
 # wire. A clock gate whose enable comes near setup takes one more delay
 # buffer ahead of its clock pin where its registers leave room; no other
 # clock net is edited. Hold cells that hold no longer needs come out of the
-# paths near setup. Nets near the slew or capacitance limit get a buffer
+# paths near setup, and those that it still needs there swap to SLVT where
+# hold keeps its margin at every corner. Nets near the slew or capacitance limit get a buffer
 # at their driver, and so do slow drivers on paths near setup (a hold cell
 # that drives a long wire); those paths swap to SLVT, and hold cells go in as
 # in the ECO. Only the edited nets get new guides; every net is then routed
@@ -63,6 +64,11 @@ report_corner_slack
 # clock gates that it moved, and some of them are spare on the final wires.
 set spliced [remove_spare_hold_cells $::env(CLOSURE_NEAR_SETUP) $::env(ECO_HOLD_MARGIN)]
 puts "closure: after the spare hold cells"
+report_corner_slack
+
+# Those that hold still needs give up what delay the SLVT flavour saves.
+swap_kept_hold_cells $::env(CLOSURE_NEAR_SETUP) $::env(ECO_HOLD_MARGIN)
+puts "closure: after the hold cells' swaps"
 report_corner_slack
 
 buffer_at_drivers [slew_pins $::env(REPAIR_SLEW_MARGIN)] BUFx4_ASAP7_75t_L closure_slew

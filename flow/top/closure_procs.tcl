@@ -225,3 +225,57 @@ proc remove_spare_hold_cells {margin hold_margin} {
   }
   return $edited
 }
+
+# The hold cells that stay on the paths within margin ps of setup swap to
+# their SLVT flavour, which has the same footprint and pins and less delay,
+# where hold keeps the hold margin at every corner with the swap: each swap
+# is tried, judged on the worst hold path through the cell at each corner,
+# and undone where it fails. Cells are taken worst setup first, each on the
+# timing that the earlier swaps left. Returns the count of swaps kept.
+proc swap_kept_hold_cells {margin hold_margin} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] && [regexp {^HB[1-4]xp67_ASAP7_75t_L$} [get_property $cell ref_name]]} {
+        set name [get_full_name $cell]
+        if {![dict exists $candidates $name]} {
+          dict set candidates $name [get_property $path_end slack]
+        }
+      }
+    }
+  }
+  set kept 0
+  foreach {name slack} [lsort -stride 2 -index 1 -real $candidates] {
+    set cell [get_cells $name]
+    set slow [get_property $cell ref_name]
+    regsub {_L$} $slow _SL fast_name
+    set fast [lindex [get_lib_cells -quiet */$fast_name] 0]
+    if {$fast eq ""} {
+      error "no library cell $fast_name for the hold cell $name"
+    }
+    set before [pin_slack [get_pins $name/Y] max]
+    replace_cell $cell $fast
+    set after [pin_slack [get_pins $name/Y] max]
+    set holds {}
+    set fits 1
+    foreach scene [sta::scenes] {
+      set hold [lindex [hold_through_cell $name $scene] 0]
+      lappend holds [format "%s %.1f" $scene $hold]
+      if {$hold < $hold_margin} {
+        set fits 0
+      }
+    }
+    set line [format "%s (%s) setup %.1f to %.1f ps, hold %s ps" $name $slow $before $after [join $holds ", "]]
+    if {$fits} {
+      puts "closure: hold cell $line, swapped to $fast_name"
+      incr kept
+    } else {
+      replace_cell $cell [lindex [get_lib_cells */$slow] 0]
+      puts "closure: hold cell $line, swap undone"
+    }
+  }
+  return $kept
+}
