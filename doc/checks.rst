@@ -248,12 +248,13 @@ case                    edit                                               fails
 Results
 -------
 
-The figures come from both levels built from an empty build folder by the
-flow of commit 22c7a52 (run top-route-5 of the top, after its closure
-stage; the tile came out with the cells and figures of run stop-route-5),
-with the checks of commit 22c7a52, each run once on those final databases,
-netlists and SPEF. The figures of earlier builds stand in the history of
-this file.
+The figures come from both levels built from an empty build folder on a
+new machine: the tile by the flow of commit 22c7a52 (run stop-route-6,
+with the cells and figures of run stop-route-5), the top by the flow of
+commit 5dc85a0 through its repair stage and of commit 34baadc from its
+closure stage on (run top-route-8), with the checks of commit 34baadc,
+each run once on those final databases, netlists and SPEF. The figures of
+earlier builds stand in the history of this file.
 
 Scan shift of both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,26 +303,26 @@ Worst slack in ps. The flow's figures are the last lines of each level's
      - flow, top
      - flow, tile
    * - SS func
-     - -10.6 / -20.1
-     - 4.6 / 5.7
+     - -17.3 / -8.6
+     - 4.4 / 5.3
      - 2.9 / 0.9
-     - 5.1 / 5.1
+     - 4.1 / 5.3
      - 5.2 / 6.2
    * - FF func
-     - 184.9 / -10.3
-     - 181.3 / 3.5
+     - 186.7 / -13.1
+     - 183.1 / 3.0
      - 125.3 / 2.2
-     - 181.8 / 2.9
+     - 182.9 / 3.0
      - 120.9 / 4.9
    * - SS shift
-     - 4,611.6 / -14.1
-     - 4,611.6 / 2.7
+     - 4,621.2 / -8.6
+     - 4,621.2 / 5.3
      - 4,579.8 / 8.3
      - not reported
      - not reported
    * - FF shift
-     - 4,729.4 / -8.6
-     - 4,729.4 / -6.6
+     - 4,732.1 / -11.3
+     - 4,732.1 / -9.2
      - 4,654.0 / 4.8
      - not reported
      - not reported
@@ -331,28 +332,30 @@ read under each of the eight instances, and every register was clocked
 (78,389 flat, 7,981 in the top alone, 8,802 in the tile). In ``func`` the
 tile alone gives the figures of its sign-off. At SS in ``func`` the flat
 session's port delays on ``ring_clk`` count from a register clocked at
-728.9 ps, the top's own from one at 732.1 ps.
+750.9 ps, the top's own from one at 750.0 ps.
 
-The flat session finds misses that neither level shows alone, all of them
-at the stops' cluster reply pins:
+The flat session finds misses that neither level shows alone:
 
-- Setup at SS in ``func``: ``cl2_rep_valid`` through the top into the
+- Setup at SS in ``func``: ``cl3_rep_tid[1]`` through the top into the
   combine table's payload clock gates
-  (``u_stop2/combine_table.g_entry[15].payload_gate.gate/ENA``), -10.6 ps,
-  34 endpoints and -144.1 ps in all. The top alone meets setup at those
-  pins, and the tile alone, with its 420 ps budget there, reads +2.9 ps.
-- Hold at SS: ``cl1_rep_data[15]`` into the table's entries
-  (``u_stop1/combine_table.entry_data[271]``), -20.1 ps in ``func`` (356
-  endpoints) and -14.1 ps in ``shift`` (203 endpoints).
-- Hold at FF: ``cl5_rep_data[16]`` into
-  ``u_stop5/combine_table.entry_data[976]``, -10.3 ps in ``func`` (606
-  endpoints) and -8.6 ps in ``shift`` (441 endpoints).
+  (``u_stop3/combine_table.g_entry[20].payload_gate.gate/ENA``), -17.3 ps,
+  113 endpoints and -862.4 ps in all. The top alone meets setup at those
+  pins (+4.4 ps), and the tile alone reads +2.9 ps.
+- Hold at SS: the stops' link outputs into the top's link stages
+  (``u_stop6/wb_out_flit[131]`` to
+  ``g_upper[6].u_cw_link.out_flit[131]``), -8.6 ps in ``func`` (117
+  endpoints) and in ``shift`` (102 endpoints).
+- Hold at FF: ``cl5_rep_tid[3]`` into
+  ``u_stop5/combine_table.g_entry[16].data_valid_q``, -13.1 ps in ``func``
+  (557 endpoints) and -11.3 ps in ``shift`` (339 endpoints).
+- Link skew at FF in ``func``: the link stage register ``eb_in_flit[914]``
+  is clocked -52.8 ps from the mean of ``u_stop2``'s registers, and
+  ``eb_in_flit[462]`` -48.0 ps from ``u_stop5``'s, against 47.2 ps.
 
-The top alone in ``shift`` at FF reads -6.6 ps (163 endpoints), where
-sign-off's ``shift`` run reads +3.4 ps. In that session the port delays on
-``ring_clk`` count from a register clocked at 446.1 ps; on an earlier build
-the ``shift`` session's reference register lay 12 ps from the ``func``
-one, and the difference has not been traced further.
+The top alone in ``shift`` at FF reads -9.2 ps (215 endpoints), where
+sign-off's ``shift`` run reads +3.05 ps. In that session the port delays on
+``ring_clk`` count from a register clocked at 456.6 ps, where the ``func``
+session's lies at 473.0 ps; the difference has not been traced further.
 
 Part of the difference at the cluster reply pins was traced on one path.
 The tile's SS view gives ``cl_rep_tid[1]`` a setup of 121.3 ps (rising).
@@ -367,15 +370,15 @@ the view about 10 ps kinder. The views are written without a driving cell
 on the clock, which may account for the rest of that gap. The rest of the
 difference, and the link outputs' hold, have not been traced.
 
-Link skew passed at every stop in every run: at SS the worst register of
-the top beside a tile is +33.6 ps from that tile's mean (stop 4,
-``ccw_ack_flit[144]``), and at FF +18.6 ps (stop 4, in the bridge's
-counter-clockwise arbiter), against 47.2 ps. The port registers of each
-tile lie within +38.9 ps (SS) and +31.4 ps (FF) of their tile's mean, and
-the top's worst port register is +32.4 ps at SS (``mesh_out_flit[36]``,
-under the mesh port's output gate, which the repair stage clocks one delay
-buffer later) and -25.5 ps at FF (the ring reset synchronizer's first
-stage) from the top's mean.
+Apart from the two misses above, link skew passed at every stop: at SS
+the registers of the top beside a tile lie from -41.7 ps (stop 2,
+``eb_in_flit[914]``) to +35.2 ps (stop 0, ``u_west_ccw_link.in_credit``)
+from that tile's mean, and at FF up to +15.2 ps, against 47.2 ps. The
+port registers of each tile lie within +38.9 ps (SS) and +31.4 ps (FF) of
+their tile's mean, and the top's worst port register is +33.0 ps at SS
+(``mesh_out_flit[52]``, under the mesh port's output gate, which the
+closure clocks one delay buffer later) and +29.1 ps at FF
+(``fbus_out[1]``) from the top's mean.
 
 Layout of both levels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -383,16 +386,17 @@ Layout of both levels
 =============  ===========================================  =======
 item           figures                                      verdict
 =============  ===========================================  =======
-slvt ers_top   83 of 36,032 cells (0.2%)                    PASS
+slvt ers_top   130 of 36,947 cells (0.4%)                   PASS
 channels       7 channels of 10.044 and 11.880 um           PASS
-utilization    21.7% of the rows outside the tiles, 5,652   figure
+utilization    21.9% of the rows outside the tiles, 5,709   figure
                um2 of cells
 slvt ers_stop  2,201 of 32,734 cells (6.7%)                 PASS
 utilization    60.1% of the tile's core, 5,868 um2          PASS
 aspect         121.284 x 81.000 um, 1.497:1                 PASS
 =============  ===========================================  =======
 
-Both levels' rows come from the finals of the build of commit 22c7a52.
+Both levels' rows come from the finals of runs stop-route-6 and
+top-route-8.
 
 Faults of the checks
 ~~~~~~~~~~~~~~~~~~~~

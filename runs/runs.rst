@@ -141,6 +141,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,903
+   * - stop-route-6
+     - 22c7a52
+     - ers_stop
+     - final, ECO, GDS, views, sign-off (run ers_stop, recorded); new machine, empty build folder, 8 threads
+     - +5.2 (ECO; -13.3 before)
+     - 0
+     - +6.2 SS, +4.9 FF (ECO; -4.4, -1.4 before)
+     - 0
+     - 0
+     - 5,903
    * - top-route-1
      - 84430bb
      - ers_top
@@ -201,6 +211,26 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,642
+   * - top-route-7
+     - 5dc85a0
+     - ers_top
+     - final, GDS, sign-off groups of layout and timing (run probe_top1, not recorded); new machine, empty build folder, 14 threads
+     - -6.9 (final; -6.5 closure; sign-off -8.3)
+     - -26.5
+     - +5.3 SS, +3.0 FF
+     - 0
+     - 0
+     - 5,708
+   * - top-route-8
+     - 34baadc
+     - ers_top
+     - closure, final, GDS, sign-off (run ers_top, recorded), on top-route-7's repair database
+     - +4.1 (final; +4.5 closure; sign-off +2.7)
+     - 0
+     - +5.3 SS, +3.0 FF
+     - 0
+     - 0
+     - 5,708
 
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's
@@ -210,4 +240,5 @@ clock tree, routing and ECO in ``runs/stop_cts.rst`` and
 the SPEF extracted by the flow; stop-route-2 was stopped at global route.
 stop-route-5 rebuilt the tile from a clean build folder with the tile flow
 of stop-route-4, whose views are since written with the clock propagated
-(commit 2d0f10a), and came out with the same cells and figures.
+(commit 2d0f10a), and came out with the same cells and figures, as did
+stop-route-6 on a new machine.

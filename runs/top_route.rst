@@ -523,7 +523,7 @@ Their hold is then repaired against the repair stage's 18 ps of
 uncertainty, since the new clock nets have no extracted wire yet.
 
 Rebuild from a clean build folder, and the closure's hold-cell step
-------------------------------------------------------------------
+-------------------------------------------------------------------
 
 Both levels were built again from an empty build folder: the tile with
 ``make -C flow stop-gds stop-picture stop-views NUM_THREADS=8`` (36
@@ -699,3 +699,140 @@ recorded) gave SIGNOFF FAIL, 26 checks passed:
   and ``record`` failed on that figure. For the same reason the run's
   ``ir`` pass is not a judgement of this build's drop.
 - ``slack`` passed as in ``repro_slack``; DRC, LVS and the rest passed.
+
+Build on a new machine: port skew room and hold cells judged by corner
+-----------------------------------------------------------------------
+
+The machine was replaced, with an empty build folder, and both levels were
+built again. Two faults that the second build had shown were fixed in the
+top's flow first (commit 5dc85a0):
+
+- A clock gate's new delay buffers, in the repair stage and in the
+  closure, now keep the registers on port paths under the gate within the
+  sign-off's port skew limit of the clock's mean arrival (47.15 ps, 5% of
+  the period) less a margin of 6 ps, at each corner loaded, with a
+  buffer's delay by corner as ``TOP_BALANCE_STEPS`` gives it. The gate
+  takes fewer buffers than its enable wants where that room ends, and the
+  log says so.
+- The closure takes a spare hold cell out where, at every corner, the hold
+  slack through its output (the worst hold path through it, with clock
+  reconvergence pessimism removed) passes that cell's own delay on that
+  path by the 5 ps margin. The earlier rule took the cell's delay at SS
+  against the worst hold slack of both corners.
+
+The tile's flow is unchanged since commit 22c7a52. Built at 8 threads
+(run stop-route-6), the tile came out with the cells and figures of
+stop-route-5: 32,734 cells, SS setup +5.2 ps and hold +6.2 ps, FF hold
++4.9 ps. Its whole sign-off run (``ers_stop``, 3 jobs, recorded) gave
+SIGNOFF PASS, 26 checks passed and 8 not applicable (``record`` writes the
+figures rather than comparing them); every figure it wrote equals the one
+in ``runs/signoff.csv`` (setup +2.864 ps, hold +0.922 ps, 11.293 mW).
+
+The top, built by the flow of commit 5dc85a0 at 14 threads (run
+top-route-7), went its own way from the route stage on, as the second
+build had:
+
+::
+
+    cells: 32628 of the top's own, 5432 um2, 20.8% of the free rows
+    SS: setup wns -41.8 tns -194.6, hold wns -71.3 tns -13641.0 ps
+    clock balance: 502 delay buffers added, 0 removed, 119 registers left late by a buffer or more
+    eco: 3061 hold cells inserted
+    SS: setup wns -14.5 tns -35.1, hold wns 5.1 tns 0.0 ps
+
+In the repair stage the six entry and head gates of the mesh port's input
+buffer moved two delay buffers each ahead of their clock pins, and no gate
+missed setup after that, so no gate was delayed there. The closure read
+its way to one more buffer ahead of the mesh port's output gate:
+
+::
+
+    closure: before
+    SS: setup wns -22.8 tns -131.4, hold wns 3.6 tns 0.0 ps
+    port skew: u_bridge.u_mesh_port.u_out_gate.gate room SS 32.3 ps, FF 27.1 ps, at most 1 delay buffers
+    closure: u_bridge.u_mesh_port.u_out_gate.gate enable at 0.7 ps, its hold at 91.7 ps, launch from its 163 registers at 167.5 ps, one delay buffer put ahead of it
+
+A session on a copy of the repair's database and SPEF, which called the
+same procedure for every clock gate with registers under it (not
+committed), gave room for at most one buffer at the mesh port's output
+gate, at three of its input buffer's entry gates and at the configuration
+injector's two gates, for two at the head gate and one more entry gate,
+for none at the fifth entry gate nor at the west link stages' flit gates
+(17.2 and 17.8 ps of room at SS), and no limit at gates without port
+registers; it found 2,118 port registers in 45 s.
+
+Under the new rule the closure took 25 spare hold cells out and kept 36.
+Its final stage missed setup by 6.9 ps at SS, at the cluster reply tag
+inputs into ``u_stop3`` and ``u_stop4``, each through an ``HB2xp67`` and an
+``HB1xp67`` in series that hold at FF still needed (13.6 ps of hold
+through them, against 11.0 ps of delay and the 5 ps margin):
+
+::
+
+    cells: 36923 of the top's own, 5708 um2, 21.9% of the free rows
+    SS: setup wns -6.9 tns -26.5, hold wns 5.3 tns 0.0 ps
+    FF: setup wns 182.9 tns 0.0, hold wns 3.0 tns 0.0 ps
+
+A sign-off run of that build's layout and timing groups (``probe_top1``,
+``--only`` slack, clocks, electrical, ir, power, crossings, structure,
+grid, routing, parasitics, corners, sdc, constrained and exceptions; 6
+jobs; not recorded) failed only ``slack``: setup -8.3 ps at SS from
+``cl3_rep_tid[1]`` into ``u_stop3`` (10 endpoints, -40.0 ps in all). Port
+skew, drop and the rest passed.
+
+The closure now swaps the hold cells that stay on paths within 5 ps of
+setup to their SLVT flavour, which has the same footprint and pins, where
+a trial of the swap keeps hold's margin at every corner, and undoes it
+where it does not (commit 34baadc). Rerun from top-route-7's repair
+database, whose stages' inputs were unchanged (run top-route-8), it
+swapped 18 cells and undid none:
+
+::
+
+    closure: hold cell eco_hold_17211216 (HB2xp67_ASAP7_75t_L) setup -6.5 to 1.0 ps, hold SS 59.3, FF 11.6 ps, swapped to HB2xp67_ASAP7_75t_SL
+    closure: hold cell eco_hold_227613320 (HB1xp67_ASAP7_75t_L) setup 1.0 to 5.7 ps, hold SS 55.6, FF 10.3 ps, swapped to HB1xp67_ASAP7_75t_SL
+    closure: after hold
+    SS: setup wns 4.5 tns 0.0, hold wns 5.3 tns 0.0 ps
+    FF: setup wns 182.6 tns 0.0, hold wns 5.0 tns 0.0 ps
+
+Its detailed route reached no violation, and the final stage gave:
+
+::
+
+    cells: 36923 of the top's own, 5708 um2, 21.9% of the free rows
+    SS: setup wns 4.1 tns 0.0, hold wns 5.3 tns 0.0 ps
+    FF: setup wns 182.9 tns 0.0, hold wns 3.0 tns 0.0 ps
+    ring_clk SS: 7171 top registers, mean 750.3 min 702.3 max 813.3 ps; ... -4.3 ps from the top's mean
+    ring_clk FF: 7171 top registers, mean 473.2 min 399.6 max 501.5 ps; ... -2.4 ps from the top's mean
+
+Sign-off of the top of commit 34baadc
+--------------------------------------
+
+The whole run ``ers_top`` (12 jobs, recorded, 22 minutes), after the
+tile's run above, gave SIGNOFF PASS, 29 checks passed and 5 not
+applicable:
+
+- ``slack``: setup +2.72 ps at SS (``cl3_rep_valid`` into ``u_stop3``),
+  hold +3.05 ps at FF and +4.23 ps at TT (``u_stop3/wb_out_flit[147]`` into
+  ``g_lower[2].u_ccw_link.out_flit[147]``), +5.27 ps at SS; ``shift`` alike.
+- ``clocks``: port skew of ``ring_clk`` 32.9 ps at SS
+  (``mesh_out_flit[52]``, under the mesh port's output gate), 30.0 ps at TT
+  and 28.3 ps at FF, against 47.15 ps; clock-pin slew 49.9 ps at TT.
+- ``ir``: VDD 1.67% (11.7 mV at ``fabric_clk_balance_4_0``, 304.533 x
+  88.56 um), VSS 1.89% (13.2 mV at ``output3985``, 572.049 x 78.57 um, the
+  east edge), against 1.9%.
+- ``power``: 134.6 mW on the workload at TT, with each tile counted at the
+  11.29 mW of its own run.
+- ``drc`` on 221 of the die's 1,102 windows, as the command draws them;
+  ``lvs``, ``equiv``, ``gatesim``, ``levels`` and the rest passed.
+- ``mutants``: 26 of 30 (control 17 of 20), the bar.
+
+The drop maps (``doc/images/ers_top_ir_VDD.png`` and ``ers_top_ir_VSS.png``,
+``make -C flow top-ir-maps``) and the routed picture were drawn from this
+build and run. The project's own checks on this build are in
+``doc/checks.rst`` (Results).
+
+This build is not the same layout as top-route-5 (36,923 cells against
+36,008). Two builds of the top have now passed the whole sign-off, each
+with a layout of its own; whether every build of the committed flow
+passes is not known.
