@@ -66,9 +66,9 @@ paths near setup still need to SLVT where hold keeps its margin. A
 rebuild is still not the same layout, and only these two builds have
 been signed off.
 
-A trial of `.ci/run` in a clean clone of commit c70925b, with an empty
-HOME, passed all 17 steps of `make test` in 30 minutes. The later commits
-change only a comment in `flow/top.mk`, documents and records.
+A trial of `.ci/run` in a clean clone of commit ff772cd, with an empty
+HOME, passed all 17 steps of `make test` in 31 minutes. The later commits
+change only documents and records.
 
 The RTL is frozen at commit 0d6c14e (`COMBINE_DEPTH` 28): nothing under
 `rtl/` has changed since, and a later change needs a reason from a report,
