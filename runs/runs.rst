@@ -231,6 +231,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,708
+   * - top-route-9
+     - ff772cd
+     - ers_top
+     - final, GDS, sign-off (run ers_top in the clone, not recorded); third build from a clean clone at 14 threads
+     - -2.1 (final; sign-off -3.3)
+     - -2.1
+     - +5.5 SS, +3.2 FF
+     - 0
+     - 0
+     - 5,649
 
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's

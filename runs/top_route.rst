@@ -836,3 +836,35 @@ This build is not the same layout as top-route-5 (36,923 cells against
 36,008). Two builds of the top have now passed the whole sign-off, each
 with a layout of its own; whether every build of the committed flow
 passes is not known.
+
+Third build from a clean clone
+------------------------------
+
+A clean clone of commit ff772cd built the top again with ``make -C flow
+top-gds top-picture`` at 14 threads (run top-route-9, 80 minutes), in a
+build folder of its own that held a copy of the tile's build of run
+stop-route-6 and of its sign-off run. It went its own way from the route
+stage (32,660 cells and SS setup -44.3 ps there, against 32,628 and -41.8
+ps in top-route-7). Its repair stage was the first to delay a gate under
+the port skew cap:
+
+::
+
+    port skew: u_bridge.u_mesh_port.u_buffer.head_gate.gate room SS 24.5 ps, FF 21.6 ps, at most 1 delay buffers
+    repair: u_bridge.u_mesh_port.u_buffer.head_gate.gate enable at -1.3 ps, 1 delay buffers put ahead of it
+
+The closure took 67 spare hold cells out, kept 30 and swapped 14 to SLVT.
+The final stage gave 35,871 cells (5,649 um2, 21.7%), SS setup -2.1 ps and
+hold +5.5 ps, FF hold +3.2 ps; the miss is the cluster reply tag input
+``cl3_rep_tid[2]`` into ``u_stop3``, through an ECO hold cell and a hold
+cell that the closure's own last hold repair put in after its swaps
+(``closure_hold_8613743``, ``HB1xp67``).
+
+Its whole sign-off run (14 jobs, not recorded) gave SIGNOFF FAIL, 28
+checks passed: ``slack`` failed on setup at SS, -3.27 ps at that one
+endpoint. Everything else passed: port skew of ``ring_clk`` 39.7 ps at SS
+(``u_bridge.inbound_flit[70]``), hold +3.16 ps at FF, drop 1.67% on VDD
+and 1.88% on VSS, 134.6 mW, DRC, LVS, mutants 26 of 30 and ``record``. So
+the committed flow does not rebuild a top that signs off every time: the
+closure's last hold repair can put a hold cell on a path near setup, which
+the closure's swap step, run before it, never sees.

@@ -64,7 +64,8 @@ port registers leave under the port skew limit, judge spare hold cells at
 each corner by that corner's own delay, and swap the hold cells that
 paths near setup still need to SLVT where hold keeps its margin. A
 rebuild is still not the same layout, and only these two builds have
-been signed off.
+been signed off: a third, from a clean clone of commit ff772cd, misses
+setup by 3.27 ps at one endpoint in sign-off (Open, below).
 
 A trial of `.ci/run` in a clean clone of commit ff772cd, with an empty
 HOME, passed all 17 steps of `make test` in 31 minutes. The later commits
@@ -125,10 +126,16 @@ Open:
   top-route-7/8 each came out otherwise (`runs/top_route.rst`). Of these,
   top-route-5 and top-route-8 pass the whole sign-off; top-route-6, built
   before the repair weighed port skew, failed it at 63.1 ps under the mesh
-  port's output gate. The port-skew cap on a gate's delay buffers was
-  exercised in this build's closure (one buffer, as the room allowed) but
-  no build has yet met a gate whose enable wants more than the room gives;
-  such a gate would then be left to the SLVT swaps, and could miss setup.
+  port's output gate. A third build from a clean clone of commit ff772cd
+  (top-route-9) passed port skew (39.7 ps) and every other check but
+  `slack`: setup -3.27 ps at SS at one endpoint, `cl3_rep_tid[2]` into
+  `u_stop3`, through a hold cell that the closure's last hold repair put
+  in after its SLVT swaps of hold cells had run. So the committed flow
+  does not sign off on every build. The port-skew cap on a gate's delay
+  buffers was exercised in top-route-8's closure and top-route-9's repair
+  (one buffer each, as the room allowed), but no build has yet met a gate
+  whose enable wants more than the room gives; such a gate would then be
+  left to the SLVT swaps, and could miss setup.
   The flow's final report read setup 1.4 ps kinder than sign-off on this
   build (+4.1 against +2.7 ps).
 - The static drop leaves 0.1 mV of margin on VSS (13.2 mV against
