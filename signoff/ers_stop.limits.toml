@@ -26,3 +26,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 5,108 um2 of scan-ready cells at 52% utilization and
+# 1.5:1 gives 121.284 by 81.000 um
+[[goal]]
+figure = "die_area_um2"
+max = 9825

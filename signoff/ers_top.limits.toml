@@ -59,3 +59,9 @@ output_ns = [0.0, 0.420]
 [[goal]]
 figure = "bench_stop_gbps"
 min = 135.6
+
+# die at RTL freeze: eight tiles of 121.284 by 81.000 um in two rows of four,
+# channels and edge regions, 572.346 by 185.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 106320
