@@ -67,9 +67,19 @@ rebuild is still not the same layout, and only these two builds have
 been signed off: a third, from a clean clone of commit ff772cd, misses
 setup by 3.27 ps at one endpoint in sign-off (Open, below).
 
-A trial of `.ci/run` in a clean clone of commit ff772cd, with an empty
-HOME, passed all 17 steps of `make test` in 31 minutes. The later commits
-change only documents and records.
+`make test` runs its 17 steps in three lanes side by side, at thread
+counts fixed in `scripts/ci_test.sh` that together take the 15 cores of
+the CI machine. The top's function checks run on 8 cores. The short
+checks and then the tile's function checks run on 3. The tile flow runs
+through placement at 4 threads, and then the early runs of both levels
+(2 cores each, in turn) and the placement checks run beside the two scan
+shift steps. Each step writes its log to `build/ci/`, and the summary
+lists every step in order with its time. A trial of `.ci/run` with these
+lanes, in a clean clone of commit 5b211df with an empty HOME, passed all
+17 steps in 14.4 minutes on a machine shared with other builds (one-minute
+load average 18 to 36 on its 15 cores). The top's function checks took
+the whole 864 s, the tile flow with its checks 758 s and the tile's lane
+729 s. The serial driver took 31 minutes on commit ff772cd.
 
 The RTL is frozen at commit 0d6c14e (`COMBINE_DEPTH` 28): nothing under
 `rtl/` has changed since, and a later change needs a reason from a report,
@@ -244,7 +254,7 @@ for the protocol models, with the ASAP7 platform of OpenROAD-flow-scripts in
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: lock, design, bench, coverage and mutants of both levels under `signoff`, the reference model's tests, the vectors' freshness, the four-state reset check, the tile flow through placement with `signoff --early`, the top's synthesis with `signoff --early`, the scan shift check on the placed tile, and the project's checks with their failing cases |
+| `make test` | the CI test: lock, design, bench, coverage and mutants of both levels under `signoff`, the reference model's tests, the vectors' freshness, the four-state reset check, the tile flow through placement with `signoff --early`, the top's synthesis with `signoff --early`, the scan shift check on the placed tile, and the project's checks with their failing cases, in three lanes side by side at fixed thread counts, with each step's log in `build/ci/` |
 | `make signoff` | both levels from the checkout to GDS, `signoff` on each, scan shift, flat timing at SS and FF in both modes, the layout and reset checks, and a summary (hours, outside CI) |
 | `make bench` | the testbench under `signoff`, both levels |
 | `make stop-place`, `make top-place` | the flow of a level through placement |
