@@ -63,12 +63,19 @@ set_output_delay {*}$outside -min 0 $ring_outputs
 
 # cluster port
 # the cluster's 380 ps, the top's port buffer (about 25 ps) and up to 6 um of strip wire, rounded up
-set cluster_inputs [get_ports -filter "direction == input" cl_*]
+set cluster_inputs [get_ports -filter "direction == input" {cl_inj_* cl_ej_*}]
 set cluster_outputs [get_ports -filter "direction == output" cl_*]
 set_input_delay {*}$outside -max 420 $cluster_inputs
 set_input_delay {*}$outside -min 0 $cluster_inputs
 set_output_delay {*}$outside -max 420 $cluster_outputs
 set_output_delay {*}$outside -min 0 $cluster_outputs
+# The reply inputs reach only flops: the payload register and, through the decode against the entries'
+# states, the table's reply hits. 600 ps leaves the top 195 ps past the cluster's 380 ps and its port
+# buffer for strip wire and hold cells, and the tile 313 ps for the decode, the register's setup and
+# its clock's spread about the mean.
+set reply_inputs [get_ports -filter "direction == input" cl_rep_*]
+set_input_delay {*}$outside -max 600 $reply_inputs
+set_input_delay {*}$outside -min 0 $reply_inputs
 
 # reset and straps
 # ring_rst_n comes from the last register of the top's reset pipeline, which the top places near the tile

@@ -447,3 +447,117 @@ built, and the revision was not reviewed again.
 The reviewer also asked whether the virus power was computed at 0.63 V and
 turned into current at 0.7 V. It is not: sign-off computes the power at TT,
 whose supply is 0.7 V.
+
+Review of the cluster reply register
+------------------------------------
+
+Flat timing across both levels read setup -17.3 ps at SS from
+``cl3_rep_tid[1]`` to the combine table's payload clock gates and hold
+-13.1 ps at FF from ``cl5_rep_tid[3]`` into the table's entries, because the
+reply ID was decoded against the 28 entries and drove their clock-gate
+enables in the cycle in which it arrived, 420 ps after the edge at the tile's
+pin. The first form of the change registered the whole reply at the tile's
+edge and let the registered reply act one cycle later, judged against the
+entry's state in that later cycle, with the payload loaded through a clock
+gate enabled from the valid pin. A reviewer given only the requirements and
+that change found the faults below. The change was revised for AR-01, AR-02,
+AR-03, AR-05 and AR-07 before it was built, and the revision was not
+reviewed again. In the revised form the reply is judged against its entry's
+state in the cycle in which it arrives, the 28 hits and the payload are
+registered, the entry is written one cycle later unless a SNOOP has poisoned
+it in between, and the reply and injection channels close in the first cycle
+of a ring reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 35 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - AR-01
+     - high
+     - A stale reply for an IDLE entry, on the pins in the cycle in which a
+       new SNOOP for that ID is granted, acted a cycle later on the SNOOPED
+       entry and was stored without an error. The true reply then found the
+       entry REPLIED and was flagged as ``bad_reply``, and the COMBINE carried
+       the stale owner and data.
+     - The reply is judged on arrival, as the state table gives, and only
+       its hits are registered.
+     - Directed reply tests of the testbench
+   * - AR-02
+     - medium
+     - A reply on the pins in the cycle of a second SNOOP to its entry, or in
+       the cycle in which the cluster-present bit is cleared, met a POISONED
+       or REPLIED entry a cycle later and was flagged as ``bad_reply``, where
+       it had been accepted.
+     - Judged on arrival. A hit whose entry a SNOOP poisoned in between is
+       accepted and not written. A hit whose entry took the absent cluster's
+       empty reply in between is written over it, so a COMBINE merged in
+       that one cycle carries the empty reply (Eremurus-RS interface,
+       Cluster port).
+     - Directed reply tests of the testbench
+   * - AR-03
+     - high
+     - ``cl_rep_ready`` and ``cl_inj_ready`` followed the registered
+       ``cl_ring_up``, so both stayed high in the first cycle of a ring reset
+       and a transfer accepted then was lost. The requirements let no port
+       accept a transfer while the logic behind it is in reset. The fault
+       predates the change.
+     - Both ready outputs are gated by the tile's reset input as well.
+     - ``ring_reset``
+   * - AR-04
+     - medium
+     - A reply on the pins one cycle before its COMBINE reaches the head
+       used to be merged as the COMBINE passed. Now the entry is still
+       SNOOPED then, so the COMBINE parks, and flits behind it overtake it.
+     - Accepted as a late reply's park. The interface manual states that a
+       reply merges in passing when it is on the pins at least two cycles
+       before the COMBINE's head cycle.
+     - ``workload`` rate, ``late_reply``
+   * - AR-05
+     - medium
+     - The payload's clock gate took its enable from the valid pin, the same
+       kind of pin to gate-enable path that had failed, and its setup at SS
+       is 57 to 75 ps against 32 to 55 ps for a flop. The first tile build of
+       the change read -38.3 ps there after the clock tree.
+     - The payload register loads in every cycle, with no gate.
+     - Tile timing after the clock tree
+   * - AR-06
+     - low
+     - The tile keeps a minimum input delay of zero on the reply pins while
+       the top adds its hold cells, so both levels may repair hold on the
+       same paths.
+     - Not taken. The tile's own zero minimum is the safe bound for a tile
+       placed in any top, and the top's hold cells stay on its side of the
+       pins.
+     - Not checked
+   * - AR-07
+     - low
+     - The change's count of 71 flops a tile was wrong (74 in its first
+       form), and the payload reset added loads.
+     - The revised form has 97 flops a tile (28 hits, the accepted flag, 68
+       payload bits) and no payload reset. The outline stays that of RTL
+       freeze.
+     - Tile floorplan
+   * - AR-08
+     - low
+     - The virus run must drive the reply channel with alternating data for
+       the new flops to be in the IR load.
+     - Not taken yet. The ``workload`` run's activity on the reply pins has
+       not been read.
+     - Not checked
+   * - AR-09
+     - low
+     - The interface manual must state the reply's timing against ring
+       events at the pins, the replies accepted with the cluster-present bit
+       clear, an ID of 28 or more, the error's timing and the reset cycle.
+     - Stated in Eremurus-RS interface, Cluster port.
+     - Directed reply tests of the testbench
+   * - AR-10
+     - low
+     - No other difference at the pins than the reply's latency was found.
+     - None needed.
+     - Not applicable

@@ -17,8 +17,20 @@ module ers_cluster_port
   output logic [159:0]             cl_ej_flit,
   input  logic                     cl_rep_valid,
   output logic                     cl_rep_ready,
+  input  logic                     cl_rep_shared,
+  input  logic                     cl_rep_dirty,
+  input  logic                     cl_rep_data_valid,
+  input  logic                     cl_rep_retry,
+  input  logic [63:0]              cl_rep_data,
   output logic                     cl_ring_up,
+
+  // reply, accepted in this cycle, and its payload registered
   output logic                     reply_valid,
+  output logic                     reply_shared,
+  output logic                     reply_dirty,
+  output logic                     reply_data_valid,
+  output logic                     reply_retry,
+  output logic [63:0]              reply_data,
 
   // register fields and events
   input  logic                     cluster_present,
@@ -61,8 +73,24 @@ module ers_cluster_port
     end
   end
 
-  assign cl_rep_ready = cl_ring_up;
-  assign reply_valid = cl_rep_valid && cl_ring_up;
+  // The cluster's channels close in the first cycle of a ring reset, before cl_ring_up falls.
+  logic port_open;
+
+  assign port_open = cl_ring_up && rst_n;
+  assign cl_rep_ready = port_open;
+
+  // reply payload register
+  // The combine table judges a reply against its entry in the cycle in which it arrives and writes it one
+  // cycle later, so the payload is registered here and the pins reach only flops.
+  assign reply_valid = cl_rep_valid && cl_rep_ready;
+
+  always_ff @(posedge clock) begin
+    reply_shared <= cl_rep_shared;
+    reply_dirty <= cl_rep_dirty;
+    reply_data_valid <= cl_rep_data_valid;
+    reply_retry <= cl_rep_retry;
+    reply_data <= cl_rep_data;
+  end
 
   // inject edge register
   logic         held_valid;
@@ -185,7 +213,7 @@ module ers_cluster_port
 
   assign snoop_leave = !snoop_enable || (!(snoop_east ? inject_full_east : inject_full_west) && id_available);
   assign held_leave = held_valid && (held_unicast_type ? unicast_leave[held_dest] : (!held_snoop || snoop_leave));
-  assign cl_inj_ready = cl_ring_up && (!held_valid || held_leave);
+  assign cl_inj_ready = port_open && (!held_valid || held_leave);
 
   assign inject_push_east = held_send && held_east;
   assign inject_push_west = held_send && !held_east;

@@ -18,9 +18,10 @@ module ers_combine_table
   output logic [READ_PORTS-1:0][63:0] read_data,
   output logic [DEPTH-1:0][1:0]       entry_state,
 
-  // cluster replies
+  // cluster replies, judged on arrival and written from the payload register a cycle later
   input  logic                        reply_valid,
   input  logic [4:0]                  reply_tid,
+  output logic [DEPTH-1:0]            reply_hit,
   input  logic                        reply_shared,
   input  logic                        reply_dirty,
   input  logic                        reply_data_valid,
@@ -43,6 +44,23 @@ module ers_combine_table
   logic [DEPTH-1:0]       entry_retry;
   logic [DEPTH-1:0][63:0] entry_data;
   logic [DEPTH-1:0]       reply_accept;
+  logic                   reply_taken;
+
+  // reply decode
+  // A reply is judged against its entry's state in the cycle in which it arrives, as the state table
+  // gives, and the hits are registered, so that the pins reach only flops. A hit is written in the next
+  // cycle unless a SNOOP has poisoned the entry in between.
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      reply_hit <= '0;
+      reply_taken <= 1'b0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        reply_hit[i] <= reply_valid && (reply_tid == 5'(i)) && (entry_state[i] == ENTRY_SNOOPED);
+      end
+      reply_taken <= reply_valid;
+    end
+  end
 
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -68,7 +86,7 @@ module ers_combine_table
                       || (combine_write[1] && (head_tid[1] == 5'(i)))
                       || (reenter_write[0] && (reenter_tid[0] == 5'(i)))
                       || (reenter_write[1] && (reenter_tid[1] == 5'(i)));
-    assign reply_accept[i] = reply_valid && (reply_tid == 5'(i)) && (entry_state[i] == ENTRY_SNOOPED);
+    assign reply_accept[i] = reply_hit[i] && (entry_state[i] != ENTRY_POISONED);
 
     assign snoop_state = (entry_state[i] != ENTRY_IDLE) ? ENTRY_POISONED
                        : (cluster_present ? ENTRY_SNOOPED : ENTRY_REPLIED);
@@ -131,7 +149,7 @@ module ers_combine_table
     assign entry_data[i] = data_q;
   end
 
-  assign bad_reply = reply_valid && (reply_accept == '0);
+  assign bad_reply = reply_taken && (reply_hit == '0);
 
   // read ports
   for (genvar p = 0; p < READ_PORTS; p++) begin : g_read

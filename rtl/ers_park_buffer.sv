@@ -10,8 +10,7 @@ module ers_park_buffer
   input  logic [159:0]                 push_flit,
   output logic                         full,
   input  logic [TABLE_DEPTH-1:0][1:0]  entry_state,
-  input  logic                         reply_valid,
-  input  logic [4:0]                   reply_tid,
+  input  logic [TABLE_DEPTH-1:0]       reply_hit,
   output logic                         candidate_valid,
   output logic [159:0]                 candidate_flit,
   output logic [4:0]                   candidate_tid,
@@ -45,8 +44,7 @@ module ers_park_buffer
   assign push_slot = slot_valid[0];
 
   // an entry is released once it leaves SNOOPED
-  // A reply for a parked ID always finds its entry SNOOPED, so the reply is compared with the slot's
-  // ID directly and the table's reply decode stays off the ready flags.
+  // The table's registered reply hits count as released in the cycle in which they are written.
   assign push_tid = push_flit[TID_HI:TID_LO];
 
   always_comb begin
@@ -56,7 +54,7 @@ module ers_park_buffer
     end
   end
 
-  assign push_reply = ((push_select & not_snooped) != '0) || (reply_valid && (reply_tid == push_tid));
+  assign push_reply = (push_select & (not_snooped | reply_hit)) != '0;
 
   assign slot_eligible = slot_valid & slot_ready;
   assign candidate_slot = select;
@@ -76,7 +74,7 @@ module ers_park_buffer
 
     assign slot_write = push_accept && (push_slot == 1'(k));
     assign slot_keep[k] = slot_valid[k] && !(remove && (select == 1'(k)));
-    assign slot_reply = ((slot_select[k] & not_snooped) != '0) || (reply_valid && (reply_tid == slot_tid[k]));
+    assign slot_reply = (slot_select[k] & (not_snooped | reply_hit)) != '0;
     assign valid_next[k] = slot_write || slot_keep[k];
     assign ready_next[k] = slot_write ? push_reply : (slot_keep[k] && (slot_ready[k] || slot_reply));
 

@@ -168,6 +168,12 @@ module ers_stop
   logic [3:0][63:0]               read_data;
   logic [COMBINE_DEPTH-1:0][1:0]  entry_state;
   logic                           reply_valid;
+  logic [COMBINE_DEPTH-1:0]       reply_hit;
+  logic                           reply_shared;
+  logic                           reply_dirty;
+  logic                           reply_data_valid;
+  logic                           reply_retry;
+  logic [63:0]                    reply_data;
   logic                           bad_reply;
 
   // the counterclockwise head waits a cycle when both heads work on one entry
@@ -301,8 +307,7 @@ module ers_stop
       .push_flit      (head_flit[d]),
       .full           (park_full[d]),
       .entry_state    (entry_state),
-      .reply_valid    (reply_valid),
-      .reply_tid      (cl_rep_tid),
+      .reply_hit      (reply_hit),
       .candidate_valid(candidate_valid[d]),
       .candidate_flit (candidate_flit[d]),
       .candidate_tid  (candidate_tid[d]),
@@ -363,11 +368,12 @@ module ers_stop
     .entry_state     (entry_state),
     .reply_valid     (reply_valid),
     .reply_tid       (cl_rep_tid),
-    .reply_shared    (cl_rep_shared),
-    .reply_dirty     (cl_rep_dirty),
-    .reply_data_valid(cl_rep_data_valid),
-    .reply_retry     (cl_rep_retry),
-    .reply_data      (cl_rep_data),
+    .reply_hit       (reply_hit),
+    .reply_shared    (reply_shared),
+    .reply_dirty     (reply_dirty),
+    .reply_data_valid(reply_data_valid),
+    .reply_retry     (reply_retry),
+    .reply_data      (reply_data),
     .bad_reply       (bad_reply),
     .cluster_present (cluster_present),
     .snoop_write     (snoop_write),
@@ -392,8 +398,18 @@ module ers_stop
     .cl_ej_flit      (cl_ej_flit),
     .cl_rep_valid    (cl_rep_valid),
     .cl_rep_ready    (cl_rep_ready),
+    .cl_rep_shared   (cl_rep_shared),
+    .cl_rep_dirty    (cl_rep_dirty),
+    .cl_rep_data_valid(cl_rep_data_valid),
+    .cl_rep_retry    (cl_rep_retry),
+    .cl_rep_data     (cl_rep_data),
     .cl_ring_up      (cl_ring_up),
     .reply_valid     (reply_valid),
+    .reply_shared    (reply_shared),
+    .reply_dirty     (reply_dirty),
+    .reply_data_valid(reply_data_valid),
+    .reply_retry     (reply_retry),
+    .reply_data      (reply_data),
     .cluster_present (cluster_present),
     .snoop_enable    (snoop_enable),
     .direction_mode  (direction_mode),

@@ -27,11 +27,17 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
-name = ["cl_*"]
+name = ["cl_inj_*", "cl_ej_*", "cl_rep_ready", "cl_ring_up"]
 input_ns = [0.0, 0.420]
 output_ns = [0.0, 0.420]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
+
+# the reply inputs reach only the payload register and the table's registered reply hits
+[[timing.port]]
+name = ["cl_rep_valid", "cl_rep_tid*", "cl_rep_shared", "cl_rep_dirty", "cl_rep_data_valid", "cl_rep_retry", "cl_rep_data*"]
+input_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["ring_rst_n"]
