@@ -80,13 +80,13 @@ $(STOP_DIR)/1_synth.v: $(STOP_DIR)/1_synth.inputs
 # floorplan
 STOP_STRAP_ENV = STRAP_WIDTH=$(STOP_STRAP_WIDTH) STRAP_SPACING=$(STOP_STRAP_SPACING) \
   STRAP_PITCH=$(STOP_STRAP_PITCH) STRAP_OFFSET=$(STOP_STRAP_OFFSET)
-STOP_FLOORPLAN_VALUES = $(STOP_CORE_UTILIZATION) $(STOP_CORE_ASPECT) $(STOP_TAP_DISTANCE) $(STOP_STRAP_ENV)
+STOP_FLOORPLAN_VALUES = $(STOP_DIE_SITES) $(STOP_DIE_ROWS) $(STOP_TAP_DISTANCE) $(STOP_STRAP_ENV)
 $(STOP_DIR)/2_1_floorplan.inputs: $(STOP_DIR)/1_synth.v FORCE
 	$(call stamp,$@,$(STOP_DIR)/1_synth.v $(STOP_SDC) $(FLOW_DIR)/stop/floorplan.tcl $(COMMON_TCL),$(STOP_FLOORPLAN_VALUES))
 
 $(STOP_DIR)/2_1_floorplan.odb: $(STOP_DIR)/2_1_floorplan.inputs
-	$(call run,$(STOP_DIR)/2_1_floorplan.log,env $(STOP_ENV) $(STOP_STRAP_ENV) CORE_UTILIZATION=$(STOP_CORE_UTILIZATION) \
-	  CORE_ASPECT=$(STOP_CORE_ASPECT) TAP_DISTANCE=$(STOP_TAP_DISTANCE) $(OPENROAD) $(FLOW_DIR)/stop/floorplan.tcl)
+	$(call run,$(STOP_DIR)/2_1_floorplan.log,env $(STOP_ENV) $(STOP_STRAP_ENV) DIE_SITES=$(STOP_DIE_SITES) \
+	  DIE_ROWS=$(STOP_DIE_ROWS) TAP_DISTANCE=$(STOP_TAP_DISTANCE) $(OPENROAD) $(FLOW_DIR)/stop/floorplan.tcl)
 	@grep -E "^(scan flops|cell area)" $(STOP_DIR)/2_1_floorplan.log
 
 # power grid
@@ -135,12 +135,12 @@ $(STOP_DIR)/5_route.odb: $(STOP_DIR)/5_route.inputs
 
 # repair on extracted parasitics, and routing of what it changed
 $(STOP_DIR)/5_2_eco.inputs: $(STOP_DIR)/5_route.odb FORCE
-	$(call stamp,$@,$(STOP_DIR)/5_route.odb $(STOP_SDC) $(FLOW_DIR)/stop/eco.tcl $(FLOW_DIR)/stop/extract.tcl $(STOP_REPORTS_TCL) $(COMMON_TCL),$(STOP_PLACE_ENV) $(STOP_ROUTE_ENV) $(STOP_ECO_HOLD_MARGIN))
+	$(call stamp,$@,$(STOP_DIR)/5_route.odb $(STOP_SDC) $(FLOW_DIR)/stop/eco.tcl $(FLOW_DIR)/stop/extract.tcl $(STOP_REPORTS_TCL) $(COMMON_TCL),$(STOP_PLACE_ENV) $(STOP_ROUTE_ENV) $(STOP_ECO_HOLD_MARGIN) $(STOP_ECO_SETUP_MARGIN))
 
 $(STOP_DIR)/5_2_eco.odb: $(STOP_DIR)/5_2_eco.inputs
 	$(call run,$(STOP_DIR)/5_2_extract.log,env $(STOP_ENV) EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_2_eco.spef \
 	  $(OPENROAD) $(FLOW_DIR)/stop/extract.tcl)
-	$(call run,$(STOP_DIR)/5_2_eco.log,env $(STOP_ENV) $(STOP_PLACE_ENV) $(STOP_ROUTE_ENV) ECO_HOLD_MARGIN=$(STOP_ECO_HOLD_MARGIN) \
+	$(call run,$(STOP_DIR)/5_2_eco.log,env $(STOP_ENV) $(STOP_PLACE_ENV) $(STOP_ROUTE_ENV) ECO_HOLD_MARGIN=$(STOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(STOP_ECO_SETUP_MARGIN) \
 	  $(OPENROAD) $(FLOW_DIR)/stop/eco.tcl)
 	@grep -E "^(Design area|SS: |FF: |eco)" $(STOP_DIR)/5_2_eco.log
 

@@ -279,12 +279,15 @@ $(TOP_DIR)/5_4_repair.odb: $(TOP_DIR)/5_4_repair.inputs
 # and hold cells come out where hold keeps its margin without them at every
 # corner, or else swap to SLVT where it keeps its margin with the swap; no
 # other clock net is edited.
-TOP_CLOSURE_NEAR_SETUP = 5
+# The closure's last hold cells keep setup at TOP_CLOSURE_SETUP_FLOOR (ps),
+# the flow's guard band over sign-off's zero.
+TOP_CLOSURE_NEAR_SETUP = 10
 TOP_CLOSURE_CAP_MARGIN = 10
 TOP_CLOSURE_SETUP_MARGIN = 15
+TOP_CLOSURE_SETUP_FLOOR = 10
 TOP_CLOSURE_SLOW_SLEW = 150
 TOP_CLOSURE_ENV = CLOSURE_NEAR_SETUP=$(TOP_CLOSURE_NEAR_SETUP) CLOSURE_CAP_MARGIN=$(TOP_CLOSURE_CAP_MARGIN) CLOSURE_SETUP_MARGIN=$(TOP_CLOSURE_SETUP_MARGIN) \
-  CLOSURE_SLOW_SLEW=$(TOP_CLOSURE_SLOW_SLEW)
+  CLOSURE_SETUP_FLOOR=$(TOP_CLOSURE_SETUP_FLOOR) CLOSURE_SLOW_SLEW=$(TOP_CLOSURE_SLOW_SLEW)
 $(TOP_DIR)/5_5_closure.inputs: $(TOP_DIR)/5_4_repair.odb FORCE
 	$(call stamp,$@,$(TOP_DIR)/5_4_repair.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/extract.tcl $(FLOW_DIR)/top/closure.tcl \
 	  $(FLOW_DIR)/top/closure_procs.tcl $(FLOW_DIR)/top/repair_procs.tcl $(FLOW_DIR)/top/eco_procs.tcl $(FLOW_DIR)/top/trunk.tcl \

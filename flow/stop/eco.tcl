@@ -24,7 +24,7 @@ report_corner_slack
 set clean 1
 foreach name [sta::scenes] {
   set scene [sta::find_scene $name]
-  if {[sta::worst_slack_scene $scene max] < 0 ||
+  if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $::env(ECO_SETUP_MARGIN) ||
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $::env(ECO_HOLD_MARGIN)} {
     set clean 0
   }
@@ -77,7 +77,8 @@ proc path_cells {path_end} {
 set swaps 0
 for {set round 1} {$round <= 20} {incr round} {
   set names {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
+      -group_path_count 500 -endpoint_path_count 1] {
     foreach cell [path_cells $path_end] {
       lappend names [get_full_name $cell]
     }

@@ -36,23 +36,22 @@ if {$leftover} {
   error "$leftover flops have no scan twin"
 }
 
-# outline from the scan-ready cell area
+# outline
+# The outline is frozen at its RTL-freeze size, 52% of the scan-ready cell area at 1.5:1 then. A row
+# count of 4 mod 8 puts the M4 tracks (0.048 pitch, 0.012 offset) symmetric about the middle, so the
+# pins of a mirrored tile stay on the top's tracks. A site count of 6 mod 8 with the top's 186-site
+# channels puts every tile of a row on the same M5 track phase. The core keeps one empty row at the
+# south and north edges, because pdngen drops the vias of a rail that lies on the outline.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set core_area [expr {$cell_area / $::env(CORE_UTILIZATION)}]
-set height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
-set width [expr {$height * $::env(CORE_ASPECT)}]
-
-# A row count of 4 mod 8 puts the M4 tracks (0.048 pitch, 0.012 offset) symmetric about the middle,
-# so the pins of a mirrored tile stay on the top's tracks. A site count of 6 mod 8 with the top's
-# 186-site channels puts every tile of a row on the same M5 track phase.
-# The core keeps one empty row at the south and north edges, because pdngen drops the vias of a rail
-# that lies on the outline.
-set rows [expr {8 * round(($height / $row_height + 2 - 4) / 8.0) + 4}]
-set sites [expr {8 * round(($width / $site_width - 6) / 8.0) + 6}]
+set rows $::env(DIE_ROWS)
+set sites $::env(DIE_SITES)
+if {$rows % 8 != 4 || $sites % 8 != 6} {
+  error "outline of $sites sites by $rows rows is off the track phase"
+}
 set die_width [expr {$sites * $site_width}]
 set die_height [expr {$rows * $row_height}]
 set core_height [expr {($rows - 2) * $row_height}]

@@ -8,8 +8,11 @@ STOP_CLOCK_PERIOD = 943
 STOP_CELL_VTS = LVT SLVT
 
 # floorplan
+# The outline of RTL freeze, 121.284 by 81.000 um, stays: 52% of the scan-ready cells then, at 1.5:1.
 STOP_CORE_UTILIZATION = 0.52
 STOP_CORE_ASPECT = 1.5
+STOP_DIE_SITES = 2246
+STOP_DIE_ROWS = 300
 STOP_TAP_DISTANCE = 25
 
 # power grid
@@ -50,7 +53,10 @@ STOP_ROUTE_END_ITERATION = 64
 STOP_ROUTE_REPAIR_ROUNDS = 4
 
 # ECO
-STOP_ECO_HOLD_MARGIN = 5
+# The flow's final report closes to a guard band over sign-off's zero: setup +12 ps at SS, since
+# sign-off's extraction read up to 1.4 ps worse and builds spread by a few ps, and hold +6 ps.
+STOP_ECO_SETUP_MARGIN = 12
+STOP_ECO_HOLD_MARGIN = 6
 
 # final
 STOP_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

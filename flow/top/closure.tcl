@@ -88,12 +88,18 @@ if {[llength $delayed_registers]} {
   set_clock_uncertainty -hold $::env(REPAIR_HOISTED_HOLD_UNCERTAINTY) $delayed_registers
   puts "closure: [llength $delayed_registers] registers under delayed clock gates take $::env(REPAIR_HOISTED_HOLD_UNCERTAINTY) ps of hold uncertainty"
 }
+# The last hold cells keep setup's guard band, and those on paths near it
+# swap to SLVT where hold allows, as above. (A third build's hold cell, put in
+# here after the swaps against a floor of zero, left setup -3.3 ps at sign-off.)
 add_shift_reset_hold
-repair_hold $::env(ECO_HOLD_MARGIN) 10 closure_hold
+repair_hold $::env(ECO_HOLD_MARGIN) 10 closure_hold $::env(CLOSURE_SETUP_FLOOR)
 if {[llength $delayed_registers]} {
   unset_clock_uncertainty -hold $delayed_registers
 }
 puts "closure: after hold"
+report_corner_slack
+swap_kept_hold_cells $::env(CLOSURE_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+puts "closure: after the new hold cells' swaps"
 report_corner_slack
 
 # Every edited signal net touches one of the new cells: a buffer's two nets,

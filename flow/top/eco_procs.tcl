@@ -440,11 +440,11 @@ proc hold_target {pin} {
 # Hold cells at the failing endpoints of every mode the constraints hold.
 # Each endpoint short of the margin at either corner gets one more delay cell
 # ahead of its pin in a round, the least whose delay at SS covers the
-# shortfall, and keeps it only where setup still holds there. A cell that
-# costs an endpoint its setup is taken out again, and the endpoint tries the
-# next smaller cell in the following round. The new cells are named from the
-# prefix and returned.
-proc repair_hold {margin rounds prefix} {
+# shortfall, and keeps it only where setup still holds there by the setup
+# floor (ps). A cell that costs an endpoint its setup is taken out again, and
+# the endpoint tries the next smaller cell in the following round. The new
+# cells are named from the prefix and returned.
+proc repair_hold {margin rounds prefix {setup_floor 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set largest {}
@@ -478,7 +478,7 @@ proc repair_hold {margin rounds prefix} {
       incr inserted
     }
     foreach pin [dict keys $endpoints] {
-      if {[pin_slack [get_pins $pin] max] < 0} {
+      if {[pin_slack [get_pins $pin] max] < $setup_floor} {
         set buffer [[[sta::sta_to_db_pin [dict get $targets $pin]] getNet] getFirstOutput]
         set buffer [$buffer getInst]
         splice_out $buffer
