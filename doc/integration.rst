@@ -1,0 +1,1072 @@
+Eremurus-RS integration
+=======================
+
+Eremurus-RS (``ers_top``) is the snoop-and-data ring of one processor
+quadrant, delivered to the chip as one hard block of 572.346 by 185.76 um in
+ASAP7. It holds eight stop tiles (``ers_stop``), fourteen link stages, the
+bridge to the mesh, the configuration injector and three pipeline stages of a
+neighbor's 288-bit fabric bus. This manual gives what the chip needs to
+place, clock, power, reset and test the block. What is seen at the ports is
+specified in Eremurus-RS interface, and the structure behind it in
+Eremurus-RS specification.
+
+Geometry is read from the final databases of runs stop-route-6 (tile) and
+top-route-8 (top). Timing, power and drop figures come from the sign-off runs
+of those builds, the tile's sign-off of stop-route-6 and sign-off run
+``ers_top``, unless a figure names another run. None of these builds holds
+the reply registers of the cluster port described under Cluster port, so
+every figure here is of the design without them.
+
+Hand-off files
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - item
+     - file
+     - note
+   * - layout
+     - ``build/ers_top/6_final.gds``
+     - the tiles' GDS merged in
+   * - database, DEF
+     - ``build/ers_top/6_final.odb``, ``build/ers_top/6_final.def``
+     -
+   * - netlists
+     - ``build/ers_top/6_final.v``, ``build/ers_stop/6_final.v``
+     - the top holds the tiles as instances of
+       ``ers_stop``
+   * - parasitics
+     - ``build/ers_top/6_final.spef``, ``build/ers_stop/6_final.spef``
+     -
+   * - constraints
+     - ``constraints/ers_top.sdc`` (``func``),
+       ``constraints/ers_top_shift.sdc`` (``shift``)
+     -
+   * - tile views
+     - ``build/ers_stop/ers_stop.lef``, ``ers_stop_SS.lib``,
+       ``ers_stop_TT.lib``, ``ers_stop_FF.lib``
+     - used by the top's flow
+
+At commit 5b211df the flow writes no abstract (LEF) and no timing view
+(Liberty) of ``ers_top``. The pin, strap and blockage geometry below is
+therefore read from the top's final database, and the chip times the block
+from the netlists and parasitics of both levels, as the flat timing check
+does (Eremurus-RS layout and netlist checks, Flat timing).
+
+Outline and regions
+-------------------
+
+The die is 572.346 by 185.76 um, 10,599 sites of 0.054 um by 688 rows of
+0.27 um. The core leaves out the outermost row at the south and north edges.
+The tiles stand in two rows of four. Stops 0 to 3 stand west to east in the
+lower row in orientation R0, and stops 7 to 4 west to east in the upper row
+in MX, so that every tile has its cluster edge on a die edge and its clock
+edge on the horizontal channel.
+
+==================  =====================  ====================================
+west to east        x (um)                 contents
+==================  =====================  ====================================
+west region         0 to 12.042            link stages between stops 7 and 0,
+                                           fabric stage 1, ring reset
+                                           synchronizer
+stops 0 and 7       12.042 to 133.326
+vertical channel    133.326 to 143.370     link stages
+stops 1 and 6       143.370 to 264.654
+vertical channel    264.654 to 274.698     link stages
+stops 2 and 5       274.698 to 395.982
+vertical channel    395.982 to 406.026     link stages
+stops 3 and 4       406.026 to 527.310
+east region         527.310 to 572.346     bridge, injector, fabric stage 3
+==================  =====================  ====================================
+
+==================  =====================  ====================================
+south to north      y (um)                 contents
+==================  =====================  ====================================
+south strip         0 to 5.94              port buffers of ``cl0`` to ``cl3``
+lower tile row      5.94 to 86.94
+horizontal channel  86.94 to 98.82         clock trunks, fabric stage 2 and the
+                                           fabric reset synchronizer at x
+                                           261.846 to 310.446
+upper tile row      98.82 to 179.82
+north strip         179.82 to 185.76       port buffers of ``cl4`` to ``cl7``
+==================  =====================  ====================================
+
+The vertical channels are 10.044 um (186 sites) and the horizontal channel
+11.88 um (44 rows) wide, within the specification's 12 um. The layout check
+measured 10.044 and 11.880 um on the top of top-route-8.
+
+The fabric bus runs on M6 in two bands of 9.6 um (150 M6 tracks) over the
+tile rows beside the horizontal channel, at y 77.34 to 86.94 um and 98.82 to
+108.42 um, from x 12.042 to 527.310 um. No M6 or M7 power strap lies inside
+the bands.
+
+Pins
+----
+
+Top pins
+~~~~~~~~
+
+Signal pins are on M4 along the west and east edges and on M5 along the south
+and north edges, with their centres 0.072 um inside the die edge. M4 pins are
+0.144 by 0.024 um on every other M4 track (0.096 um pitch), and M5 pins are
+0.024 by 0.144 um. No signal pin is on M6 or above. Top signals route on M2 to
+M7 and clocks on M4 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 44 28 12
+
+   * - edge
+     - layer
+     - ports, in order along the edge
+     - span (um)
+     - count
+   * - west
+     - M4
+     - ``fbus_in[143:0]``, bit 143 nearest mid-height
+     - y 91.152 down to 77.424
+     - 144
+   * - west
+     - M4
+     - ``ring_clk``, ``fabric_clk``, ``ring_rst_n``, ``fabric_rst_n``,
+       ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - y 91.728 to 93.936
+     - 24
+   * - west
+     - M4
+     - ``fbus_in[287:144]``, bit 144 nearest mid-height
+     - y 94.512 to 108.240
+     - 144
+   * - east
+     - M4
+     - ``mesh_peer_up``, ``mesh_out_valid``, ``mesh_out_flit[159:0]``,
+       ``mesh_out_credit``, ``mesh_link_up``, ``mesh_in_valid``,
+       ``mesh_in_flit[159:0]``, ``mesh_in_credit``, from the south
+     - y 45.360 to 76.560
+     - 326
+   * - east
+     - M4
+     - ``fbus_out[143:0]``, bit 143 nearest mid-height
+     - y 92.400 down to 78.672
+     - 144
+   * - east
+     - M4
+     - ``fbus_out[287:144]``, bit 144 nearest mid-height
+     - y 93.360 to 107.088
+     - 144
+   * - east
+     - M4
+     - ``cfg_req_*``, ``cfg_ring_up``, ``cfg_rsp_*`` in name order, from the
+       south
+     - y 109.200 to 117.072
+     - 83
+   * - south
+     - M5
+     - ``cl0_*``, ``cl1_*``, ``cl2_*``, ``cl3_*``, each under its stop
+     - x 16.182 to 129.174, 147.510 to 260.502, 278.838 to 391.830,
+       410.166 to 523.158
+     - 4 x 400
+   * - north
+     - M5
+     - ``cl7_*``, ``cl6_*``, ``cl5_*``, ``cl4_*``, each over its stop
+     - the x spans of the south edge, west to east
+     - 4 x 400
+
+Each cluster port pin sits on the same M5 track as the tile pin that it
+serves, so that its strip buffer and wires run straight across the 5.94 um
+strip. Within each group of 400, from the west, come the inject pins
+(``clN_inj_*``, 162), the reply pins (``clN_rep_*``, 75), ``clN_ring_up``
+and the eject pins (``clN_ej_*``, 162). For stop 0 these are at x 16.182 to
+61.782, 62.070 to 82.998, 83.286 and 83.574 to 129.174 um, and every other
+stop repeats the pattern from its own column's west edge.
+
+Tile pins
+~~~~~~~~~
+
+The tile pins are inside the block and are given for the channel and strip
+wiring that the chip sees in the layout. Every pin is 0.192 um long. The tile
+routes on M1 to M5 and its power pins are its M5 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 7 45 26 12
+
+   * - tile edge
+     - layer
+     - pins
+     - span in the tile (um)
+     - count
+   * - west
+     - M4
+     - ``eb_in_*`` in the north half, ``wb_out_*`` in the south half, the
+       valid, token and credit pins nearest the middle, one pin every
+       0.192 um
+     - y 41.484 to 72.588 and 8.412 to 39.516
+     - 326
+   * - east
+     - M4
+     - ``eb_out_*`` and ``wb_in_*``, each at the height of its partner on
+       the west edge
+     - as the west edge
+     - 326
+   * - south
+     - M5
+     - cluster port, inject, reply, ``cl_ring_up``, eject
+     - x 4.140 to 117.132
+     - 400
+   * - north
+     - M5
+     - ``ring_clk`` at x 60.636, ``ring_rst_n``, ``scan_en``,
+       ``stop_id[2:0]``, ``scan_in[k]`` and ``scan_out[k]`` over the k-th
+       eighth of the tile
+     - x 3.804 to 117.516
+     - 22
+   * - north and south
+     - M5
+     - VSS and VDD strap pairs, 0.12 um wide, VSS at x 2.700 + 5.4k and
+       VDD at 2.892 + 5.4k um, k = 0 to 21, over the whole height
+     -
+     - 22 pairs
+
+In the mirrored upper row the tile's north edge faces the horizontal channel
+and its east-bound pins lie in the half next to the channel, as in the lower
+row.
+
+Layers
+~~~~~~
+
+=======  ========================================  ================================================
+layer    tile                                      top
+=======  ========================================  ================================================
+M1       rails                                     rails
+M2, M3   signals                                   signals
+M4       signals, clock, ring pins                 signals, clock, west and east pins
+M5       signals, clock, cluster and control       signals, clock, north and south pins, power
+         pins, power straps (its power pins)       strap pairs every 5.4 um (2.7 um in the
+                                                   vertical channels and end regions)
+M6       none                                      signals, clock, fabric bands, power strap pairs
+M7       none                                      signals, clock, power strap pairs
+M8, M9   none                                      power alone, strap pairs every 10 um
+=======  ========================================  ================================================
+
+Clocks
+------
+
+Entry and trunk
+~~~~~~~~~~~~~~~
+
+Both clocks enter on the west edge at mid-height on M4, ``ring_clk`` at y
+91.728 um and ``fabric_clk`` at 91.824 um. They are asynchronous, and no
+signal crosses between them. ``ring_clk`` has a period of 0.943 ns (1.06 GHz)
+and ``fabric_clk`` 0.833 ns (1.2 GHz). In ``shift`` both pins carry the 10 ns
+scan clock.
+
+Each clock pin drives one ``BUFx12`` root buffer, centred 2.16 um inside the
+edge beside the middle line of the horizontal channel (y 92.88 um), and no
+other load. From the root a trunk of ``BUFx12`` spine buffers runs east along
+that line, each with a tap buffer under which a local tree reaches the
+registers near it. The tiles' clock pins hang on four stop clock taps, one on
+the middle line of each stop column, each driving the ``ring_clk`` pins of the
+stop below and the stop above. The taps carry delay buffers, chosen so that
+the tiles' registers, at their pins' arrival plus the insertion delay of the
+tile's timing view, meet the mean arrival at the top's own ring registers.
+Each tile builds its own tree from its north-edge pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - clock
+     - buffers on the channel's middle line, x (um)
+     - feeds
+   * - ``ring_clk``
+     - spine 9.8, 137.1, 268.4, 399.7, 550.9
+     - the west region, the three gaps between
+       stop columns and the east region
+   * - ``ring_clk``
+     - stop clock taps 72.3, 203.6, 334.9, 466.2
+     - the tiles of each column
+   * - ``fabric_clk``
+     - spine 9.3, 296.7, 551.9
+     - fabric stages 1, 2 and 3
+
+The positions are those of the final database of top-route-8. The trees use
+``BUFx4`` to ``BUFx12``, and the top's clock gates are ``ICGx3`` cells. The
+top has 7,171 ring registers and 866 fabric registers.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The figures are arrivals after a rising edge at the block's clock pin,
+driven as the constraints drive it, in ps. The mean over the registers is
+sign-off's ``clock_arrival`` figure, midway between early and late at each
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 12 18
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - run
+   * - ``ring_clk``, mean at the top's registers
+     - 750.3
+     - 575.3
+     - 473.2
+     - sign-off run ``ers_top``
+   * - ``fabric_clk``, mean at the fabric registers
+     - 586.5
+     - 448.3
+     - 367.0
+     - sign-off run ``ers_top``
+   * - ``ring_clk``, earliest to latest of the top's registers
+     - 702.3 to 813.3
+     - not reported
+     - 399.6 to 501.5
+     - final stage of top-route-8
+   * - ``fabric_clk``, earliest to latest
+     - 575.3 to 599.2
+     - not reported
+     - 345.0 to 396.1
+     - final stage of top-route-8
+   * - ``ring_clk`` at the tiles' clock pins
+     - 487.1 to 505.3
+     - not reported
+     - 290.9 to 333.2
+     - final stage of top-route-8
+   * - tile insertion from its timing view
+     - 249.9
+     - not reported
+     - 156.3
+     - final stage of top-route-8
+   * - tiles' registers against the top's mean
+     - -4.3
+     - not reported
+     - -2.4
+     - final stage of top-route-8
+   * - tile's own mean from its clock pin
+     - 275.4
+     - 202.3
+     - 161.8
+     - tile sign-off of stop-route-6
+
+The shift mode reads the same arrivals. The insertion delay of a build with
+the cluster port's reply registers is not yet measured.
+
+What the chip's tree must give
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean arrival at the block's registers (Port
+timing). The chip's tree must therefore clock the register on the far side of
+every port (the clusters, the mesh partner, the configuration master and the
+fabric neighbors) at that mean arrival, that is, later than the edge at the
+block's pin by the mean insertion delay above. For ``ring_clk`` this is
+750.3 ps at SS, 575.3 ps at TT and 473.2 ps at FF, and for ``fabric_clk``
+586.5, 448.3 and 367.0 ps. A partner clocked earlier than that costs setup on
+the block's outputs and hold on its inputs, and one clocked later costs setup
+on its inputs and hold on its outputs, by the difference in each case.
+
+The constraints drive each clock pin with a ``BUFx4_ASAP7_75t_R``, and the
+chip's driver must be at least that strong. They carry a setup uncertainty of
+30 ps on ``ring_clk`` and 25 ps on ``fabric_clk`` and a hold uncertainty of
+8 ps on both, at SS and at FF. Clock jitter at the pins beyond those
+figures is not covered by the block's sign-off.
+
+Port timing
+-----------
+
+Budgets
+~~~~~~~
+
+Input and output delays are in ps, against the mean clock arrival of the
+port's clock, in ``func``. Minimum delays are 0 throughout, so an input may
+change at the reference edge and an output is held until it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 12 9 9 18 10
+
+   * - interface
+     - ports
+     - clock
+     - input
+     - output
+     - driver
+     - load
+   * - cluster
+     - ``cl0_*`` to ``cl7_*``
+     - ``ring_clk``
+     - 380
+     - 380
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - mesh
+     - ``mesh_*``
+     - ``ring_clk``
+     - 500
+     - 470
+     - ``BUFx2_ASAP7_75t_R``
+     - 6 fF
+   * - fabric bus
+     - ``fbus_in``, ``fbus_out``
+     - ``fabric_clk``
+     - 420
+     - 420
+     - ``BUFx2_ASAP7_75t_R``
+     - 6 fF
+   * - configuration
+     - ``cfg_*``
+     - ``ring_clk``
+     - 300
+     - 300
+     - ``BUFx2_ASAP7_75t_R``
+     - 6 fF
+   * - ring chains, test controls
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
+     - ``ring_clk``
+     - 470
+     - 470
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - fabric chain
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``fabric_clk``
+     - 416
+     - 416
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - resets
+     - ``ring_rst_n``, ``fabric_rst_n``
+     - none
+     - 943, 833
+     -
+     - ``BUFx2_ASAP7_75t_R``
+     -
+   * - clocks
+     - ``ring_clk``, ``fabric_clk``
+     -
+     -
+     -
+     - ``BUFx4_ASAP7_75t_R``
+     -
+
+The cluster, mesh and fabric budgets are the specification's. The
+configuration port gets 300 ps each way, because the injector's request logic
+is not registered at the pins and the configuration master launches and
+captures in registers beside the east edge. In ``func`` the scan ports and
+test controls are held static by case analysis, and their budgets keep them
+timed without binding the chain ends. Each reset pin is asynchronous and is
+bounded to one period of its domain from the pin to its synchronizer, without
+clock latency and without a hold check. In ``shift`` every port has 3,000 ps
+of the 10 ns scan clock each way, for the tester's pads and board.
+
+The drivers and loads are those of the constraints. Neighbors drive through a
+port buffer of their own, taken as ``BUFx2``. Cluster loads are a short hop
+into the adjacent cluster's port buffer, and the mesh, configuration and
+fabric partners sit further away along the east and west edges.
+
+Reference register
+~~~~~~~~~~~~~~~~~~
+
+Every port delay of a clock counts from one register, the one whose clock
+arrival is nearest the mean arrival of that clock at every corner. The
+constraints find it with ``at_mean_arrival``, a procedure that the sign-off
+command provides, and each timing session picks it for itself. In sign-off
+run ``ers_top`` at SS it was ``g_lower[1].u_ccw_link.out_flit[12]`` for
+``ring_clk`` and ``fbus_out[199]`` for ``fabric_clk``, and at TT and FF
+other registers near the same means. A
+session that flattens the block takes the tiles' registers into the mean as
+well, and at SS in ``func`` the flat check counted from a register at
+750.9 ps against 750.0 ps for the top alone (Eremurus-RS layout and netlist
+checks, Results).
+
+Every register on a port path is clocked within 5% of the period of its
+clock's mean arrival, which sign-off checks at each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 12 12 12 16
+
+   * - clock
+     - worst port register
+     - SS
+     - TT
+     - FF
+     - limit
+   * - ``ring_clk``
+     - ``mesh_out_flit[52]`` (SS, TT),
+       ``mesh_out_flit[104]`` (FF)
+     - 32.9 ps
+     - 30.0 ps
+     - 28.3 ps
+     - 47.15 ps
+   * - ``fabric_clk``
+     - ``u_fabric_pipe.stage_q[0][205]`` (SS),
+       ``fbus_out[1]`` (TT, FF)
+     - 12.6 ps
+     - 20.5 ps
+     - 29.1 ps
+     - 41.65 ps
+
+The figures are those of sign-off run ``ers_top``, over 1,234 ring and 576
+fabric port registers.
+
+First and last registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every top-level port has a buffer in the top, a ``BUFx4`` for signals (4,189
+of them in the placement of top-route-8) and the ``BUFx12`` root buffer for
+each clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - ports
+     - register behind the port buffer
+   * - ``clN_inj_valid``, ``clN_inj_flit``
+     - the tile's inject edge register and its clock gate
+   * - ``clN_rep_*`` inputs
+     - the tile's reply payload register and, through the decode against the
+       entries' states, the combine table's registered reply hits
+   * - ``clN_ej_ready``
+     - the tile's eject register, its clock gate and the ejection queues' read
+   * - ``clN_ej_valid``, ``clN_ej_flit``, ``clN_ring_up``
+     - registers of the tile
+   * - ``clN_rep_ready``
+     - ``clN_ring_up`` gated by the tile's reset input
+   * - ``clN_inj_ready``
+     - registers of the tile through a few gates, gated by the tile's reset
+       input
+   * - ``mesh_in_flit``, ``mesh_in_valid``
+     - the bridge's 6-entry mesh input buffer
+   * - ``mesh_out_credit``
+     - the bridge's credit counter, which takes the pin directly
+   * - ``mesh_peer_up``
+     - the bridge's send decision and its mesh buffer's reset in the same cycle,
+       and a register for the ring side
+   * - ``mesh_out_*``, ``mesh_in_credit``, ``mesh_link_up``
+     - registers of the bridge
+   * - ``cfg_req_*``
+     - the injector's request logic, not registered at the pins
+   * - ``fbus_in``, ``fbus_out``
+     - fabric stage 1 (west region) and stage 3 (east region)
+
+Cluster port
+------------
+
+Each stop has one cluster port of three valid/ready channels and
+``clN_ring_up``, with the ports, the rules and the outcomes given in
+Eremurus-RS interface, Cluster port and Rules on the cluster. The inject
+channel ends in a one-entry edge register in the tile, and the eject channel
+starts from the tile's eject register, so both cross the strip from
+register to pin.
+
+The reply channel (``clN_rep_valid``, ``clN_rep_tid``, ``clN_rep_shared``,
+``clN_rep_dirty``, ``clN_rep_data_valid``, ``clN_rep_retry``,
+``clN_rep_data``) is ready whenever the stop is out of reset, so a reply
+never waits. The tile registers the reply at its edge. A reply accepted on
+the pins in cycle N is judged against its table entry in that cycle, and the
+result and the reply's payload are registered. The reply acts in cycle
+N + 1. It is written into its entry, which becomes REPLIED, and a parked
+COMBINE of that ID becomes ready to re-enter. The merge stage sees the
+stored reply from cycle N + 2. A SNOOP that makes the entry POISONED in
+cycle N or N + 1 wins, and the reply is lost, with ERROR.table_conflict set
+by the SNOOP. A reply for an entry that was not SNOOPED in cycle N is
+dropped and sets ERROR.bad_reply. The tile takes one reply in every cycle.
+
+The reply pins reach only flops, the payload register and, through the
+decode against the entries' states, the registered hits of the combine
+table. The budget at the block's pins stays the cluster's 380 ps. Inside the
+block the tile's reply inputs have a budget of 600 ps at the tile pins, which
+leaves the top 195 ps past the cluster's 380 ps and its port buffer for
+strip wire and hold cells, and the tile 313 ps for the decode, the
+register's setup and its clock's spread about the tile's mean. The tile's
+other cluster pins keep 420 ps each way.
+
+Mesh link
+---------
+
+The mesh link is credit-based in both directions, with the bridge's 6-entry
+mesh input buffer on the block's side and the partner's buffer on the other.
+
+1. ``mesh_link_up`` is driven from a register and is high while the bridge is
+   out of reset. It falls and rises with ``clN_ring_up`` and ``cfg_ring_up``.
+2. The link is up while ``mesh_link_up`` and ``mesh_peer_up`` are both high.
+   The bridge reads ``mesh_peer_up`` directly, so it stops sending and stops
+   taking flits in the cycle in which ``mesh_peer_up`` falls.
+3. While the link is down the bridge sends nothing, ignores
+   ``mesh_in_valid``, returns no credit and keeps its counter of the
+   partner's credits at zero. Its mesh input buffer is held empty, so flits
+   still in it are lost, while flits already moved from it into the bridge's
+   injection queues go on to the ring. REQ and RSP for node 8, and the flits
+   in the bridge's two ejection queues toward the mesh, are dropped and set
+   bit 0 of the bridge status.
+4. When the link comes up the bridge holds ``mesh_in_credit`` high for six
+   cycles, one credit a cycle, one for each free entry. The partner must
+   return one credit for each free entry of its own buffer in the same way,
+   and the bridge counts them from zero. The partner may hold at most 15
+   credits, the size of the bridge's counter.
+5. The bridge sends a flit with ``mesh_out_valid`` high for one cycle and
+   spends one credit. A credit pulse on ``mesh_out_credit`` in cycle N lets
+   the next flit appear on the pins from cycle N + 2.
+6. The partner sends a flit only while it holds a credit, with
+   ``mesh_in_valid`` high for one cycle. The bridge returns its credit in the
+   cycle after it moves the flit on from the buffer's head or drops it.
+
+The partner must return credits without waiting on flits from the block.
+The bridge takes REQ and RSP for stops 0 to 7 from the mesh and drops
+anything else with bit 1 of the bridge status. It writes 8 into src and zero
+into tid of every flit from the mesh, so the partner's bits ``[152:144]`` are
+not read. Order between unicasts is not kept, because a unicast can lap.
+Both ends of the link are held in reset while either status signal is low, so
+the partner must treat ``mesh_link_up`` low as a reset of its own end.
+
+Configuration port
+------------------
+
+One request is outstanding at a time, and ``cfg_req_ready`` is high while the
+ring is out of reset and no request is outstanding. A request for a stop
+travels the ring as a CFG_WR or CFG_RD and its response returns on
+``cfg_rsp_*`` once the matching CFG_ACK arrives. A request for node 8 at
+address 0x10 reads or clears the bridge status without the ring. The
+register map is in Eremurus-RS interface, Registers.
+
+Fabric bus
+----------
+
+The fabric bus crosses the block from ``fbus_in`` on the west edge to
+``fbus_out`` on the east edge through exactly three registers of 288 bits on
+``fabric_clk``. Stage 1 stands in the west region, stage 2 in the middle of
+the horizontal channel and stage 3 in the east region, and the bus runs
+between them in the M6 bands. A word sampled on ``fbus_in`` at the edge that
+ends cycle n is on ``fbus_out`` in cycle n + 3, in every cycle and whatever
+the data. The stages have no clock gate and no enable. The testbench checks
+the latency of three cycles in every cycle of the ``workload`` and
+``fabric_reset`` runs.
+
+Power
+-----
+
+Power pins and straps
+~~~~~~~~~~~~~~~~~~~~~
+
+The block's supplies are VDD and VSS. Its power pins are its M9 straps, and
+the ends of its M8 and M6 straps and M1 and M2 rails on the west and east
+edges are pins of the same nets. M8 and M9 carry power alone, in pairs every
+10 um, 1.6 um wide with 2.4 um between the two straps of a pair.
+
+======  ==========  ====================================  ======================  =====
+layer   net         centres (um)                          extent (um)             count
+======  ==========  ====================================  ======================  =====
+M9      VDD         x = 9.173 + 10k, k = 0 to 56           y 0.261 to 185.499      57
+M9      VSS         x = 13.173 + 10k, k = 0 to 55          y 0.261 to 185.499      56
+M8      VDD         y = 5.880 + 10k, k = 0 to 17           x 0 to 572.346          18
+M8      VSS         y = 9.880 + 10k, k = 0 to 17           x 0 to 572.346          18
+M7      VDD         x = 4.829 + 10.8k, k = 0 to 52         broken at the fabric    53
+                                                           bands over the tiles
+M7      VSS         x = 5.917 + 10.8k, k = 0 to 52         as VDD                  53
+======  ==========  ====================================  ======================  =====
+
+The M7 straps and the M6 pairs are 0.544 um wide. The M6 pairs lie about
+11.2 um apart, mirrored about the middle of the horizontal channel, with one
+pair on the channel's centre line and one inside each of its edges, and none
+inside the fabric bands over the tiles. M7 and M6 join M9 and M8 to the
+tiles' M5 straps and to the M5 straps of every region that holds top
+cells.
+
+Bump map
+~~~~~~~~
+
+The block's grid is designed for bumps on a 50 um checkerboard over the whole
+block, VDD and VSS alternating, 12 columns by 4 rows, 24 of each. The bump
+centres are at x = 11.173 + 50i (i = 0 to 11) and y = 17.88 + 50j (j = 0 to
+3), and a bump is VDD where i + j is even.
+
+==========  ==========================================================
+y (um)      bumps from x 11.173 to 561.173 um, west to east
+==========  ==========================================================
+167.88      VSS, VDD, VSS, VDD, VSS, VDD, VSS, VDD, VSS, VDD, VSS, VDD
+117.88      VDD, VSS, VDD, VSS, VDD, VSS, VDD, VSS, VDD, VSS, VDD, VSS
+67.88       VSS, VDD, VSS, VDD, VSS, VDD, VSS, VDD, VSS, VDD, VSS, VDD
+17.88       VDD, VSS, VDD, VSS, VDD, VSS, VDD, VSS, VDD, VSS, VDD, VSS
+==========  ==========================================================
+
+Every bump column lies midway between a VDD and a VSS M9 strap 4 um apart. A
+VDD bump lands on the VDD strap 2 um west of its centre and a VSS bump on the
+VSS strap 2 um east of it, and an M8 pair runs under every bump row. Sign-off
+feeds each bump at five points on its own M9 strap, 0, 3 and 6 um either
+side of the bump's y, within its 16 um pad. The chip must place and connect
+every one of the 48 bumps there, because the drop below holds only for that
+feed.
+
+Static drop
+~~~~~~~~~~~
+
+The specification's limit is 3% per rail at 1.25 times the virus power.
+Static drop is linear in current, so this is 2.4% at the simulated virus
+power, shared as 0.5% inside a tile and 1.9% in the top grid, whose drops
+add. Sign-off holds every bump at the nominal supply, 0.7 V at TT, where it
+computes the power. The drop in the package, the bumps and the chip's own
+distribution above the block's M9 is not part of the 3% and must be
+budgeted by the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 34 18 18
+
+   * - rail
+     - tile (limit 0.5%)
+     - top grid (limit 1.9%, 13.3 mV)
+     - both levels
+     - both at 1.25 times
+   * - VDD
+     - 0.28% (1.95 mV)
+     - 1.67% (11.7 mV) at 304.533, 88.56 um, in the horizontal channel
+     - 1.94%
+     - 2.43% (limit 3%)
+   * - VSS
+     - 0.29% (2.0 mV)
+     - 1.89% (13.2 mV) at 572.049, 78.57 um, at the east edge
+     - 2.17%
+     - 2.72% (limit 3%)
+
+The tile's figures are from its sign-off of stop-route-6 and the top's from
+sign-off run ``ers_top``, both under the activity of the ``workload`` run,
+the power virus. The last two columns add the worst drop of each level,
+although the worst points of the two levels do not coincide, and scale the
+sum by 1.25. The power of the whole block on the workload is 134.6 mW at TT,
+of which the eight tiles take 90.3 mW (11.29 mW each), so 1.25 times the
+virus power is 168.3 mW, or about 240 mA per rail at 0.7 V and 10 mA per
+bump on average. The current of each bump was not measured, and the grid's
+currents are not judged for electromigration, because the kit gives no
+current limits.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+M8 and M9 are taken by the block's grid over the whole outline, M8 from the
+west edge to the east edge and M9 from the south edge to the north edge, and
+the chip must route no signal and no wire of its own on M8 or M9 over the
+block. The chip reaches the block's grid only through the bumps on the M9
+straps given above. M1 to M7 carry the block's own signals, clocks and grid,
+and the chip routes nothing over the block on them either. The chip's
+signals reach the block's pins from outside the outline, on M4 at the west
+and east edges and on M5 at the south and north edges.
+
+Resets
+------
+
+Each domain has one asynchronous, active-low reset pin, which is synchronized
+by two flops in its own domain. Every register of the block has a
+synchronous reset or none, so a reset acts only while its clock runs. The
+pins may be asserted and released at any time, and a low level on a pin is
+seen once a rising edge of its clock samples it. Because the pins are
+asynchronous, a change near an edge may be seen one cycle later.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+``ring_rst_n`` passes the two synchronizer flops, a root register and a leaf
+register beside each stop, link stage and the bridge, so the whole ring
+enters and leaves reset in the same cycle. Counting as edge 1 the first
+rising edge of ``ring_clk`` that samples the pin low, the leaf registers are
+low after edge 4 and every ring register that has a reset takes its reset
+value at edge 5.
+Release takes the same count, so ``clN_ring_up``, ``mesh_link_up`` and
+``cfg_ring_up`` rise at edge 5 after the pin is first sampled high. In
+``test_mode`` the synchronizer is bypassed, and the count is 3 in both
+directions.
+
+A ring reset clears every stop, link stage, the bridge and the injector.
+Buffers and queues are emptied, table entries return to IDLE, counters to
+zero and registers to their reset values, and the tokens are removed. Every
+flit on the ring and every outstanding broadcast and configuration request
+is lost. The fabric bus runs on.
+
+=================  ===============================================================
+ports              during a ring reset
+=================  ===============================================================
+cluster            ``clN_inj_ready`` and ``clN_rep_ready`` fall in the first
+                   cycle in which the tile's reset input is low, one cycle
+                   before ``clN_ring_up`` and ``clN_ej_valid``, and no
+                   transfer is taken. The cluster discards its pending
+                   snoops and replies when ``clN_ring_up`` falls.
+                   ``clN_ej_flit`` has no reset and is not meaningful while
+                   ``clN_ej_valid`` is low.
+mesh               ``mesh_link_up`` is low, so the link is down as under Mesh
+                   link. ``mesh_out_valid`` and ``mesh_in_credit`` are low.
+configuration      ``cfg_ring_up``, ``cfg_req_ready`` and ``cfg_rsp_valid`` are
+                   low. An outstanding request gets no response.
+fabric bus         unaffected
+=================  ===============================================================
+
+After a ring reset the first cluster or configuration transfer is taken in
+the first cycle in which ``clN_ring_up`` or ``cfg_ring_up`` reads high. The
+ID ranges and CONTROL return to their reset values, so software must write
+any other setting again. An injected flit enters the ring as soon as the
+returned credits allow, and the bridge creates the tokens in the first cycle
+after the reset. The mesh link comes up when ``mesh_peer_up`` is high too.
+The ``ring_reset`` run checks the closed ports during a reset in mid-traffic
+and an access on each port in the first cycle after it, with one-cycle
+resets among them.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+``fabric_rst_n`` passes its two synchronizer flops straight to the three
+fabric stages. Counting as edge 1 the first rising edge of ``fabric_clk``
+that samples the pin low, the stages are cleared at edge 3, and ``fbus_out``
+reads zero from then on (from edge 1 in ``test_mode``). After the pin is
+first sampled high the stages capture ``fbus_in`` again from edge 3, and
+that word is the first on ``fbus_out``, from edge 5. Until then ``fbus_out``
+reads zero. The ring, its
+ports and its registers see nothing of a fabric reset, and ``fbus_in`` is
+ignored while it lasts. The ``fabric_reset`` run checks this in
+mid-traffic.
+
+Scan and test
+-------------
+
+All flops of both levels are scan flops, and the clock gates take
+``scan_en`` as their test enable. ``scan_en`` also drives the scan enable of
+every flop, and ``test_mode`` only bypasses the two reset synchronizers, so
+that the tester controls the resets directly. The signed-off modes are
+``func``, with both low, and ``shift``, with both high. Capture at the
+functional clock rate is not a signed-off mode.
+
+In ``shift`` the tester drives both clock pins with a 100 MHz (10 ns) scan
+clock, and holds ``scan_en`` and ``test_mode`` high. Chains 0 to 7 shift on
+``ring_clk`` and chain 8 on ``fabric_clk``, and no path joins them, so the
+two pins may carry one scan clock or two. Each ring chain threads the
+same-numbered chain of all eight tiles in ring order (stops 0 to 3, the east
+region, stops 4 to 7) together with the top's own ring registers along its
+path. A ``DLLx1`` lockup latch on the top's ``ring_clk``, open while the clock
+is low, stands ahead of each tile's scan input, 8 per ring chain and 64 in
+all. Chain 8 holds the fabric registers and the fabric synchronizer. No chain
+ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 14 14 22 22
+
+   * - chain
+     - clock
+     - flops
+     - top's own
+     - tiles' chains
+     - ``scan_out``
+   * - 0
+     - ``ring_clk``
+     - 9,697
+     - 889
+     - 8 x 1,101
+     - inverted
+   * - 1
+     - ``ring_clk``
+     - 9,697
+     - 889
+     - 8 x 1,101
+     - inverted
+   * - 2
+     - ``ring_clk``
+     - 9,694
+     - 886
+     - 8 x 1,101
+     - true
+   * - 3
+     - ``ring_clk``
+     - 9,700
+     - 892
+     - 8 x 1,101
+     - true
+   * - 4
+     - ``ring_clk``
+     - 9,696
+     - 888
+     - 8 x 1,101
+     - true
+   * - 5
+     - ``ring_clk``
+     - 9,697
+     - 889
+     - 8 x 1,101
+     - inverted
+   * - 6
+     - ``ring_clk``
+     - 9,694
+     - 886
+     - 8 x 1,101
+     - true
+   * - 7
+     - ``ring_clk``
+     - 9,648
+     - 888
+     - 8 x 1,095
+     - true
+   * - 8
+     - ``fabric_clk``
+     - 866
+     - 866
+     - none
+     - true
+
+A chain of length L repeats its input L cycles later, inverted when L is odd,
+because the scan flop has only an inverted output. The lengths are those of
+the final netlists of stop-route-6 and top-route-8, on which the scan shift
+check passed every chain (78,389 flops, Eremurus-RS layout and netlist
+checks, Results). They change with every build, since the top's own
+registers are dealt to the chains by location, and the reply registers add
+flops to the tile. In ``shift`` every port has 3 ns of the 10 ns period
+each way, and sign-off run ``ers_top`` met setup and hold in ``shift`` at
+SS, TT and FF.
+
+After scan shift a ring reset is needed before functional operation, since
+shift leaves arbitrary state in the ring, the tokens among it.
+
+Obligations left to the chip
+----------------------------
+
+The rules that the clusters and the mesh partner must obey are given in
+Eremurus-RS interface, Rules on the cluster and Mesh link, and the
+configuration procedures in its section Registers. The points below are the
+ones where the ring leaves a rule to the chip.
+
+Collision back-off
+~~~~~~~~~~~~~~~~~~
+
+The ring does not order broadcasts. Under the cluster rules a cluster whose
+own ownership request for a line is outstanding replies with retry to every
+SNOOP for that line, so two clusters that request ownership of one line at
+the same time fail each other's request, and both send it again. The ring
+carries the retry bit but bounds nothing here, and progress between two such
+requests rests on the clusters' back-off between attempts (Eremurus-RS design
+review, Review of the protocol change, CR-03). The back-off must make the
+repeated attempts of two clusters diverge, for example by a delay that
+differs between them, and its bound is the cluster design's.
+
+Lost token
+~~~~~~~~~~
+
+A lost or doubled token is not detected (Eremurus-RS design review, CR-11).
+A stop that has not seen the token for 20 cycles starts no injection from
+its injection queue, so a direction that has lost its token stops taking
+injected flits at every node, while passing flits, parked COMBINE flits and
+ejection go on. Only a ring reset creates the tokens again. The design keeps
+the token safe by resetting every valid and token bit, by equal reset depth
+to every node and by the ring reset after scan shift.
+
+Sticky errors
+~~~~~~~~~~~~~
+
+Each stop records its faults in the sticky bits of its ERROR register
+(address 0x10 of nodes 0 to 7) and the bridge in its status (address 0x10 of
+node 8). Software reads them through the configuration port and clears them
+by writing ones, and a bit set in the cycle of its clear stays set. The
+block takes no action beyond the drop or the error bit in the table below.
+It does not retry, and it does not tell the sender of a dropped flit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - bit
+     - event
+     - seen by the clusters as
+   * - ERROR [0] malformed
+     - a malformed flit was dropped at a buffer head
+     - no delivery
+   * - ERROR [1] inject
+     - a flit from the cluster was dropped at the inject channel
+     - no delivery, although the flit
+       was taken
+   * - ERROR [2] bad_reply
+     - a reply for an entry that was not SNOOPED, or for an ID at or above
+       ``COMBINE_DEPTH``, was dropped
+     - nothing
+   * - ERROR [3] double_owner
+     - a second dirty owner met one COMBINE
+     - error bit in the combined
+       response
+   * - ERROR [4] absent_drop
+     - a unicast for an absent cluster was dropped
+     - no delivery
+   * - ERROR [5] combine
+     - a COMBINE met an IDLE or POISONED entry
+     - error bit in the combined
+       response
+   * - ERROR [6] table_conflict
+     - a SNOOP met an entry that was not IDLE, which only overlapping ID
+       ranges cause
+     - error bit in both combined
+       responses
+   * - bridge [0]
+     - a flit for the mesh was dropped while the link was down
+     - no delivery
+   * - bridge [1]
+     - a flit from the mesh failed the entry check
+     - no delivery
+   * - bridge [2]
+     - another flit for node 8, an invalid flit or an unmatched CFG_ACK was
+       dropped
+     - no delivery, or no configuration
+       response
+
+What software does on a set bit, and what a cluster does with a combined
+response whose error bit is set, is not specified by this design. The table
+gives what each bit says was lost, from which the chip's software sets that
+policy. Bits 2 and 3 point to a cluster that broke the rules on replies, bits
+5 and 6 to overlapping ID ranges, and the drops to a sender that broke the
+entry checks or addressed an absent cluster.
+
+Status of the sign-off
+----------------------
+
+At commit 5b211df the tile of run stop-route-6 and the top of run
+top-route-8 each give SIGNOFF PASS, with ``signoff/pending`` empty. The
+following is not signed off, or holds only for those builds.
+
+- The cluster port's reply registers, which this manual describes, have
+  not yet been built or signed off at either level, so no figure here
+  includes them. Their tile budget of 600 ps at the reply pins is in the
+  tile's constraints.
+- The top signs off with 2.72 ps of setup and 3.05 ps of hold slack, and a
+  rebuild of the committed flow is not the same layout. A third build from a
+  clean clone of commit ff772cd (top-route-9) missed setup by 3.27 ps at SS
+  at one endpoint, ``cl3_rep_tid[2]`` into ``u_stop3``, and passed every
+  other check (run record Top routing and ECO, Third build from a clean
+  clone).
+- Flat timing of both levels together misses where each level alone meets.
+  In ``func`` at SS setup reads -17.3 ps from ``cl3_rep_tid[1]`` into the
+  combine table's clock gates and hold -8.6 ps from the tiles' link outputs
+  into the link stages, and at FF hold reads -13.1 ps from ``cl5_rep_tid[3]``
+  into the table's entries. At FF two link stages are clocked 52.8 and
+  48.0 ps from their tile's mean, against 47.2 ps. In ``shift`` flat hold
+  reads -8.6 ps at SS and -11.3 ps at FF, and the top alone at FF reads
+  -9.2 ps where sign-off reads +3.05 ps (Eremurus-RS layout and netlist
+  checks, Results).
+- The tile signs off with 2.9 ps of setup and 0.9 ps of hold slack at SS.
+- The top's static drop leaves 0.1 mV of margin on VSS (13.2 against
+  13.3 mV, at the east edge). Clock delay buffers were not kept out of the
+  crossings of the fabric bands and the vertical channels (Eremurus-RS design
+  review, GR-02), and electromigration is not judged (GR-09).
+- The top's testbench catches 26 of 30 mutants, exactly the bar, and by the
+  top's testbench alone the tile reads 25 of 30.
+- Progress between colliding ownership requests rests on the clusters'
+  back-off, and a lost token is not detected (CR-03, CR-11).
+- Traffic that frees unequal numbers of slots in the two directions cannot
+  keep the ring full, because the cluster port's one inject edge register
+  serves both directions. The measured 135.73 Gb/s per stop direction comes
+  from a workload that fixes each stop's SNOOP direction to balance them
+  (Eremurus-RS specification, Verification).
+- At commit 5b211df the flow writes no LEF or Liberty view of ``ers_top``,
+  and no capture mode is timed.
+
+Release status. At commit 5b211df the builds for hand-off are the tile of
+stop-route-6 and the top of top-route-8, each with SIGNOFF PASS, and the
+items above stand open. This paragraph gives, for each release, the commit,
+the builds handed off and their sign-off verdicts.
