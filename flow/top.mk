@@ -27,15 +27,17 @@ TOP_TAP_DISTANCE = 25
 
 # power grid
 # Bumps on a 50 um checkerboard over the block; M9 and M8 strap pairs every
-# 10 um, one under each bump column and row; M7 and M6 straps join them to the
+# 6.25 um, one under each bump column and row, 2.0 um wide (the deck's
+# widest), since the mesh between the bumps took 9.2 of the 13.4 mV of drop
+# at the east edge on run top-route-8; M7 and M6 straps join them to the
 # stops and the rows, with two more M6 pairs along the horizontal channel's
 # edges. M5 pairs every 5.4 um over the regions that hold rows, and every
 # 2.7 um in the vertical channels and end regions, at least the clearance (um)
 # from the stops.
 TOP_BUMP_PITCH = 50
-TOP_BUMP_STRAP_WIDTH = 1.6
-TOP_BUMP_STRAP_SPACING = 2.4
-TOP_BUMP_STRAP_PITCH = 10
+TOP_BUMP_STRAP_WIDTH = 2.0
+TOP_BUMP_STRAP_SPACING = 1.125
+TOP_BUMP_STRAP_PITCH = 6.25
 TOP_UPPER_STRAP_WIDTH = 0.544
 TOP_UPPER_STRAP_PITCH = 10.8
 TOP_M5_STRAP_WIDTH = 0.12
