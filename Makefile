@@ -27,3 +27,7 @@ top-place:
 
 signoff:
 	JOBS=$(JOBS) bash scripts/signoff_all.sh
+
+.PHONY: handoff
+handoff:
+	$(MAKE) -C flow handoff

@@ -179,3 +179,5 @@ $(STOP_DIR)/$(STOP_DESIGN)_%.lib: $(STOP_DIR)/views.inputs
 
 stop-clean:
 	rm -rf $(STOP_DIR)
+
+include handoff.mk
