@@ -103,7 +103,7 @@ cl_ej_valid         out    1        stop offers an ejected flit, registered
 cl_ej_ready         in     1
 cl_ej_flit          out    160      registered
 cl_rep_valid        in     1        cluster offers a snoop reply
-cl_rep_ready        out    1        equal to cl_ring_up
+cl_rep_ready        out    1        cl_ring_up, low while ring_rst_n is low
 cl_rep_tid          in     5        transaction ID of the snooped SNOOP
 cl_rep_shared       in     1        the cluster keeps a shared copy
 cl_rep_dirty        in     1        the cluster held the line dirty
@@ -116,10 +116,11 @@ scan_in             in     8        scan chain inputs
 scan_out            out    8        scan chain outputs, low until stitched
 ==================  =====  =======  ==========================================
 
-Every output is driven from a register. A transfer on a valid/ready channel
-happens in a cycle in which both are high at the rising edge of
-``ring_clk``. ``valid`` must not wait for ``ready``, and a flit offered with
-``valid`` stays unchanged until it is taken.
+Every output is driven from registers, and ``cl_inj_ready`` and
+``cl_rep_ready`` are also gated by ``ring_rst_n``. A transfer on a
+valid/ready channel happens in a cycle in which both are high at the rising
+edge of ``ring_clk``. ``valid`` must not wait for ``ready``, and a flit
+offered with ``valid`` stays unchanged until it is taken.
 
 Link protocol
 -------------
@@ -224,10 +225,48 @@ The table has ``COMBINE_DEPTH`` entries, indexed by transaction ID. Each
 holds a state (IDLE, SNOOPED, REPLIED, POISONED), shared, dirty, data_valid
 and retry bits and a 64-bit data word. Reset leaves every entry IDLE.
 
-A reply on ``cl_rep_*`` written in cycle ``N`` is visible to the merge stage
-in cycle ``N + 1``. A reply for an entry that is SNOOPED sets it REPLIED and
-stores the reply. A reply for an entry in any other state, or for an ID at
-or above ``COMBINE_DEPTH``, is dropped and sets ERROR.bad_reply.
+A reply is taken on ``cl_rep_*`` in a cycle ``N`` in which ``cl_rep_valid``
+and ``cl_rep_ready`` are high. It is judged by its entry's state in cycle
+``N`` and written at the end of cycle ``N + 1``, so the merge stage sees it
+from cycle ``N + 2``. A reply whose entry is SNOOPED in cycle ``N`` sets it
+REPLIED and stores the reply, except where the table below says otherwise. A
+reply for an entry in any other state, or for an ID at or above
+``COMBINE_DEPTH``, is dropped and sets ERROR.bad_reply in cycle ``N + 1``.
+
+The table below gives the outcome of a reply taken in cycle ``N`` against
+the ring events at the same stop. A flit on a ring input pin in cycle ``P``
+is at the merge stage in cycle ``P + 1`` when nothing waits. A SNOOP at the
+merge stage in cycle ``M`` finds its entry IDLE and leaves it SNOOPED from
+``M + 1``, and ``H`` is the cycle in which the COMBINE of that entry is at
+the merge stage. A parked COMBINE that becomes a re-entry candidate in cycle
+``X`` takes the output register at the end of ``X`` when no head passes and
+two credits are free, and is on the output pins in ``X + 1``.
+
+======================================  ==============  ==================================
+event at the merge stage                reply taken in  outcome
+======================================  ==============  ==================================
+SNOOP in cycle ``M``                    ``N <= M``      dropped, ERROR.bad_reply
+SNOOP in cycle ``M``                    ``N > M``       stored
+COMBINE in cycle ``H``                  ``N <= H - 2``  merged as the COMBINE passes
+COMBINE in cycle ``H``                  ``N = H - 1``   COMBINE parked, re-entry
+                                                        candidate from ``H + 1``
+COMBINE in cycle ``H``                  ``N >= H``      COMBINE parked, re-entry
+                                                        candidate from ``N + 2``
+a second SNOOP for the SNOOPED entry,   ``N``           entry POISONED, reply lost,
+in cycle ``N`` or ``N + 1``                             ERROR.table_conflict alone
+CFG_WR clearing the cluster-present     ``N``           entry REPLIED with the reply,
+bit, in cycle ``N - 1`` or ``N``                        written over the absent
+                                                        cluster's empty reply
+the same in cycle ``N - 1``, with a     ``N``           the COMBINE merges the empty
+COMBINE of the entry merged in cycle                    reply, and the reply is lost
+``N + 1``, at the head or on re-entry
+a reply for the same ID, taken in       ``N + 1``       both find the entry SNOOPED, and
+cycle ``N``                                             the second replaces the first
+======================================  ==============  ==================================
+
+None of these cases sets ERROR.bad_reply but the first. A reply taken in
+cycle ``N + 2`` or later after another for the same ID finds the entry no
+longer SNOOPED and is dropped with ERROR.bad_reply.
 
 A COMBINE that meets a SNOOPED entry leaves the ring into the park buffer.
 When its entry becomes REPLIED, the parked COMBINE is merged and re-enters
@@ -235,16 +274,16 @@ the ring through injection arbitration, ahead of the injection queue. The
 two park entries of one direction re-enter in the order they were parked
 whenever both are replied.
 
-Where two updates meet on one entry in one cycle, a reply that arrives as
-the head COMBINE is parked is kept (the entry becomes REPLIED and the parked
-flit re-enters later). A clockwise and a counterclockwise head that both act
-on one entry in one cycle (possible only when ID ranges overlap) are taken
-in turn: the clockwise one acts and the counterclockwise one waits one
-cycle. A head and a parked flit of one ID cannot meet, since a parked ID is
-SNOOPED. A SNOOP that meets a SNOOPED entry in the cycle that its reply
-arrives makes it POISONED, and the reply is lost. A parked COMBINE whose
-entry becomes POISONED re-enters with error set, the entry goes to IDLE and
-ERROR.combine is set.
+Where two updates meet on one entry in one cycle, a reply that is judged or
+written as the head COMBINE is parked is kept (the entry becomes REPLIED and
+the parked flit re-enters later). A clockwise and a counterclockwise head
+that both act on one entry in one cycle (possible only when ID ranges
+overlap) are taken in turn: the clockwise one acts and the counterclockwise
+one waits one cycle. A head and a parked flit of one ID cannot meet, since a
+parked ID is SNOOPED. A SNOOP that meets a SNOOPED entry in the cycle in
+which a reply for it is judged or written makes it POISONED, and the reply
+is lost. A parked COMBINE whose entry becomes POISONED re-enters with error
+set, the entry goes to IDLE and ERROR.combine is set.
 
 Injection arbitration
 ~~~~~~~~~~~~~~~~~~~~~
@@ -285,24 +324,34 @@ Cluster port
 ~~~~~~~~~~~~
 
 The inject channel ends in a one-entry edge register, and ``cl_inj_ready``
-is driven from registers only: it is high while the stop is out of reset and
-that register is empty or its flit moves on in this cycle, so a flit is taken
-without regard to its type, destination or direction, and a cluster can
-inject one flit per cycle. A flit that is taken is checked and routed from
-the edge register. REQ and RSP with dest 0 to 8 other than the stop itself,
-and SNOOP, move on into the injection queue of their direction. Anything
-else, and a SNOOP while snoop injection is disabled, is dropped with
-ERROR.inject. A SNOOP is stamped with a free owned ID (the lowest) as it
-moves on, with src and dest set to the stop's ID, and that ID is in flight
-until its COMBINE returns. While no owned ID is free a SNOOP waits in the
-edge register, and while the chosen direction's injection queue is full any
-flit waits there, so ``cl_inj_ready`` stays low until it has moved on. The
-stop writes its own ID into src of every injected flit, and zero into the
-tid field of a unicast.
+is driven from registers and ``ring_rst_n`` only: it is high while
+``cl_ring_up`` and ``ring_rst_n`` are high and that register is empty or its
+flit moves on in this cycle, so a flit is taken without regard to its type,
+destination or direction, and a cluster can inject one flit per cycle. A
+flit that is taken is checked and routed from the edge register. REQ and RSP
+with dest 0 to 8 other than the stop itself, and SNOOP, move on into the
+injection queue of their direction. Anything else, and a SNOOP while snoop
+injection is disabled, is dropped with ERROR.inject. A SNOOP is stamped with
+a free owned ID (the lowest) as it moves on, with src and dest set to the
+stop's ID, and that ID is in flight until its COMBINE returns. While no
+owned ID is free a SNOOP waits in the edge register, and while the chosen
+direction's injection queue is full any flit waits there, so
+``cl_inj_ready`` stays low until it has moved on. The stop writes its own ID
+into src of every injected flit, and zero into the tid field of a unicast.
 
-The two ejection queues share the eject channel round robin.
+The two ejection queues share the eject channel round robin. A flit that the
+merge stage puts into an empty ejection queue in cycle ``M`` is offered on
+``cl_ej_*`` in cycle ``M + 2`` when the eject register is free, so a SNOOP's
+copy reaches the cluster two cycles after the SNOOP is at the merge stage.
+A cluster that keeps the rules below therefore cannot reply before that
+cycle, and only a faulty cluster's reply can be taken in cycle ``M`` or
+``M + 1`` of the first two rows of the table under Combine table, or meet
+its last row.
 
-The reply channel is ready whenever ``cl_ring_up`` is high.
+The reply channel is ready whenever ``cl_ring_up`` and ``ring_rst_n`` are
+high, and takes one reply in every cycle. It stays ready while the
+cluster-present bit is clear, and those replies are judged by the same
+rule.
 
 Rules on the cluster
 ~~~~~~~~~~~~~~~~~~~~
@@ -357,6 +406,11 @@ address  name          access  contents
 0x1C     SCRATCH       RW      32 bits, reset 0
 =======  ============  ======  ===============================================
 
+A CFG_WR or CFG_RD acts in the cycle in which it is at the merge stage. A
+write takes effect at the end of that cycle, and a read returns the
+registers as they stand in it. A read returns an event's ERROR bit set in
+every cycle after the event, and not in the event's own cycle.
+
 Reset ranges: IDs are dealt out in order, ``floor(COMBINE_DEPTH/8)`` to each
 stop and one more to each of the first ``COMBINE_DEPTH mod 8`` stops. At the
 built depth of 28, stops 0 to 3 own 4 IDs each from ``4s``, and stops 4 to 7
@@ -373,7 +427,8 @@ to another address changes HOLD_CYCLES.
 
 A sticky bit that is set in the cycle that a write clears it stays set.
 ERROR bits: [0] malformed (dropped at a head), [1] inject (dropped at the
-inject channel), [2] bad_reply, [3] double_owner, [4] absent_drop, [5]
+inject channel), [2] bad_reply (its event is the cycle after the reply was
+taken, see Combine table), [3] double_owner, [4] absent_drop, [5]
 combine (COMBINE met IDLE or POISONED), [6] table_conflict (a SNOOP met an
 entry that was not IDLE).
 
@@ -482,9 +537,12 @@ reset in one cycle. In ``test_mode`` the synchronizers are bypassed.
 
 While the ring is in reset, no cluster, mesh or configuration port accepts a
 transfer, ``cl_ring_up``, ``mesh_link_up`` and ``cfg_ring_up`` are low, and
-the fabric bus runs on. Transactions in flight are lost. The first transfer
-is accepted in the first cycle in which ``cl_ring_up`` (or ``cfg_ring_up``)
-reads high.
+the fabric bus runs on. A stop's ``cl_inj_ready`` and ``cl_rep_ready`` fall
+in the first cycle in which its ``ring_rst_n`` is low, one cycle before
+``cl_ring_up`` falls, so at the top ``clN_inj_ready`` and ``clN_rep_ready``
+are low in the last cycle in which ``clN_ring_up`` is high. Transactions in
+flight are lost. The first transfer is accepted in the first cycle in which
+``cl_ring_up`` (or ``cfg_ring_up``) reads high.
 
 A fabric reset clears the fabric pipeline alone, and the ring runs on.
 

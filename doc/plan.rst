@@ -99,8 +99,9 @@ injection queue       4 entries per direction
 ejection queue        4 entries per direction, both sharing the eject channel
 combine table         ``COMBINE_DEPTH`` entries in flops, each a state, shared,
                       dirty, data_valid and retry bits and a 64-bit data word
-cluster port          inject, eject and reply channels, registered at the tile
-                      edge, and ``cl_ring_up``
+cluster port          inject and eject channels registered at the tile edge, a
+                      reply channel whose payload and table hits are
+                      registered, and ``cl_ring_up``
 registers             the map of Eremurus-RS interface, Registers, written and
                       read by configuration flits
 ====================  ========================================================
@@ -123,12 +124,23 @@ merge of a passing COMBINE with its entry     1       inside the merge stage's
                                                       cycle, so a COMBINE
                                                       crosses as fast as any
                                                       flit
-reply on ``cl_rep_*`` to the merge stage      1       written in cycle N, seen
-                                                      in cycle N + 1, with no
+reply on ``cl_rep_*`` to the merge stage      2       taken and judged in cycle
+                                                      N, written in N + 1, seen
+                                                      in N + 2, with no
                                                       forwarding path
+merge stage to ``cl_ej_*``                    2       into an empty ejection
+                                                      queue in cycle N, offered
+                                                      in N + 2 when the eject
+                                                      register is free
 spent credit to usable again                  6       4 on a bridge link
 token through one node or link stage          1
 ============================================  ======  =========================
+
+A reply is judged against its entry's state in the cycle in which it is
+taken. The result for each entry and the reply's payload are registered, so
+that the reply pins reach only flops, and the entry is written one cycle
+later. Eremurus-RS interface, Combine table, gives the outcome of a reply
+against each ring event at the stop, cycle by cycle.
 
 Credit loop and buffer size
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,9 +203,10 @@ IDLE        SNOOP passes, cluster absent         REPLIED, empty reply
 SNOOPED,    SNOOP passes                         POISONED, ERROR.table_conflict
 REPLIED,
 POISONED
-SNOOPED     reply on ``cl_rep_*``                REPLIED, reply stored
-IDLE,       reply on ``cl_rep_*``                unchanged, reply dropped,
-REPLIED,                                         ERROR.bad_reply
+SNOOPED     reply taken on ``cl_rep_*``          REPLIED a cycle later, reply
+                                                 stored
+IDLE,       reply taken on ``cl_rep_*``          unchanged, reply dropped,
+REPLIED,                                         ERROR.bad_reply a cycle later
 POISONED
 SNOOPED     cluster-present bit cleared          REPLIED, empty reply
 REPLIED     COMBINE at the head                  IDLE, merged and forwarded
@@ -209,9 +222,10 @@ POISONED    parked COMBINE re-enters             IDLE, error set,
 
 A parked entry becomes POISONED only when ID ranges overlap through misuse,
 and the parked COMBINE then re-enters with its error bit set. Where two
-events meet on one entry in one cycle, a reply that arrives as its COMBINE
-is parked is kept, and a clockwise head acts one cycle before a
-counterclockwise head.
+events meet on one entry in one cycle, a reply that is judged or written as
+its COMBINE is parked is kept, a SNOOP that poisons the entry in the cycle in
+which a reply is judged or written wins, and a clockwise head acts one cycle
+before a counterclockwise head.
 
 Injection arbitration
 ~~~~~~~~~~~~~~~~~~~~~
@@ -399,8 +413,11 @@ injector. Buffers, queues and park buffers are emptied, table entries return
 to IDLE, counters to zero, registers to their reset values, and the tokens
 are removed. While it is asserted, no cluster, mesh or configuration port
 accepts a transfer and ``cl_ring_up``, ``mesh_link_up`` and ``cfg_ring_up``
-are low, so the mesh link is down at both ends and the clusters discard their
-pending snoops and replies. Every flit on the ring and every outstanding
+are low, so the mesh link is down at both ends and the clusters discard
+their pending snoops and replies. A stop's inject and reply channels close
+in the first cycle in which its reset input is low, a cycle before its
+registered ``cl_ring_up`` falls, so that nothing is taken into logic that is
+already in reset. Every flit on the ring and every outstanding
 broadcast and configuration request is lost. The fabric pipeline runs on.
 
 After a ring reset the first cluster or configuration transfer is accepted in
@@ -524,8 +541,8 @@ Power
 ~~~~~
 
 Bumps sit on a 50 um grid over the whole block, alternating VDD and VSS in a
-checkerboard. M9 and M8 carry power alone, in strap pairs every 10 um with
-one pair under each bump row and column. M7 and M6 straps join them to the
+checkerboard. M9 and M8 carry power alone, in strap pairs of 2.0 um every
+6.25 um with one pair under each bump row and column. M7 and M6 straps join them to the
 tiles' M5 straps and to every region that holds top cells (channels, strips
 and end regions). The horizontal channel holds three M6 pairs, one on its
 centre line and one inside each edge with VSS next to the tiles. M5 pairs
@@ -628,12 +645,22 @@ tile port           input     output    reason
 ``eb_*``, ``wb_*``  250 ps    250 ps    link stage register and 10 um of channel
 ``cl_*``            420 ps    420 ps    the cluster's 380 ps, the top's port buffer and
                                         up to 6 um of strip wire
+``cl_rep_*``        600 ps              the reply inputs, which reach only flops
 ``ring_rst_n``      300 ps              the last register of the top's reset pipeline
 ``stop_id``         100 ps              a tie, given a register's clock-to-output
 ``scan_in``         250 ps              launched by the top's lockup latch on the
                                         falling edge
 ``scan_out``                  250 ps
 ==================  ========  ========  ===============================================
+
+The reply inputs (``cl_rep_valid``, ``cl_rep_tid``, ``cl_rep_shared``,
+``cl_rep_dirty``, ``cl_rep_data_valid``, ``cl_rep_retry``, ``cl_rep_data``)
+reach only the payload register and, through the decode against the
+entries' states, the table's registered reply hits. 600 ps leaves the top
+195 ps past the cluster's 380 ps and its port buffer for strip wire and hold
+cells, and the tile 313 ps (943 ps less 30 ps of uncertainty and the 600 ps)
+for the decode, the register's setup and its clock's spread about the mean.
+The other cluster pins keep 420 ps, ``cl_rep_ready`` among them.
 
 Sizes
 -----
@@ -670,12 +697,60 @@ from 5,108 um2 of scan-ready cells at 52% and 1.5:1, and the top's die is
 give. A later change to the RTL needs a reason from a report, a review or a
 failing test.
 
+Changes after RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster reply is registered in the tile. Flat timing across both levels,
+on the top of run top-route-8, read setup -17.3 ps at SS from
+``cl3_rep_tid[1]`` to the combine table's payload clock gates (113
+endpoints) and hold -13.1 ps at FF from ``cl5_rep_tid[3]`` into the table's
+entries (557 endpoints), as Eremurus-RS layout and netlist checks, Flat
+timing of the block, records. The reply ID was compared with the 28 entries
+and drove their clock-gate enables in the cycle in which it arrived, 380 ps
+after the edge at the top's port and 420 ps at the tile's pin, which left
+the top 40 ps for its port buffer, strip wire and hold cells. The reply is
+still judged against its entry's state in the cycle in which it is taken,
+but the 28 results and the payload are registered and the entry is written
+one cycle later, so the reply pins reach only flops and their tile budget
+is 600 ps (Timing budgets). The tile gains 97 flops: 28 hits, the taken flag
+and 68 payload bits. The change and its review are in Eremurus-RS design
+review, Review of the cluster reply register.
+
+At the tile's pins the change is seen as follows.
+
+=================================================  ===================  =====================
+case                                               before               after
+=================================================  ===================  =====================
+reply to the merge stage                           1 cycle              2 cycles
+ERROR.bad_reply of a dropped reply                 set in the cycle     set in the next cycle
+                                                   the reply is taken
+reply taken one cycle before its COMBINE is at     merged in passing    COMBINE parked, re-enters
+the merge stage                                                         one cycle later
+parked COMBINE after its reply                     re-enters from the   re-enters from the
+                                                   next cycle           second cycle
+second reply for one ID, in the cycle after the    dropped,             replaces the first, no
+first                                              ERROR.bad_reply      error
+``cl_rep_ready`` and ``cl_inj_ready`` in the       high                 low
+first cycle of a ring reset
+=================================================  ===================  =====================
+
+A reply taken in the cycle in which its SNOOP is at the merge stage finds
+the entry IDLE and is dropped, before and after the change. A cluster that
+keeps the rules on the cluster replies only once, and only after the SNOOP's
+copy has reached it two cycles after that cycle, so only a faulty cluster
+sees the timing of ERROR.bad_reply or the second reply's outcome. The
+first, third and fourth rows add one cycle to a reply that comes within a
+cycle of its COMBINE or after it. The last row closes a fault that predates
+the change: a transfer taken in the first cycle of a ring reset was lost.
+
 Verification
 ------------
 
 A Python reference model gives the expected result of every flit, and writes
 the vector files that the testbench reads (``tests/cases/combine.hex`` and
-``tests/cases/config.hex``).
+``tests/cases/config.hex``). It also steps one stop's merge stage and reply
+channel cycle by cycle, which gives the outcome of a reply against the ring
+events around it.
 
 Two Murphi models check the ring protocol for ownership, combined data,
 order and deadlock. The message model has three stops and the bridge, two
@@ -690,8 +765,12 @@ The top testbench is self-checking and is written from this specification
 and the interface manual. The tile is tested where it stands, in the top,
 and by a testbench of its own, which drives configuration, unicasts,
 broadcasts and the token through both of its ring ports, so that the east
-port's configuration path, which the top never uses, is reached too. The
-runs of both take under 40 s together.
+port's configuration path, which the top never uses, is reached too. It
+also puts cluster replies on the pins cycle by cycle against the SNOOPs,
+COMBINEs, second SNOOPs and CONTROL writes at its merge stage, reads ERROR
+in the cycles around a dropped reply, and ends with a ring reset while a
+reply and an injection are offered. The runs of both take under 40 s
+together.
 
 .. list-table::
    :header-rows: 1
@@ -716,12 +795,16 @@ runs of both take under 40 s together.
      - every wait against the bound with ``D`` as measured in the run, and
        one token per direction
    * - late_reply
-     - replies late by more than one lap, both park entries taken, every ID
+     - broadcasts of stop 7 on an idle ring whose reply at stop 2 is placed
+       by cycle against the SNOOP and the COMBINE at stop 2's merge stage;
+       replies late by more than one lap, both park entries taken, every ID
        parked at every stop other than its owner in both directions, other
        traffic passing
-     - parking, re-entry order, the merge of a late reply's data on re-entry,
-       the combined responses, HOLD_CYCLES and that only a write to it clears
-       it
+     - the copies 3 cycles apart, for each placed reply whether it is merged
+       or dropped, ERROR.bad_reply and the cycle in which the combined
+       response returns; parking, re-entry order, the merge of a late reply's
+       data on re-entry, the combined responses, HOLD_CYCLES and that only a
+       write to it clears it
    * - mesh
      - long mesh credit stalls under stop-to-stop traffic, ``mesh_peer_up``
        dropping alone, a partner that sends as soon as the link is up, a
@@ -740,9 +823,10 @@ runs of both take under 40 s together.
    * - ring_reset
      - a ring reset alone in mid-traffic, with the mesh partner's buffer full,
        and four one-cycle ring resets under heavy traffic
-     - closed ports and running fabric bus during the reset, an access on each
-       port in the first cycle after it, no flit from before a reset
-       delivered after it
+     - closed ports and running fabric bus during the reset, the inject and
+       reply channels closed in the cycle before ``cl_ring_up`` falls, an
+       access on each port in the first cycle after it, no flit from before a
+       reset delivered after it
    * - fabric_reset
      - a fabric reset alone in mid-traffic
      - ``fbus_out`` during and after the reset, the first word after it, the
@@ -896,7 +980,10 @@ The models are at the smallest size where requests collide: four nodes, two
 IDs, two-entry link buffers, two-entry ejection queues and one-entry park
 buffers. Credits return at once, so the link stages and the six-cycle credit
 loop are not modeled, nor are the 20-cycle token absence threshold and
-STARVE_LIMIT as a count. No run combines every reply kind with unicasts.
+STARVE_LIMIT as a count. The merge-stage model writes a reply in the cycle in
+which it judges it, so the cycle between the two, which the tile has had
+since the change after RTL freeze, is covered by the reference model's tests
+and the testbenches alone. No run combines every reply kind with unicasts.
 The retry bit and the clusters' collision rules, configuration flits,
 malformed flits, overlapping ID ranges, POISONED entries, cluster-present
 changes, resets and the mesh link going down are not modeled.

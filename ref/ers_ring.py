@@ -298,6 +298,8 @@ class Stop:
         self.eject_queue = [[], []]
         self.lap_claim = [False, False]
         self.park = [[], []]
+        self.reply_hit = None
+        self.reply_miss = False
 
     @property
     def cluster_present(self):
@@ -353,11 +355,72 @@ class Stop:
     # cluster reply channel
 
     def reply(self, tid, reply):
+        """A reply with no ring event on its entry in the cycle it is taken or the next."""
         if tid >= self.depth or self.table[tid].state != SNOOPED:
             self.set_error(ERR_BAD_REPLY)
             return False
         self.table[tid] = Entry(REPLIED, reply)
         return True
+
+    def cycle(self, heads=(), taken=None):
+        """One ring clock cycle of the merge stage and the reply channel.
+
+        heads holds (flit, direction) pairs at the merge stage, on distinct entries, and taken a (tid, Reply)
+        accepted on cl_rep_* in this cycle. Returns the heads' outcomes and, per direction, the parked COMBINE
+        that re-enters in this cycle, merged, or None.
+        """
+        start = [entry.state for entry in self.table]
+
+        # re-entry candidates, whose entries left SNOOPED before this cycle
+        candidates = []
+        for direction in (CLOCKWISE, COUNTERCLOCKWISE):
+            ready = [flit for flit in self.park[direction] if start[flit.tid] != SNOOPED]
+            candidates.append(ready[0] if ready else None)
+
+        outcomes = [self.head(flit, direction) for flit, direction in heads]
+
+        # passing flits go first
+        reentered = [None, None]
+        for direction in (CLOCKWISE, COUNTERCLOCKWISE):
+            passing = any(outcome.forward is not None for (_, way), outcome in zip(heads, outcomes)
+                          if way == direction)
+            flit = candidates[direction]
+            if flit is None or passing:
+                continue
+            self.park[direction].remove(flit)
+            if self.table[flit.tid].state == POISONED:
+                self.table[flit.tid] = Entry()
+                self.set_error(ERR_COMBINE)
+                fields = CombineWord.unpack(flit.data)
+                reentered[direction] = replace(flit, data=replace(fields, error=True).pack())
+            else:
+                reentered[direction] = self.merge_entry(flit)
+
+        # an absent cluster's empty reply
+        if not self.cluster_present:
+            for tid, entry in enumerate(self.table):
+                if start[tid] == SNOOPED and entry.state == SNOOPED:
+                    self.table[tid] = Entry(REPLIED, EMPTY_REPLY)
+
+        # the reply taken in the last cycle is written now, unless a SNOOP has poisoned its entry or a
+        # COMBINE has just released it, and a reply that missed sets its error now
+        if self.reply_hit is not None:
+            tid, reply = self.reply_hit
+            if self.table[tid].state in (SNOOPED, REPLIED):
+                self.table[tid] = Entry(REPLIED, reply)
+        if self.reply_miss:
+            self.set_error(ERR_BAD_REPLY)
+
+        # the reply taken now is judged by its entry's state at the start of this cycle
+        self.reply_hit = None
+        self.reply_miss = False
+        if taken is not None:
+            tid, reply = taken
+            if tid < self.depth and start[tid] == SNOOPED:
+                self.reply_hit = (tid, reply)
+            else:
+                self.reply_miss = True
+        return outcomes, reentered
 
     # ejection queues
 

@@ -2,8 +2,8 @@ import pytest
 
 import ers_ring as ring
 import gen_vectors
-from ers_ring import (BRIDGE, CFG_ACK, CFG_RD, CFG_WR, CLOCKWISE, COMBINE, COUNTERCLOCKWISE, IDLE, INVALID,
-                      POISONED, REPLIED, REQ, RSP, SNOOP, SNOOPED, Flit, Reply)
+from ers_ring import (BRIDGE, CFG_ACK, CFG_RD, CFG_WR, CLOCKWISE, COMBINE, COUNTERCLOCKWISE, EMPTY_REPLY as EMPTY,
+                      IDLE, INVALID, POISONED, REPLIED, REQ, RSP, SNOOP, SNOOPED, Flit, Reply)
 
 A = 0xAAAA_0000_0000_AAAA
 B = 0xBBBB_0000_0000_BBBB
@@ -222,6 +222,123 @@ def test_absent_snoop_on_busy_entry_poisons_it():
     assert stop.table[15].state == REPLIED
     stop.head(snoop, CLOCKWISE)
     assert stop.table[15].state == POISONED
+
+
+# reply timing, cycle by cycle
+
+SNOOP_SEEN = Flit(type=SNOOP, dest=6, src=6, tid=20, data=0x99)
+COMBINE_SEEN = ring.snoop_to_combine(SNOOP_SEEN)
+LATE = Reply(shared=True, data_valid=True, data=A)
+STALE = Reply(dirty=True, data_valid=True, data=B)
+
+
+def run_cycles(stop, events, count):
+    """Steps stop through count cycles; events maps a cycle to (heads, taken). Returns per-cycle results."""
+    results = []
+    for number in range(count):
+        heads, taken = events.get(number, ((), None))
+        results.append(stop.cycle(heads, taken))
+    return results
+
+
+def snooped_stop():
+    stop = ring.Stop(3)
+    stop.cycle([(SNOOP_SEEN, CLOCKWISE)])
+    stop.take_ejected(CLOCKWISE)
+    return stop
+
+
+def test_reply_is_written_a_cycle_after_it_is_taken():
+    stop = snooped_stop()
+    stop.cycle(taken=(20, LATE))
+    assert stop.table[20].state == SNOOPED
+    stop.cycle()
+    assert stop.table[20] == ring.Entry(REPLIED, LATE)
+    outcomes, _ = stop.cycle([(COMBINE_SEEN, CLOCKWISE)])
+    assert outcomes[0].forward.data == ring.merge(COMBINE_SEEN.data, 3, LATE)[0]
+    assert stop.error == 0
+
+
+def test_reply_in_the_snoop_cycle_is_dropped_a_cycle_later():
+    stop = ring.Stop(3)
+    stop.cycle([(SNOOP_SEEN, CLOCKWISE)], taken=(20, STALE))
+    assert stop.table[20].state == SNOOPED and stop.error == 0
+    stop.cycle(taken=(20, LATE))
+    assert stop.error == bits(ring.ERR_BAD_REPLY)
+    stop.cycle()
+    assert stop.table[20] == ring.Entry(REPLIED, LATE)
+
+
+def test_reply_beyond_the_table_is_dropped_a_cycle_later():
+    stop = ring.Stop(3)
+    stop.cycle(taken=(28, LATE))
+    assert stop.error == 0
+    stop.cycle()
+    assert stop.error == bits(ring.ERR_BAD_REPLY)
+
+
+@pytest.mark.parametrize("taken_at, parked, reentry", [(1, False, None), (2, True, 4), (3, True, 5), (4, True, 6),
+                                                       (6, True, 8)],
+                         ids=["two before", "one before", "same cycle", "one after", "three after"])
+def test_combine_and_its_reply(taken_at, parked, reentry):
+    # the COMBINE is at the head in cycle 3
+    stop = snooped_stop()
+    events = {taken_at: ((), (20, LATE))}
+    events[3] = ([(COMBINE_SEEN, CLOCKWISE)], events.get(3, ((), None))[1])
+    results = run_cycles(stop, events, 10)
+    assert results[3][0][0].parked == parked
+    merged = ring.merge(COMBINE_SEEN.data, 3, LATE)[0]
+    left = [number for number, (_, reentered) in enumerate(results) if reentered[CLOCKWISE] is not None]
+    if parked:
+        assert left == [reentry]
+        assert results[reentry][1][CLOCKWISE].data == merged
+    else:
+        assert left == [] and results[3][0][0].forward.data == merged
+    assert stop.table[20].state == IDLE and stop.error == 0
+
+
+def test_passing_flit_goes_ahead_of_a_reentry():
+    stop = snooped_stop()
+    passing = Flit(type=REQ, dest=5, src=BRIDGE, tag=1)
+    results = run_cycles(stop, {0: ([(COMBINE_SEEN, CLOCKWISE)], (20, LATE)), 2: ([(passing, CLOCKWISE)], None)}, 4)
+    assert [reentered[CLOCKWISE] is not None for _, reentered in results] == [False, False, False, True]
+
+
+@pytest.mark.parametrize("snoop_at", [0, 1], ids=["same cycle", "next cycle"])
+def test_snoop_between_judging_and_writing_wins(snoop_at):
+    stop = snooped_stop()
+    results = run_cycles(stop, {0: ((), (20, LATE)), snoop_at: ([(SNOOP_SEEN, COUNTERCLOCKWISE)], None)}, 3)
+    assert results[snoop_at][0][0].eject == SNOOP_SEEN
+    assert stop.table[20].state == POISONED
+    assert stop.error == bits(ring.ERR_TABLE_CONFLICT)
+
+
+def test_absent_answer_between_judging_and_writing():
+    stop = snooped_stop()
+    stop.control = ring.CONTROL_SNOOP_ENABLE
+    stop.cycle(taken=(20, LATE))
+    assert stop.table[20] == ring.Entry(REPLIED, EMPTY)
+    stop.cycle()
+    assert stop.table[20] == ring.Entry(REPLIED, LATE) and stop.error == 0
+
+    # a COMBINE that merges in between carries the empty reply
+    stop = snooped_stop()
+    stop.control = ring.CONTROL_SNOOP_ENABLE
+    stop.cycle(taken=(20, LATE))
+    outcomes, _ = stop.cycle([(COMBINE_SEEN, CLOCKWISE)])
+    assert outcomes[0].forward.data == COMBINE_SEEN.data
+    assert stop.table[20].state == IDLE and stop.error == 0
+
+
+def test_second_reply_in_the_next_cycle_replaces_the_first():
+    stop = snooped_stop()
+    stop.cycle(taken=(20, STALE))
+    stop.cycle(taken=(20, LATE))
+    stop.cycle(taken=(20, STALE))
+    assert stop.table[20] == ring.Entry(REPLIED, LATE)
+    assert stop.error == 0
+    stop.cycle()
+    assert stop.error == bits(ring.ERR_BAD_REPLY)
 
 
 # inject channel and ID stamping

@@ -76,8 +76,7 @@ module ers_cluster_model #(
       ej_ready <= !ej_stall[STOP] && !(ej_random_stall > 0 && chance(ej_random_stall));
 
       // reply channel
-      if (rep_ready != ring_up)
-        fail($sformatf("cluster %0d: cl_rep_ready %0b differs from cl_ring_up %0b", STOP, rep_ready, ring_up));
+      if (rep_ready && !ring_up) fail($sformatf("cluster %0d: cl_rep_ready high while cl_ring_up is low", STOP));
       if (!ring_up) begin
         reply_list[STOP].delete();
         rep_valid <= 1'b0;

@@ -35,6 +35,8 @@ module ers_stop_tb;
   localparam int E_MALFORMED = 0;
   localparam int E_INJECT = 1;
   localparam int E_BAD_REPLY = 2;
+  localparam int E_COMBINE = 5;
+  localparam int E_CONFLICT = 6;
 
   // clock and run state
   real period_ns = 0.943;
@@ -329,7 +331,8 @@ module ers_stop_tb;
 
       if (cl_ring_up && up_at < 0) up_at = cycle;
       if (!cl_ring_up && (cl_inj_ready || cl_ej_valid)) fail("cluster port active while cl_ring_up is low");
-      if (cl_rep_ready !== cl_ring_up) fail("cl_rep_ready differs from cl_ring_up");
+      if (cl_rep_ready !== (cl_ring_up && ring_rst_n)) fail("cl_rep_ready is not cl_ring_up closed by the reset input");
+      if (cl_inj_ready && !(cl_ring_up && ring_rst_n)) fail("cl_inj_ready high with the port closed");
       if (cl_inj_valid && cl_inj_ready) begin
         void'(inject_queue.pop_front());
         injected_at = cycle;
@@ -861,6 +864,229 @@ module ers_stop_tb;
     expect_quiet("broadcasts of other stops", 4);
   endtask
 
+  // replies placed by cycle against the SNOOP and the COMBINE at the merge stage
+  // A flit put on the input pins in cycle P is at the merge stage in P + 1, and a reply on cl_rep_*
+  // in cycle N is judged by its entry's state in N and written at the end of N + 1.
+  function automatic flit_t read_request(logic [7:0] address);
+    logic [127:0] data;
+    data = {rand64(), rand64()};
+    data[7:0] = address;
+    return make_flit(T_CFG_RD, stop, BRIDGE, 0, new_tag(), data);
+  endfunction
+
+  function automatic flit_t ack_of(flit_t request, logic [31:0] rdata);
+    return make_flit(T_CFG_ACK, BRIDGE, stop, 0, request[143:128], {95'd0, 1'b0, rdata});
+  endfunction
+
+  function automatic reply_t make_reply(int tid, bit dirty);
+    return '{5'(tid), 1'b1, dirty, 1'b1, dirty, rand64()};
+  endfunction
+
+  function automatic flit_t merged(flit_t combine, reply_t reply);
+    return merge(combine, stop, reply.shared, reply.dirty, reply.data_valid, reply.retry, reply.data);
+  endfunction
+
+  // a SNOOP of another stop through port d, its copy taken, and no reply yet
+  task automatic snooped(int d, int tid, string what, output flit_t snoop);
+    longint at;
+    int origin;
+    origin = (stop + 1 + int'(rand64() % 7)) % 8;
+    snoop = make_flit(T_SNOOP, origin, origin, tid, new_tag(), {rand64(), rand64()});
+    send_queue[d].push_back(snoop);
+    expect_out(d, snoop, what, at);
+    expect_eject(snoop, {what, ", copy"});
+  endtask
+
+  // the COMBINE on port d's pins in cycle Q and its reply on cl_rep_* in cycle Q + offset
+  task automatic combine_with_reply(int d, flit_t snoop, reply_t reply, int offset, int leaves, string what);
+    flit_t combine;
+    longint sent;
+    longint at;
+    combine = combine_of(snoop);
+    if (offset < 0) begin
+      reply_queue.push_back(reply);
+      tick(-offset);
+    end
+    send_queue[d].push_back(combine);
+    if (offset == 0) reply_queue.push_back(reply);
+    tick();
+    sent = cycle;
+    check(sent_at[d] == sent, $sformatf("%s: COMBINE not sent when queued", what));
+    if (offset > 0) begin
+      tick(offset - 1);
+      reply_queue.push_back(reply);
+    end
+    expect_out(d, merged(combine, reply), what, at);
+    check(replied_at == sent + offset, $sformatf("%s: reply taken in cycle %0d, not %0d", what, replied_at, sent + offset));
+    check(at == sent + leaves, $sformatf("%s: COMBINE left %0d cycles after it reached the pins, not %0d", what,
+                                         at - sent, leaves));
+  endtask
+
+  task automatic reply_test(int d);
+    flit_t snoop;
+    flit_t combine;
+    flit_t second;
+    flit_t first_read;
+    flit_t second_read;
+    flit_t write;
+    reply_t stale;
+    reply_t reply;
+    longint sent;
+    longint at;
+    int other_port;
+    int tid;
+    logic [127:0] data;
+
+    other_port = 1 - d;
+    tid = reset_first((stop + 4) % 8) + 2;
+
+    // a reply taken as its SNOOP is at the merge stage finds the entry IDLE and is dropped, and a read
+    // at the merge stage returns bad_reply from the second cycle after the reply
+    snoop = make_flit(T_SNOOP, (stop + 4) % 8, (stop + 4) % 8, tid, new_tag(), {rand64(), rand64()});
+    stale = make_reply(tid, 1'b1);
+    send_queue[d].push_back(snoop);
+    tick();
+    sent = cycle;
+    check(sent_at[d] == sent, "SNOOP with a stale reply not sent when queued");
+    reply_queue.push_back(stale);
+    first_read = read_request(A_ERROR);
+    send_queue[other_port].push_back(first_read);
+    tick();
+    second_read = read_request(A_ERROR);
+    send_queue[d].push_back(second_read);
+    expect_out(d, snoop, "SNOOP with a stale reply", at);
+    expect_out(other_port, ack_of(first_read, 32'h0), "ERROR read as the stale reply is judged", at);
+    check(at == sent + 3, $sformatf("first ERROR read left in cycle %0d, not %0d", at, sent + 3));
+    expect_out(d, ack_of(second_read, 32'h1 << E_BAD_REPLY), "ERROR read a cycle later", at);
+    check(at == sent + 4, $sformatf("second ERROR read left in cycle %0d, not %0d", at, sent + 4));
+    check(replied_at == sent + 1, $sformatf("stale reply taken in cycle %0d, not %0d", replied_at, sent + 1));
+    check(eject_log.size() > 0 && eject_log[0].at == sent + 3,
+          $sformatf("SNOOP copy taken %0d cycles after the SNOOP reached the pins, not 3",
+                    eject_log.size() > 0 ? eject_log[0].at - sent : -1));
+    expect_eject(snoop, "copy of the SNOOP with a stale reply");
+    reply = make_reply(tid, 1'b0);
+    combine_with_reply(d, snoop, reply, -3, 2, "COMBINE after a stale reply");
+    check_write(other_port, A_ERROR, 32'h1 << E_BAD_REPLY, 32'h0);
+
+    // a reply a cycle after the SNOOP's cycle, before its copy is offered, is stored
+    snoop = make_flit(T_SNOOP, (stop + 5) % 8, (stop + 5) % 8, tid, new_tag(), {rand64(), rand64()});
+    reply = make_reply(tid, 1'b1);
+    send_queue[d].push_back(snoop);
+    tick(2);
+    reply_queue.push_back(reply);
+    expect_out(d, snoop, "SNOOP with a reply ahead of its copy", at);
+    expect_eject(snoop, "copy of the SNOOP with a reply ahead of it");
+    check(replied_at == at && replied_at == sent_at[d] + 2,
+          $sformatf("early reply taken %0d cycles after its SNOOP reached the pins, not 2", replied_at - sent_at[d]));
+    tick(3);
+    combine = combine_of(snoop);
+    send_queue[d].push_back(combine);
+    expect_out(d, merged(combine, reply), "COMBINE after a reply ahead of the copy", at);
+    check(at - sent_at[d] == 2, $sformatf("COMBINE after a reply ahead of the copy crossed in %0d cycles", at - sent_at[d]));
+
+    // The COMBINE is at the merge stage a cycle after the pins. A reply two cycles ahead of that is
+    // merged in passing, and one a cycle ahead or later parks it, and the parked COMBINE is on the
+    // output pins three cycles after its reply was on cl_rep_*.
+    snooped(d, tid, "SNOOP before a reply two cycles ahead", snoop);
+    combine_with_reply(d, snoop, make_reply(tid, 1'b0), -1, 2, "reply two cycles ahead of the COMBINE");
+    snooped(d, tid, "SNOOP before a reply one cycle ahead", snoop);
+    combine_with_reply(d, snoop, make_reply(tid, 1'b1), 0, 3, "reply one cycle ahead of the COMBINE");
+    snooped(d, tid, "SNOOP before a reply as its COMBINE parks", snoop);
+    combine_with_reply(d, snoop, make_reply(tid, 1'b0), 1, 4, "reply as the COMBINE parks");
+    snooped(d, tid, "SNOOP before a reply after its COMBINE parked", snoop);
+    combine_with_reply(d, snoop, make_reply(tid, 1'b1), 3, 6, "reply after the COMBINE parked");
+
+    // a second reply for the same entry in the next cycle also finds it SNOOPED and replaces the
+    // first, and a third a cycle later finds it REPLIED
+    snooped(d, tid, "SNOOP with three replies", snoop);
+    stale = make_reply(tid, 1'b1);
+    reply = make_reply(tid, 1'b0);
+    reply_queue.push_back(stale);
+    reply_queue.push_back(reply);
+    reply_queue.push_back(make_reply(tid, 1'b1));
+    tick(6);
+    check(reply_queue.size() == 0, "three replies not taken");
+    combine = combine_of(snoop);
+    send_queue[d].push_back(combine);
+    expect_out(d, merged(combine, reply), "COMBINE after three replies", at);
+    check_write(other_port, A_ERROR, 32'h1 << E_BAD_REPLY, 32'h0);
+
+    // a SNOOP that poisons the entry as a reply is judged wins, and the reply sets no error
+    snooped(d, tid, "first of two SNOOPs on one ID", snoop);
+    second = make_flit(T_SNOOP, (stop + 6) % 8, (stop + 6) % 8, tid, new_tag(), {rand64(), rand64()});
+    send_queue[other_port].push_back(second);
+    tick();
+    reply_queue.push_back(make_reply(tid, 1'b1));
+    expect_out(other_port, second, "second SNOOP on one ID", at);
+    expect_eject(second, "copy of the second SNOOP on one ID");
+    check(replied_at == sent_at[other_port] + 1,
+          $sformatf("reply taken %0d cycles after the second SNOOP, not 1", replied_at - sent_at[other_port]));
+    combine = combine_of(snoop);
+    combine[50] = 1'b1;
+    send_queue[d].push_back(combine_of(snoop));
+    expect_out(d, combine, "COMBINE of a poisoned entry", at);
+    combine = combine_of(second);
+    combine[50] = 1'b1;
+    send_queue[other_port].push_back(combine_of(second));
+    expect_out(other_port, combine, "COMBINE of the second SNOOP", at);
+    check_read(d, A_ERROR, (32'h1 << E_CONFLICT) | (32'h1 << E_COMBINE));
+    check_write(d, A_ERROR, 32'h7F, 32'h0);
+
+    // a reply judged SNOOPED as the cluster-present bit is read clear is written over the absent
+    // cluster's empty reply, and a COMBINE at the merge stage in between carries the empty reply
+    for (int between = 0; between < 2; between++) begin
+      snooped(d, tid, "SNOOP before the cluster is marked absent", snoop);
+      data = {rand64(), rand64()};
+      data[7:0] = A_CONTROL;
+      data[63:32] = 32'h2;
+      write = make_flit(T_CFG_WR, stop, BRIDGE, 0, new_tag(), data);
+      send_queue[other_port].push_back(write);
+      tick();
+      sent = cycle;
+      tick();
+      reply = make_reply(tid, 1'b1);
+      reply_queue.push_back(reply);
+      combine = combine_of(snoop);
+      if (between) send_queue[d].push_back(combine);
+      expect_out(other_port, ack_of(write, 32'h2), "CONTROL write marking the cluster absent", at);
+      check(replied_at == sent + 2, $sformatf("reply taken %0d cycles after the CONTROL write, not 2", replied_at - sent));
+      if (!between) begin
+        tick(2);
+        send_queue[d].push_back(combine);
+        expect_out(d, merged(combine, reply), "COMBINE after a reply as the cluster was marked absent", at);
+      end else begin
+        expect_out(d, combine, "COMBINE merged between a reply and its write", at);
+        check(at == sent + 4, $sformatf("COMBINE merged between a reply and its write left in cycle %0d, not %0d", at,
+                                        sent + 4));
+      end
+      check_write(other_port, A_CONTROL, 32'h3, 32'h3);
+    end
+
+    check_read(d, A_HOLD, 32'd0);
+    check_read(other_port, A_ERROR, 32'd0);
+    expect_quiet("reply timing", 4);
+  endtask
+
+  // a ring reset closes the reply and inject channels in its first cycle, while cl_ring_up is still high
+  task automatic reset_test();
+    longint replied;
+    longint injected;
+    replied = replied_at;
+    injected = injected_at;
+    reply_queue.push_back(make_reply(reset_first((stop + 1) % 8), 1'b0));
+    inject_queue.push_back(make_flit(T_REQ, dest_on(EAST), 0, 0, new_tag(), {rand64(), rand64()}));
+    tick();
+    check(cl_ring_up && cl_rep_ready && cl_rep_valid && cl_inj_valid, "reply and injection not offered before the reset");
+    ring_rst_n = 1'b0;
+    tick();
+    check(!cl_ring_up, "cl_ring_up high in the second cycle of the reset");
+    tick(4);
+    check(replied_at == replied, "reply taken in the first cycle of the ring reset");
+    check(injected_at == injected, "flit injected in the first cycle of the ring reset");
+    reply_queue.delete();
+    inject_queue.delete();
+  endtask
+
   // starvation limit and the token holder
   task automatic token_test(int d);
     flit_t request;
@@ -989,6 +1215,8 @@ module ers_stop_tb;
     route_test();
     snoop_test();
     combine_test();
+    reply_test(EAST);
+    reply_test(WEST);
     token_test(EAST);
     token_test(WEST);
     away_test(EAST);
@@ -1001,6 +1229,7 @@ module ers_stop_tb;
       check(tokens_in[d] - tokens_out[d] == 0 && tokens_held[d] + token_due[d].size() == 1,
             $sformatf("%s token lost or duplicated", port_name(d)));
     end
+    reset_test();
 
     if (errors == 0) begin
       $display("stop %0d: %0d checks passed in %0d cycles", stop, checks, cycle);

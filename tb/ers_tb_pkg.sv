@@ -241,6 +241,20 @@ package ers_tb_pkg;
   } snoop_plan_t;
 
   localparam logic [15:0] HOLD_REPLY = 16'hffff;
+  localparam logic [15:0] NO_REPLY = 16'hfffe;
+
+  // A reply put on a stop's cl_rep_* a given number of cycles after the broadcast's copy is
+  // taken at another stop, before that stop has its own copy, as only a faulty cluster can.
+  typedef struct packed {
+    int reference;
+    int stop;
+    int offset;
+    logic shared;
+    logic dirty;
+    logic data_valid;
+    logic retry;
+    logic [63:0] data;
+  } placed_reply_t;
 
   unicast_t unicasts [int];
   snoop_t snoops [int];
@@ -260,6 +274,8 @@ package ers_tb_pkg;
   int log_node = -1;
   int eject_log [$];
   longint unicast_done_at [int];
+  longint copy_taken_at [int];
+  placed_reply_t placed_replies [int];
   longint unicast_accepted_at [int];
   longint mesh_sent = 0;
   longint mesh_no_credit = 0;
@@ -649,6 +665,7 @@ package ers_tb_pkg;
     int key;
     snoop_t sn;
     pending_reply_t r;
+    placed_reply_t placed;
     logic [127:0] expected;
     logic [127:0] other;
     logic [7:0] double_owner;
@@ -684,7 +701,22 @@ package ers_tb_pkg;
       sn.copied[s] = 1'b1;
       snoops[key] = sn;
       copies_done++;
+      if (record_delivery) copy_taken_at[key * 8 + s] = cycle;
       r.tid = 5'(f_tid(f));
+      if (placed_replies.exists(key)) begin
+        placed = placed_replies[key];
+        if (placed.reference == s) begin
+          r.shared = placed.shared;
+          r.dirty = placed.dirty;
+          r.data_valid = placed.data_valid;
+          r.retry = placed.retry;
+          r.data = placed.data;
+          r.due = cycle + longint'(placed.offset) - 1;
+          reply_list[placed.stop].push_back(r);
+          placed_replies.delete(key);
+        end
+      end
+      if (sn.delay[s] == NO_REPLY) return;
       r.shared = sn.reply[s].shared;
       r.dirty = sn.reply[s].dirty;
       r.data_valid = sn.reply[s].data_valid;
@@ -735,6 +767,7 @@ package ers_tb_pkg;
     unicasts.delete();
     snoops.delete();
     plans.delete();
+    placed_replies.delete();
     for (int s = 0; s < STOPS; s++) reply_list[s].delete();
     model_reset();
   endfunction

@@ -208,6 +208,9 @@ module ers_top_tb;
   bit cfg_up_last = 0;
   bit ring_up;
   int fail_countdown = 0;
+  logic [7:0] up_last = '0;
+  logic [7:0] rep_ready_last = '0;
+  logic [7:0] inj_ready_last = '0;
 
   always @(posedge ring_clk) begin
     if (active) begin
@@ -217,7 +220,15 @@ module ers_top_tb;
       for (int s = 0; s < 8; s++) begin
         if (!cl_ring_up[s] && cl_inj_ready[s]) fail($sformatf("cl%0d_inj_ready high in reset", s));
         if (!cl_ring_up[s] && cl_ej_valid[s]) fail($sformatf("cl%0d_ej_valid high in reset", s));
+
+        // the reply and inject channels close a cycle before cl_ring_up falls
+        if (rep_ready_last[s] != (up_last[s] && cl_ring_up[s]))
+          fail($sformatf("cl%0d_rep_ready %0b in the cycle before cl_ring_up %0b", s, rep_ready_last[s], cl_ring_up[s]));
+        if (inj_ready_last[s] && !cl_ring_up[s]) fail($sformatf("cl%0d_inj_ready high in the cycle before cl_ring_up fell", s));
       end
+      up_last = cl_ring_up;
+      rep_ready_last = cl_rep_ready;
+      inj_ready_last = cl_inj_ready;
       if (!cfg_ring_up && (cfg_req_ready || cfg_rsp_valid)) fail("configuration port active while cfg_ring_up is low");
       if (!mesh_link_up && (mesh_out_valid || mesh_in_credit)) fail("mesh port active while mesh_link_up is low");
 
@@ -917,11 +928,106 @@ module ers_top_tb;
     note($sformatf("every stop injecting: worst acceptance to delivery %0d cycles", worst_latency));
   endtask
 
+  // One broadcast of stop 7, clockwise on an idle ring, with stop 2's reply merged as given. A reply
+  // can also be put on stop 2's cl_rep_* a given number of cycles after stop 0 takes its copy, and
+  // stop 2 then answers its own copy only if told to. Returns the cycles from stop 0's copy to the
+  // combined response.
+  task automatic timed_broadcast(input string what, input int offset, input reply_t placed, input reply_t merged,
+                                 input bit answer_copy, output longint took);
+    snoop_plan_t plan;
+    flit_t f;
+    int key;
+    f = snoop_from(7, rand128());
+    key = key_of(7, f_tag(f));
+    plan = prompt_plan();
+    plan.reply[2] = merged;
+    plan.delay[2] = answer_copy ? 16'd0 : NO_REPLY;
+    plans[key] = plan;
+    if (offset >= 0)
+      placed_replies[key] = '{reference: 0, stop: 2, offset: offset, shared: placed.shared, dirty: placed.dirty,
+                              data_valid: placed.data_valid, retry: placed.retry, data: placed.data};
+    offer(7, f);
+    wait_snoops_done(600);
+    took = -1;
+    if (!combine_done_at.exists(key) || !copy_taken_at.exists(key * 8) || !copy_taken_at.exists(key * 8 + 2)) begin
+      fail($sformatf("%s: broadcast of stop 7 did not complete", what));
+      return;
+    end
+    if (copy_taken_at[key * 8 + 1] - copy_taken_at[key * 8] != 3 || copy_taken_at[key * 8 + 2] - copy_taken_at[key * 8] != 6)
+      fail($sformatf("%s: copies taken at stops 0, 1 and 2 in cycles %0d, %0d and %0d, not 3 apart", what,
+                     copy_taken_at[key * 8], copy_taken_at[key * 8 + 1], copy_taken_at[key * 8 + 2]));
+    took = combine_done_at[key] - copy_taken_at[key * 8];
+  endtask
+
+  // Replies of stop 2 placed against the SNOOP and the COMBINE at its merge stage. Stop 0's copy is
+  // offered two cycles after the SNOOP's merge-stage cycle there, and the SNOOP reaches stop 2's merge
+  // stage two stop crossings and two link stages later, four cycles after that copy. The COMBINE
+  // reaches it one lap of 25 cycles after the SNOOP.
+  localparam int SNOOP_AT_2 = 4;
+  localparam int COMBINE_AT_2 = SNOOP_AT_2 + 25;
+
+  task automatic reply_timing();
+    reply_t stale;
+    reply_t early;
+    reply_t late;
+    reply_t none;
+    longint base;
+    longint again;
+    longint took;
+    record_delivery = 1;
+    set_control(7, 4'b0111);
+    none = '0;
+    stale = '{present: 1'b1, shared: 1'b1, dirty: 1'b1, data_valid: 1'b1, retry: 1'b1, data: rand64()};
+    early = '{present: 1'b1, shared: 1'b0, dirty: 1'b1, data_valid: 1'b1, retry: 1'b0, data: rand64()};
+    late = '{present: 1'b1, shared: 1'b1, dirty: 1'b0, data_valid: 1'b1, retry: 1'b0, data: rand64()};
+    timed_broadcast("reference", -1, none, late, 1'b1, base);
+
+    // taken as the SNOOP is at stop 2's merge stage, while the entry is IDLE, so it is dropped and the
+    // reply to the copy is merged
+    timed_broadcast("reply in the SNOOP's cycle", SNOOP_AT_2, stale, late, 1'b1, took);
+    if (took != base) fail($sformatf("reply in the SNOOP's cycle: response %0d cycles after the copy, not %0d", took, base));
+    error_expected[2][E_BAD_REPLY] = 1'b1;
+    cfg_expect(2, A_ERROR, 32'h1 << E_BAD_REPLY, "ERROR of stop 2 after a reply taken as its SNOOP was marked");
+    cfg_write(2, A_ERROR, 32'h7f, 0, 0);
+    error_expected[2] = '0;
+
+    // taken a cycle later, before the copy reaches the cluster, and stored
+    timed_broadcast("reply after the SNOOP's cycle", SNOOP_AT_2 + 1, early, early, 1'b0, took);
+    if (took != base) fail($sformatf("reply after the SNOOP's cycle: response %0d cycles after the copy, not %0d", took, base));
+
+    // two cycles ahead of the COMBINE, merged in passing
+    timed_broadcast("reply two cycles before the COMBINE", COMBINE_AT_2 - 2, late, late, 1'b0, took);
+    if (took != base)
+      fail($sformatf("reply two cycles before the COMBINE: response %0d cycles after the copy, not %0d", took, base));
+
+    // one cycle ahead the entry is still SNOOPED at the head, so the COMBINE parks and leaves a cycle late
+    timed_broadcast("reply one cycle before the COMBINE", COMBINE_AT_2 - 1, late, late, 1'b0, took);
+    if (took != base + 1)
+      fail($sformatf("reply one cycle before the COMBINE: response %0d cycles after the copy, not %0d", took, base + 1));
+
+    // in the cycle in which the COMBINE parks and after it, re-entry two cycles after the reply
+    timed_broadcast("reply as the COMBINE parks", COMBINE_AT_2, late, late, 1'b0, took);
+    if (took != base + 2)
+      fail($sformatf("reply as the COMBINE parks: response %0d cycles after the copy, not %0d", took, base + 2));
+    timed_broadcast("reply after the COMBINE parked", COMBINE_AT_2 + 1, late, late, 1'b0, took);
+    if (took != base + 3)
+      fail($sformatf("reply after the COMBINE parked: response %0d cycles after the copy, not %0d", took, base + 3));
+
+    timed_broadcast("reference again", -1, none, late, 1'b1, again);
+    if (again != base) fail($sformatf("reference broadcast took %0d cycles, then %0d", base, again));
+    note($sformatf("reply timing: combined response %0d cycles after stop 0's copy", base));
+    cfg_expect(2, A_HOLD, 32'h0, "HOLD_CYCLES of stop 2 with parked COMBINEs only");
+    cfg_expect(2, A_ERROR, 32'h0, "ERROR of stop 2 after the reply timing cases");
+    set_control(7, 4'b0011);
+    record_delivery = 0;
+  endtask
+
   task automatic run_late_reply();
     snoop_plan_t plan;
     flit_t parked [8][2];
     logic [31:0] hold;
     lap_allowed = 1;
+    reply_timing();
 
     // three combines held at stop 5 by its late replies
     for (int s = 0; s < 3; s++) begin
