@@ -109,7 +109,7 @@ $(STOP_DIR)/2_place.odb: $(STOP_DIR)/2_place.inputs
 
 # clock tree and repair
 STOP_CTS_ENV = TIMING_CORNERS='$(STOP_TIMING_CORNERS)' TREE_BUFFER_SIZES='$(STOP_TREE_BUFFER_SIZES)' \
-  TREE_CLUSTER_SIZE=$(STOP_TREE_CLUSTER_SIZE) TREE_CLUSTER_DIAMETER=$(STOP_TREE_CLUSTER_DIAMETER) TREE_OPTIONS='$(STOP_TREE_OPTIONS)' \
+  TREE_CLUSTER_SIZE=$(STOP_TREE_CLUSTER_SIZE) TREE_CLUSTER_DIAMETER=$(STOP_TREE_CLUSTER_DIAMETER) TREE_FAR_SINK=$(STOP_TREE_FAR_SINK) TREE_OPTIONS='$(STOP_TREE_OPTIONS)' \
   SETUP_MARGIN=$(STOP_SETUP_MARGIN) HOLD_MARGIN=$(STOP_HOLD_MARGIN) HOLD_CELLS='$(STOP_HOLD_CELLS)' \
   HOLD_BUFFER_PERCENT=$(STOP_HOLD_BUFFER_PERCENT)
 STOP_REPORTS_TCL = $(FLOW_DIR)/stop/reports.tcl
@@ -125,7 +125,7 @@ STOP_ROUTE_ENV = TIMING_CORNERS='$(STOP_TIMING_CORNERS)' SETUP_MARGIN=$(STOP_SET
   HOLD_CELLS='$(STOP_HOLD_CELLS)' HOLD_BUFFER_PERCENT=$(STOP_HOLD_BUFFER_PERCENT) \
   ROUTE_SIGNAL_LAYERS=$(STOP_ROUTE_SIGNAL_LAYERS) ROUTE_CLOCK_LAYERS=$(STOP_ROUTE_CLOCK_LAYERS) \
   ROUTE_ADJUSTMENTS='$(STOP_ROUTE_ADJUSTMENTS)' ROUTE_END_ITERATION=$(STOP_ROUTE_END_ITERATION) \
-  ROUTE_REPAIR_ROUNDS=$(STOP_ROUTE_REPAIR_ROUNDS)
+  ROUTE_REPAIR_ROUNDS=$(STOP_ROUTE_REPAIR_ROUNDS) DESIGN_RULE_MARGIN=$(STOP_DESIGN_RULE_MARGIN)
 $(STOP_DIR)/5_route.inputs: $(STOP_DIR)/3_cts.odb FORCE
 	$(call stamp,$@,$(STOP_DIR)/3_cts.odb $(STOP_SDC) $(FLOW_DIR)/stop/route.tcl $(STOP_REPORTS_TCL) $(COMMON_TCL),$(STOP_PLACE_ENV) $(STOP_ROUTE_ENV))
 

@@ -19,11 +19,38 @@ clock_tree_synthesis -root_buf [lindex $tree_buffers end] -buf_list $tree_buffer
   -sink_clustering_enable -sink_clustering_size $::env(TREE_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(TREE_CLUSTER_DIAMETER) -repair_clock_nets -apply_ndr none {*}$::env(TREE_OPTIONS)
 
+# registers far from their driver
+# The tree can hang a register on a branch net far from the branch's buffer. One such register, 56 um
+# away, read 68 ps of clock slew at TT (run stop-route-7) against sign-off's 60, so each register
+# farther than TREE_FAR_SINK (um) from its driver gets a leaf buffer of its own beside it. The next
+# farthest registers of that tree sat 32 um from their drivers with no slew to spare.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set far_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  if {(abs($x - $driver_x) + abs($y - $driver_y)) <= $::env(TREE_FAR_SINK) * $dbu} continue
+  set load [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
+  if {[llength $load] != 1} {
+    error "no clock pin found for [$inst getName]"
+  }
+  set name far_leaf_[incr far_leaves]
+  insert_buffer -buffer_cell [lindex $tree_buffers 0] -net [get_full_name [get_nets -of_objects $load]] -load_pins $load \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+  [$clock_pin getNet] setSigType CLOCK
+}
+puts "registers far from their clock driver: $far_leaves, each given a leaf buffer"
+
 # scan chains in clock-leaf order
 # Flops on different leaf nets of the tree differ by up to 40 ps at FF, which left nearly every scan
 # input short of hold (7,265 hold buffers). Each chain keeps its flops and its two ends, and is walked
 # again leaf by leaf, so that only the steps between leaves can need a hold cell.
-set block [ord::get_db_block]
 proc scan_source {iterm} {
   set net [$iterm getNet]
   while {1} {
