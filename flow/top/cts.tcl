@@ -106,7 +106,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 legalize
-optimize_mirroring
 check_placement -verbose
 
 global_connect

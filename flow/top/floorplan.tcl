@@ -277,7 +277,13 @@ foreach bterm [$block getBTerms] {
     assign east [concat $cells $register]
   }
 }
-foreach register [lsort -unique $stage_one] {
+# by name, since the handles' own names are memory addresses
+set stage_one_by_name {}
+foreach register $stage_one {
+  dict set stage_one_by_name [$register getName] $register
+}
+foreach name [lsort [dict keys $stage_one_by_name]] {
+  set register [dict get $stage_one_by_name $name]
   foreach output [$register getITerms] {
     if {[$output isOutputSignal]} {
       lassign [cone_forward [$output getNet] 3] cells registers

@@ -30,7 +30,9 @@ repair_timing -setup
 # Repair puts buffers along the fabric bus over the stops, where no row is:
 # the legalizer may move them half a stop's height, into the horizontal channel.
 legalize -max_displacement {150 45}
-optimize_mirroring
+# No mirroring pass in the top's stages: the detailed placer's pass takes its
+# nets in the order of their memory addresses, so two builds of one input
+# flipped different registers and parted from there (Rebuilds of the top).
 check_placement -verbose
 
 global_connect

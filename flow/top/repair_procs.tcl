@@ -78,10 +78,10 @@ proc failing_gate_enables {{margin 0}} {
     if {$pin eq "NULL"} continue
     set inst [$pin getInst]
     if {[string match ICG* [[$inst getMaster] getName]] && [[$pin getMTerm] getName] eq "ENA"} {
-      lappend gates $inst
+      dict set gates [$inst getName] $inst
     }
   }
-  return [lsort -unique $gates]
+  return [lmap name [lsort [dict keys $gates]] {dict get $gates $name}]
 }
 
 # Pins whose slew comes within margin percent of the limit at any corner. The

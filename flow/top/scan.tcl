@@ -340,7 +340,6 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 legalize
-optimize_mirroring
 check_placement -verbose
 
 global_connect
