@@ -106,5 +106,5 @@ load_ff = 4
 # five points along each bump's own M9 strap under its pad; written by
 # flow/top/pdn.tcl into power_sources.toml and copied here.
 [power]
-sources.VDD = [["M9", 9.173, 11.880], ["M9", 9.173, 14.880], ["M9", 9.173, 17.880], ["M9", 9.173, 20.880], ["M9", 9.173, 23.880], ["M9", 9.173, 111.880], ["M9", 9.173, 114.880], ["M9", 9.173, 117.880], ["M9", 9.173, 120.880], ["M9", 9.173, 123.880], ["M9", 59.173, 61.880], ["M9", 59.173, 64.880], ["M9", 59.173, 67.880], ["M9", 59.173, 70.880], ["M9", 59.173, 73.880], ["M9", 59.173, 161.880], ["M9", 59.173, 164.880], ["M9", 59.173, 167.880], ["M9", 59.173, 170.880], ["M9", 59.173, 173.880], ["M9", 109.173, 11.880], ["M9", 109.173, 14.880], ["M9", 109.173, 17.880], ["M9", 109.173, 20.880], ["M9", 109.173, 23.880], ["M9", 109.173, 111.880], ["M9", 109.173, 114.880], ["M9", 109.173, 117.880], ["M9", 109.173, 120.880], ["M9", 109.173, 123.880], ["M9", 159.173, 61.880], ["M9", 159.173, 64.880], ["M9", 159.173, 67.880], ["M9", 159.173, 70.880], ["M9", 159.173, 73.880], ["M9", 159.173, 161.880], ["M9", 159.173, 164.880], ["M9", 159.173, 167.880], ["M9", 159.173, 170.880], ["M9", 159.173, 173.880], ["M9", 209.173, 11.880], ["M9", 209.173, 14.880], ["M9", 209.173, 17.880], ["M9", 209.173, 20.880], ["M9", 209.173, 23.880], ["M9", 209.173, 111.880], ["M9", 209.173, 114.880], ["M9", 209.173, 117.880], ["M9", 209.173, 120.880], ["M9", 209.173, 123.880], ["M9", 259.173, 61.880], ["M9", 259.173, 64.880], ["M9", 259.173, 67.880], ["M9", 259.173, 70.880], ["M9", 259.173, 73.880], ["M9", 259.173, 161.880], ["M9", 259.173, 164.880], ["M9", 259.173, 167.880], ["M9", 259.173, 170.880], ["M9", 259.173, 173.880], ["M9", 309.173, 11.880], ["M9", 309.173, 14.880], ["M9", 309.173, 17.880], ["M9", 309.173, 20.880], ["M9", 309.173, 23.880], ["M9", 309.173, 111.880], ["M9", 309.173, 114.880], ["M9", 309.173, 117.880], ["M9", 309.173, 120.880], ["M9", 309.173, 123.880], ["M9", 359.173, 61.880], ["M9", 359.173, 64.880], ["M9", 359.173, 67.880], ["M9", 359.173, 70.880], ["M9", 359.173, 73.880], ["M9", 359.173, 161.880], ["M9", 359.173, 164.880], ["M9", 359.173, 167.880], ["M9", 359.173, 170.880], ["M9", 359.173, 173.880], ["M9", 409.173, 11.880], ["M9", 409.173, 14.880], ["M9", 409.173, 17.880], ["M9", 409.173, 20.880], ["M9", 409.173, 23.880], ["M9", 409.173, 111.880], ["M9", 409.173, 114.880], ["M9", 409.173, 117.880], ["M9", 409.173, 120.880], ["M9", 409.173, 123.880], ["M9", 459.173, 61.880], ["M9", 459.173, 64.880], ["M9", 459.173, 67.880], ["M9", 459.173, 70.880], ["M9", 459.173, 73.880], ["M9", 459.173, 161.880], ["M9", 459.173, 164.880], ["M9", 459.173, 167.880], ["M9", 459.173, 170.880], ["M9", 459.173, 173.880], ["M9", 509.173, 11.880], ["M9", 509.173, 14.880], ["M9", 509.173, 17.880], ["M9", 509.173, 20.880], ["M9", 509.173, 23.880], ["M9", 509.173, 111.880], ["M9", 509.173, 114.880], ["M9", 509.173, 117.880], ["M9", 509.173, 120.880], ["M9", 509.173, 123.880], ["M9", 559.173, 61.880], ["M9", 559.173, 64.880], ["M9", 559.173, 67.880], ["M9", 559.173, 70.880], ["M9", 559.173, 73.880], ["M9", 559.173, 161.880], ["M9", 559.173, 164.880], ["M9", 559.173, 167.880], ["M9", 559.173, 170.880], ["M9", 559.173, 173.880]]
-sources.VSS = [["M9", 13.173, 61.880], ["M9", 13.173, 64.880], ["M9", 13.173, 67.880], ["M9", 13.173, 70.880], ["M9", 13.173, 73.880], ["M9", 13.173, 161.880], ["M9", 13.173, 164.880], ["M9", 13.173, 167.880], ["M9", 13.173, 170.880], ["M9", 13.173, 173.880], ["M9", 63.173, 11.880], ["M9", 63.173, 14.880], ["M9", 63.173, 17.880], ["M9", 63.173, 20.880], ["M9", 63.173, 23.880], ["M9", 63.173, 111.880], ["M9", 63.173, 114.880], ["M9", 63.173, 117.880], ["M9", 63.173, 120.880], ["M9", 63.173, 123.880], ["M9", 113.173, 61.880], ["M9", 113.173, 64.880], ["M9", 113.173, 67.880], ["M9", 113.173, 70.880], ["M9", 113.173, 73.880], ["M9", 113.173, 161.880], ["M9", 113.173, 164.880], ["M9", 113.173, 167.880], ["M9", 113.173, 170.880], ["M9", 113.173, 173.880], ["M9", 163.173, 11.880], ["M9", 163.173, 14.880], ["M9", 163.173, 17.880], ["M9", 163.173, 20.880], ["M9", 163.173, 23.880], ["M9", 163.173, 111.880], ["M9", 163.173, 114.880], ["M9", 163.173, 117.880], ["M9", 163.173, 120.880], ["M9", 163.173, 123.880], ["M9", 213.173, 61.880], ["M9", 213.173, 64.880], ["M9", 213.173, 67.880], ["M9", 213.173, 70.880], ["M9", 213.173, 73.880], ["M9", 213.173, 161.880], ["M9", 213.173, 164.880], ["M9", 213.173, 167.880], ["M9", 213.173, 170.880], ["M9", 213.173, 173.880], ["M9", 263.173, 11.880], ["M9", 263.173, 14.880], ["M9", 263.173, 17.880], ["M9", 263.173, 20.880], ["M9", 263.173, 23.880], ["M9", 263.173, 111.880], ["M9", 263.173, 114.880], ["M9", 263.173, 117.880], ["M9", 263.173, 120.880], ["M9", 263.173, 123.880], ["M9", 313.173, 61.880], ["M9", 313.173, 64.880], ["M9", 313.173, 67.880], ["M9", 313.173, 70.880], ["M9", 313.173, 73.880], ["M9", 313.173, 161.880], ["M9", 313.173, 164.880], ["M9", 313.173, 167.880], ["M9", 313.173, 170.880], ["M9", 313.173, 173.880], ["M9", 363.173, 11.880], ["M9", 363.173, 14.880], ["M9", 363.173, 17.880], ["M9", 363.173, 20.880], ["M9", 363.173, 23.880], ["M9", 363.173, 111.880], ["M9", 363.173, 114.880], ["M9", 363.173, 117.880], ["M9", 363.173, 120.880], ["M9", 363.173, 123.880], ["M9", 413.173, 61.880], ["M9", 413.173, 64.880], ["M9", 413.173, 67.880], ["M9", 413.173, 70.880], ["M9", 413.173, 73.880], ["M9", 413.173, 161.880], ["M9", 413.173, 164.880], ["M9", 413.173, 167.880], ["M9", 413.173, 170.880], ["M9", 413.173, 173.880], ["M9", 463.173, 11.880], ["M9", 463.173, 14.880], ["M9", 463.173, 17.880], ["M9", 463.173, 20.880], ["M9", 463.173, 23.880], ["M9", 463.173, 111.880], ["M9", 463.173, 114.880], ["M9", 463.173, 117.880], ["M9", 463.173, 120.880], ["M9", 463.173, 123.880], ["M9", 513.173, 61.880], ["M9", 513.173, 64.880], ["M9", 513.173, 67.880], ["M9", 513.173, 70.880], ["M9", 513.173, 73.880], ["M9", 513.173, 161.880], ["M9", 513.173, 164.880], ["M9", 513.173, 167.880], ["M9", 513.173, 170.880], ["M9", 513.173, 173.880], ["M9", 563.173, 11.880], ["M9", 563.173, 14.880], ["M9", 563.173, 17.880], ["M9", 563.173, 20.880], ["M9", 563.173, 23.880], ["M9", 563.173, 111.880], ["M9", 563.173, 114.880], ["M9", 563.173, 117.880], ["M9", 563.173, 120.880], ["M9", 563.173, 123.880]]
+sources.VDD = [["M9", 9.611, 11.880], ["M9", 9.611, 14.880], ["M9", 9.611, 17.880], ["M9", 9.611, 20.880], ["M9", 9.611, 23.880], ["M9", 9.611, 111.880], ["M9", 9.611, 114.880], ["M9", 9.611, 117.880], ["M9", 9.611, 120.880], ["M9", 9.611, 123.880], ["M9", 59.611, 61.880], ["M9", 59.611, 64.880], ["M9", 59.611, 67.880], ["M9", 59.611, 70.880], ["M9", 59.611, 73.880], ["M9", 59.611, 161.880], ["M9", 59.611, 164.880], ["M9", 59.611, 167.880], ["M9", 59.611, 170.880], ["M9", 59.611, 173.880], ["M9", 109.611, 11.880], ["M9", 109.611, 14.880], ["M9", 109.611, 17.880], ["M9", 109.611, 20.880], ["M9", 109.611, 23.880], ["M9", 109.611, 111.880], ["M9", 109.611, 114.880], ["M9", 109.611, 117.880], ["M9", 109.611, 120.880], ["M9", 109.611, 123.880], ["M9", 159.611, 61.880], ["M9", 159.611, 64.880], ["M9", 159.611, 67.880], ["M9", 159.611, 70.880], ["M9", 159.611, 73.880], ["M9", 159.611, 161.880], ["M9", 159.611, 164.880], ["M9", 159.611, 167.880], ["M9", 159.611, 170.880], ["M9", 159.611, 173.880], ["M9", 209.611, 11.880], ["M9", 209.611, 14.880], ["M9", 209.611, 17.880], ["M9", 209.611, 20.880], ["M9", 209.611, 23.880], ["M9", 209.611, 111.880], ["M9", 209.611, 114.880], ["M9", 209.611, 117.880], ["M9", 209.611, 120.880], ["M9", 209.611, 123.880], ["M9", 259.611, 61.880], ["M9", 259.611, 64.880], ["M9", 259.611, 67.880], ["M9", 259.611, 70.880], ["M9", 259.611, 73.880], ["M9", 259.611, 161.880], ["M9", 259.611, 164.880], ["M9", 259.611, 167.880], ["M9", 259.611, 170.880], ["M9", 259.611, 173.880], ["M9", 309.611, 11.880], ["M9", 309.611, 14.880], ["M9", 309.611, 17.880], ["M9", 309.611, 20.880], ["M9", 309.611, 23.880], ["M9", 309.611, 111.880], ["M9", 309.611, 114.880], ["M9", 309.611, 117.880], ["M9", 309.611, 120.880], ["M9", 309.611, 123.880], ["M9", 359.611, 61.880], ["M9", 359.611, 64.880], ["M9", 359.611, 67.880], ["M9", 359.611, 70.880], ["M9", 359.611, 73.880], ["M9", 359.611, 161.880], ["M9", 359.611, 164.880], ["M9", 359.611, 167.880], ["M9", 359.611, 170.880], ["M9", 359.611, 173.880], ["M9", 409.611, 11.880], ["M9", 409.611, 14.880], ["M9", 409.611, 17.880], ["M9", 409.611, 20.880], ["M9", 409.611, 23.880], ["M9", 409.611, 111.880], ["M9", 409.611, 114.880], ["M9", 409.611, 117.880], ["M9", 409.611, 120.880], ["M9", 409.611, 123.880], ["M9", 459.611, 61.880], ["M9", 459.611, 64.880], ["M9", 459.611, 67.880], ["M9", 459.611, 70.880], ["M9", 459.611, 73.880], ["M9", 459.611, 161.880], ["M9", 459.611, 164.880], ["M9", 459.611, 167.880], ["M9", 459.611, 170.880], ["M9", 459.611, 173.880], ["M9", 509.611, 11.880], ["M9", 509.611, 14.880], ["M9", 509.611, 17.880], ["M9", 509.611, 20.880], ["M9", 509.611, 23.880], ["M9", 509.611, 111.880], ["M9", 509.611, 114.880], ["M9", 509.611, 117.880], ["M9", 509.611, 120.880], ["M9", 509.611, 123.880], ["M9", 559.611, 61.880], ["M9", 559.611, 64.880], ["M9", 559.611, 67.880], ["M9", 559.611, 70.880], ["M9", 559.611, 73.880], ["M9", 559.611, 161.880], ["M9", 559.611, 164.880], ["M9", 559.611, 167.880], ["M9", 559.611, 170.880], ["M9", 559.611, 173.880]]
+sources.VSS = [["M9", 12.736, 61.880], ["M9", 12.736, 64.880], ["M9", 12.736, 67.880], ["M9", 12.736, 70.880], ["M9", 12.736, 73.880], ["M9", 12.736, 161.880], ["M9", 12.736, 164.880], ["M9", 12.736, 167.880], ["M9", 12.736, 170.880], ["M9", 12.736, 173.880], ["M9", 62.736, 11.880], ["M9", 62.736, 14.880], ["M9", 62.736, 17.880], ["M9", 62.736, 20.880], ["M9", 62.736, 23.880], ["M9", 62.736, 111.880], ["M9", 62.736, 114.880], ["M9", 62.736, 117.880], ["M9", 62.736, 120.880], ["M9", 62.736, 123.880], ["M9", 112.736, 61.880], ["M9", 112.736, 64.880], ["M9", 112.736, 67.880], ["M9", 112.736, 70.880], ["M9", 112.736, 73.880], ["M9", 112.736, 161.880], ["M9", 112.736, 164.880], ["M9", 112.736, 167.880], ["M9", 112.736, 170.880], ["M9", 112.736, 173.880], ["M9", 162.736, 11.880], ["M9", 162.736, 14.880], ["M9", 162.736, 17.880], ["M9", 162.736, 20.880], ["M9", 162.736, 23.880], ["M9", 162.736, 111.880], ["M9", 162.736, 114.880], ["M9", 162.736, 117.880], ["M9", 162.736, 120.880], ["M9", 162.736, 123.880], ["M9", 212.736, 61.880], ["M9", 212.736, 64.880], ["M9", 212.736, 67.880], ["M9", 212.736, 70.880], ["M9", 212.736, 73.880], ["M9", 212.736, 161.880], ["M9", 212.736, 164.880], ["M9", 212.736, 167.880], ["M9", 212.736, 170.880], ["M9", 212.736, 173.880], ["M9", 262.736, 11.880], ["M9", 262.736, 14.880], ["M9", 262.736, 17.880], ["M9", 262.736, 20.880], ["M9", 262.736, 23.880], ["M9", 262.736, 111.880], ["M9", 262.736, 114.880], ["M9", 262.736, 117.880], ["M9", 262.736, 120.880], ["M9", 262.736, 123.880], ["M9", 312.736, 61.880], ["M9", 312.736, 64.880], ["M9", 312.736, 67.880], ["M9", 312.736, 70.880], ["M9", 312.736, 73.880], ["M9", 312.736, 161.880], ["M9", 312.736, 164.880], ["M9", 312.736, 167.880], ["M9", 312.736, 170.880], ["M9", 312.736, 173.880], ["M9", 362.736, 11.880], ["M9", 362.736, 14.880], ["M9", 362.736, 17.880], ["M9", 362.736, 20.880], ["M9", 362.736, 23.880], ["M9", 362.736, 111.880], ["M9", 362.736, 114.880], ["M9", 362.736, 117.880], ["M9", 362.736, 120.880], ["M9", 362.736, 123.880], ["M9", 412.736, 61.880], ["M9", 412.736, 64.880], ["M9", 412.736, 67.880], ["M9", 412.736, 70.880], ["M9", 412.736, 73.880], ["M9", 412.736, 161.880], ["M9", 412.736, 164.880], ["M9", 412.736, 167.880], ["M9", 412.736, 170.880], ["M9", 412.736, 173.880], ["M9", 462.736, 11.880], ["M9", 462.736, 14.880], ["M9", 462.736, 17.880], ["M9", 462.736, 20.880], ["M9", 462.736, 23.880], ["M9", 462.736, 111.880], ["M9", 462.736, 114.880], ["M9", 462.736, 117.880], ["M9", 462.736, 120.880], ["M9", 462.736, 123.880], ["M9", 512.736, 61.880], ["M9", 512.736, 64.880], ["M9", 512.736, 67.880], ["M9", 512.736, 70.880], ["M9", 512.736, 73.880], ["M9", 512.736, 161.880], ["M9", 512.736, 164.880], ["M9", 512.736, 167.880], ["M9", 512.736, 170.880], ["M9", 512.736, 173.880], ["M9", 562.736, 11.880], ["M9", 562.736, 14.880], ["M9", 562.736, 17.880], ["M9", 562.736, 20.880], ["M9", 562.736, 23.880], ["M9", 562.736, 111.880], ["M9", 562.736, 114.880], ["M9", 562.736, 117.880], ["M9", 562.736, 120.880], ["M9", 562.736, 123.880]]
