@@ -260,13 +260,15 @@ bit, in cycle ``N - 1`` or ``N``                        written over the absent
 the same in cycle ``N - 1``, with a     ``N``           the COMBINE merges the empty
 COMBINE of the entry merged in cycle                    reply, and the reply is lost
 ``N + 1``, at the head or on re-entry
-a reply for the same ID, taken in       ``N + 1``       both find the entry SNOOPED, and
-cycle ``N``                                             the second replaces the first
+a reply for the same ID, taken in       ``N + 1``       the second is dropped,
+cycle ``N``                                             ERROR.bad_reply
 ======================================  ==============  ==================================
 
-None of these cases sets ERROR.bad_reply but the first. A reply taken in
-cycle ``N + 2`` or later after another for the same ID finds the entry no
-longer SNOOPED and is dropped with ERROR.bad_reply.
+Only the first and the last of these cases set ERROR.bad_reply. In the last
+the entry is still SNOOPED in cycle ``N + 1``, but an entry whose reply is
+being written counts as replied, so the first reply is kept. A reply taken
+in cycle ``N + 2`` or later after another for the same ID finds the entry no
+longer SNOOPED and is dropped with ERROR.bad_reply as well.
 
 A COMBINE that meets a SNOOPED entry leaves the ring into the park buffer.
 When its entry becomes REPLIED, the parked COMBINE is merged and re-enters

@@ -203,8 +203,10 @@ IDLE        SNOOP passes, cluster absent         REPLIED, empty reply
 SNOOPED,    SNOOP passes                         POISONED, ERROR.table_conflict
 REPLIED,
 POISONED
-SNOOPED     reply taken on ``cl_rep_*``          REPLIED a cycle later, reply
-                                                 stored
+SNOOPED     reply taken on ``cl_rep_*``, none    REPLIED a cycle later, reply
+            for the ID in the cycle before       stored
+SNOOPED     reply taken on ``cl_rep_*`` in the   unchanged, reply dropped,
+            cycle after another for the ID       ERROR.bad_reply a cycle later
 IDLE,       reply taken on ``cl_rep_*``          unchanged, reply dropped,
 REPLIED,                                         ERROR.bad_reply a cycle later
 POISONED
@@ -728,20 +730,21 @@ reply taken one cycle before its COMBINE is at     merged in passing    COMBINE 
 the merge stage                                                         one cycle later
 parked COMBINE after its reply                     re-enters from the   re-enters from the
                                                    next cycle           second cycle
-second reply for one ID, in the cycle after the    dropped,             replaces the first, no
-first                                              ERROR.bad_reply      error
 ``cl_rep_ready`` and ``cl_inj_ready`` in the       high                 low
 first cycle of a ring reset
 =================================================  ===================  =====================
 
 A reply taken in the cycle in which its SNOOP is at the merge stage finds
-the entry IDLE and is dropped, before and after the change. A cluster that
-keeps the rules on the cluster replies only once, and only after the SNOOP's
-copy has reached it two cycles after that cycle, so only a faulty cluster
-sees the timing of ERROR.bad_reply or the second reply's outcome. The
-first, third and fourth rows add one cycle to a reply that comes within a
-cycle of its COMBINE or after it. The last row closes a fault that predates
-the change: a transfer taken in the first cycle of a ring reset was lost.
+the entry IDLE and is dropped, before and after the change. A second reply
+for one ID in the cycle after the first is dropped with ERROR.bad_reply,
+before and after the change as well. Its entry is still SNOOPED in that
+cycle, but an entry whose reply is being written counts as replied. A
+cluster that keeps the rules on the cluster replies only once, and only
+after the SNOOP's copy has reached it two cycles after that cycle, so only a
+faulty cluster sees the timing of ERROR.bad_reply. The first, third and
+fourth rows add one cycle to a reply that comes within a cycle of its
+COMBINE or after it. The last row closes a fault that predates the change:
+a transfer taken in the first cycle of a ring reset was lost.
 
 Verification
 ------------
@@ -767,9 +770,9 @@ and by a testbench of its own, which drives configuration, unicasts,
 broadcasts and the token through both of its ring ports, so that the east
 port's configuration path, which the top never uses, is reached too. It
 also puts cluster replies on the pins cycle by cycle against the SNOOPs,
-COMBINEs, second SNOOPs and CONTROL writes at its merge stage, reads ERROR
-in the cycles around a dropped reply, and ends with a ring reset while a
-reply and an injection are offered. The runs of both take under 40 s
+COMBINEs, second SNOOPs and CONTROL writes at its merge stage and against
+each other, reads ERROR in the cycles around a dropped reply, and ends with
+a ring reset while a reply and an injection are offered. The runs of both take under 40 s
 together.
 
 .. list-table::

@@ -404,19 +404,21 @@ class Stop:
 
         # the reply taken in the last cycle is written now, unless a SNOOP has poisoned its entry or a
         # COMBINE has just released it, and a reply that missed sets its error now
-        if self.reply_hit is not None:
-            tid, reply = self.reply_hit
+        written = self.reply_hit
+        if written is not None:
+            tid, reply = written
             if self.table[tid].state in (SNOOPED, REPLIED):
                 self.table[tid] = Entry(REPLIED, reply)
         if self.reply_miss:
             self.set_error(ERR_BAD_REPLY)
 
-        # the reply taken now is judged by its entry's state at the start of this cycle
+        # The reply taken now is judged by its entry's state at the start of this cycle. An entry whose
+        # reply is being written counts as replied, so a second reply in the next cycle is dropped.
         self.reply_hit = None
         self.reply_miss = False
         if taken is not None:
             tid, reply = taken
-            if tid < self.depth and start[tid] == SNOOPED:
+            if tid < self.depth and start[tid] == SNOOPED and (written is None or written[0] != tid):
                 self.reply_hit = (tid, reply)
             else:
                 self.reply_miss = True

@@ -330,15 +330,30 @@ def test_absent_answer_between_judging_and_writing():
     assert stop.table[20].state == IDLE and stop.error == 0
 
 
-def test_second_reply_in_the_next_cycle_replaces_the_first():
+def test_second_reply_in_the_next_cycle_is_dropped():
     stop = snooped_stop()
-    stop.cycle(taken=(20, STALE))
     stop.cycle(taken=(20, LATE))
     stop.cycle(taken=(20, STALE))
     assert stop.table[20] == ring.Entry(REPLIED, LATE)
     assert stop.error == 0
-    stop.cycle()
+    stop.cycle(taken=(20, STALE))
+    assert stop.table[20] == ring.Entry(REPLIED, LATE)
     assert stop.error == bits(ring.ERR_BAD_REPLY)
+    outcomes, _ = stop.cycle([(COMBINE_SEEN, CLOCKWISE)])
+    assert outcomes[0].forward.data == ring.merge(COMBINE_SEEN.data, 3, LATE)[0]
+
+
+def test_replies_for_two_ids_in_consecutive_cycles_are_both_stored():
+    stop = snooped_stop()
+    other = Flit(type=SNOOP, dest=6, src=6, tid=21, data=0x98)
+    stop.cycle([(other, CLOCKWISE)])
+    stop.take_ejected(CLOCKWISE)
+    stop.cycle(taken=(20, LATE))
+    stop.cycle(taken=(21, STALE))
+    stop.cycle()
+    assert stop.table[20] == ring.Entry(REPLIED, LATE)
+    assert stop.table[21] == ring.Entry(REPLIED, STALE)
+    assert stop.error == 0
 
 
 # inject channel and ID stamping

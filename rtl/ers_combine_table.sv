@@ -49,14 +49,15 @@ module ers_combine_table
   // reply decode
   // A reply is judged against its entry's state in the cycle in which it arrives, as the state table
   // gives, and the hits are registered, so that the pins reach only flops. A hit is written in the next
-  // cycle unless a SNOOP has poisoned the entry in between.
+  // cycle unless a SNOOP has poisoned the entry in between. An entry whose hit is being written counts
+  // as replied, so that a second reply in the next cycle is dropped as before.
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       reply_hit <= '0;
       reply_taken <= 1'b0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        reply_hit[i] <= reply_valid && (reply_tid == 5'(i)) && (entry_state[i] == ENTRY_SNOOPED);
+        reply_hit[i] <= reply_valid && (reply_tid == 5'(i)) && (entry_state[i] == ENTRY_SNOOPED) && !reply_hit[i];
       end
       reply_taken <= reply_valid;
     end

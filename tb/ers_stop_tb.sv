@@ -996,13 +996,13 @@ module ers_stop_tb;
     snooped(d, tid, "SNOOP before a reply after its COMBINE parked", snoop);
     combine_with_reply(d, snoop, make_reply(tid, 1'b1), 3, 6, "reply after the COMBINE parked");
 
-    // a second reply for the same entry in the next cycle also finds it SNOOPED and replaces the
-    // first, and a third a cycle later finds it REPLIED
+    // a second reply for the same entry in the next cycle finds its hit being written and is
+    // dropped, and a third a cycle later finds it REPLIED
     snooped(d, tid, "SNOOP with three replies", snoop);
-    stale = make_reply(tid, 1'b1);
-    reply = make_reply(tid, 1'b0);
-    reply_queue.push_back(stale);
+    reply = make_reply(tid, 1'b1);
+    stale = make_reply(tid, 1'b0);
     reply_queue.push_back(reply);
+    reply_queue.push_back(stale);
     reply_queue.push_back(make_reply(tid, 1'b1));
     tick(6);
     check(reply_queue.size() == 0, "three replies not taken");

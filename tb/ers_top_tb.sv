@@ -893,22 +893,35 @@ module ers_top_tb;
       end
       note($sformatf("starved injection at stop %0d: worst %0d cycles from acceptance to delivery, bound %0d + transit",
                      starved, worst, bound));
+
+      // while the stop waits, its injection queue and edge register take five flits and the sixth waits
+      offer(neighbor, unicast_to(neighbor, target));
+      cycles(40);
+      baseline[starved] = accepted_count[starved];
+      for (int i = 0; i < 6; i++) offer(starved, unicast_to(starved, target));
+      cycles(8);
+      if (accepted_count[starved] - baseline[starved] != 5)
+        fail($sformatf("stop %0d took %0d of six flits while its injection waited, not five", starved,
+                       accepted_count[starved] - baseline[starved]));
       drain(600);
     end
 
-    // every stop waits to inject into a saturated clockwise direction
+    // every stop waits to inject into a saturated direction, clockwise and then counterclockwise
     lap_allowed = 1;
     worst_latency = 0;
-    for (int n = 0; n < 9; n++) begin
-      gen_mode[n] = GEN_STREAM;
-      gen_stream_dest[n] = node_at(step(position(n), 1, 4));
-      baseline[n] = delivered_count[n];
-    end
-    cycles(1200);
-    drain(3000);
-    for (int n = 0; n < 9; n++) begin
-      if (delivered_count[n] - baseline[n] < 60)
-        fail($sformatf("node %0d received only %0d flits with every stop injecting", n, delivered_count[n] - baseline[n]));
+    for (int way = 1; way >= 0; way--) begin
+      for (int n = 0; n < 9; n++) begin
+        gen_mode[n] = GEN_STREAM;
+        gen_stream_dest[n] = node_at(step(position(n), way == 1, 4));
+        baseline[n] = delivered_count[n];
+      end
+      cycles(1200);
+      drain(3000);
+      for (int n = 0; n < 9; n++) begin
+        if (delivered_count[n] - baseline[n] < 60)
+          fail($sformatf("node %0d received only %0d flits with every stop injecting %s", n, delivered_count[n] - baseline[n],
+                         way == 1 ? "clockwise" : "counterclockwise"));
+      end
     end
 
     // and into both directions
@@ -962,9 +975,45 @@ module ers_top_tb;
   // Replies of stop 2 placed against the SNOOP and the COMBINE at its merge stage. Stop 0's copy is
   // offered two cycles after the SNOOP's merge-stage cycle there, and the SNOOP reaches stop 2's merge
   // stage two stop crossings and two link stages later, four cycles after that copy. The COMBINE
-  // reaches it one lap of 25 cycles after the SNOOP.
+  // reaches it one lap of 25 cycles after the SNOOP. Stop 2's prompt reply to its own copy is taken
+  // eight cycles after stop 0's copy.
   localparam int SNOOP_AT_2 = 4;
   localparam int COMBINE_AT_2 = SNOOP_AT_2 + 25;
+
+  // An absent cluster's entry is REPLIED with the empty reply from the cycle after its SNOOP, so a
+  // reply taken then is dropped. Stop 7 owns the last ID alone for this, and stop 3 is absent.
+  task automatic absent_reply();
+    snoop_plan_t plan;
+    reply_t placed;
+    flit_t f;
+    int key;
+    mark_absent(3);
+    set_control(7, 4'b0101);
+    wait_inflight_zero(7);
+    set_range(7, DEPTH - 1, 1, 0);
+    set_control(7, 4'b0111);
+    placed = '{present: 1'b1, shared: 1'b1, dirty: 1'b1, data_valid: 1'b1, retry: 1'b0, data: rand64()};
+    f = snoop_from(7, rand128());
+    key = key_of(7, f_tag(f));
+    plan = prompt_plan();
+    plans[key] = plan;
+    placed_replies[key] = '{reference: 0, stop: 3, offset: SNOOP_AT_2 + 4, shared: placed.shared, dirty: placed.dirty,
+                            data_valid: placed.data_valid, retry: placed.retry, data: placed.data};
+    offer(7, f);
+    wait_snoops_done(600);
+    if (!snoop_ids_seen.exists(key) || snoop_ids_seen[key] != DEPTH - 1)
+      fail($sformatf("absent cluster's reply: broadcast of stop 7 had ID %0d, not %0d",
+                     snoop_ids_seen.exists(key) ? snoop_ids_seen[key] : -1, DEPTH - 1));
+    error_expected[3][E_BAD_REPLY] = 1'b1;
+    cfg_expect(3, A_ERROR, 32'h1 << E_BAD_REPLY, "ERROR of stop 3 after a reply of its absent cluster");
+    cfg_write(3, A_ERROR, 32'h7f, 0, 0);
+    error_expected[3] = '0;
+    set_control(7, 4'b0101);
+    wait_inflight_zero(7);
+    set_range(7, reset_first(7), reset_count(7), 0);
+    set_control(7, 4'b0111);
+    set_control(3, {reg_control[3][3:2], 2'b11});
+  endtask
 
   task automatic reply_timing();
     reply_t stale;
@@ -1012,6 +1061,17 @@ module ers_top_tb;
     timed_broadcast("reply after the COMBINE parked", COMBINE_AT_2 + 1, late, late, 1'b0, took);
     if (took != base + 3)
       fail($sformatf("reply after the COMBINE parked: response %0d cycles after the copy, not %0d", took, base + 3));
+
+    // a second reply for the ID a cycle after stop 2's own, which is still being written, is dropped
+    timed_broadcast("second reply in the next cycle", SNOOP_AT_2 + 5, stale, late, 1'b1, took);
+    if (took != base)
+      fail($sformatf("second reply in the next cycle: response %0d cycles after the copy, not %0d", took, base));
+    error_expected[2][E_BAD_REPLY] = 1'b1;
+    cfg_expect(2, A_ERROR, 32'h1 << E_BAD_REPLY, "ERROR of stop 2 after a second reply in the next cycle");
+    cfg_write(2, A_ERROR, 32'h7f, 0, 0);
+    error_expected[2] = '0;
+
+    absent_reply();
 
     timed_broadcast("reference again", -1, none, late, 1'b1, again);
     if (again != base) fail($sformatf("reference broadcast took %0d cycles, then %0d", base, again));
