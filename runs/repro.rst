@@ -1,0 +1,223 @@
+Rebuilds of the top
+===================
+
+Two builds of the top from the same flow came out as different layouts.
+Run top-route-8 used the flow of commit 5dc85a0 through the repair stage
+and that of 34baadc from the closure on, in the project's own build
+folder. Run top-route-9 was a clean clone of commit ff772cd, whose flow
+equals 34baadc, built in a folder of its own. Both ran at the top's pinned 14
+threads, on the same tile views. The first signed off with setup +2.72 ps,
+the second missed it by 3.27 ps. This record compares the two builds stage
+by stage, finds where and why they part, and repeats single stages on one
+input to see which steps give the same result twice.
+
+Stage by stage
+--------------
+
+Every stage's stamp (``N.inputs``) lists the same checksums in both builds
+for the scripts, the SDC, the tile's LEF and Liberty views and the settings.
+The stamps differ only in the checksum of the database that the stage reads,
+from the power grid stage on. The synthesized netlist is the same file in
+both. Each database was then written out as DEF and Verilog
+(``read_db``, ``write_def``, ``write_verilog``) and the two builds' files
+were compared:
+
+==================  ===================  ========================================
+stage               database bytes       content
+==================  ===================  ========================================
+synthesis           same                 same netlist
+floorplan           79 bytes differ      same cells, places and nets, with the
+                                         612 members of the region
+                                         ``fabric_middle`` in another order
+power grid          79 bytes differ      as the floorplan
+placement           81 bytes differ      as the floorplan (705 members)
+scan                86 bytes differ      same netlist, two registers of the west
+                                         region in the other orientation
+clock trees         all differ           27,676 cells legalized against 27,677,
+                                         two trees clustered otherwise
+balance and later   all differ           a layout of its own
+==================  ===================  ========================================
+
+The two scan registers, as written from each build's ``3_scan.odb``:
+
+::
+
+    top-route-8  - eb_in_flit\[1266\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 10368 126900 ) S ;
+    top-route-9  - eb_in_flit\[1266\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 10368 126900 ) FS ;
+    top-route-8  - eb_in_flit\[19\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 10368 28080 ) FS ;
+    top-route-9  - eb_in_flit\[19\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 10368 28080 ) S ;
+
+The clock stage's own figures (register arrivals, slack, cells) match to
+the last digit but for five cells, so the logs show the split only in the
+tree builder's lines for the west link's two trees (below for
+``u_west_ccw_link.flit_clock``, 160 registers), and then in the capacity
+lines of the balance stage's global route. The record of the second build
+took such a line, M2's capacity in a global route, for the start of its
+split (Top routing and ECO, Second build from a clean clone):
+
+::
+
+    top-route-8  [INFO CTS-0016]     Fanout distribution for the current clock = 7:1, 8:4, 9:3, 10:2, 11:3, 12:1, 14:1, 15:1..
+    top-route-9  [INFO CTS-0016]     Fanout distribution for the current clock = 7:1, 8:5, 9:1, 10:3, 11:4, 15:2..
+    top-route-8  [INFO CTS-0207]  Dummy loads inserted 6
+    top-route-9  [INFO CTS-0207]  Dummy loads inserted 7
+    top-route-8  M2         Horizontal     992984        555589          44.05%
+    top-route-9  M2         Horizontal     992968        555578          44.05%
+
+Cause
+-----
+
+The scan stage ends with ``optimize_mirroring``, as do the placement and
+clock stages. OpenROAD's mirroring pass (``OptimizeMirroring`` in its
+detailed placer) keeps each net's box in a hash table keyed by the net's
+address in memory, ranks the nets by their half-perimeter starting from
+the table's order, and tries the cells on the boxes' edges in that order,
+each flip kept where the wire length does not grow. Where two registers on
+one net would each gain from a flip, which one is flipped then depends on
+which comes first. The table's order follows where the process allocated
+its nets, so the result depends on the session's memory layout and not on
+its input alone.
+
+The scan stage was run again on the placement database of top-route-8 (a
+copy, whose content equals that of top-route-9) in scratch build folders,
+with the flow of commit ff772cd, at 14 threads on four cores:
+
+=====  ==================================  ======================================
+runs   build folder and script             flips against top-route-8
+=====  ==================================  ======================================
+7      names of 1 to 5 letters, the        2 registers otherwise
+       stage's script (3 of them with      (``eb_in_flit[26]``, ``[36]``)
+       the mirroring's debug lines on)
+2      names of 6 letters, a ``write_db``  none
+       ahead of the mirroring
+1      a name of 9 letters                 none
+1      a name of 23 letters                4 registers otherwise
+1      a name of 34 letters                2 registers otherwise
+=====  ==================================  ======================================
+
+top-route-9 itself flipped two other registers (above). The netlist and
+every place were the same in all these runs, and only flips differed. With
+the pass's debug lines on, a run in a folder with a longer name tried the
+same 25,742 cells as a run in a short one, but in another order, and of
+the 8,560 that each flipped, two were other registers.
+Runs that repeated a folder name's length and the script gave one result,
+whatever address the system's randomization gave the process, but a longer
+path or one more command ahead of the mirroring was enough to change it.
+The clock stage was run three times on one scan database. The databases
+written right after the tree builder and right ahead of the mirroring
+were the same file in all three (so ``clock_tree_synthesis``,
+``repair_design``, ``repair_timing`` and the legalizer gave the same result
+each time). The mirroring flipped one register fewer in one of them, which
+ran beside another in a folder of the same name length that did not:
+
+::
+
+    [INFO DPL-0020] Mirrored 10692 instances
+    [INFO DPL-0020] Mirrored 10693 instances
+
+A flipped ``SDFHx1`` moves its clock pin by 1.16 um. The two registers
+are clocked by ``u_west_ccw_link.flit_clock`` and
+``u_west_cw_link.flit_clock``, the two trees of 160 registers that the
+builder clustered otherwise, and from there the builds part for good.
+
+The floorplan stage also takes an order from addresses. The fabric's
+first-stage registers are walked in the order of ``lsort -unique`` on
+their database handles, whose names are their addresses and change with
+every run. Two floorplan runs from one netlist listed ``fabric_middle`` in
+different orders. The members are the same, and no placement that was compared
+changed with it, but ``2_1_floorplan.odb`` never comes out as the same
+file twice, so every later stage is run again after any floorplan run. 
+
+The repair and closure stages take the clock gates whose enables miss
+setup in the order of ``lsort -unique`` on their handles too, and that
+order does change the layout. The repair stage was run twice on the ECO
+database of top-route-8, in folders with names of 4 and 28 letters, up to
+its detailed route. It handled the mesh port's six gates in a different
+order each time (and differently again from top-route-8), with the same
+log figures, but the new delay buffers take their serial numbers from
+that order (``ring_clk_repair_1_0`` in one run stands where
+``ring_clk_repair_3_0`` stands in the other), so the same cells and nets
+carry other names and were made in another order. The detailed route,
+run on each database in a session of its own, then went its own way from
+the first iteration, and a copy of the first database routed in a third
+folder repeated the first:
+
+::
+
+    rep1              [INFO DRT-0199]   Number of violations = 12262.
+    rep2 (28 letters) [INFO DRT-0199]   Number of violations = 12362.
+    rep1, copy        [INFO DRT-0199]   Number of violations = 12262.
+
+So a build whose mirroring happened to repeat could still part at the
+repair stage whenever a gate is delayed.
+
+Steps that repeat
+-----------------
+
+==============================  ====  ============================================
+stage run again, one input      runs  result
+==============================  ====  ============================================
+floorplan                       2     same but for the order of ``fabric_middle``
+scan, without mirroring         3     the same file in two folders of different
+                                      name lengths, same cells and places from
+                                      the input of top-route-9
+clock trees, up to mirroring    3     the same file each time
+balance                         2     the same file as top-route-8's
+route                           1     the same file as top-route-8's (global
+                                      route, repair, detailed route, 21
+                                      iterations, 45 minutes)
+repair, up to detailed route    2     same figures, buffer names permuted
+repair's detailed route, first  3     two runs of one database the same, the
+iteration                             other database otherwise
+==============================  ====  ============================================
+
+So at 14 threads the tools repeated themselves on every step that was run
+twice on the same database, the mirroring aside. Pinned to four cores and run from another
+folder, the global and detailed routers gave the same database as
+top-route-8.
+
+Spread between builds
+---------------------
+
+====================================  ==============  ==============
+figure                                top-route-8     top-route-9
+====================================  ==============  ==============
+route stage, cells / SS setup         32,628 / -41.8  32,660 / -44.3
+ECO delay buffers                     502             608
+final cells, area (um2)               36,923, 5,708   35,871, 5,649
+final SS setup / FF hold (ps)         +4.1 / +3.0     -2.1 / +3.2
+sign-off setup at SS (ps)             +2.72           -3.27
+sign-off hold at FF (ps)              +3.05           +3.16
+====================================  ==============  ==============
+
+Setup at SS spreads by 6.2 ps in the flow's final report and by 6.0 ps in
+sign-off between two builds of one flow, and hold by 0.2 and 0.1 ps. The
+earlier pair, top-route-5 (flow of commit 22c7a52 at 14 threads) and the
+second build (commit c70925b, the same flow pinned at 14 threads),
+spread by 6.8 ps in the flow (+5.1 against -1.7 ps) and by 2.5 ps in
+sign-off (+3.44 against +0.985 ps). A top that signs off by 2.7 ps is
+one draw of that spread.
+
+Fix
+---
+
+In these two builds the layouts part only through the mirroring, so the
+top's flow can leave it out, which costs about 1% of the placement's wire length at each call
+(``HPWL delta -1.3 %`` after placement, ``-1.0 %`` after the scan stage),
+or do the flips itself in a fixed order, for example the block's instance
+order. The handles in the floorplan stage and in the clock gates' list can
+be taken in the order in which they are found, or by name, rather than by
+address. With the mirroring left out of a copy of the scan stage, it wrote
+the same file in two folders, and with the floorplan's registers kept in
+the order found, two floorplan runs wrote the same file.
+
+Not checked
+-----------
+
+No whole build has been made with these changes, so their cost in slack
+is not known, nor whether two whole builds then come out the same. The
+ECO, closure and final stages were not run twice on one input, and the
+repair stage only up to its detailed route. Builds at other thread counts
+were not compared. The tile's flow calls the mirroring too, after its
+placement and its clock tree. Its builds in one folder have given the
+same figures, and it was not built elsewhere.
