@@ -11,6 +11,13 @@ PYTHON ?= python3
 SLVT_LIMIT_PCT = 32
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+
+# The tile's stages run at a fixed thread count, whatever NUM_THREADS says, as
+# the top's do: the detailed router and the repair steps come out otherwise at
+# another count, so a rebuild at this count is what repeats the signed-off tile.
+# CI's placement-only run sets STOP_NUM_THREADS=4 for its lane.
+STOP_NUM_THREADS ?= 8
+STOP_OPENROAD = openroad -no_init -no_splash -threads $(STOP_NUM_THREADS) -exit
 YOSYS = yosys
 
 # RTL files and include folders of a design, from its design description once that exists
@@ -51,7 +58,7 @@ endif
 COMMON_TCL = $(wildcard $(FLOW_DIR)/common/*.tcl)
 
 STOP_ENV = FLOW_DIR=$(FLOW_DIR) RESULTS=$(STOP_DIR) DESIGN=$(STOP_DESIGN) SDC=$(STOP_SDC) \
-  NUM_THREADS=$(NUM_THREADS) CELL_VTS='$(STOP_CELL_VTS)' SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT)
+  NUM_THREADS=$(STOP_NUM_THREADS) CELL_VTS='$(STOP_CELL_VTS)' SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT)
 
 .PHONY: stop-synth stop-floorplan stop-pdn stop-place stop-cts stop-route stop-eco stop-final stop-gds stop-picture stop-views stop-clean
 
@@ -86,7 +93,7 @@ $(STOP_DIR)/2_1_floorplan.inputs: $(STOP_DIR)/1_synth.v FORCE
 
 $(STOP_DIR)/2_1_floorplan.odb: $(STOP_DIR)/2_1_floorplan.inputs
 	$(call run,$(STOP_DIR)/2_1_floorplan.log,env $(STOP_ENV) $(STOP_STRAP_ENV) DIE_SITES=$(STOP_DIE_SITES) \
-	  DIE_ROWS=$(STOP_DIE_ROWS) TAP_DISTANCE=$(STOP_TAP_DISTANCE) $(OPENROAD) $(FLOW_DIR)/stop/floorplan.tcl)
+	  DIE_ROWS=$(STOP_DIE_ROWS) TAP_DISTANCE=$(STOP_TAP_DISTANCE) $(STOP_OPENROAD) $(FLOW_DIR)/stop/floorplan.tcl)
 	@grep -E "^(scan flops|cell area)" $(STOP_DIR)/2_1_floorplan.log
 
 # power grid
@@ -94,7 +101,7 @@ $(STOP_DIR)/2_2_pdn.inputs: $(STOP_DIR)/2_1_floorplan.odb FORCE
 	$(call stamp,$@,$(STOP_DIR)/2_1_floorplan.odb $(FLOW_DIR)/stop/pdn.tcl $(COMMON_TCL),$(STOP_STRAP_ENV))
 
 $(STOP_DIR)/2_2_pdn.odb: $(STOP_DIR)/2_2_pdn.inputs
-	$(call run,$(STOP_DIR)/2_2_pdn.log,env $(STOP_ENV) $(STOP_STRAP_ENV) $(OPENROAD) $(FLOW_DIR)/stop/pdn.tcl)
+	$(call run,$(STOP_DIR)/2_2_pdn.log,env $(STOP_ENV) $(STOP_STRAP_ENV) $(STOP_OPENROAD) $(FLOW_DIR)/stop/pdn.tcl)
 
 # placement
 STOP_PLACE_ENV = PLACE_CORNERS='$(STOP_PLACE_CORNERS)' PLACE_DENSITY=$(STOP_PLACE_DENSITY) \
@@ -104,7 +111,7 @@ $(STOP_DIR)/2_place.inputs: $(STOP_DIR)/2_2_pdn.odb FORCE
 	$(call stamp,$@,$(STOP_DIR)/2_2_pdn.odb $(STOP_SDC) $(FLOW_DIR)/stop/place.tcl $(COMMON_TCL),$(STOP_PLACE_ENV))
 
 $(STOP_DIR)/2_place.odb: $(STOP_DIR)/2_place.inputs
-	$(call run,$(STOP_DIR)/2_place.log,env $(STOP_ENV) $(STOP_PLACE_ENV) $(OPENROAD) $(FLOW_DIR)/stop/place.tcl)
+	$(call run,$(STOP_DIR)/2_place.log,env $(STOP_ENV) $(STOP_PLACE_ENV) $(STOP_OPENROAD) $(FLOW_DIR)/stop/place.tcl)
 	@grep -E "^(Design area|wns|tns|worst slack)" $(STOP_DIR)/2_place.log
 
 # clock tree and repair
@@ -117,7 +124,7 @@ $(STOP_DIR)/3_cts.inputs: $(STOP_DIR)/2_place.odb FORCE
 	$(call stamp,$@,$(STOP_DIR)/2_place.odb $(STOP_SDC) $(FLOW_DIR)/stop/cts.tcl $(STOP_REPORTS_TCL) $(COMMON_TCL),$(STOP_PLACE_ENV) $(STOP_CTS_ENV))
 
 $(STOP_DIR)/3_cts.odb: $(STOP_DIR)/3_cts.inputs
-	$(call run,$(STOP_DIR)/3_cts.log,env $(STOP_ENV) $(STOP_PLACE_ENV) $(STOP_CTS_ENV) $(OPENROAD) $(FLOW_DIR)/stop/cts.tcl)
+	$(call run,$(STOP_DIR)/3_cts.log,env $(STOP_ENV) $(STOP_PLACE_ENV) $(STOP_CTS_ENV) $(STOP_OPENROAD) $(FLOW_DIR)/stop/cts.tcl)
 	@grep -E "^(Design area|SS: |FF: |ring_clk)" $(STOP_DIR)/3_cts.log
 
 # global and detailed routing
@@ -130,7 +137,7 @@ $(STOP_DIR)/5_route.inputs: $(STOP_DIR)/3_cts.odb FORCE
 	$(call stamp,$@,$(STOP_DIR)/3_cts.odb $(STOP_SDC) $(FLOW_DIR)/stop/route.tcl $(STOP_REPORTS_TCL) $(COMMON_TCL),$(STOP_PLACE_ENV) $(STOP_ROUTE_ENV))
 
 $(STOP_DIR)/5_route.odb: $(STOP_DIR)/5_route.inputs
-	$(call run,$(STOP_DIR)/5_route.log,env $(STOP_ENV) $(STOP_PLACE_ENV) $(STOP_ROUTE_ENV) $(OPENROAD) $(FLOW_DIR)/stop/route.tcl)
+	$(call run,$(STOP_DIR)/5_route.log,env $(STOP_ENV) $(STOP_PLACE_ENV) $(STOP_ROUTE_ENV) $(STOP_OPENROAD) $(FLOW_DIR)/stop/route.tcl)
 	@grep -E "^(Design area|SS: |FF: |ring_clk|global route|detailed route)" $(STOP_DIR)/5_route.log
 
 # repair on extracted parasitics, and routing of what it changed
@@ -139,9 +146,9 @@ $(STOP_DIR)/5_2_eco.inputs: $(STOP_DIR)/5_route.odb FORCE
 
 $(STOP_DIR)/5_2_eco.odb: $(STOP_DIR)/5_2_eco.inputs
 	$(call run,$(STOP_DIR)/5_2_extract.log,env $(STOP_ENV) EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_2_eco.spef \
-	  $(OPENROAD) $(FLOW_DIR)/stop/extract.tcl)
+	  $(STOP_OPENROAD) $(FLOW_DIR)/stop/extract.tcl)
 	$(call run,$(STOP_DIR)/5_2_eco.log,env $(STOP_ENV) $(STOP_PLACE_ENV) $(STOP_ROUTE_ENV) ECO_HOLD_MARGIN=$(STOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(STOP_ECO_SETUP_MARGIN) \
-	  $(OPENROAD) $(FLOW_DIR)/stop/eco.tcl)
+	  $(STOP_OPENROAD) $(FLOW_DIR)/stop/eco.tcl)
 	@grep -E "^(Design area|SS: |FF: |eco)" $(STOP_DIR)/5_2_eco.log
 
 # fill, final database, DEF and netlist, with timing on extracted parasitics
@@ -150,7 +157,7 @@ $(STOP_DIR)/6_final.inputs: $(STOP_DIR)/5_2_eco.odb FORCE
 	$(call stamp,$@,$(STOP_DIR)/5_2_eco.odb $(STOP_SDC) $(FLOW_DIR)/stop/final.tcl $(STOP_REPORTS_TCL) $(COMMON_TCL),$(STOP_PLACE_ENV) $(STOP_FINAL_ENV))
 
 $(STOP_DIR)/6_final.odb: $(STOP_DIR)/6_final.inputs
-	$(call run,$(STOP_DIR)/6_final.log,env $(STOP_ENV) $(STOP_PLACE_ENV) $(STOP_FINAL_ENV) $(OPENROAD) $(FLOW_DIR)/stop/final.tcl)
+	$(call run,$(STOP_DIR)/6_final.log,env $(STOP_ENV) $(STOP_PLACE_ENV) $(STOP_FINAL_ENV) $(STOP_OPENROAD) $(FLOW_DIR)/stop/final.tcl)
 	@grep -E "^(Design area|SS: |FF: |ring_clk|placed cells)" $(STOP_DIR)/6_final.log
 
 # GDS from the final DEF and the kit's cell layouts
@@ -171,13 +178,14 @@ $(STOP_DIR)/views.inputs: $(STOP_DIR)/$(STOP_VIEW_SOURCE) FORCE
 
 $(STOP_DIR)/$(STOP_DESIGN).lef: $(STOP_DIR)/views.inputs
 	$(call run,$(STOP_DIR)/views_lef.log,env $(STOP_ENV) $(STOP_PLACE_ENV) VIEW_SOURCE=$(STOP_VIEW_SOURCE) \
-	  CORNER=SS VIEW=lef $(OPENROAD) $(FLOW_DIR)/stop/views.tcl)
+	  CORNER=SS VIEW=lef $(STOP_OPENROAD) $(FLOW_DIR)/stop/views.tcl)
 
 $(STOP_DIR)/$(STOP_DESIGN)_%.lib: $(STOP_DIR)/views.inputs
 	$(call run,$(STOP_DIR)/views_$*.log,env $(STOP_ENV) $(STOP_PLACE_ENV) VIEW_SOURCE=$(STOP_VIEW_SOURCE) \
-	  CORNER=$* VIEW=lib $(OPENROAD) $(FLOW_DIR)/stop/views.tcl)
+	  CORNER=$* VIEW=lib $(STOP_OPENROAD) $(FLOW_DIR)/stop/views.tcl)
 
 stop-clean:
 	rm -rf $(STOP_DIR)
 
 include handoff.mk
+include reports.mk

@@ -96,7 +96,7 @@ scan_lane() {
 }
 
 flow_lane() {
-  step stop-place make -C flow stop-views NUM_THREADS="$FLOW_THREADS"
+  step stop-place make -C flow stop-views NUM_THREADS="$FLOW_THREADS" STOP_NUM_THREADS="$FLOW_THREADS"
   timing_lane &
   scan_lane &
   wait
