@@ -31,3 +31,6 @@ signoff:
 .PHONY: handoff
 handoff:
 	$(MAKE) -C flow handoff
+.PHONY: timing-reports
+timing-reports:
+	$(MAKE) -C flow timing-reports

@@ -261,6 +261,7 @@ for the protocol models, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make -C flow stop-gds stop-views` | the tile to GDS and the abstract and timing views that the top is built from |
 | `make -C flow top-gds top-picture` | the top to GDS from the tile's views, through its ECO, repair and closure stages, and its routed picture |
 | `make handoff` | the hand-off views of both levels from their final databases into `build/handoff/`: database, GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF and the SDC of both modes, each read back by the tool that integration uses (`runs/handoff.rst`) |
+| `make timing-reports` | timing reports of both levels from their final databases into `build/reports/`: the worst paths of each path group at SS and FF in `func` and `shift`, one session each, clock insertion delay and skew at SS, TT and FF, flat timing across both levels by `scripts/flat_timing.py`, and the toggle rates of the workload run from the activity of sign-off run `build/signoff/ers_top` (`runs/reports.rst`) |
 | `make -C flow top-ir-maps` | the top's drop maps from the IR results of sign-off run `build/signoff/ers_top` (another run by `TOP_IR_RUN=` and its absolute path), into `doc/images/` |
 | `make model` | the protocol models |
 | `make vectors` | regenerates `tests/cases/*.hex` |
