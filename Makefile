@@ -34,3 +34,7 @@ handoff:
 .PHONY: timing-reports
 timing-reports:
 	$(MAKE) -C flow timing-reports
+
+.PHONY: ir-maps
+ir-maps:
+	$(MAKE) -C flow stop-ir-maps top-ir-maps

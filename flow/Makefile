@@ -142,7 +142,7 @@ $(STOP_DIR)/5_route.odb: $(STOP_DIR)/5_route.inputs
 
 # repair on extracted parasitics, and routing of what it changed
 $(STOP_DIR)/5_2_eco.inputs: $(STOP_DIR)/5_route.odb FORCE
-	$(call stamp,$@,$(STOP_DIR)/5_route.odb $(STOP_SDC) $(FLOW_DIR)/stop/eco.tcl $(FLOW_DIR)/stop/extract.tcl $(STOP_REPORTS_TCL) $(COMMON_TCL),$(STOP_PLACE_ENV) $(STOP_ROUTE_ENV) $(STOP_ECO_HOLD_MARGIN) $(STOP_ECO_SETUP_MARGIN))
+	$(call stamp,$@,$(STOP_DIR)/5_route.odb $(STOP_SDC) $(FLOW_DIR)/stop/eco.tcl $(FLOW_DIR)/stop/extract.tcl $(FLOW_DIR)/stop/reference.tcl $(STOP_REPORTS_TCL) $(COMMON_TCL),$(STOP_PLACE_ENV) $(STOP_ROUTE_ENV) $(STOP_ECO_HOLD_MARGIN) $(STOP_ECO_SETUP_MARGIN))
 
 $(STOP_DIR)/5_2_eco.odb: $(STOP_DIR)/5_2_eco.inputs
 	$(call run,$(STOP_DIR)/5_2_extract.log,env $(STOP_ENV) EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_2_eco.spef \
@@ -154,7 +154,7 @@ $(STOP_DIR)/5_2_eco.odb: $(STOP_DIR)/5_2_eco.inputs
 # fill, final database, DEF and netlist, with timing on extracted parasitics
 STOP_FINAL_ENV = TIMING_CORNERS='$(STOP_TIMING_CORNERS)' FILL_CELLS='$(STOP_FILL_CELLS)'
 $(STOP_DIR)/6_final.inputs: $(STOP_DIR)/5_2_eco.odb FORCE
-	$(call stamp,$@,$(STOP_DIR)/5_2_eco.odb $(STOP_SDC) $(FLOW_DIR)/stop/final.tcl $(STOP_REPORTS_TCL) $(COMMON_TCL),$(STOP_PLACE_ENV) $(STOP_FINAL_ENV))
+	$(call stamp,$@,$(STOP_DIR)/5_2_eco.odb $(STOP_SDC) $(FLOW_DIR)/stop/final.tcl $(FLOW_DIR)/stop/reference.tcl $(STOP_REPORTS_TCL) $(COMMON_TCL),$(STOP_PLACE_ENV) $(STOP_FINAL_ENV))
 
 $(STOP_DIR)/6_final.odb: $(STOP_DIR)/6_final.inputs
 	$(call run,$(STOP_DIR)/6_final.log,env $(STOP_ENV) $(STOP_PLACE_ENV) $(STOP_FINAL_ENV) $(STOP_OPENROAD) $(FLOW_DIR)/stop/final.tcl)
@@ -171,6 +171,22 @@ $(STOP_DIR)/6_final.gds: $(STOP_DIR)/6_final_gds.inputs
 $(STOP_DIR)/6_final.png: $(STOP_DIR)/6_final.gds $(FLOW_DIR)/stop/picture.py
 	$(call run,$(STOP_DIR)/6_final_png.log,klayout -zz -r $(FLOW_DIR)/stop/picture.py \
 	  -rd layout=$(STOP_DIR)/6_final.gds -rd image=$@ -rd width=$(STOP_PICTURE_WIDTH))
+
+# drop maps of both rails from a sign-off run's ir check, into the documents
+# (make stop-ir-maps STOP_IR_RUN=ABSOLUTE_PATH/build/signoff/NAME)
+STOP_IR_RUN ?= $(ROOT)/build/signoff/ers_stop
+STOP_IR_SUPPLY = 0.7
+STOP_IR_LIMIT_PCT = 0.5
+.PHONY: stop-ir-maps
+stop-ir-maps: $(STOP_DIR)/6_final.odb
+	env PICTURE_DB=$(STOP_DIR)/6_final.odb PICTURE_DUMP=$(STOP_DIR)/6_final_dump.txt \
+	  openroad -no_init -no_splash -exit $(ROOT)/scripts/placement_dump.tcl > $(STOP_DIR)/6_final_dump.log 2>&1
+	for net in VDD VSS; do \
+	  test -f $(abspath $(STOP_IR_RUN))/ir/$$net.voltage.csv || { echo "missing ir/$$net.voltage.csv"; exit 1; }; \
+	  klayout -zz -r $(ROOT)/scripts/ir_map.py -rd dump=$(STOP_DIR)/6_final_dump.txt \
+	    -rd voltages=$(abspath $(STOP_IR_RUN))/ir/$$net.voltage.csv -rd net=$$net -rd supply=$(STOP_IR_SUPPLY) \
+	    -rd limit_pct=$(STOP_IR_LIMIT_PCT) -rd image=$(ROOT)/doc/images/ers_stop_ir_$$net.png -rd width=1200; \
+	done
 
 # abstract and timing views, one session a corner
 $(STOP_DIR)/views.inputs: $(STOP_DIR)/$(STOP_VIEW_SOURCE) FORCE

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/stop/reports.tcl
+source $::env(FLOW_DIR)/stop/reference.tcl
 
 read_cell_libraries $::env(TIMING_CORNERS)
 read_db $::env(RESULTS)/5_route.odb
@@ -19,9 +20,30 @@ foreach corner $::env(TIMING_CORNERS) {
   read_spef -corner $corner $::env(RESULTS)/5_2_eco.spef
 }
 report_corner_slack
+set offsets [reference_offsets ring_clk]
+report_port_slack_against_signoff $offsets
+set later 0.0
+set earlier 0.0
+dict for {name offset} $offsets {
+  set later [expr {max($later, -$offset)}]
+  set earlier [expr {max($earlier, $offset)}]
+}
 
 # a tile that meets timing and the design rules on its routed wires goes through unchanged
 set clean 1
+dict for {name slack} [port_slack_against_signoff $offsets] {
+  lassign $slack input_setup output_hold input_hold output_setup
+  foreach value [list $input_setup $output_setup] {
+    if {$value ne "INF" && $value < $::env(ECO_SETUP_MARGIN)} {
+      set clean 0
+    }
+  }
+  foreach value [list $output_hold $input_hold] {
+    if {$value ne "INF" && $value < $::env(ECO_HOLD_MARGIN)} {
+      set clean 0
+    }
+  }
+}
 foreach name [sta::scenes] {
   set scene [sta::find_scene $name]
   if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $::env(ECO_SETUP_MARGIN) ||
@@ -77,10 +99,13 @@ proc path_cells {path_end} {
 set swaps 0
 for {set round 1} {$round <= 20} {incr round} {
   set names {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
-      -group_path_count 500 -endpoint_path_count 1] {
-    foreach cell [path_cells $path_end] {
-      lappend names [get_full_name $cell]
+  foreach query [list [list -slack_max $::env(ECO_SETUP_MARGIN)] \
+      [list -from [all_inputs -no_clocks] -slack_max [expr {$::env(ECO_SETUP_MARGIN) + $later}]] \
+      [list -to [all_outputs] -slack_max [expr {$::env(ECO_SETUP_MARGIN) + $earlier}]]] {
+    foreach path_end [find_timing_paths -path_delay max {*}$query -group_path_count 500 -endpoint_path_count 1] {
+      foreach cell [path_cells $path_end] {
+        lappend names [get_full_name $cell]
+      }
     }
   }
   set changed 0
@@ -103,12 +128,24 @@ puts "eco: $swaps cells swapped to SLVT for setup"
 # extraction read hold up to 5 ps worse than the flow's.
 set slower_of {SL L L R}
 set hold_swaps 0
+set input_cone {}
+foreach cell [get_fanout -from [all_inputs -no_clocks] -flat -only_cells] {
+  dict set input_cone [get_full_name $cell] 1
+}
 for {set round 1} {$round <= 20} {incr round} {
   set candidates {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 500 \
-      -endpoint_path_count 1] {
-    set capture [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
-    lappend candidates [concat $capture [lmap cell [lreverse [path_cells $path_end]] {get_full_name $cell}]]
+  foreach query [list [list -slack_max $::env(ECO_HOLD_MARGIN)] \
+      [list -to [all_outputs] -slack_max [expr {$::env(ECO_HOLD_MARGIN) + $later}]] \
+      [list -from [all_inputs -no_clocks] -slack_max [expr {$::env(ECO_HOLD_MARGIN) + $earlier}]]] {
+    foreach path_end [find_timing_paths -path_delay min {*}$query -group_path_count 500 -endpoint_path_count 1] {
+      set endpoint [get_property $path_end endpoint]
+      set capture [get_cells -quiet -of_objects $endpoint]
+      set names [lmap cell [lreverse [path_cells $path_end]] {get_full_name $cell}]
+      if {[llength $capture]} {
+        set names [concat [get_full_name $capture] $names]
+      }
+      lappend candidates $names
+    }
   }
   set changed 0
   set tried {}
@@ -127,7 +164,7 @@ for {set round 1} {$round <= 20} {incr round} {
         if {$slack eq "INF" || $slack eq ""} continue
         set slack
       }]]
-      if {$setup_slack < $::env(SETUP_MARGIN)} {
+      if {$setup_slack < $::env(SETUP_MARGIN) + ([dict exists $input_cone $name] ? $later : 0.0)} {
         replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
         continue
       }
@@ -172,6 +209,7 @@ foreach line [split $slew_report "\n"] {
 puts "eco: $slew_swaps hold cells swapped to SLVT for slew"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_corner_slack
+report_port_slack_against_signoff $offsets
 
 report_design_area
 write_db $::env(RESULTS)/5_2_eco.odb

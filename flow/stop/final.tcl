@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/stop/reports.tcl
+source $::env(FLOW_DIR)/stop/reference.tcl
 
 read_cell_libraries $::env(TIMING_CORNERS)
 read_db $::env(RESULTS)/5_2_eco.odb
@@ -56,6 +57,7 @@ foreach corner $::env(TIMING_CORNERS) {
 }
 
 report_corner_slack
+report_port_slack_against_signoff [reference_offsets ring_clk]
 report_clock_tree ring_clk scan_en
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout capacitance slew}
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -scenes [lindex $::env(TIMING_CORNERS) end]
