@@ -151,6 +151,56 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,903
+   * - stop-route-7
+     - ac9bcc3
+     - ers_stop
+     - final, ECO, GDS, views, sign-off (failed clocks, electrical, record)
+     - +14.0
+     - 0
+     - +19.3 SS, +7.1 FF
+     - 0
+     - 0
+     - --
+   * - stop-route-8
+     - working tree
+     - ers_stop
+     - global route, stopped (design rules repaired inside the rounds)
+     - -147.8 (round)
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - stop-route-9
+     - working tree
+     - ers_stop
+     - global route, stopped
+     - -163 (round 3)
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - stop-route-10
+     - 8c4f46a
+     - ers_stop
+     - final, ECO, GDS, views, sign-off (failed slack, -0.85 ps at cl_rep_valid); new machine, empty build folder, 8 threads, and the same files from a clean clone of 1a06193
+     - +10.1 (final)
+     - 0
+     - +11.7 SS, +2.1 FF
+     - 0
+     - 0
+     - 5,951
+   * - stop-route-11
+     - ddbc4b0
+     - ers_stop
+     - ECO, final, GDS, views from stop-route-10's route stage, sign-off
+     - +16.9 (final; +18.8 at the inputs against sign-off's reference)
+     - 0
+     - +11.6 SS, +2.1 FF
+     - 0
+     - 0
+     - 5,951
    * - top-route-1
      - 84430bb
      - ers_top

@@ -98,3 +98,135 @@ candidates too and aims 5 ps above zero::
 
 With that database every timing item of the tile's sign-off passed (the
 README gives the figures).
+
+Stop-route-7 to stop-route-9
+----------------------------
+
+Stop-route-7 was the first build with the cluster reply registered at the
+tile's pins (commit ac9bcc3). It ended at setup +14.0 ps and hold +19.3 ps
+at SS and +7.1 ps at FF, and its sign-off run failed three checks: clock
+slew 68.2 ps at TT at ``cluster_port.unicast_east[7]`` against 60, slew
+416 ps at a pin driven by a hold cell (``HB2xp67_ASAP7_75t_R``) against 320,
+and the record of its figures. The register sat 56 um from its clock
+driver, so the tree now gives a register more than 45 um away a leaf
+buffer of its own (commit 27b62db), and the tree's worst clock slew came
+down to 45.6 ps at SS. Stop-route-8 repaired the design rules inside each
+repair round after its setup repair, and three reroutes took the link
+buffers' gate enables to -147.8 ps, so it was stopped. Stop-route-9 read
+-53.9, -99 and -163 ps in its rounds and was stopped as well. The route
+stage now repairs the design rules once, 20% inside their limits, ahead of
+the rounds (commit e069eaa).
+
+Stop-route-10 and its rebuild
+-----------------------------
+
+Stop-route-10 built the tile of commit 8c4f46a (flow of e069eaa with the
+combine table's second-reply fix) from an empty build folder on a new
+machine at 8 threads. A second build of commit 1a06193, whose flow and RTL
+are the same, ran beside it from a clean clone in a folder of its own at
+the same thread count. Every stage's output was the same file in both
+builds:
+
+==================  ==============  ==============
+file                build           clean clone
+==================  ==============  ==============
+``1_synth.v``       dbbd1e71034b    dbbd1e71034b
+``3_cts.odb``       a28a6dfd971e    a28a6dfd971e
+``5_route.odb``     5d2cc15296c3    5d2cc15296c3
+``5_2_eco.odb``     ed136315ec65    ed136315ec65
+``6_final.def``     facd356ae7ad    facd356ae7ad
+``6_final.v``       5da443088292    5da443088292
+``ers_stop_SS.lib`` 9b3ab16ba4b8    9b3ab16ba4b8
+``ers_stop.lef``    459e8c64328c    459e8c64328c
+==================  ==============  ==============
+
+(first 12 digits of SHA-256). The SPEF files differ only in their
+``*DATE`` line. The tile flow is now pinned at 8 threads
+(``STOP_NUM_THREADS``), as the top's is at 14, so that ``make signoff``
+rebuilds this tile whatever its job count.
+
+The flow's final report read setup +10.1 ps and hold +11.7 ps at SS and
+hold +2.1 ps at FF. Sign-off passed every check but one::
+
+   FAIL  slack        29 of 30 items passed, 393 s
+        fail setup/func/SS: -0.000853 ns (at least 0), cl_rep_valid to combine_table.reply_hit[3]$_SDFF_PN0_/D; 1 of 17897 endpoints miss, by 0.000853 ns in all
+
+The flow read the same path at +15.7 ps. The port delays count from a
+reference register that the constraints take as the register nearest the
+mean clock arrival. Sign-off times each corner in a session of its own and
+took ``cl_ej_flit[33]`` at SS. The flow's sessions load SS and FF together,
+and there the register nearest both means at once is
+``cluster_port.held_flit[113]``, 15.8 ps earlier at SS than the register
+nearest the SS mean (8.4 ps earlier at FF). Every input path therefore read
+15.8 ps kinder in the flow. Before the ECO the reply inputs had 23.5 ps
+against sign-off's reference. The ECO then swapped cells on them to a
+slower Vt for hold, judging setup by the flow's kinder figure, and left
+-0.0 ps.
+
+Stop-route-11: ports against sign-off's reference
+-------------------------------------------------
+
+The ECO and final stages now measure, at each corner, how far the flow's
+reference register lies from the register nearest that corner's mean, and
+report the ports' slack with that difference taken off
+(``flow/stop/reference.tcl``). The ECO repairs input setup and output hold
+with the difference added to its margins, and a hold swap in the cone of
+the inputs must leave setup the difference above the margin. Stop-route-11
+reran the ECO, final and view stages of stop-route-10 with this flow
+(commit ddbc4b0)::
+
+   SS: reference -15.8 ps from sign-off's; against it input setup 23.5, output hold 58.4, input hold -2.7, output setup 40.4 ps
+   eco: 200 cells swapped to SLVT for setup
+   eco: 10 cells swapped to a slower Vt for hold
+   SS: setup wns 16.9 tns 0.0, hold wns 11.6 tns 0.0 ps
+   FF: setup wns 95.7 tns 0.0, hold wns 2.1 tns 0.0 ps
+   SS: reference -15.8 ps from sign-off's; against it input setup 18.8, output hold 58.4, input hold 11.6, output setup 40.4 ps
+
+=====================================  ===============  ===============
+figure                                 stop-route-10    stop-route-11
+=====================================  ===============  ===============
+setup at SS, flow's final report       +10.1 ps         +16.9 ps
+input setup at SS against sign-off's   -0.0 ps          +18.8 ps
+reference
+hold at SS, flow                       +11.7 ps         +11.6 ps
+hold at FF, flow                       +2.1 ps          +2.1 ps
+setup at SS, sign-off                  -0.85 ps         see below
+=====================================  ===============  ===============
+
+The ECO's own report after its swaps reads setup -1083.6 ps at SS in the
+same session, while the final stage, which reads the ECO's database in a
+session of its own and extracts again, reads +16.9 ps. The cause of the
+ECO session's reading was not found, so the ECO's closing figures are not
+used and the final stage's are. Hold at FF stays at +2.1 ps from
+``stop_id[1]`` into ``cluster_port.inject_flit[150]``, under the guard band
+of 5 ps. The ECO finds no cell on that path to slow down.
+
+Sign-off run ``ers_stop`` of stop-route-11 (``signoff run signoff/ers_stop.toml
+-j 4 --record``, 31 minutes) gave SIGNOFF PASS with 27 checks passed, and
+wrote its figures to ``runs/signoff.csv``. The testbench in that run was the
+committed one with tests for two of the top's surviving mutants being added
+in the working tree::
+
+   PASS  slack        30 of 30 items passed, 664 s
+   PASS  clocks       10 of 10 items passed, 1417 s
+   PASS  ir           2 of 2 items passed, 1573 s
+   PASS  mutants      2 of 2 items passed, 1819 s
+   figures: ... power_mw=11.607 period_ns=0.943 setup_slack_ns=0.016854 hold_slack_ns=0.007096 ...
+   SIGNOFF PASS ers_stop: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+=====================================  ==========================================
+item                                   stop-route-11, run ``ers_stop``
+=====================================  ==========================================
+setup                                  +16.9 ps (guard band 10)
+hold                                   +7.1 ps (guard band 5)
+port skew at SS                        33.8 ps against 47.15
+clock slew at TT                       41.6 ps against 60
+static drop, VDD and VSS               0.30% and 0.33% against 0.5 (goal 0.45)
+power on the workload                  11.61 mW
+mutants                                29 of 30 (86.7% by the tile's own
+                                       testbench alone), control 19 of 20
+=====================================  ==========================================
+
+The surviving mutant holds a park buffer's ``older`` bit at 1 in reset
+(``rtl/ers_park_buffer.sv``, line 124), in both the full and the control
+draw.
