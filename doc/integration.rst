@@ -11,55 +11,85 @@ specified in Eremurus-RS interface, and the structure behind it in
 Eremurus-RS specification.
 
 Geometry is read from the final databases of runs stop-route-6 (tile) and
-top-route-8 (top). Timing, power and drop figures come from the sign-off runs
-of those builds, the tile's sign-off of stop-route-6 and sign-off run
-``ers_top``, unless a figure names another run. None of these builds holds
-the reply registers of the cluster port described under Cluster port, so
-every figure here is of the design without them.
+top-route-8 (top), except the M8 and M9 grid, which is given as the
+committed power grid stage builds it. Timing, power and drop figures come
+from the sign-off runs of those builds, the tile's sign-off of stop-route-6
+and sign-off run ``ers_top`` on top-route-8, unless a figure names another
+run. Both builds are older than the committed design and flow. Neither holds
+the reply registers of the cluster port described under Cluster port, and
+the top of top-route-8 has the earlier M8 and M9 grid of 1.6 um straps every
+10 um, where the committed flow builds 2.0 um straps every 6.25 um. Every
+figure of a build below is therefore a figure of those runs, and is read
+again on the release build.
 
 Hand-off files
 --------------
 
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/ers_top/`` and ``build/handoff/ers_stop/`` and reads
+each view back in OpenROAD, Yosys and OpenSTA. A read that fails stops the
+target. Each folder holds the files below, where ``NAME`` is ``ers_top`` or
+``ers_stop``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 50 34
+   :widths: 14 38 48
 
    * - item
      - file
      - note
    * - layout
-     - ``build/ers_top/6_final.gds``
-     - the tiles' GDS merged in
-   * - database, DEF
-     - ``build/ers_top/6_final.odb``, ``build/ers_top/6_final.def``
-     -
+     - ``NAME.gds``
+     - the top's with the tiles' GDS merged in
+   * - database
+     - ``NAME.odb``
+     - a copy of the final database
+   * - abstract
+     - ``NAME.lef``
+     - the top's with one VDD or VSS port a bump on M8 and M9, cut to the
+       16 um pad, and obstructions over the outline on M1 to M9
+   * - timing views
+     - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - ``func`` alone, with the clocks propagated; the top's views time its
+       tiles by the tile's own flow views
    * - netlists
-     - ``build/ers_top/6_final.v``, ``build/ers_stop/6_final.v``
-     - the top holds the tiles as instances of
-       ``ers_stop``
+     - ``NAME.v``, ``NAME.pg.v``
+     - without and with supply pins; the top holds the tiles as instances
+       of ``ers_stop``
    * - parasitics
-     - ``build/ers_top/6_final.spef``, ``build/ers_stop/6_final.spef``
-     -
+     - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - the flow's one extraction under each corner's name, since the kit's
+       extraction rules hold one process corner
    * - constraints
-     - ``constraints/ers_top.sdc`` (``func``),
-       ``constraints/ers_top_shift.sdc`` (``shift``)
-     -
-   * - tile views
-     - ``build/ers_stop/ers_stop.lef``, ``ers_stop_SS.lib``,
-       ``ers_stop_TT.lib``, ``ers_stop_FF.lib``
-     - used by the top's flow
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - ``constraints/ers_top.sdc`` and ``constraints/ers_top_shift.sdc``
+       (the tile's both from ``constraints/ers_stop.sdc``), written out as
+       read on the routed design
 
-At commit 5b211df the flow writes no abstract (LEF) and no timing view
-(Liberty) of ``ers_top``. The pin, strap and blockage geometry below is
-therefore read from the top's final database, and the chip times the block
-from the netlists and parasitics of both levels, as the flat timing check
-does (Eremurus-RS layout and netlist checks, Flat timing).
+The hand-off SDC holds no ``source`` of the sign-off helper. It names in
+every port delay the reference register that ``at_mean_arrival`` picked
+while the constraints were read with all three corners loaded (Reference
+register). The Liberty covers ``func`` alone, so ``shift`` is timed from the
+netlists, parasitics and the shift SDC. In that reading OpenSTA leaves the
+registers behind clock gates untimed, because the kit's clock gate passes no
+clock while its SE input is held at 1, and sign-off times them. The chip can
+also time the block flat from the netlists and parasitics of both levels, as
+the flat timing check does (Eremurus-RS layout and netlist checks, Flat
+timing).
+
+Run handoff-1 made the only views so far, from the builds of stop-route-6
+and top-route-8 (run record Hand-off views), so they hold neither the reply
+registers nor the committed top grid.
 
 Outline and regions
 -------------------
 
 The die is 572.346 by 185.76 um, 10,599 sites of 0.054 um by 688 rows of
 0.27 um. The core leaves out the outermost row at the south and north edges.
+Each tile is 121.284 by 81.000 um, 2,246 sites by 300 rows, the outline of
+RTL freeze, which the tile flow's settings keep. The top flow's settings
+make the west region 223 sites wide, the east region 834 sites and each
+strip 22 rows high, and the channels as given below.
 The tiles stand in two rows of four. Stops 0 to 3 stand west to east in the
 lower row in orientation R0, and stops 7 to 4 west to east in the upper row
 in MX, so that every tile has its cluster edge on a die edge and its clock
@@ -248,7 +278,7 @@ M5       signals, clock, cluster and control       signals, clock, north and sou
                                                    vertical channels and end regions)
 M6       none                                      signals, clock, fabric bands, power strap pairs
 M7       none                                      signals, clock, power strap pairs
-M8, M9   none                                      power alone, strap pairs every 10 um
+M8, M9   none                                      power alone, 2.0 um strap pairs every 6.25 um
 =======  ========================================  ================================================
 
 Clocks
@@ -292,9 +322,9 @@ Each tile builds its own tree from its north-edge pin.
      - spine 9.3, 296.7, 551.9
      - fabric stages 1, 2 and 3
 
-The positions are those of the final database of top-route-8. The trees use
-``BUFx4`` to ``BUFx12``, and the top's clock gates are ``ICGx3`` cells. The
-top has 7,171 ring registers and 866 fabric registers.
+The trees use ``BUFx4`` to ``BUFx12``, and the top's clock gates are
+``ICGx3`` cells. The positions above, and the top's 7,171 ring registers and
+866 fabric registers, are those of the final database of top-route-8.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -317,12 +347,12 @@ register.
      - 750.3
      - 575.3
      - 473.2
-     - sign-off run ``ers_top``
+     - sign-off run ``ers_top`` on top-route-8
    * - ``fabric_clk``, mean at the fabric registers
      - 586.5
      - 448.3
      - 367.0
-     - sign-off run ``ers_top``
+     - sign-off run ``ers_top`` on top-route-8
    * - ``ring_clk``, earliest to latest of the top's registers
      - 702.3 to 813.3
      - not reported
@@ -354,21 +384,25 @@ register.
      - 161.8
      - tile sign-off of stop-route-6
 
-The shift mode reads the same arrivals. The insertion delay of a build with
-the cluster port's reply registers is not yet measured.
+The shift mode reads the same arrivals. Every figure in the table is of
+stop-route-6 and top-route-8, which are older than the committed flow. The
+insertion delay of a build with the reply registers, the committed top grid
+and the flow's later clock and placement steps is not yet measured.
 
 What the chip's tree must give
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port budgets count from the mean arrival at the block's registers (Port
-timing). The chip's tree must therefore clock the register on the far side of
-every port (the clusters, the mesh partner, the configuration master and the
-fabric neighbors) at that mean arrival, that is, later than the edge at the
-block's pin by the mean insertion delay above. For ``ring_clk`` this is
-750.3 ps at SS, 575.3 ps at TT and 473.2 ps at FF, and for ``fabric_clk``
-586.5, 448.3 and 367.0 ps. A partner clocked earlier than that costs setup on
-the block's outputs and hold on its inputs, and one clocked later costs setup
-on its inputs and hold on its outputs, by the difference in each case.
+The port budgets count from a register at the mean arrival of the block's
+registers (Port timing). The chip's tree must therefore clock the register
+on the far side of every port (the clusters, the mesh partner, the
+configuration master and the fabric neighbors) at that mean arrival, that
+is, later than the edge at the block's pin by the mean insertion delay
+above. In sign-off run ``ers_top`` on top-route-8 this was 750.3 ps at SS,
+575.3 ps at TT and 473.2 ps at FF for ``ring_clk``, and 586.5, 448.3 and
+367.0 ps for ``fabric_clk``. A partner clocked earlier than that costs setup
+on the block's outputs and hold on its inputs, and one clocked later costs
+setup on its inputs and hold on its outputs, by the difference in each
+case.
 
 The constraints drive each clock pin with a ``BUFx4_ASAP7_75t_R``, and the
 chip's driver must be at least that strong. They carry a setup uncertainty of
@@ -382,8 +416,9 @@ Port timing
 Budgets
 ~~~~~~~
 
-Input and output delays are in ps, against the mean clock arrival of the
-port's clock, in ``func``. Minimum delays are 0 throughout, so an input may
+Input and output delays are in ps, in ``func``, against the clock arrival at
+the reference register of the port's clock (Reference register), which lies
+at that clock's mean arrival. Minimum delays are 0 throughout, so an input may
 change at the reference edge and an output is held until it.
 
 .. list-table::
@@ -441,8 +476,8 @@ change at the reference edge and an output is held until it.
      - 4 fF
    * - resets
      - ``ring_rst_n``, ``fabric_rst_n``
-     - none
-     - 943, 833
+     - ``ring_clk``, ``fabric_clk``
+     - 0
      -
      - ``BUFx2_ASAP7_75t_R``
      -
@@ -457,12 +492,18 @@ change at the reference edge and an output is held until it.
 The cluster, mesh and fabric budgets are the specification's. The
 configuration port gets 300 ps each way, because the injector's request logic
 is not registered at the pins and the configuration master launches and
-captures in registers beside the east edge. In ``func`` the scan ports and
-test controls are held static by case analysis, and their budgets keep them
-timed without binding the chain ends. Each reset pin is asynchronous and is
-bounded to one period of its domain from the pin to its synchronizer, without
-clock latency and without a hold check. In ``shift`` every port has 3,000 ps
-of the 10 ns scan clock each way, for the tester's pads and board.
+captures in registers beside the east edge. In ``func`` case analysis
+holds ``scan_en`` and ``test_mode`` low, so ``scan_in`` reaches only the
+flops' scan inputs, which ``scan_en`` holds off, and ``scan_out`` carries
+nothing that is used. Their budgets,
+and those of the test controls, keep these ports timed without binding the
+chain ends. Each reset pin is asynchronous. Its input delay counts from the
+edge of its clock at the pin, not from the reference register, and its path
+to the synchronizer is bounded by a maximum delay of one period of its
+domain (943 and 833 ps), without clock latency and without a hold check. In
+``shift`` case analysis holds ``scan_en`` and ``test_mode`` high, and every
+other port, the resets among them, has 3,000 ps of the 10 ns scan clock each
+way, for the tester's pads and board.
 
 The drivers and loads are those of the constraints. Neighbors drive through a
 port buffer of their own, taken as ``BUFx2``. Cluster loads are a short hop
@@ -472,17 +513,27 @@ fabric partners sit further away along the east and west edges.
 Reference register
 ~~~~~~~~~~~~~~~~~~
 
-Every port delay of a clock counts from one register, the one whose clock
-arrival is nearest the mean arrival of that clock at every corner. The
-constraints find it with ``at_mean_arrival``, a procedure that the sign-off
-command provides, and each timing session picks it for itself. In sign-off
-run ``ers_top`` at SS it was ``g_lower[1].u_ccw_link.out_flit[12]`` for
-``ring_clk`` and ``fbus_out[199]`` for ``fabric_clk``, and at TT and FF
-other registers near the same means. A
-session that flattens the block takes the tiles' registers into the mean as
-well, and at SS in ``func`` the flat check counted from a register at
-750.9 ps against 750.0 ps for the top alone (Eremurus-RS layout and netlist
-checks, Results).
+Every port delay of a clock other than the resets' counts from one
+register, the register on the rising edge of that clock whose arrival lies
+nearest the clock's mean arrival, taken as its largest difference from the
+mean over the corners of the timing session. The mean is taken over the
+block's own registers, without the clock gates and without the tiles, which
+the top sees as instances of a timing view. The constraints find the
+register with ``at_mean_arrival``, a procedure that the sign-off command
+provides, and each timing session picks it for itself. Sign-off picks one in
+the session of each corner, and the hand-off SDC names the one picked with
+SS, TT and FF loaded together. In sign-off run ``ers_top`` on top-route-8 it
+was ``g_lower[1].u_ccw_link.out_flit[12]`` for ``ring_clk`` and
+``fbus_out[199]`` for ``fabric_clk`` at SS, and at TT and FF other
+registers near the same means. A session that flattens the block takes the
+tiles' registers into the mean as well, and at SS in ``func`` the flat check
+on stop-route-6 and top-route-8 counted from a register at 750.9 ps against
+750.0 ps for the top alone (Eremurus-RS layout and netlist checks, Results).
+
+The tile's constraints count every port delay of the tile in the same way,
+from the tile register nearest the tile's own mean arrival, and the tile's
+scan inputs from the falling edge at that register, since the top's lockup
+latches launch them.
 
 Every register on a port path is clocked within 5% of the period of its
 clock's mean arrival, which sign-off checks at each corner.
@@ -512,8 +563,8 @@ clock's mean arrival, which sign-off checks at each corner.
      - 29.1 ps
      - 41.65 ps
 
-The figures are those of sign-off run ``ers_top``, over 1,234 ring and 576
-fabric port registers.
+The figures are those of sign-off run ``ers_top`` on top-route-8, over
+1,234 ring and 576 fabric port registers.
 
 First and last registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -568,25 +619,47 @@ register to pin.
 
 The reply channel (``clN_rep_valid``, ``clN_rep_tid``, ``clN_rep_shared``,
 ``clN_rep_dirty``, ``clN_rep_data_valid``, ``clN_rep_retry``,
-``clN_rep_data``) is ready whenever the stop is out of reset, so a reply
-never waits. The tile registers the reply at its edge. A reply accepted on
-the pins in cycle N is judged against its table entry in that cycle, and the
-result and the reply's payload are registered. The reply acts in cycle
-N + 1. It is written into its entry, which becomes REPLIED, and a parked
-COMBINE of that ID becomes ready to re-enter. The merge stage sees the
-stored reply from cycle N + 2. A SNOOP that makes the entry POISONED in
-cycle N or N + 1 wins, and the reply is lost, with ERROR.table_conflict set
-by the SNOOP. A reply for an entry that was not SNOOPED in cycle N is
-dropped and sets ERROR.bad_reply. The tile takes one reply in every cycle.
+``clN_rep_data``) is ready while ``clN_ring_up`` and the tile's reset input
+are both high, and takes one reply in every cycle, so a reply never waits
+outside a reset. The tile registers the reply at its pins. A reply taken in
+cycle N is judged against the state of its table entry in that cycle, and
+the outcome for each entry and the reply's payload are registered. The reply
+is written into its entry at the end of cycle N + 1, so the entry is
+REPLIED, the merge stage sees the stored reply and a parked COMBINE of that
+ID is ready to re-enter from cycle N + 2. A SNOOP that makes the entry
+POISONED in cycle N or N + 1 wins, and the reply is lost, with
+ERROR.table_conflict set by the SNOOP.
+
+A reply is dropped, and sets ERROR.bad_reply in cycle N + 1, when its entry
+is not SNOOPED in cycle N, when its ID is at or above ``COMBINE_DEPTH``, or
+when it is a second reply for one ID taken in the cycle after the first. In
+that last case the entry is still SNOOPED, but an entry whose reply is being
+written counts as replied, so the first reply is kept. The cycle-by-cycle
+outcome of a reply against the ring events at its stop is given in
+Eremurus-RS interface, Combine table.
 
 The reply pins reach only flops, the payload register and, through the
 decode against the entries' states, the registered hits of the combine
-table. The budget at the block's pins stays the cluster's 380 ps. Inside the
-block the tile's reply inputs have a budget of 600 ps at the tile pins, which
+table. The block's pins keep the cluster's 380 ps. Inside the block the
+tile's constraints give the reply inputs 600 ps at the tile pins, which
 leaves the top 195 ps past the cluster's 380 ps and its port buffer for
 strip wire and hold cells, and the tile 313 ps for the decode, the
 register's setup and its clock's spread about the tile's mean. The tile's
 other cluster pins keep 420 ps each way.
+
+==============================================  ====================  ====================
+cluster pins                                    at the block's pins   at the tile's pins
+==============================================  ====================  ====================
+``inj_valid``, ``inj_flit``, ``ej_ready``       380 ps input          420 ps input
+reply inputs, ``rep_valid`` to ``rep_data``     380 ps input          600 ps input
+``inj_ready``, ``rep_ready``, ``ej_valid``,     380 ps output         420 ps output
+``ej_flit``, ``ring_up``
+==============================================  ====================  ====================
+
+The budgets at the block's pins are those of ``constraints/ers_top.sdc``
+(``clN_`` before each name) and those at the tile's pins of
+``constraints/ers_stop.sdc`` (``cl_`` before each name), each against its
+own level's reference register.
 
 Mesh link
 ---------
@@ -655,22 +728,33 @@ Power
 Power pins and straps
 ~~~~~~~~~~~~~~~~~~~~~
 
-The block's supplies are VDD and VSS. Its power pins are its M9 straps, and
-the ends of its M8 and M6 straps and M1 and M2 rails on the west and east
-edges are pins of the same nets. M8 and M9 carry power alone, in pairs every
-10 um, 1.6 um wide with 2.4 um between the two straps of a pair.
+The block's supplies are VDD and VSS. M8 and M9 carry power alone, in pairs
+every 6.25 um, eight to the bump pitch, with one pair centred under each
+bump row and column. The straps are 2.0 um wide, the widest that the deck
+allows, with 1.125 um between the two straps of a pair and VDD on the west
+or south side. The grid stage's power pins are its M9 straps, and the ends of
+its M8 and M6 straps and M1 and M2 rails on the west and east edges are pins
+of the same nets. The hand-off abstract replaces them by one port a bump
+(Bump map).
 
 ======  ==========  ====================================  ======================  =====
 layer   net         centres (um)                          extent (um)             count
 ======  ==========  ====================================  ======================  =====
-M9      VDD         x = 9.173 + 10k, k = 0 to 56           y 0.261 to 185.499      57
-M9      VSS         x = 13.173 + 10k, k = 0 to 55          y 0.261 to 185.499      56
-M8      VDD         y = 5.880 + 10k, k = 0 to 17           x 0 to 572.346          18
-M8      VSS         y = 9.880 + 10k, k = 0 to 17           x 0 to 572.346          18
+M9      VDD         x = 3.361 + 6.25k, k = 0 to 90         y 0.261 to 185.499      91
+M9      VSS         x = 6.486 + 6.25k, k = 0 to 90         y 0.261 to 185.499      91
+M8      VDD         y = 3.818 + 6.25k, k = 0 to 28         x 0 to 572.346          29
+M8      VSS         y = 6.943 + 6.25k, k = 0 to 28         x 0 to 572.346          29
 M7      VDD         x = 4.829 + 10.8k, k = 0 to 52         broken at the fabric    53
                                                            bands over the tiles
 M7      VSS         x = 5.917 + 10.8k, k = 0 to 52         as VDD                  53
 ======  ==========  ====================================  ======================  =====
+
+The M8 and M9 rows are the straps that the committed power grid stage
+places on the block's outline, which no build holds yet. They were read from
+that stage's M8 and M9 commands and settings, run on an empty outline of the
+block's size, and the same commands with the earlier settings gave exactly
+the straps of top-route-8. The M7 rows are read from the final database of
+top-route-8, and the grid stage builds M7 and below as it did then.
 
 The M7 straps and the M6 pairs are 0.544 um wide. The M6 pairs lie about
 11.2 um apart, mirrored about the middle of the horizontal channel, with one
@@ -696,12 +780,18 @@ y (um)      bumps from x 11.173 to 561.173 um, west to east
 17.88       VDD, VSS, VDD, VSS, VDD, VSS, VDD, VSS, VDD, VSS, VDD, VSS
 ==========  ==========================================================
 
-Every bump column lies midway between a VDD and a VSS M9 strap 4 um apart. A
-VDD bump lands on the VDD strap 2 um west of its centre and a VSS bump on the
-VSS strap 2 um east of it, and an M8 pair runs under every bump row. Sign-off
-feeds each bump at five points on its own M9 strap, 0, 3 and 6 um either
-side of the bump's y, within its 16 um pad. The chip must place and connect
-every one of the 48 bumps there, because the drop below holds only for that
+Every bump column lies midway between a VDD and a VSS M9 strap 3.125 um
+apart. A VDD bump lands on the VDD strap 1.562 um west of its centre, at
+x = 9.611 + 50i, and a VSS bump on the VSS strap 1.563 um east of it, at
+x = 12.736 + 50i. In the same way an M8 pair runs under every bump row, VDD
+1.562 um south and VSS 1.563 um north of its centre, and each 16 um pad
+covers at least two straps of each net on M8 and on M9. Sign-off feeds each
+bump at five points on its own M9 strap, 0, 3 and 6 um either side of the
+bump's y, within its pad, as the grid stage writes them and
+``signoff/ers_top.toml`` takes them. The hand-off abstract gives each bump
+one port of its net, made of its own M9 strap and the nearest M8 strap of
+its net, each cut to the 16 um pad. The chip must place and connect every
+one of the 48 bumps there, because the drop below holds only for that
 feed.
 
 Static drop
@@ -710,38 +800,46 @@ Static drop
 The specification's limit is 3% per rail at 1.25 times the virus power.
 Static drop is linear in current, so this is 2.4% at the simulated virus
 power, shared as 0.5% inside a tile and 1.9% in the top grid, whose drops
-add. Sign-off holds every bump at the nominal supply, 0.7 V at TT, where it
+add. These are the ``ir_drop_pct`` limits of the two levels' sign-off.
+Sign-off holds every bump at the nominal supply, 0.7 V at TT, where it
 computes the power. The drop in the package, the bumps and the chip's own
 distribution above the block's M9 is not part of the 3% and must be
 budgeted by the chip.
 
+No build of the committed grid has been signed off. The figures below are of
+the earlier grid of top-route-8 (sign-off run ``ers_top``) and of a probe,
+run ``ir_probe``, which built the committed grid again on a copy of the
+final database of top-route-8 and ran sign-off's drop check on it alone
+(run record Top static IR drop). The tile's figures are from its sign-off
+of stop-route-6. All are under the activity of the ``workload`` run, the
+power virus, on the design without the reply registers.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 34 18 18
+   :widths: 10 18 26 22 24
 
    * - rail
      - tile (limit 0.5%)
-     - top grid (limit 1.9%, 13.3 mV)
-     - both levels
-     - both at 1.25 times
+     - top, ``ers_top``, earlier grid (limit 1.9%, 13.3 mV)
+     - top, ``ir_probe``, committed grid
+     - both levels at 1.25 times, with ``ir_probe`` (limit 3%)
    * - VDD
      - 0.28% (1.95 mV)
      - 1.67% (11.7 mV) at 304.533, 88.56 um, in the horizontal channel
-     - 1.94%
-     - 2.43% (limit 3%)
+     - 1.13% (7.9 mV) at the supply node of ``u_stop5``, 335.2, 139.3 um
+     - 1.76%
    * - VSS
      - 0.29% (2.0 mV)
      - 1.89% (13.2 mV) at 572.049, 78.57 um, at the east edge
-     - 2.17%
-     - 2.72% (limit 3%)
+     - 1.12% (7.8 mV) at the east edge, at the same cell as ``ers_top``
+     - 1.76%
 
-The tile's figures are from its sign-off of stop-route-6 and the top's from
-sign-off run ``ers_top``, both under the activity of the ``workload`` run,
-the power virus. The last two columns add the worst drop of each level,
-although the worst points of the two levels do not coincide, and scale the
-sum by 1.25. The power of the whole block on the workload is 134.6 mW at TT,
-of which the eight tiles take 90.3 mW (11.29 mW each), so 1.25 times the
-virus power is 168.3 mW, or about 240 mA per rail at 0.7 V and 10 mA per
+The last column adds the worst drop of each level, although the worst points
+of the two levels do not coincide, and scales the sum by 1.25. On the
+earlier grid the same sum gave 2.43% on VDD and 2.72% on VSS. The power of
+the whole block on the workload in sign-off run ``ers_top`` is 134.6 mW at
+TT, of which the eight tiles take 90.3 mW (11.29 mW each), so 1.25 times
+the virus power is 168.3 mW, or about 240 mA per rail at 0.7 V and 10 mA per
 bump on average. The current of each bump was not measured, and the grid's
 currents are not judged for electromigration, because the kit gives no
 current limits.
@@ -750,13 +848,15 @@ Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
 M8 and M9 are taken by the block's grid over the whole outline, M8 from the
-west edge to the east edge and M9 from the south edge to the north edge, and
-the chip must route no signal and no wire of its own on M8 or M9 over the
-block. The chip reaches the block's grid only through the bumps on the M9
-straps given above. M1 to M7 carry the block's own signals, clocks and grid,
-and the chip routes nothing over the block on them either. The chip's
-signals reach the block's pins from outside the outline, on M4 at the west
-and east edges and on M5 at the south and north edges.
+west edge to the east edge and M9 from the south edge to the north edge,
+with 4.0 um of metal in every 6.25 um of each layer. The chip must route no
+signal and no wire of its own on M8 or M9 over the block, and the hand-off
+abstract obstructs the whole outline on M1 to M9. The chip reaches the
+block's grid only through the bumps on the M9 straps given above. M1 to M7
+carry the block's own signals, clocks and grid, and the chip routes nothing
+over the block on them either. The chip's signals reach the block's pins
+from outside the outline, on M4 at the west and east edges and on M5 at the
+south and north edges.
 
 Resets
 ------
@@ -776,7 +876,9 @@ register beside each stop, link stage and the bridge, so the whole ring
 enters and leaves reset in the same cycle. Counting as edge 1 the first
 rising edge of ``ring_clk`` that samples the pin low, the leaf registers are
 low after edge 4 and every ring register that has a reset takes its reset
-value at edge 5.
+value at edge 5. ``clN_inj_ready`` and ``clN_rep_ready`` are gated by the
+tile's reset input, so they are low from edge 4, one cycle before
+``clN_ring_up`` falls at edge 5, and no transfer is taken in that cycle.
 Release takes the same count, so ``clN_ring_up``, ``mesh_link_up`` and
 ``cfg_ring_up`` rise at edge 5 after the pin is first sampled high. In
 ``test_mode`` the synchronizer is bypassed, and the count is 3 in both
@@ -842,13 +944,17 @@ functional clock rate is not a signed-off mode.
 In ``shift`` the tester drives both clock pins with a 100 MHz (10 ns) scan
 clock, and holds ``scan_en`` and ``test_mode`` high. Chains 0 to 7 shift on
 ``ring_clk`` and chain 8 on ``fabric_clk``, and no path joins them, so the
-two pins may carry one scan clock or two. Each ring chain threads the
-same-numbered chain of all eight tiles in ring order (stops 0 to 3, the east
-region, stops 4 to 7) together with the top's own ring registers along its
-path. A ``DLLx1`` lockup latch on the top's ``ring_clk``, open while the clock
-is low, stands ahead of each tile's scan input, 8 per ring chain and 64 in
-all. Chain 8 holds the fabric registers and the fabric synchronizer. No chain
-ends on the first stage of a synchronizer.
+two pins may carry one scan clock or two. Each ring chain starts and ends
+in the west region and threads the same-numbered chain of all eight tiles in
+ring order, stops 0 to 3 along the lower row, the east region and stops 4 to
+7 along the upper row, together with the top's own ring registers in the
+regions and channels along its path. A ``DLLx1`` lockup latch on the top's
+``ring_clk``, open while the clock is low, stands ahead of each tile's scan
+input, 8 per ring chain and 64 in all. Chain 8 holds the fabric registers
+and the fabric synchronizer. It runs east along the lower half of the
+fabric stages and back west along the upper half, so that it too starts and
+ends on the west edge. Each synchronizer's second stage follows its first
+on the chain, so no chain ends on the first stage of a synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -920,9 +1026,13 @@ because the scan flop has only an inverted output. The lengths are those of
 the final netlists of stop-route-6 and top-route-8, on which the scan shift
 check passed every chain (78,389 flops, Eremurus-RS layout and netlist
 checks, Results). They change with every build, since the top's own
-registers are dealt to the chains by location, and the reply registers add
-flops to the tile. In ``shift`` every port has 3 ns of the 10 ns period
-each way, and sign-off run ``ers_top`` met setup and hold in ``shift`` at
+registers are dealt to the chains by location. The committed tile has 97
+more flops than stop-route-6, the registered reply hits, the taken flag and
+the reply payload, so the tile chains and the ring chains of the release
+build are longer than in the table, and their lengths and the sense of each
+``scan_out`` are read from that build's netlists. In ``shift`` every port
+other than the test controls has 3 ns of the 10 ns period each way, and
+sign-off run ``ers_top`` on top-route-8 met setup and hold in ``shift`` at
 SS, TT and FF.
 
 After scan shift a ring reset is needed before functional operation, since
@@ -985,8 +1095,10 @@ It does not retry, and it does not tell the sender of a dropped flit.
      - no delivery, although the flit
        was taken
    * - ERROR [2] bad_reply
-     - a reply for an entry that was not SNOOPED, or for an ID at or above
-       ``COMBINE_DEPTH``, was dropped
+     - a reply for an entry that was not SNOOPED when the reply was taken,
+       for an ID at or above ``COMBINE_DEPTH``, or for an ID replied to in
+       the cycle before, was dropped, and the bit is set in the cycle after
+       the reply was taken
      - nothing
    * - ERROR [3] double_owner
      - a second dirty owner met one COMBINE
@@ -1026,47 +1138,64 @@ entry checks or addressed an absent cluster.
 Status of the sign-off
 ----------------------
 
-At commit 5b211df the tile of run stop-route-6 and the top of run
-top-route-8 each give SIGNOFF PASS, with ``signoff/pending`` empty. The
-following is not signed off, or holds only for those builds.
+The last builds signed off are the tile of run stop-route-6 and the top of
+run top-route-8, each with SIGNOFF PASS at commit 5b211df and with
+``signoff/pending`` empty. The committed design and flow have changed since
+then, and no build of them has been made or signed off. The following is not
+signed off, or holds only for those builds.
 
 - The cluster port's reply registers, which this manual describes, have
   not yet been built or signed off at either level, so no figure here
   includes them. Their tile budget of 600 ps at the reply pins is in the
   tile's constraints.
-- The top signs off with 2.72 ps of setup and 3.05 ps of hold slack, and a
-  rebuild of the committed flow is not the same layout. A third build from a
-  clean clone of commit ff772cd (top-route-9) missed setup by 3.27 ps at SS
-  at one endpoint, ``cl3_rep_tid[2]`` into ``u_stop3``, and passed every
-  other check (run record Top routing and ECO, Third build from a clean
-  clone).
-- Flat timing of both levels together misses where each level alone meets.
-  In ``func`` at SS setup reads -17.3 ps from ``cl3_rep_tid[1]`` into the
-  combine table's clock gates and hold -8.6 ps from the tiles' link outputs
-  into the link stages, and at FF hold reads -13.1 ps from ``cl5_rep_tid[3]``
-  into the table's entries. At FF two link stages are clocked 52.8 and
-  48.0 ps from their tile's mean, against 47.2 ps. In ``shift`` flat hold
-  reads -8.6 ps at SS and -11.3 ps at FF, and the top alone at FF reads
-  -9.2 ps where sign-off reads +3.05 ps (Eremurus-RS layout and netlist
-  checks, Results).
-- The tile signs off with 2.9 ps of setup and 0.9 ps of hold slack at SS.
-- The top's static drop leaves 0.1 mV of margin on VSS (13.2 against
-  13.3 mV, at the east edge). Clock delay buffers were not kept out of the
-  crossings of the fabric bands and the vertical channels (Eremurus-RS design
-  review, GR-02), and electromigration is not judged (GR-09).
-- The top's testbench catches 26 of 30 mutants, exactly the bar, and by the
-  top's testbench alone the tile reads 25 of 30.
+- The top's M8 and M9 grid of 2.0 um straps every 6.25 um has not been
+  built into a routed top. Its drop rests on the probe ``ir_probe`` on the
+  placement and routing of top-route-8 (Static drop), where sign-off run
+  ``ers_top`` on the earlier grid of that build left 0.1 mV of margin on VSS
+  (13.2 against 13.3 mV, at the east edge).
+- The flow has changed since both builds. The top's placement, scan and
+  clock stages have no mirroring pass. The tile puts a leaf buffer beside
+  each register more than 45 um from its clock driver, repairs slew and
+  capacitance 20% inside their limits and closes its ECO to wider guard
+  bands.
+- The top signs off with 2.72 ps of setup and 3.05 ps of hold slack in
+  sign-off run ``ers_top`` on top-route-8, and a rebuild of the same flow is
+  not the same layout. A third build from a clean clone of commit ff772cd
+  (top-route-9) missed setup by 3.27 ps at SS at one endpoint,
+  ``cl3_rep_tid[2]`` into ``u_stop3``, and passed every other check (run
+  record Top routing and ECO, Third build from a clean clone).
+- Flat timing of both levels together, on stop-route-6 and top-route-8,
+  misses where each level alone meets. In ``func`` at SS setup reads
+  -17.3 ps from ``cl3_rep_tid[1]`` into the combine table's clock gates and
+  hold -8.6 ps from the tiles' link outputs into the link stages, and at FF
+  hold reads -13.1 ps from ``cl5_rep_tid[3]`` into the table's entries. At
+  FF two link stages are clocked 52.8 and 48.0 ps from their tile's mean,
+  against 47.2 ps. In ``shift`` flat hold reads -8.6 ps at SS and -11.3 ps
+  at FF, and the top alone at FF reads -9.2 ps where sign-off reads
+  +3.05 ps (Eremurus-RS layout and netlist checks, Results). The reply
+  registers are meant to remove the two misses on the reply pins, and no
+  flat run has checked them yet.
+- The tile signs off with 2.9 ps of setup and 0.9 ps of hold slack at SS in
+  its sign-off of stop-route-6.
+- Clock delay buffers were not kept out of the crossings of the fabric bands
+  and the vertical channels (Eremurus-RS design review, GR-02), and
+  electromigration is not judged (GR-09).
+- In sign-off run ``ers_top`` the top's testbench caught 26 of 30 mutants,
+  exactly the bar, and by the top's testbench alone the tile read 25 of 30.
+  Both are of the design without the reply registers.
 - Progress between colliding ownership requests rests on the clusters'
   back-off, and a lost token is not detected (CR-03, CR-11).
 - Traffic that frees unequal numbers of slots in the two directions cannot
   keep the ring full, because the cluster port's one inject edge register
-  serves both directions. The measured 135.73 Gb/s per stop direction comes
-  from a workload that fixes each stop's SNOOP direction to balance them
+  serves both directions. The 135.73 Gb/s per stop direction measured in
+  sign-off run ``ers_top`` comes from a workload that fixes each stop's
+  SNOOP direction to balance them
   (Eremurus-RS specification, Verification).
-- At commit 5b211df the flow writes no LEF or Liberty view of ``ers_top``,
-  and no capture mode is timed.
+- The top's Liberty views are written in ``func`` alone, and no capture mode
+  is timed.
 
-Release status. At commit 5b211df the builds for hand-off are the tile of
-stop-route-6 and the top of top-route-8, each with SIGNOFF PASS, and the
-items above stand open. This paragraph gives, for each release, the commit,
-the builds handed off and their sign-off verdicts.
+Release status. The only hand-off views so far are those of run handoff-1,
+made from the tile of stop-route-6 and the top of top-route-8, each with
+SIGNOFF PASS at commit 5b211df, and the items above stand open. This
+paragraph gives, for each release, the commit, the builds handed off and
+their sign-off verdicts.
