@@ -794,20 +794,29 @@ together.
        downstream that injects into it
      - the rate, the 2-cycle crossing, an injection into the stream
    * - starve
-     - a mesh stream through stops 4 and 5, with several stops starved at once
+     - a mesh stream through stops 4 and 5, with several stops starved at
+       once; a stream from stop 4 to stop 1 held behind a SNOOP that waits at
+       stop 2 for an ejection slot, while stop 3 starves with no credit;
+       every stop in each direction injecting into a stream between its
+       two neighbors
      - every wait against the bound with ``D`` as measured in the run, and
-       one token per direction
+       one token per direction; that no stop downstream of the held stream
+       starts a counterclockwise injection while stop 3 holds the token, and
+       that stop 3 injects within one hold after the stream moves again
    * - late_reply
      - broadcasts of stop 7 on an idle ring whose reply at stop 2 is placed
        by cycle against the SNOOP and the COMBINE at stop 2's merge stage;
        replies late by more than one lap, both park entries taken, every ID
        parked at every stop other than its owner in both directions, other
-       traffic passing
+       traffic passing; a clockwise COMBINE at stop 6 replied but kept
+       parked by a stream and a STARVE_LIMIT of 255, and a counterclockwise
+       one of another ID replied after it
      - the copies 3 cycles apart, for each placed reply whether it is merged
        or dropped, ERROR.bad_reply and the cycle in which the combined
        response returns; parking, re-entry order, the merge of a late reply's
        data on re-entry, the combined responses, HOLD_CYCLES and that only a
-       write to it clears it
+       write to it clears it; that the counterclockwise COMBINE re-enters
+       without waiting for the clockwise one
    * - mesh
      - long mesh credit stalls under stop-to-stop traffic, ``mesh_peer_up``
        dropping alone, a partner that sends as soon as the link is up, a

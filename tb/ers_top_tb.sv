@@ -852,6 +852,92 @@ module ers_top_tb;
                      node, sources.size(), length, from_clockwise, longest));
   endtask
 
+  // A SNOOP of stop 3 waits at stop 2's counterclockwise head for an ejection slot, and a stream from
+  // stop 4 to stop 1 backs up behind it into stop 3, whose own flit starves and takes the token with no
+  // credit. The holder keeps the token until it has injected, so stop 0, downstream of the block, must
+  // start no counterclockwise injection until the block ends, and stop 3 injects within one hold after
+  // it. Stop 4's STARVE_LIMIT is raised to 255 so that the stream's source does not take the token first.
+  localparam int STARVE_BLOCK_BOUND = TOKEN_WAIT + 20 + HOLDER_CREDIT_WAIT + 20;
+
+  task automatic starve_behind_block();
+    flit_t f;
+    flit_t snoop;
+    flit_t other;
+    int key;
+    longint baseline;
+    longint released;
+    lap_allowed = 1;
+    set_control(3, 4'b1011);
+    cfg_write(4, A_STARVE, 32'd255, 0, 1);
+    ej_stall[2] = 1'b1;
+    for (int i = 0; i < 5; i++) offer(3, unicast_to(3, 2));
+    cycles(40);
+    snoop = snoop_from(3, rand128());
+    plans[key_of(3, f_tag(snoop))] = prompt_plan();
+    offer(3, snoop);
+    cycles(20);
+    baseline = delivered_count[1];
+    gen_mode[4] = GEN_STREAM;
+    gen_stream_dest[4] = 1;
+    cycles(80);
+    if (delivered_count[1] != baseline)
+      fail($sformatf("stream from stop 4 delivered %0d flits past a SNOOP waiting at stop 2", delivered_count[1] - baseline));
+    f = unicast_to(3, 1);
+    key = key_of(3, f_tag(f));
+    offer(3, f);
+    while (!unicasts.exists(key)) cycles(1);
+    cycles(60);
+    other = unicast_to(0, 7);
+    offer(0, other);
+    cycles(60);
+    if (finished_at.exists(key_of(0, f_tag(other))))
+      fail("stop 0 injected counterclockwise while stop 3 held the token behind a blocked stream");
+    ej_stall[2] = 1'b0;
+    released = cycle;
+    for (int w = 0; w < 600 && unicasts.exists(key); w++) cycles(1);
+    note($sformatf("stop 3 behind a blocked stream: injection delivered %0d cycles after the block ended", cycle - released));
+    if (unicasts.exists(key) || cycle - released > STARVE_BLOCK_BOUND)
+      fail($sformatf("stop 3's starved injection delivered %0d cycles after the stream ahead of it moved again, bound %0d",
+                     cycle - released, STARVE_BLOCK_BOUND));
+    gen_mode[4] = GEN_OFF;
+    drain(1000);
+    set_control(3, 4'b0011);
+    cfg_write(4, A_STARVE, 32'd8, 0, 1);
+  endtask
+
+  // Each stop in turn injects into a stream from its upstream neighbor to its downstream neighbor, in
+  // each direction, so that every stop direction starves, takes the token and must inject.
+  task automatic starve_each_stop(input int bound);
+    flit_t f;
+    int key;
+    int upstream;
+    int downstream;
+    longint accepted;
+    string name;
+    for (int way = 1; way >= 0; way--) begin
+      if (way == 1) name = "clockwise";
+      else name = "counterclockwise";
+      for (int s = 0; s < 8; s++) begin
+        upstream = node_at(step(position(s), way == 0, 1));
+        downstream = node_at(step(position(s), way == 1, 1));
+        gen_mode[upstream] = GEN_STREAM;
+        gen_stream_dest[upstream] = downstream;
+        cycles(20);
+        f = unicast_to(s, node_at(step(position(s), way == 1, 2)));
+        key = key_of(s, f_tag(f));
+        offer(s, f);
+        while (!unicasts.exists(key)) cycles(1);
+        accepted = unicasts[key].accepted;
+        for (int w = 0; w < bound + 200 && unicasts.exists(key); w++) cycles(1);
+        if (unicasts.exists(key) || cycle - accepted > bound + 20)
+          fail($sformatf("stop %0d injecting %s into a stream from node %0d: delivered %0d cycles after it was accepted, bound %0d plus 20",
+                         s, name, upstream, cycle - accepted, bound));
+        gen_mode[upstream] = GEN_OFF;
+        drain(600);
+      end
+    end
+  endtask
+
   task automatic run_starve();
     int key;
     longint accepted;
@@ -905,6 +991,9 @@ module ers_top_tb;
                        accepted_count[starved] - baseline[starved]));
       drain(600);
     end
+
+    starve_behind_block();
+    starve_each_stop(bound);
 
     // every stop waits to inject into a saturated direction, clockwise and then counterclockwise
     lap_allowed = 1;
@@ -1082,6 +1171,67 @@ module ers_top_tb;
     record_delivery = 0;
   endtask
 
+  // Stop 6 has a clockwise COMBINE replied behind an older unreplied one, and a counterclockwise
+  // COMBINE replied six cycles later. A clockwise stream and a STARVE_LIMIT of 255 keep the clockwise
+  // one parked, and the counterclockwise one, of another ID, must re-enter on its own direction at once.
+  // The IDs are the first of stops 0 and 1, 0 and 4. The reply reaches the table two cycles after it
+  // is taken, and the way back to stop 1 is six nodes, about 20 cycles in all.
+  localparam int CROSSED_BOUND = 60;
+
+  task automatic crossed_reentry();
+    flit_t older;
+    flit_t held;
+    flit_t free_flit;
+    snoop_plan_t plan;
+    longint released;
+    int held_id;
+    int free_id;
+    set_control(7, 4'b0111);
+    set_control(0, 4'b0111);
+    set_control(1, 4'b1011);
+    cfg_write(6, A_STARVE, 32'd255, 0, 1);
+    older = snoop_from(7, rand128());
+    plan = prompt_plan();
+    plan.delay[6] = HOLD_REPLY;
+    plans[key_of(7, f_tag(older))] = plan;
+    offer(7, older);
+    cycles(60);
+    held = snoop_from(0, rand128());
+    plan = prompt_plan();
+    plan.delay[6] = HOLD_REPLY;
+    plans[key_of(0, f_tag(held))] = plan;
+    offer(0, held);
+    free_flit = snoop_from(1, rand128());
+    plan = prompt_plan();
+    plan.delay[6] = HOLD_REPLY;
+    plans[key_of(1, f_tag(free_flit))] = plan;
+    offer(1, free_flit);
+    cycles(100);
+    held_id = snoop_id(0, f_tag(held));
+    free_id = snoop_id(1, f_tag(free_flit));
+    if (held_id != 0 || free_id != 4 || !snoops.exists(key_of(7, f_tag(older))))
+      fail($sformatf("crossed re-entry: broadcasts of stops 0 and 1 had IDs %0d and %0d, not 0 and 4", held_id, free_id));
+    gen_mode[5] = GEN_STREAM;
+    gen_stream_dest[5] = 0;
+    cycles(40);
+    release_reply(6, held_id);
+    cycles(6);
+    release_reply(6, free_id);
+    released = cycle;
+    for (int w = 0; w < 200 && snoops.exists(key_of(1, f_tag(free_flit))); w++) cycles(1);
+    note($sformatf("crossed re-entry: counterclockwise combined response %0d cycles after the replies", cycle - released));
+    if (snoops.exists(key_of(1, f_tag(free_flit))) || cycle - released > CROSSED_BOUND)
+      fail($sformatf("counterclockwise COMBINE at stop 6 returned %0d cycles after its reply, bound %0d, with a clockwise one held",
+                     cycle - released, CROSSED_BOUND));
+    if (!snoops.exists(key_of(0, f_tag(held))))
+      fail("clockwise COMBINE at stop 6 re-entered ahead of a stream with STARVE_LIMIT 255");
+    gen_mode[5] = GEN_OFF;
+    release_reply(6, -1);
+    wait_snoops_done(1000);
+    cfg_write(6, A_STARVE, 32'd8, 0, 1);
+    for (int s = 0; s < 8; s++) set_control(s, 4'b0011);
+  endtask
+
   task automatic run_late_reply();
     snoop_plan_t plan;
     flit_t parked [8][2];
@@ -1112,6 +1262,8 @@ module ers_top_tb;
     cfg_expect(5, A_HOLD, hold, "HOLD_CYCLES after a SCRATCH write");
     cfg_write(5, A_HOLD, 32'h0000_ffff, 0, 0);
     cfg_expect(5, A_HOLD, 32'h0, "HOLD_CYCLES after a write to it");
+
+    crossed_reentry();
 
     // Two combines park at every stop in each direction and are replied in reverse order,
     // so the younger must re-enter first. The late reply carries the only data of its combine.
@@ -1898,6 +2050,7 @@ module ers_top_tb;
       "late_reply": watchdog_limit = 14000;
       "config": watchdog_limit = 16000;
       "stream": watchdog_limit = 14000;
+      "starve": watchdog_limit = 12000;
       default: watchdog_limit = 9000;
     endcase
     model_reset();
