@@ -561,3 +561,13 @@ of a ring reset.
      - No other difference at the pins than the reply's latency was found.
      - None needed.
      - Not applicable
+
+One more difference at the pins was found after the revised form was built,
+outside the review. Two replies for one ID in consecutive cycles both found
+the entry SNOOPED, since the first is written only a cycle later, so the
+second replaced the first without an error, where before the change it was
+dropped with ``bad_reply``. An entry whose hit is being written now counts
+as replied, which restores the earlier outcome (Eremurus-RS interface,
+Cluster port). The tile's testbench, the top's ``late_reply`` run and the
+reference model check it. No reviewer saw this fix, which brings back the
+behaviour of the reviewed plan.
