@@ -60,6 +60,13 @@ foreach gate $delayed_gates {
 puts "closure: after the clock gates"
 report_corner_slack
 
+# Sinks that the balance left at the end of a long leaf net (the lockup
+# latches of one tile read 73.6 ps at TT in sign-off, against 60) get a
+# buffer of their own.
+lappend clock_edits {*}[buffer_clock_sinks [clock_slew_pins $::env(CLOSURE_CLOCK_SLEW)] BUFx12_ASAP7_75t_L closure_clock]
+puts "closure: after the clock sinks"
+report_corner_slack
+
 # The repair put its hold cells in against a larger uncertainty under the
 # clock gates that it moved, and some of them are spare on the final wires.
 set spliced [remove_spare_hold_cells $::env(CLOSURE_NEAR_SETUP) $::env(ECO_HOLD_MARGIN)]
@@ -116,7 +123,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "closure: [llength [lsort -unique $edited]] nets edited"
-route_edits [lsort -unique $edited] {^closure_(gate|slew|cap|slow|hold)_} $::env(RESULTS)/5_5_closure_drc.rpt
+route_edits [lsort -unique $edited] {^closure_(gate|clock|slew|cap|slow|hold)_} $::env(RESULTS)/5_5_closure_drc.rpt
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -239,7 +239,7 @@ proc swap_kept_hold_cells {margin hold_margin} {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
       set cell [get_cells -quiet -of_objects $pin]
-      if {[llength $cell] && [regexp {^HB[1-4]xp67_ASAP7_75t_L$} [get_property $cell ref_name]]} {
+      if {[llength $cell] && [regexp {^HB[1-4]xp67_ASAP7_75t_(L|R)$} [get_property $cell ref_name]]} {
         set name [get_full_name $cell]
         if {![dict exists $candidates $name]} {
           dict set candidates $name [get_property $path_end slack]
@@ -247,35 +247,111 @@ proc swap_kept_hold_cells {margin hold_margin} {
       }
     }
   }
+
+  # An RVT hold cell tries SLVT first and then LVT, and keeps the faster
+  # flavour that leaves hold its margin at every corner.
   set kept 0
   foreach {name slack} [lsort -stride 2 -index 1 -real $candidates] {
     set cell [get_cells $name]
     set slow [get_property $cell ref_name]
-    regsub {_L$} $slow _SL fast_name
-    set fast [lindex [get_lib_cells -quiet */$fast_name] 0]
-    if {$fast eq ""} {
-      error "no library cell $fast_name for the hold cell $name"
-    }
+    regexp {^(.*)_(L|R)$} $slow -> base flavour
+    set options [expr {$flavour eq "R" ? {SL L} : {SL}}]
     set before [pin_slack [get_pins $name/Y] max]
-    replace_cell $cell $fast
-    set after [pin_slack [get_pins $name/Y] max]
-    set holds {}
-    set fits 1
-    foreach scene [sta::scenes] {
-      set hold [lindex [hold_through_cell $name $scene] 0]
-      lappend holds [format "%s %.1f" $scene $hold]
-      if {$hold < $hold_margin} {
-        set fits 0
+    set swapped ""
+    foreach option $options {
+      set fast_name ${base}_$option
+      set fast [lindex [get_lib_cells -quiet */$fast_name] 0]
+      if {$fast eq ""} {
+        error "no library cell $fast_name for the hold cell $name"
       }
+      replace_cell $cell $fast
+      set after [pin_slack [get_pins $name/Y] max]
+      set holds {}
+      set fits 1
+      foreach scene [sta::scenes] {
+        set hold [lindex [hold_through_cell $name $scene] 0]
+        lappend holds [format "%s %.1f" $scene $hold]
+        if {$hold < $hold_margin} {
+          set fits 0
+        }
+      }
+      set line [format "%s (%s) setup %.1f to %.1f ps, hold %s ps" $name $slow $before $after [join $holds ", "]]
+      if {$fits} {
+        set swapped $fast_name
+        break
+      }
+      puts "closure: hold cell $line, $fast_name undone"
     }
-    set line [format "%s (%s) setup %.1f to %.1f ps, hold %s ps" $name $slow $before $after [join $holds ", "]]
-    if {$fits} {
-      puts "closure: hold cell $line, swapped to $fast_name"
+    if {$swapped ne ""} {
+      puts "closure: hold cell $line, swapped to $swapped"
       incr kept
     } else {
       replace_cell $cell [lindex [get_lib_cells */$slow] 0]
-      puts "closure: hold cell $line, swap undone"
     }
   }
   return $kept
+}
+
+# register and latch clock pins whose slew exceeds the limit (ps) at the
+# slowest loaded corner
+proc clock_slew_pins {limit} {
+  set pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set slew 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {$value ne "" && $value ne "INF"} {
+        set slew [expr {max($slew, $value)}]
+      }
+    }
+    if {$slew > $limit} {
+      lappend pins [get_full_name $pin]
+      puts [format "closure: clock pin %s at a slew of %.1f ps" [get_full_name $pin] $slew]
+    }
+  }
+  return $pins
+}
+
+# A clock net that leaves some sinks at too slow an edge gives those sinks a
+# buffer of their own beside them, fed from the same net, so that the other
+# sinks keep their arrival. Returns the edited clock nets.
+proc buffer_clock_sinks {pin_names master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set groups {}
+  foreach name $pin_names {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+  set edited {}
+  set serial 0
+  dict for {net_name iterms} $groups {
+    set net [$block findNet $net_name]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] ix iy
+      incr x $ix
+      incr y $iy
+    }
+    set buffer_name ${prefix}_[incr serial]
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${buffer_name}_clock]
+    $output setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    puts "closure: $net_name gives [llength $iterms] sinks a buffer of their own, $buffer_name"
+    lappend edited $net $output
+  }
+  return $edited
 }
