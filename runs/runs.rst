@@ -291,6 +291,56 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,649
+   * - top-route-10
+     - 2b9dba8 (working tree)
+     - ers_top
+     - global route, stopped at the session's end (new M8/M9 grid, views of stop-route-7)
+     - -15.3 (global route repair)
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - top-route-11
+     - ddbc4b0
+     - ers_top
+     - global route, stopped (views of stop-route-10, replaced by stop-route-11)
+     - -30.1 (global route repair)
+     - -176.6
+     - --
+     - 0
+     - --
+     - --
+   * - top-route-12
+     - ddbc4b0
+     - ers_top
+     - final, GDS, sign-off (failed slack, clocks, record); empty build folder, 14 threads
+     - -18.2 (final; sign-off -15.4)
+     - -41.8
+     - +3.4 SS, +2.4 FF
+     - 0
+     - 0
+     - 5,572
+   * - top-route-13
+     - working tree
+     - ers_top
+     - closure and final on top-route-12's repair database (RVT hold cells swapped)
+     - +19.4 (final)
+     - 0
+     - +4.4 SS, +2.4 FF
+     - 0
+     - 0
+     - --
+   * - top-route-14
+     - 0e784bf
+     - ers_top
+     - closure and final on top-route-12's repair database, GDS, sign-off (SIGNOFF PASS, recorded)
+     - +18.7 (final; sign-off +14.0)
+     - 0
+     - +5.2 SS, +0.4 FF (sign-off +0.45 FF)
+     - 0
+     - 0
+     - 5,567
 
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's

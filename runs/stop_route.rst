@@ -127,18 +127,18 @@ are the same, ran beside it from a clean clone in a folder of its own at
 the same thread count. Every stage's output was the same file in both
 builds:
 
-==================  ==============  ==============
-file                build           clean clone
-==================  ==============  ==============
-``1_synth.v``       dbbd1e71034b    dbbd1e71034b
-``3_cts.odb``       a28a6dfd971e    a28a6dfd971e
-``5_route.odb``     5d2cc15296c3    5d2cc15296c3
-``5_2_eco.odb``     ed136315ec65    ed136315ec65
-``6_final.def``     facd356ae7ad    facd356ae7ad
-``6_final.v``       5da443088292    5da443088292
-``ers_stop_SS.lib`` 9b3ab16ba4b8    9b3ab16ba4b8
-``ers_stop.lef``    459e8c64328c    459e8c64328c
-==================  ==============  ==============
+=====================  ==============  ==============
+file                   build           clean clone
+=====================  ==============  ==============
+``1_synth.v``          dbbd1e71034b    dbbd1e71034b
+``3_cts.odb``          a28a6dfd971e    a28a6dfd971e
+``5_route.odb``        5d2cc15296c3    5d2cc15296c3
+``5_2_eco.odb``        ed136315ec65    ed136315ec65
+``6_final.def``        facd356ae7ad    facd356ae7ad
+``6_final.v``          5da443088292    5da443088292
+``ers_stop_SS.lib``    9b3ab16ba4b8    9b3ab16ba4b8
+``ers_stop.lef``       459e8c64328c    459e8c64328c
+=====================  ==============  ==============
 
 (first 12 digits of SHA-256). The SPEF files differ only in their
 ``*DATE`` line. The tile flow is now pinned at 8 threads
