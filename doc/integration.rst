@@ -10,17 +10,15 @@ place, clock, power, reset and test the block. What is seen at the ports is
 specified in Eremurus-RS interface, and the structure behind it in
 Eremurus-RS specification.
 
-Geometry is read from the final databases of runs stop-route-6 (tile) and
-top-route-8 (top), except the M8 and M9 grid, which is given as the
-committed power grid stage builds it. Timing, power and drop figures come
-from the sign-off runs of those builds, the tile's sign-off of stop-route-6
-and sign-off run ``ers_top`` on top-route-8, unless a figure names another
-run. Both builds are older than the committed design and flow. Neither holds
-the reply registers of the cluster port described under Cluster port, and
-the top of top-route-8 has the earlier M8 and M9 grid of 1.6 um straps every
-10 um, where the committed flow builds 2.0 um straps every 6.25 um. Every
-figure of a build below is therefore a figure of those runs, and is read
-again on the release build.
+Geometry is read from the final databases of the builds of the committed
+design, run stop-route-11 for the tile and run top-route-14 for the top.
+Both hold the reply registers described under Cluster port, and the top
+holds the M8 and M9 grid of 2.0 um straps every 6.25 um. Timing, power and
+drop figures come from the sign-off runs of those builds, sign-off run
+``ers_stop`` on stop-route-11 and sign-off run ``ers_top`` on top-route-14,
+and the figures of the project's own checks from the same builds, unless a
+figure names another run. Every figure of a build is read again on the
+release build.
 
 Hand-off files
 --------------
@@ -77,9 +75,11 @@ also time the block flat from the netlists and parasitics of both levels, as
 the flat timing check does (Eremurus-RS layout and netlist checks, Flat
 timing).
 
-Run handoff-1 made the only views so far, from the builds of stop-route-6
-and top-route-8 (run record Hand-off views), so they hold neither the reply
-registers nor the committed top grid.
+The only recorded views are those of run handoff-1, made from the builds of
+stop-route-6 and top-route-8 (run record Hand-off views). These builds are
+older than stop-route-11 and top-route-14, so the views hold neither the
+reply registers nor the committed top grid. No hand-off of stop-route-11
+and top-route-14 has been recorded yet.
 
 Outline and regions
 -------------------
@@ -125,7 +125,7 @@ north strip         179.82 to 185.76       port buffers of ``cl4`` to ``cl7``
 
 The vertical channels are 10.044 um (186 sites) and the horizontal channel
 11.88 um (44 rows) wide, within the specification's 12 um. The layout check
-measured 10.044 and 11.880 um on the top of top-route-8.
+measured 10.044 and 11.880 um on the top of top-route-14.
 
 The fabric bus runs on M6 in two bands of 9.6 um (150 M6 tracks) over the
 tile rows beside the horizontal channel, at y 77.34 to 86.94 um and 98.82 to
@@ -309,22 +309,22 @@ Each tile builds its own tree from its north-edge pin.
    :widths: 14 50 36
 
    * - clock
-     - buffers on the channel's middle line, x (um)
+     - buffers by the channel's middle line, west edge x (um)
      - feeds
    * - ``ring_clk``
-     - spine 9.8, 137.1, 268.4, 399.7, 550.9
+     - spine 9.9, 136.9, 268.3, 399.7, 550.9
      - the west region, the three gaps between
        stop columns and the east region
    * - ``ring_clk``
      - stop clock taps 72.3, 203.6, 334.9, 466.2
      - the tiles of each column
    * - ``fabric_clk``
-     - spine 9.3, 296.7, 551.9
+     - spine 8.6, 296.7, 551.9
      - fabric stages 1, 2 and 3
 
 The trees use ``BUFx4`` to ``BUFx12``, and the top's clock gates are
 ``ICGx3`` cells. The positions above, and the top's 7,171 ring registers and
-866 fabric registers, are those of the final database of top-route-8.
+866 fabric registers, are those of the final database of top-route-14.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -344,50 +344,56 @@ register.
      - FF
      - run
    * - ``ring_clk``, mean at the top's registers
-     - 750.3
-     - 575.3
-     - 473.2
-     - sign-off run ``ers_top`` on top-route-8
+     - 749.5
+     - 573.1
+     - 470.2
+     - sign-off run ``ers_top`` on top-route-14
    * - ``fabric_clk``, mean at the fabric registers
-     - 586.5
-     - 448.3
-     - 367.0
-     - sign-off run ``ers_top`` on top-route-8
+     - 553.8
+     - 419.2
+     - 340.7
+     - sign-off run ``ers_top`` on top-route-14
    * - ``ring_clk``, earliest to latest of the top's registers
-     - 702.3 to 813.3
+     - 689.3 to 928.4
      - not reported
-     - 399.6 to 501.5
-     - final stage of top-route-8
+     - 400.2 to 514.4
+     - final stage of top-route-14
    * - ``fabric_clk``, earliest to latest
-     - 575.3 to 599.2
+     - 538.7 to 580.3
      - not reported
-     - 345.0 to 396.1
-     - final stage of top-route-8
+     - 327.3 to 361.9
+     - final stage of top-route-14
    * - ``ring_clk`` at the tiles' clock pins
-     - 487.1 to 505.3
+     - 472.0 to 503.4
      - not reported
-     - 290.9 to 333.2
-     - final stage of top-route-8
+     - 294.4 to 313.9
+     - final stage of top-route-14
    * - tile insertion from its timing view
-     - 249.9
+     - 254.7
      - not reported
-     - 156.3
-     - final stage of top-route-8
+     - 157.0
+     - final stage of top-route-14
    * - tiles' registers against the top's mean
-     - -4.3
+     - -12.6
      - not reported
-     - -2.4
-     - final stage of top-route-8
+     - -7.9
+     - final stage of top-route-14
    * - tile's own mean from its clock pin
-     - 275.4
-     - 202.3
-     - 161.8
-     - tile sign-off of stop-route-6
+     - 289.9
+     - 211.3
+     - 167.2
+     - sign-off run ``ers_stop`` on stop-route-11
+   * - tile's registers, earliest to latest
+     - 256.1 to 313.3
+     - 187.1 to 233.5
+     - 148.2 to 188.6
+     - ``make timing-reports`` on stop-route-11
 
-The shift mode reads the same arrivals. Every figure in the table is of
-stop-route-6 and top-route-8, which are older than the committed flow. The
-insertion delay of a build with the reply registers, the committed top grid
-and the flow's later clock and placement steps is not yet measured.
+The shift mode reads the same means in both sign-off runs. The final stage
+of top-route-14 reports SS and FF alone, so the spread of the top's
+arrivals at TT is not given. The tile's spread is the clock report of
+``make timing-reports``, read in ``func`` on the final database and
+parasitics of stop-route-11.
 
 What the chip's tree must give
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,9 +403,9 @@ registers (Port timing). The chip's tree must therefore clock the register
 on the far side of every port (the clusters, the mesh partner, the
 configuration master and the fabric neighbors) at that mean arrival, that
 is, later than the edge at the block's pin by the mean insertion delay
-above. In sign-off run ``ers_top`` on top-route-8 this was 750.3 ps at SS,
-575.3 ps at TT and 473.2 ps at FF for ``ring_clk``, and 586.5, 448.3 and
-367.0 ps for ``fabric_clk``. A partner clocked earlier than that costs setup
+above. In sign-off run ``ers_top`` on top-route-14 this was 749.5 ps at SS,
+573.1 ps at TT and 470.2 ps at FF for ``ring_clk``, and 553.8, 419.2 and
+340.7 ps for ``fabric_clk``. A partner clocked earlier than that costs setup
 on the block's outputs and hold on its inputs, and one clocked later costs
 setup on its inputs and hold on its outputs, by the difference in each
 case.
@@ -522,13 +528,26 @@ the top sees as instances of a timing view. The constraints find the
 register with ``at_mean_arrival``, a procedure that the sign-off command
 provides, and each timing session picks it for itself. Sign-off picks one in
 the session of each corner, and the hand-off SDC names the one picked with
-SS, TT and FF loaded together. In sign-off run ``ers_top`` on top-route-8 it
-was ``g_lower[1].u_ccw_link.out_flit[12]`` for ``ring_clk`` and
-``fbus_out[199]`` for ``fabric_clk`` at SS, and at TT and FF other
-registers near the same means. A session that flattens the block takes the
-tiles' registers into the mean as well, and at SS in ``func`` the flat check
-on stop-route-6 and top-route-8 counted from a register at 750.9 ps against
-750.0 ps for the top alone (Eremurus-RS layout and netlist checks, Results).
+SS, TT and FF loaded together. The registers below are those named by
+``-reference_pin`` in the effective constraints of sign-off run ``ers_top``
+on top-route-14, the same in ``func`` and ``shift``.
+
+===============  =======  ===============================================================
+clock            corner   reference register
+===============  =======  ===============================================================
+``ring_clk``     SS       ``u_bridge.u_mesh_port.u_buffer.g_entry[0].entry_data[73]``
+``ring_clk``     TT       ``cfg_send_flit[36]``
+``ring_clk``     FF       ``u_bridge.u_cw_merge.u_inject_queue.g_entry[1].entry_data[9]``
+``fabric_clk``   SS       ``fbus_out[1]``
+``fabric_clk``   TT       ``u_fabric_pipe.stage_q[0][1]``
+``fabric_clk``   FF       ``u_fabric_pipe.stage_q[0][194]``
+===============  =======  ===============================================================
+
+A session that flattens the block takes the tiles' registers into the mean
+as well. At SS in ``func`` the flat check on stop-route-11 and top-route-14
+counted ``ring_clk`` from a register of ``u_stop5`` at 749.9 ps against
+749.2 ps for the top alone (Eremurus-RS layout and netlist checks,
+Results).
 
 The tile's constraints count every port delay of the tile in the same way,
 from the tile register nearest the tile's own mean arrival, and the tile's
@@ -548,29 +567,39 @@ clock's mean arrival, which sign-off checks at each corner.
      - TT
      - FF
      - limit
-   * - ``ring_clk``
-     - ``mesh_out_flit[52]`` (SS, TT),
-       ``mesh_out_flit[104]`` (FF)
-     - 32.9 ps
-     - 30.0 ps
-     - 28.3 ps
+   * - ``ring_clk``, top
+     - ``u_bridge.inbound_flit[98]`` (SS, TT),
+       ``u_ring_reset_pipe.g_stop[7].leaf_rst_n`` (FF)
+     - 32.8 ps
+     - 18.8 ps
+     - 20.3 ps
      - 47.15 ps
-   * - ``fabric_clk``
-     - ``u_fabric_pipe.stage_q[0][205]`` (SS),
+   * - ``fabric_clk``, top
+     - ``u_fabric_pipe.stage_q[0][194]`` (SS),
        ``fbus_out[1]`` (TT, FF)
-     - 12.6 ps
-     - 20.5 ps
-     - 29.1 ps
+     - 26.5 ps
+     - 12.7 ps
+     - 21.2 ps
      - 41.65 ps
+   * - ``ring_clk``, tile
+     - ``eb_out_flit[158]`` (SS, TT),
+       ``eb_out_flit[150]`` (FF)
+     - 33.8 ps
+     - 24.1 ps
+     - 18.6 ps
+     - 47.15 ps
 
-The figures are those of sign-off run ``ers_top`` on top-route-8, over
-1,234 ring and 576 fabric port registers.
+The top's figures are those of sign-off run ``ers_top`` on top-route-14 in
+``func``, over 1,242 ring and 576 fabric port registers, and the tile's
+those of sign-off run ``ers_stop`` on stop-route-11, over 3,695 port
+registers. In ``shift``, where the limit is 500 ps, the top's worst ring
+port register reads 39.6 ps at SS.
 
 First and last registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every top-level port has a buffer in the top, a ``BUFx4`` for signals (4,189
-of them in the placement of top-route-8) and the ``BUFx12`` root buffer for
+of them in the placement of top-route-14) and the ``BUFx12`` root buffer for
 each clock.
 
 .. list-table::
@@ -749,12 +778,7 @@ M7      VDD         x = 4.829 + 10.8k, k = 0 to 52         broken at the fabric 
 M7      VSS         x = 5.917 + 10.8k, k = 0 to 52         as VDD                  53
 ======  ==========  ====================================  ======================  =====
 
-The M8 and M9 rows are the straps that the committed power grid stage
-places on the block's outline, which no build holds yet. They were read from
-that stage's M8 and M9 commands and settings, run on an empty outline of the
-block's size, and the same commands with the earlier settings gave exactly
-the straps of top-route-8. The M7 rows are read from the final database of
-top-route-8, and the grid stage builds M7 and below as it did then.
+The rows are read from the final database of top-route-14.
 
 The M7 straps and the M6 pairs are 0.544 um wide. The M6 pairs lie about
 11.2 um apart, mirrored about the middle of the horizontal channel, with one
@@ -806,41 +830,35 @@ computes the power. The drop in the package, the bumps and the chip's own
 distribution above the block's M9 is not part of the 3% and must be
 budgeted by the chip.
 
-No build of the committed grid has been signed off. The figures below are of
-the earlier grid of top-route-8 (sign-off run ``ers_top``) and of a probe,
-run ``ir_probe``, which built the committed grid again on a copy of the
-final database of top-route-8 and ran sign-off's drop check on it alone
-(run record Top static IR drop). The tile's figures are from its sign-off
-of stop-route-6. All are under the activity of the ``workload`` run, the
-power virus, on the design without the reply registers.
+The figures below are those of sign-off run ``ers_stop`` on stop-route-11
+and sign-off run ``ers_top`` on top-route-14, under the activity of the
+``workload`` run, the power virus. The top's sign-off feeds each net at the
+120 points of its 24 bumps (Bump map).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 26 22 24
+   :widths: 10 30 36 24
 
    * - rail
      - tile (limit 0.5%)
-     - top, ``ers_top``, earlier grid (limit 1.9%, 13.3 mV)
-     - top, ``ir_probe``, committed grid
-     - both levels at 1.25 times, with ``ir_probe`` (limit 3%)
+     - top (limit 1.9%, 13.3 mV)
+     - both levels at 1.25 times (limit 3%)
    * - VDD
-     - 0.28% (1.95 mV)
-     - 1.67% (11.7 mV) at 304.533, 88.56 um, in the horizontal channel
-     - 1.13% (7.9 mV) at the supply node of ``u_stop5``, 335.2, 139.3 um
-     - 1.76%
+     - 0.30% (2.10 mV) at 120.987, 48.60 um, at the tile's east edge
+     - 1.16% (8.10 mV) at the supply node of ``u_stop5``, 335.2, 139.3 um
+     - 1.82%
    * - VSS
-     - 0.29% (2.0 mV)
-     - 1.89% (13.2 mV) at 572.049, 78.57 um, at the east edge
-     - 1.12% (7.8 mV) at the east edge, at the same cell as ``ers_top``
-     - 1.76%
+     - 0.33% (2.29 mV) at 120.987, 43.47 um, at the tile's east edge
+     - 1.09% (7.63 mV) at the supply node of ``u_stop0``, 72.6, 46.4 um
+     - 1.77%
 
 The last column adds the worst drop of each level, although the worst points
-of the two levels do not coincide, and scales the sum by 1.25. On the
-earlier grid the same sum gave 2.43% on VDD and 2.72% on VSS. The power of
-the whole block on the workload in sign-off run ``ers_top`` is 134.6 mW at
-TT, of which the eight tiles take 90.3 mW (11.29 mW each), so 1.25 times
-the virus power is 168.3 mW, or about 240 mA per rail at 0.7 V and 10 mA per
-bump on average. The current of each bump was not measured, and the grid's
+of the two levels do not coincide, and scales the sum by 1.25. The power of
+the whole block on the workload in sign-off run ``ers_top`` on top-route-14
+is 136.9 mW at TT, of which the eight tiles take 92.9 mW (11.61 mW each, as
+in sign-off run ``ers_stop`` on stop-route-11), so 1.25 times the virus
+power is 171.1 mW, or about 245 mA per rail at 0.7 V and 10 mA per bump on
+average. The current of each bump was not measured, and the grid's
 currents are not judged for electromigration, because the kit gives no
 current limits.
 
@@ -968,51 +986,51 @@ on the chain, so no chain ends on the first stage of a synchronizer.
      - ``scan_out``
    * - 0
      - ``ring_clk``
-     - 9,697
+     - 9,793
      - 889
-     - 8 x 1,101
+     - 8 x 1,113
      - inverted
    * - 1
      - ``ring_clk``
-     - 9,697
+     - 9,793
      - 889
-     - 8 x 1,101
+     - 8 x 1,113
      - inverted
    * - 2
      - ``ring_clk``
-     - 9,694
+     - 9,790
      - 886
-     - 8 x 1,101
+     - 8 x 1,113
      - true
    * - 3
      - ``ring_clk``
-     - 9,700
+     - 9,796
      - 892
-     - 8 x 1,101
+     - 8 x 1,113
      - true
    * - 4
      - ``ring_clk``
-     - 9,696
+     - 9,792
      - 888
-     - 8 x 1,101
+     - 8 x 1,113
      - true
    * - 5
      - ``ring_clk``
-     - 9,697
+     - 9,793
      - 889
-     - 8 x 1,101
+     - 8 x 1,113
      - inverted
    * - 6
      - ``ring_clk``
-     - 9,694
+     - 9,790
      - 886
-     - 8 x 1,101
+     - 8 x 1,113
      - true
    * - 7
      - ``ring_clk``
-     - 9,648
+     - 9,752
      - 888
-     - 8 x 1,095
+     - 8 x 1,108
      - true
    * - 8
      - ``fabric_clk``
@@ -1023,17 +1041,14 @@ on the chain, so no chain ends on the first stage of a synchronizer.
 
 A chain of length L repeats its input L cycles later, inverted when L is odd,
 because the scan flop has only an inverted output. The lengths are those of
-the final netlists of stop-route-6 and top-route-8, on which the scan shift
-check passed every chain (78,389 flops, Eremurus-RS layout and netlist
-checks, Results). They change with every build, since the top's own
-registers are dealt to the chains by location. The committed tile has 97
-more flops than stop-route-6, the registered reply hits, the taken flag and
-the reply payload, so the tile chains and the ring chains of the release
-build are longer than in the table, and their lengths and the sense of each
-``scan_out`` are read from that build's netlists. In ``shift`` every port
-other than the test controls has 3 ns of the 10 ns period each way, and
-sign-off run ``ers_top`` on top-route-8 met setup and hold in ``shift`` at
-SS, TT and FF.
+the final netlists of stop-route-11 and top-route-14, on which the scan
+shift check passed every chain (79,165 flops, Eremurus-RS layout and
+netlist checks, Results). They change with every build, since the top's own
+registers are dealt to the chains by location, so the lengths and the sense
+of each ``scan_out`` are read from the release build's netlists. In
+``shift`` every port other than the test controls has 3 ns of the 10 ns
+period each way, and sign-off run ``ers_top`` on top-route-14 met setup and
+hold in ``shift`` at SS, TT and FF.
 
 After scan shift a ring reset is needed before functional operation, since
 shift leaves arbitrary state in the ring, the tokens among it.
@@ -1138,64 +1153,59 @@ entry checks or addressed an absent cluster.
 Status of the sign-off
 ----------------------
 
-The last builds signed off are the tile of run stop-route-6 and the top of
-run top-route-8, each with SIGNOFF PASS at commit 5b211df and with
-``signoff/pending`` empty. The committed design and flow have changed since
-then, and no build of them has been made or signed off. The following is not
-signed off, or holds only for those builds.
+The last builds are the tile of run stop-route-11, at commit ddbc4b0, and
+the top of run top-route-14, at commit 0e784bf, both of the committed
+design. Each gives SIGNOFF PASS, the tile with 27 checks passed in sign-off
+run ``ers_stop`` and the top with 29 in sign-off run ``ers_top``. The block
+is nevertheless not signed off, because flat timing of both levels together
+misses hold, and ``signoff/pending`` lists flat timing. Release 1.0 has not
+been cut. The following is not signed off, or holds only for those builds.
 
-- The cluster port's reply registers, which this manual describes, have
-  not yet been built or signed off at either level, so no figure here
-  includes them. Their tile budget of 600 ps at the reply pins is in the
-  tile's constraints.
-- The top's M8 and M9 grid of 2.0 um straps every 6.25 um has not been
-  built into a routed top. Its drop rests on the probe ``ir_probe`` on the
-  placement and routing of top-route-8 (Static drop), where sign-off run
-  ``ers_top`` on the earlier grid of that build left 0.1 mV of margin on VSS
-  (13.2 against 13.3 mV, at the east edge).
-- The flow has changed since both builds. The top's placement, scan and
-  clock stages have no mirroring pass. The tile puts a leaf buffer beside
-  each register more than 45 um from its clock driver, repairs slew and
-  capacitance 20% inside their limits and closes its ECO to wider guard
-  bands.
-- The top signs off with 2.72 ps of setup and 3.05 ps of hold slack in
-  sign-off run ``ers_top`` on top-route-8, and a rebuild of the same flow is
-  not the same layout. A third build from a clean clone of commit ff772cd
-  (top-route-9) missed setup by 3.27 ps at SS at one endpoint,
-  ``cl3_rep_tid[2]`` into ``u_stop3``, and passed every other check (run
-  record Top routing and ECO, Third build from a clean clone).
-- Flat timing of both levels together, on stop-route-6 and top-route-8,
-  misses where each level alone meets. In ``func`` at SS setup reads
-  -17.3 ps from ``cl3_rep_tid[1]`` into the combine table's clock gates and
-  hold -8.6 ps from the tiles' link outputs into the link stages, and at FF
-  hold reads -13.1 ps from ``cl5_rep_tid[3]`` into the table's entries. At
-  FF two link stages are clocked 52.8 and 48.0 ps from their tile's mean,
-  against 47.2 ps. In ``shift`` flat hold reads -8.6 ps at SS and -11.3 ps
-  at FF, and the top alone at FF reads -9.2 ps where sign-off reads
-  +3.05 ps (Eremurus-RS layout and netlist checks, Results). The reply
-  registers are meant to remove the two misses on the reply pins, and no
-  flat run has checked them yet.
-- The tile signs off with 2.9 ps of setup and 0.9 ps of hold slack at SS in
-  its sign-off of stop-route-6.
+- Flat timing of stop-route-11 and top-route-14 together meets setup, at
+  +8.8 ps at SS in ``func``, but misses hold where each level alone meets.
+  In ``func`` hold reads -8.7 ps at SS from ``cl0_rep_valid`` into
+  ``u_stop0``'s ``combine_table.reply_taken`` (80 endpoints) and -2.8 ps
+  at FF from the tiles' link outputs into the top's link stages (283
+  endpoints). In ``shift`` it reads -5.4 ps at SS and -2.8 ps at FF on the
+  same kind of path. At SS the top's link register ``eb_in_flit[300]``
+  beside ``u_stop6`` is clocked 50.7 ps after the mean of that tile's
+  registers, against 47.2 ps. The tile's timing views thus do not bound
+  what a flat session sees at the tile's pins, and the difference has not
+  been traced. The same check reads the top alone at -3.4 ps of hold in
+  ``shift`` at FF, where sign-off reads +0.45 ps (Eremurus-RS layout and
+  netlist checks, Results).
+- The top signs off with 14.0 ps of setup slack at SS and 0.45 ps of hold
+  slack at FF (5.2 ps at SS, 3.5 ps at TT) in sign-off run ``ers_top`` on
+  top-route-14, and the tile with 16.9 ps of setup slack at SS and 7.1 ps
+  of hold slack at FF (25.2 ps at SS) in sign-off run ``ers_stop`` on
+  stop-route-11. The top's hold at FF, from ``eb_in_flit[54]`` into the
+  lockup latch ``scan_lockup_0_6``, is under the 5 ps that closure aims
+  at.
+- A second build of the top from a clean clone gave the same netlist and
+  extracted parasitics through its repair stage as top-route-12, but
+  databases that differ in bytes from its ECO stage on, and it was not
+  signed off. Only one ``make signoff`` of each level has been run, in
+  stages, and not as one run from a clean checkout.
 - Clock delay buffers were not kept out of the crossings of the fabric bands
   and the vertical channels (Eremurus-RS design review, GR-02), and
   electromigration is not judged (GR-09).
-- In sign-off run ``ers_top`` the top's testbench caught 26 of 30 mutants,
-  exactly the bar, and by the top's testbench alone the tile read 25 of 30.
-  Both are of the design without the reply registers.
+- In sign-off run ``ers_top`` on top-route-14 the top's testbench caught
+  29 of 30 mutants (18 of 20 of the control draw), and in sign-off run
+  ``ers_stop`` on stop-route-11 the tile read 29 of 30 (19 of 20), of
+  which the top's testbench alone caught 26 (86.7%).
 - Progress between colliding ownership requests rests on the clusters'
   back-off, and a lost token is not detected (CR-03, CR-11).
 - Traffic that frees unequal numbers of slots in the two directions cannot
   keep the ring full, because the cluster port's one inject edge register
   serves both directions. The 135.73 Gb/s per stop direction measured in
-  sign-off run ``ers_top`` comes from a workload that fixes each stop's
-  SNOOP direction to balance them
+  sign-off run ``ers_top`` on top-route-14 comes from a workload that fixes
+  each stop's SNOOP direction to balance them
   (Eremurus-RS specification, Verification).
 - The top's Liberty views are written in ``func`` alone, and no capture mode
   is timed.
 
-Release status. The only hand-off views so far are those of run handoff-1,
-made from the tile of stop-route-6 and the top of top-route-8, each with
-SIGNOFF PASS at commit 5b211df, and the items above stand open. This
-paragraph gives, for each release, the commit, the builds handed off and
-their sign-off verdicts.
+Release status. Release 1.0 has not been cut. The only recorded hand-off
+views are those of run handoff-1, made from the tile of stop-route-6 and
+the top of top-route-8, each with SIGNOFF PASS at commit 5b211df, and the
+items above stand open. This paragraph gives, for each release, the commit,
+the builds handed off and their sign-off verdicts.

@@ -62,7 +62,9 @@ four-state reset check passes, and flat timing fails on hold (Open, below).
 `make test` runs its steps in three lanes side by side, at thread counts
 fixed in `scripts/ci_test.sh` that together take the 15 cores of the CI
 machine, with each step's log in `build/ci/` and a summary of every step
-with its time. CI_TRIAL_LINE
+with its time. A trial of `.ci/run` in a clean clone of commit 0e784bf with
+an empty HOME passed all 17 steps in 9.2 minutes, on a machine that also
+ran the hand-off views and a niced top build.
 
 The RTL changed after its freeze at commit 0d6c14e for the registered
 cluster reply, which flat timing asked for (Eremurus-RS design review,
@@ -104,8 +106,9 @@ Open:
   meets setup everywhere (+8.8 ps at SS in `func`, where it read -17.3 ps
   before the reply register) but misses hold: -8.7 ps at SS in `func` from
   `cl0_rep_valid` into `u_stop0`'s `combine_table.reply_taken` (80
-  endpoints), -5.4 ps at SS in `shift` and -2.8 ps at FF in `func` from the
-  tiles' link outputs into the top's link stages (283 endpoints), and link
+  endpoints), -5.4 ps at SS in `shift` and -2.8 ps at FF in `func` and in
+  `shift` from the tiles' link outputs into the top's link stages (283 and
+  256 endpoints), and link
   skew 50.7 ps at `u_stop6` against 47.2 ps. Each level alone meets, so the
   tile's timing views do not bound what the flat session sees at the tile's
   pins. That difference has not been traced.
@@ -161,7 +164,7 @@ ddbc4b0), top figures from sign-off run `ers_top` of run top-route-14
 |---|---|---|---|
 | ring clock, tile | 0.943 ns at SS, every mode and corner | setup +16.9 ps at SS, hold +7.1 ps (func and shift) | stop-route-11, sign-off |
 | ring and fabric clocks, top | 0.943 and 0.833 ns at SS, hold at every corner | setup +14.0 ps at SS (+123.4 ps TT, +178.3 ps FF), hold +5.2 ps SS, +3.5 ps TT, +0.45 ps FF | top-route-14, sign-off |
-| flat timing across both levels | as each level | setup +8.8 ps at SS (func); hold -8.7 ps SS func, -5.4 ps SS shift, -2.8 ps FF func; link skew 50.7 ps at `u_stop6` | `scripts/flat_timing.py` on top-route-14 |
+| flat timing across both levels | as each level | setup +8.8 ps at SS (func); hold -8.7 ps SS func, -5.4 ps SS shift, -2.8 ps FF func and shift; link skew 50.7 ps at `u_stop6` | `scripts/flat_timing.py` on top-route-14 |
 | instances, eight tiles and the top | about 240,000 | 301,857 placed cells without fillers and taps (table below) | `scripts/instance_count.py` on both final databases |
 | tile outline | 9,825 um2 at RTL freeze | 121.284 x 81.000 um (9,824 um2), 60.6% of the core in cells | stop-route-11, sign-off, layout check |
 | top outline | 106,320 um2 at RTL freeze | 572.346 x 185.76 um (106,320 um2) | top-route-14, sign-off |
