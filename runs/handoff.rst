@@ -208,3 +208,32 @@ Not read or not checked
 - The target was not run on ``build/ers_stop`` and ``build/ers_top``
   themselves, only on the copies. It reaches the final databases through
   the flow's own rules, so a level whose inputs changed is rebuilt first.
+
+Run handoff-2
+-------------
+
+``make -C flow handoff-stop`` and ``handoff-top`` (4 threads a session)
+built the views again from the signed-off builds of stop-route-11 and
+top-route-14, each level in its own call, and every read-back passed. The
+lines that the read-back sessions printed:
+
+::
+
+    lef: ers_top, 572.346 x 185.760 um, 4209 signal pins (M4 1009, M5 3200), by side (east 697, north 1600, south 1600, west 312)
+    lef: supply pin VDD, 24 ports on M8, M9
+    liberty SS: ers_top_SS, 4211 pins as in the LEF, supply pins VSS (input), VDD (input), clocks fabric_clk, ring_clk, 6442 arc sets (...), 12884 arcs
+    netlist plain: ers_top, ers_stop with 1074 port bits, 33391 cells and 0 blocks, ers_top with 4209 port bits, 34729 cells and 8 blocks, 301857 cells in all, every cell type defined
+    constraints: ers_top_func.sdc sources nothing and names no path or environment variable
+    timing func SS: setup 18.71 ps, hold 5.22 ps
+    timing func FF: setup 178.31 ps, hold 0.45 ps
+    constraints shift: check_setup Warning: There are 10261 unconstrained endpoints.
+    lef: ers_stop, 121.284 x 81.000 um, 1074 signal pins (M4 652, M5 422), by side (east 326, north 22, south 400, west 326)
+    timing func SS: setup 16.85 ps, hold 25.23 ps
+
+The hand-off SDC timed from the netlists and SPEF reads the top's setup
+and hold as sign-off does at FF (+0.45 ps) and within 5 ps at SS, where the
+hand-off SDC's reference registers are those picked with all three corners
+loaded. In ``shift`` the 10,261 unconstrained endpoints are the registers
+behind clock gates, which OpenSTA leaves untimed while the gate's SE input
+is held at 1, as in run handoff-1. The failing inputs above were not run
+again on these views.

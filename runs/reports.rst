@@ -219,22 +219,22 @@ cycles of 943 ps, 21,041 fabric cycles of 833 ps). The activity covers the
 whole run. The virus window that the bench prints (2,342.9 to 16,676.5 ns)
 is 82% of it, and no window was set for power.
 
-==========================  ======  ==============================================
-figure                      value   note
-==========================  ======  ==============================================
-pins and ports with         122,776 in ``activity.tcl``
+==========================  =======  ==============================================
+figure                      value    note
+==========================  =======  ==============================================
+pins and ports with         122,776  in ``activity.tcl``
 activity
-cell pins annotated         118,162 of the 118,162 that the power session
-                                    counted, none left out
-ring link flops             2,294   14 link stages of 163 flops and the 12 reset
-                                    flops inside them
-toggles per ring cycle      0.410   mean over the link flops (0.000 to 0.776,
-                                    median 0.458)
-link flit data bits         1,792   14 links of 128 bits
-toggles per ring cycle      0.467   mean over the data bits (0.450 to 0.505)
-fabric flops                864     three stages of 288
-toggles per fabric cycle    0.938   mean (0.935 to 0.942)
-==========================  ======  ==============================================
+cell pins annotated         118,162  of the 118,162 that the power session
+                                     counted, none left out
+ring link flops             2,294    14 link stages of 163 flops and the 12 reset
+                                     flops inside them
+toggles per ring cycle      0.410    mean over the link flops (0.000 to 0.776,
+                                     median 0.458)
+link flit data bits         1,792    14 links of 128 bits
+toggles per ring cycle      0.467    mean over the data bits (0.450 to 0.505)
+fabric flops                864      three stages of 288
+toggles per fabric cycle    0.938    mean (0.935 to 0.942)
+==========================  =======  ==============================================
 
 The fabric bus toggles nearly every cycle, as the specification's virus
 asks. The ring link data bits toggle 0.467 times a cycle over the whole
@@ -258,8 +258,8 @@ tile SDC with a pin that does not exist  ``bad.sdc gave 2 warnings: [WARNING STA
                                          pin 'no_such_register/D' not found.``
 tile SPEF with one net renamed           ``6_final.spef gave 272 warnings`` (``STA-1650
                                          ... net no_such_net not found``)
-a session that leaves out recovery and   ``timing_SS_func.rpt: no section
-removal                                  async:recovery``
+a session that leaves out recovery and   ``timing_SS_func.rpt``: no section
+removal                                  ``async:recovery``
 flat run with a top SDC that errors      ``FAIL session ers_top SS func ... invalid
                                          command name "no_such_command"``
 flat run without the tile's netlist      ``missing /tmp/.../6_final.v``
@@ -282,3 +282,69 @@ The reports of the rebuilt top, and the flat runs on it with the tile in
 ``make timing-reports`` makes them once it is done. The activity is that of
 the sign-off run of top-route-8, from the netlist before the cluster reply
 was registered.
+
+Run reports-2
+-------------
+
+``make -C flow timing-reports-stop timing-reports-top`` and the activity
+summary ran on the signed-off builds of stop-route-11 and top-route-14, two
+threads a session. Flat timing ran by ``scripts/flat_timing.py`` at two
+threads a session from the same files, as ``make signoff`` runs it. The
+worst slack of the main groups (ps):
+
+=======================  ===============  ===============  ===============  ===============
+group                    top SS func      top FF func      tile SS func     tile FF func
+=======================  ===============  ===============  ===============  ===============
+reg2reg setup / hold     +43.6 / +5.2     +178.3 / +0.4    +16.9 / +25.2    +381.9 / +7.1
+in2reg setup / hold      +14.0 / +15.7    +197.6 / +4.1    +18.0 / +26.6    +134.1 / +10.2
+reg2out setup / hold     +73.5 / +86.2    +231.9 / +45.5   +82.8 / +59.2    +260.2 / +29.3
+gating setup / hold      +19.8 / +132.3   +182.5 / +59.0   +33.8 / +163.2   +286.5 / +88.2
+=======================  ===============  ===============  ===============  ===============
+
+In ``shift`` every group has over 4.6 ns of setup, and hold is +20.5 ps at
+SS and +4.2 ps at FF at the top and +30.8 ps and +13.4 ps in the tile.
+Neither level has recovery or removal checks, since no register has an
+asynchronous pin.
+
+Clock insertion at the register clock pins, midway between early and late
+(``clocks.txt``):
+
+::
+
+    ring_clk SS: 7171 top registers, mean 749.5 min 689.3 max 928.4 ps; stop pins 472.0 to 503.4 ps, stop registers at 736.8 ps with 254.7 ps of insertion, -12.6 ps from the top's mean
+    ring_clk FF: 7171 top registers, mean 470.2 min 400.2 max 514.4 ps; stop pins 294.4 to 313.9 ps, stop registers at 462.3 ps with 157.0 ps of insertion, -7.9 ps from the top's mean
+    fabric_clk SS: 866 registers, mean 553.8 min 538.7 max 580.3 ps
+    ring_clk SS: 8899 registers, latency mean 289.9 min 256.1 max 313.3 ps, skew 57.2 ps; 3695 port registers, worst 33.8 ps from the mean (eb_out_flit[158]$_DFF_P_)
+
+The top's ring registers span 239 ps at SS, of which the ECO's and the
+closure's balance and clock-sink buffers take the late end (928.4 ps); the
+port registers, which sign-off bounds, lie within 32.8 ps of the mean.
+
+Flat timing:
+
+::
+
+    flat, SS func: setup 8.8 ps (TNS 0.0 ps, 0 endpoints failing), hold -8.7 ps (TNS -178.9 ps, 80 endpoints failing)
+    flat, SS shift: setup 4578.4 ps (TNS 0.0 ps, 0 endpoints failing), hold -5.4 ps (TNS -115.9 ps, 70 endpoints failing)
+    flat, FF func: setup 178.3 ps (TNS 0.0 ps, 0 endpoints failing), hold -2.8 ps (TNS -262.3 ps, 283 endpoints failing)
+    flat, FF shift: setup 4706.8 ps (TNS 0.0 ps, 0 endpoints failing), hold -2.8 ps (TNS -245.2 ps, 256 endpoints failing)
+    FAIL link skew u_stop6 SS func: eb_in_flit[300]$_DFF_P_ clocked +50.7 ps from the mean of u_stop6's ring_clk registers (limit 47.2 ps)
+
+Setup across the levels now passes (it read -17.3 ps at SS before the
+cluster reply was registered). Hold fails in every corner and mode.
+
+The power virus's activity, from sign-off run ``ers_top`` of top-route-14:
+
+::
+
+    virus window 2342.9 to 16676.5 ns, 82% of the run; the activity covers the whole run, reset and fill included
+    annotated: 118340 pins and ports in activity.tcl; the power session annotated 113716 of its 113716 cell pins, 0 left out
+    of which flit data bits: 1792 flops on ring_clk, output toggles per cycle mean 0.467, min 0.450, median 0.461, max 0.505; 144 toggle at least every other cycle
+    fabric flops: 864 flops on fabric_clk, output toggles per cycle mean 0.938, min 0.935, median 0.938, max 0.942; 864 toggle at least every other cycle
+
+The fabric bus toggles every bit in nearly every cycle, as the
+requirements' power virus asks. The ring's flit data bits toggle in about
+half the cycles over the whole run, against one toggle a cycle for
+alternating data, so the ring's share of the virus is not shown to meet
+that definition by this figure. The activity covers reset and fill as
+well as the virus window, which the summary cannot separate.
