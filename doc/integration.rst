@@ -75,11 +75,8 @@ also time the block flat from the netlists and parasitics of both levels, as
 the flat timing check does (Eremurus-RS layout and netlist checks, Flat
 timing).
 
-The only recorded views are those of run handoff-1, made from the builds of
-stop-route-6 and top-route-8 (run record Hand-off views). These builds are
-older than stop-route-11 and top-route-14, so the views hold neither the
-reply registers nor the committed top grid. No hand-off of stop-route-11
-and top-route-14 has been recorded yet.
+The views of run handoff-2 were made from the builds of stop-route-11 and
+top-route-14, and every read-back passed (run record Hand-off views).
 
 Outline and regions
 -------------------
@@ -1204,8 +1201,8 @@ been cut. The following is not signed off, or holds only for those builds.
 - The top's Liberty views are written in ``func`` alone, and no capture mode
   is timed.
 
-Release status. Release 1.0 has not been cut. The only recorded hand-off
-views are those of run handoff-1, made from the tile of stop-route-6 and
-the top of top-route-8, each with SIGNOFF PASS at commit 5b211df, and the
-items above stand open. This paragraph gives, for each release, the commit,
+Release status. Release 1.0 has not been cut. The latest hand-off views
+are those of run handoff-2, made from the tile of stop-route-11 and the top
+of top-route-14, each with SIGNOFF PASS (commits ddbc4b0 and 0e784bf), and
+the items above stand open. This paragraph gives, for each release, the commit,
 the builds handed off and their sign-off verdicts.

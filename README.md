@@ -143,6 +143,12 @@ Open:
   channels were not kept out of those crossings (GR-02), and the grid's
   currents are not judged for electromigration, since the kit gives no
   limits (GR-09).
+- The `workload` run is the power virus, but its activity does not show
+  the ring side of the requirements' definition: the link stages' flit
+  data bits toggle 0.467 times a cycle on average over the run (reset and
+  fill included), against one toggle a cycle for alternating data, while
+  the fabric flops toggle 0.938 times a cycle (`runs/reports.rst`, Run
+  reports-2).
 - The workload balances its directions by a fixed SNOOP direction per
   stop; traffic that frees unequal numbers of slots per direction cannot
   keep the ring full, because the cluster port's one edge register serves
