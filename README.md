@@ -97,8 +97,11 @@ Closed:
   limits: tile 0.30% and 0.33% (goal 0.45%), top 1.16% and 1.09% (goal
   1.71%).
 - Hand-off views of both levels (`make handoff`, `runs/handoff.rst`).
-- Timing reports of both levels and flat timing (`make timing-reports`,
-  `runs/reports.rst`).
+- Timing and clock reports of both levels and the virus's activity
+  (`make -C flow timing-reports-stop timing-reports-top`, run reports-2 of
+  `runs/reports.rst`). The flat runs of that record ran by
+  `scripts/flat_timing.py` as `make signoff` runs them, not through the
+  target's own flat rules.
 
 Open:
 
