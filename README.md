@@ -35,9 +35,9 @@ not been cut (Open, below).
 The tile of commit ddbc4b0 (run stop-route-11: stop-route-10's route stage,
 built from an empty folder on a new machine at 8 threads, with the ECO and
 final stages of ddbc4b0) gives SIGNOFF PASS with 27 checks passed, and its
-figures are recorded in `runs/signoff.csv`. Two builds of the tile from
-empty folders (the build folder and a clean clone) gave the same file at
-every stage, so the tile flow, now pinned at 8 threads, rebuilds exactly
+figures are recorded in `runs/signoff.csv`. Two builds of stop-route-10
+from empty folders (the build folder and a clean clone) gave the same file
+at every stage, so the tile flow, now pinned at 8 threads, rebuilds exactly
 (`runs/stop_route.rst`, Stop-route-10 and its rebuild).
 
 The top of commit 0e784bf (run top-route-14: the route, ECO and repair
@@ -53,7 +53,7 @@ top-route-12. The databases of its ECO and repair stages differ in bytes
 while their logs and SPEF files are equal, which was not traced further.
 
 The project's own checks on these builds: scan shift passes at both levels
-(8,899 tile flops; nine top chains, the ring chains of 9,752 to 9,790 flops
+(8,899 tile flops; nine top chains, the ring chains of 9,752 to 9,796 flops
 and the fabric chain of 866), the layout check passes at both levels
 (tile SLVT 5.9%, top SLVT 0.7%, channels 10.044 and 11.880 um), the
 four-state reset check passes, and flat timing fails on hold (Open, below).
