@@ -341,6 +341,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,567
+   * - top-route-15
+     - 293bac9, closure of 22f7d8f
+     - ers_top
+     - final, GDS from a clean clone (no sign-off); same DEF, netlist and SPEF as top-route-14
+     - +18.7 (final)
+     - 0
+     - +5.2 SS, +0.4 FF
+     - 0
+     - 0
+     - 5,567
 
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's

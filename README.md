@@ -47,10 +47,13 @@ passed, and its figures are recorded: setup +14.0 ps at SS, hold +0.45 ps
 at FF, static drop 1.16% on VDD and 1.09% on VSS against 1.9%, 136.9 mW
 on the workload (`runs/top_route.rst`, Build on the tile with registered
 replies and the 6.25 um grid). A second build of the top from a clean
-clone, at the same 14 threads, gave the same netlist, databases through the
-route stage and the same extracted SPEF through the repair stage as
-top-route-12. The databases of its ECO and repair stages differ in bytes
-while their logs and SPEF files are equal, which was not traced further.
+clone (run top-route-15, from synthesis at the same 14 threads, with the
+closure of 0e784bf) gave the same final DEF, netlist and SPEF as
+top-route-14, and the same files as top-route-12 at every stage through
+the route stage. The databases of its ECO, repair and closure stages differ
+in bytes while their logs, SPEF files and the final DEF are equal, which
+was not traced further. Its sign-off was not run, since its final layout
+is the same file.
 
 The project's own checks on these builds: scan shift passes at both levels
 (8,899 tile flops; nine top chains, the ring chains of 9,752 to 9,796 flops
@@ -120,11 +123,11 @@ Open:
   hold: +0.45 ps at FF in the top's sign-off, from `eb_in_flit[54]` into
   the lockup latch `scan_lockup_0_6`, and +2.1 ps at FF in the tile's final
   report from `stop_id[1]` (sign-off reads the tile at +7.1 ps).
-- Only one whole `make signoff` flow has been run on each level, in
-  stages and partly on earlier databases (the top's closure was rerun on
-  top-route-12's repair database), not as one run from a clean checkout,
-  and the top's second build was not signed off. Release 1.0 waits for
-  that run.
+- `make signoff` has not been run as one run from a clean checkout. The
+  signed-off top was built in stages (its closure rerun on top-route-12's
+  repair database); the clean-clone build top-route-15 reached the same
+  final layout in one make run, but was not signed off itself. Release 1.0
+  waits for that run.
 - The ECO and closure sessions read setup of -1000 ps and more after their
   cell edits (-1083.6 ps in the tile's ECO, -1601.4 ps after the top's
   spare hold cells came out), while a fresh session on the written
