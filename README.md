@@ -52,8 +52,11 @@ closure of 0e784bf) gave the same final DEF, netlist and SPEF as
 top-route-14, and the same files as top-route-12 at every stage through
 the route stage. The databases of its ECO, repair and closure stages differ
 in bytes while their logs, SPEF files and the final DEF are equal, which
-was not traced further. Its sign-off was not run, since its final layout
-is the same file.
+was not traced further. Its sign-off run in the clone (12 jobs, not
+recorded) passed slack (the same +14.0 and +0.45 ps), clocks, IR, DRC and
+LVS, but gave SIGNOFF FAIL on `levels` and `record`: the clone held no
+sign-off run of its own tile, so its tile's GDS was unjudged and the power
+read 44.0 mW without the tiles' share, against 136.9 mW recorded.
 
 The project's own checks on these builds: scan shift passes at both levels
 (8,899 tile flops; nine top chains, the ring chains of 9,752 to 9,796 flops
@@ -126,7 +129,8 @@ Open:
 - `make signoff` has not been run as one run from a clean checkout. The
   signed-off top was built in stages (its closure rerun on top-route-12's
   repair database); the clean-clone build top-route-15 reached the same
-  final layout in one make run, but was not signed off itself. Release 1.0
+  final layout in one make run, and its sign-off failed only `levels` and
+  `record` for want of the tile's own sign-off run in that clone. Release 1.0
   waits for that run.
 - The ECO and closure sessions read setup of -1000 ps and more after their
   cell edits (-1083.6 ps in the tile's ECO, -1601.4 ps after the top's
