@@ -105,7 +105,7 @@ TOP_ENV = FLOW_DIR=$(FLOW_DIR) RESULTS=$(TOP_DIR) DESIGN=$(TOP_DESIGN) SDC=$(TOP
 TOP_COMMON_TCL = $(FLOW_DIR)/common/platform.tcl $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/checks.tcl
 TOP_STAGE_TCL = $(TOP_COMMON_TCL) $(FLOW_DIR)/top/constraints.tcl $(FLOW_DIR)/top/regions.tcl $(FLOW_DIR)/top/reports.tcl
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-repair top-closure top-final top-gds top-picture top-ir-maps top-clean print-%
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-repair top-closure top-flat top-final top-gds top-picture top-ir-maps top-clean print-%
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
@@ -117,6 +117,7 @@ top-route: $(TOP_DIR)/5_route.odb
 top-eco: $(TOP_DIR)/5_3_eco.odb
 top-repair: $(TOP_DIR)/5_4_repair.odb
 top-closure: $(TOP_DIR)/5_5_closure.odb
+top-flat: $(TOP_DIR)/5_6_flat.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
@@ -305,10 +306,43 @@ $(TOP_DIR)/5_5_closure.odb: $(TOP_DIR)/5_5_closure.inputs
 	  $(TOP_CLOSURE_ENV) $(TOP_OPENROAD) $(FLOW_DIR)/top/closure.tcl)
 	@grep -E "^(closure|port skew|eco|SS: |FF: |detailed route)" $(TOP_DIR)/5_5_closure.log
 
+# hold across the levels on the closure's extracted wires: flat sessions in
+# sta, with the stop's final netlist and parasitics under each instance, list
+# each tile input and top register input short of TOP_FLAT_HOLD_TARGET (ps)
+# at either corner in func or shift, and hold cells on the top's side make up
+# the shortfall while setup keeps TOP_FLAT_SETUP_FLOOR (ps) flat and in the
+# top's own timing. Cells are chosen by their delay at SS (TOP_ECO_HOLD_CELLS)
+# and the share of it that they give at each corner, and each round measures
+# what the cells gave.
+TOP_FLAT_HOLD_TARGET = 5
+TOP_FLAT_SETUP_FLOOR = 10
+TOP_FLAT_ROUNDS = 3
+TOP_FLAT_CORNER_SHARES = SS 1.0 FF 0.55
+TOP_SHIFT_SDC = $(ROOT)/constraints/ers_top_shift.sdc
+TOP_FLAT_STOP_FILES = $(TOP_STOP_VIEWS)/6_final.v $(TOP_STOP_VIEWS)/6_final.spef
+TOP_FLAT_ENV = FLAT_HOLD_TARGET=$(TOP_FLAT_HOLD_TARGET) FLAT_SETUP_FLOOR=$(TOP_FLAT_SETUP_FLOOR) \
+  FLAT_ROUNDS=$(TOP_FLAT_ROUNDS) FLAT_CORNER_SHARES='$(TOP_FLAT_CORNER_SHARES)' FLAT_LIST=$(TOP_DIR)/5_6_flat.list
+$(TOP_DIR)/5_6_flat.inputs: $(TOP_DIR)/5_5_closure.odb FORCE
+	$(call stamp,$@,$(TOP_DIR)/5_5_closure.odb $(TOP_FLAT_STOP_FILES) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_TIMING_LIBS) \
+	  $(FLOW_DIR)/top/extract.tcl $(FLOW_DIR)/top/flat_inputs.tcl $(FLOW_DIR)/top/flat.tcl $(FLOW_DIR)/top/eco_procs.tcl \
+	  $(FLOW_DIR)/top/trunk.tcl $(ROOT)/scripts/flat_needs.py $(ROOT)/scripts/flat_timing.py $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) \
+	  $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_FLAT_ENV))
+
+$(TOP_DIR)/5_6_flat.odb: $(TOP_DIR)/5_6_flat.inputs
+	$(call run,$(TOP_DIR)/5_5_closure_extract.log,env $(TOP_ENV) STAGE=5_5_closure $(TOP_OPENROAD) $(FLOW_DIR)/top/flat_inputs.tcl)
+	$(call run,$(TOP_DIR)/5_6_flat_list.log,$(PYTHON) $(ROOT)/scripts/flat_needs.py \
+	  --top $(TOP_DESIGN) $(TOP_DIR)/5_5_closure.v $(TOP_DIR)/5_5_closure.spef --block ers_stop $(TOP_FLAT_STOP_FILES) \
+	  --mode func $(TOP_SDC) --mode shift $(TOP_SHIFT_SDC) --corners $(TOP_TIMING_CORNERS) --target $(TOP_FLAT_HOLD_TARGET) \
+	  --threads $(TOP_NUM_THREADS) --out $(TOP_DIR)/5_6_flat_sessions --list $(TOP_DIR)/5_6_flat.list)
+	@grep -E "^flat needs" $(TOP_DIR)/5_6_flat_list.log
+	$(call run,$(TOP_DIR)/5_6_flat.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_FLAT_ENV) \
+	  $(TOP_OPENROAD) $(FLOW_DIR)/top/flat.tcl)
+	@grep -E "^(flat|SS: |FF: |detailed route)" $(TOP_DIR)/5_6_flat.log
+
 # fill, final database, DEF and netlist, with timing on extracted parasitics
 TOP_FINAL_ENV = TIMING_CORNERS='$(TOP_TIMING_CORNERS)' FILL_CELLS='$(TOP_FILL_CELLS)'
-$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/5_5_closure.odb FORCE
-	$(call stamp,$@,$(TOP_DIR)/5_5_closure.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/final.tcl $(FLOW_DIR)/top/trunk.tcl \
+$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/5_6_flat.odb FORCE
+	$(call stamp,$@,$(TOP_DIR)/5_6_flat.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/final.tcl $(FLOW_DIR)/top/trunk.tcl \
 	  $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_FINAL_ENV))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.inputs

@@ -14,7 +14,7 @@ foreach corner $::env(TIMING_CORNERS) {
 foreach corner $::env(TIMING_CORNERS) {
   read_liberty -corner $corner $::env(STOP_LIB_$corner)
 }
-read_db $::env(RESULTS)/5_5_closure.odb
+read_db $::env(RESULTS)/5_6_flat.odb
 
 # fill
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.

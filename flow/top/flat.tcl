@@ -1,0 +1,217 @@
+# Hold across the levels, on the closure's routed database. The stop's
+# timing views give each input pin one hold check and each output one delay
+# for both edges of the window, so they cannot carry the derates inside the
+# tile or the spread between its early and late clock, and the top read hold
+# up to 14 ps kinder than flat timing at the stops' pins (run top-route-14).
+# Flat sessions in sta list the hold slack of every tile input at the tile's
+# own loads, and of every register input of the top, at each corner in both
+# modes; each pin short of the target gets hold cells on the top's side until
+# the delay that they add at each corner covers its shortfall there, while
+# its flat setup slack at SS keeps the floor. Only the new cells' nets get
+# new guides; every net is then routed again in detail.
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/top/constraints.tcl
+source $::env(FLOW_DIR)/top/eco_procs.tcl
+source $::env(FLOW_DIR)/top/reports.tcl
+source $::env(FLOW_DIR)/top/trunk.tcl
+
+read_cell_libraries $::env(TIMING_CORNERS)
+foreach corner $::env(TIMING_CORNERS) {
+  foreach lib [liberty_files $corner SLVT] {
+    read_liberty -corner $corner $lib
+  }
+}
+foreach corner $::env(TIMING_CORNERS) {
+  read_liberty -corner $corner $::env(STOP_LIB_$corner)
+}
+read_db $::env(RESULTS)/5_5_closure.odb
+foreach pass {constraints loads} {
+  foreach corner $::env(TIMING_CORNERS) {
+    read_spef -corner $corner $::env(RESULTS)/5_5_closure.spef
+  }
+  if {$pass eq "constraints"} {
+    set ::clock_tree_built 1
+    read_flow_constraints
+  }
+}
+puts "flat: before"
+report_corner_slack
+
+# the flat list: kind, pin, corner, mode, hold and setup slack (ps)
+set target $::env(FLAT_HOLD_TARGET)
+set needs {}
+set rooms {}
+set channel [open $::env(FLAT_LIST)]
+foreach line [split [read $channel] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {[llength $line] != 6} {
+    error "flat list: unparsed line '$line'"
+  }
+  lassign $line kind name corner mode hold setup
+  if {$kind eq "PORT"} {
+    if {$hold < $target} {
+      error "flat list: output port $name at $hold ps of hold in $corner $mode, which this stage does not repair"
+    }
+    continue
+  }
+  set shortfall [expr {$target - $hold}]
+  if {![dict exists $needs $name $corner] || $shortfall > [dict get $needs $name $corner]} {
+    dict set needs $name $corner $shortfall
+  }
+  if {$corner eq [lindex $::env(TIMING_CORNERS) 0]} {
+    if {![dict exists $rooms $name] || $setup < [dict get $rooms $name]} {
+      dict set rooms $name $setup
+    }
+  }
+}
+close $channel
+set short {}
+dict for {name corners} $needs {
+  foreach corner $::env(TIMING_CORNERS) {
+    if {[dict exists $corners $corner] && [dict get $corners $corner] > 0} {
+      dict set short $name 1
+    }
+  }
+}
+puts "flat: [dict size $short] pins short of $target ps of hold across the levels"
+
+# slack (ps) at a pin at one corner, from the worst path that ends there
+proc scene_slack {pin side corner} {
+  set paths [find_timing_paths -to $pin -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc slacks {pin} {
+  set figures {}
+  foreach corner $::env(TIMING_CORNERS) {
+    foreach side {min max} {
+      dict set figures $corner $side [scene_slack $pin $side $corner]
+    }
+  }
+  return $figures
+}
+
+# the least hold cell whose delay covers a shortfall at every corner, from the
+# cells' delay at SS and the share of it that they give at FF
+proc flat_hold_cell {shortfalls} {
+  set index 0
+  set last [expr {[llength $::env(ECO_HOLD_CELLS)] / 2 - 1}]
+  foreach {cell delay} $::env(ECO_HOLD_CELLS) {
+    set covered 1
+    dict for {corner shortfall} $shortfalls {
+      if {$delay * [dict get $::env(FLAT_CORNER_SHARES) $corner] < $shortfall} {
+        set covered 0
+      }
+    }
+    if {$covered || $index >= $last} break
+    incr index
+  }
+  return [lindex $::env(ECO_HOLD_CELLS) [expr {2 * $index}]]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+start_route_edits
+
+set start {}
+foreach name [dict keys $short] {
+  set pin [get_pins $name]
+  if {![llength $pin]} {
+    error "flat list: no pin $name in the top"
+  }
+  dict set start $name [slacks $pin]
+}
+
+set serial 0
+set refused {}
+set added {}
+for {set round 1} {$round <= $::env(FLAT_ROUNDS)} {incr round} {
+  set inserted {}
+  foreach name [dict keys $short] {
+    if {[dict exists $refused $name]} continue
+    set shortfalls {}
+    set figures [slacks [get_pins $name]]
+    foreach corner $::env(TIMING_CORNERS) {
+      if {![dict exists $needs $name $corner]} continue
+      set gained [expr {[dict get $figures $corner min] - [dict get $start $name $corner min]}]
+      set left [expr {[dict get $needs $name $corner] - $gained}]
+      if {$left > 0} {
+        dict set shortfalls $corner $left
+      }
+    }
+    if {![dict size $shortfalls]} {
+      dict unset short $name
+      continue
+    }
+    set sta_pin [hold_target [get_pins $name]]
+    set net [get_full_name [get_nets -of_objects $sta_pin]]
+    set box [[sta::sta_to_db_pin $sta_pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set cell [flat_hold_cell $shortfalls]
+    set cell_name flat_hold_[incr serial]
+    insert_buffer -buffer_cell $cell -net $net -load_pins [list $sta_pin] -location [list $x $y] \
+      -buffer_name $cell_name -net_name ${cell_name}_net
+    dict set inserted $name $sta_pin
+  }
+  if {![dict size $inserted]} break
+
+  # a cell that takes the pin's setup below either floor comes out again
+  set first [lindex $::env(TIMING_CORNERS) 0]
+  set removed 0
+  dict for {name sta_pin} $inserted {
+    set figures [slacks [get_pins $name]]
+    set lost [expr {[dict get $start $name $first max] - [dict get $figures $first max]}]
+    set room [expr {[dict exists $rooms $name] ? [dict get $rooms $name] : 1e6}]
+    if {[dict get $figures $first max] < $::env(FLAT_SETUP_FLOOR) || $room - $lost < $::env(FLAT_SETUP_FLOOR)} {
+      splice_out [[[sta::sta_to_db_pin $sta_pin] getNet] getFirstOutput]
+      dict set refused $name [format "setup %.1f ps in the top's view, %.1f ps flat" \
+        [dict get $figures $first max] [expr {$room - $lost}]]
+      incr removed
+    }
+  }
+  puts "flat: round $round, [expr {[dict size $inserted] - $removed}] hold cells kept, $removed taken out for setup"
+}
+dict for {name reason} $refused {
+  puts "flat: hold left short at $name, $reason"
+}
+foreach name [dict keys $short] {
+  if {[dict exists $refused $name]} continue
+  set figures [slacks [get_pins $name]]
+  set left {}
+  foreach corner $::env(TIMING_CORNERS) {
+    if {![dict exists $needs $name $corner]} continue
+    set gained [expr {[dict get $figures $corner min] - [dict get $start $name $corner min]}]
+    if {$gained < [dict get $needs $name $corner]} {
+      lappend left [format "%s %.1f of %.1f ps" $corner $gained [dict get $needs $name $corner]]
+    }
+  }
+  if {[llength $left]} {
+    puts "flat: hold still short at $name after $::env(FLAT_ROUNDS) rounds, gained [join $left {, }]"
+  }
+}
+puts "flat: after hold"
+report_corner_slack
+
+set edited {}
+foreach inst [$block getInsts] {
+  if {![string match flat_hold_* [$inst getName]]} continue
+  lappend added $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend edited $net
+    }
+  }
+}
+puts "flat: [llength $added] hold cells, [llength [lsort -unique $edited]] nets edited"
+route_edits [lsort -unique $edited] {^flat_hold_} $::env(RESULTS)/5_6_flat_drc.rpt
+check_placement -verbose
+global_connect
+check_supply_pins
+
+write_db $::env(RESULTS)/5_6_flat.odb
