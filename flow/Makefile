@@ -189,15 +189,17 @@ stop-ir-maps: $(STOP_DIR)/6_final.odb
 	done
 
 # abstract and timing views, one session a corner
+STOP_VIEW_ENV = VIEW_CLOCK_SLEW='$(STOP_VIEW_CLOCK_SLEW)'
 $(STOP_DIR)/views.inputs: $(STOP_DIR)/$(STOP_VIEW_SOURCE) FORCE
-	$(call stamp,$@,$(STOP_DIR)/$(STOP_VIEW_SOURCE) $(STOP_SDC) $(FLOW_DIR)/stop/views.tcl $(COMMON_TCL),$(STOP_PLACE_ENV) $(STOP_VIEW_SOURCE))
+	$(call stamp,$@,$(STOP_DIR)/$(STOP_VIEW_SOURCE) $(STOP_SDC) $(FLOW_DIR)/stop/views.tcl $(FLOW_DIR)/handoff/timing_view.tcl \
+	  $(COMMON_TCL),$(STOP_PLACE_ENV) $(STOP_VIEW_SOURCE) $(STOP_VIEW_ENV))
 
 $(STOP_DIR)/$(STOP_DESIGN).lef: $(STOP_DIR)/views.inputs
 	$(call run,$(STOP_DIR)/views_lef.log,env $(STOP_ENV) $(STOP_PLACE_ENV) VIEW_SOURCE=$(STOP_VIEW_SOURCE) \
 	  CORNER=SS VIEW=lef $(STOP_OPENROAD) $(FLOW_DIR)/stop/views.tcl)
 
 $(STOP_DIR)/$(STOP_DESIGN)_%.lib: $(STOP_DIR)/views.inputs
-	$(call run,$(STOP_DIR)/views_$*.log,env $(STOP_ENV) $(STOP_PLACE_ENV) VIEW_SOURCE=$(STOP_VIEW_SOURCE) \
+	$(call run,$(STOP_DIR)/views_$*.log,env $(STOP_ENV) $(STOP_PLACE_ENV) $(STOP_VIEW_ENV) VIEW_SOURCE=$(STOP_VIEW_SOURCE) \
 	  CORNER=$* VIEW=lib $(STOP_OPENROAD) $(FLOW_DIR)/stop/views.tcl)
 
 stop-clean:

@@ -27,6 +27,7 @@ HANDOFF_ers_stop_SDC_func = $(HANDOFF_STOP_SDC)
 HANDOFF_ers_stop_SDC_shift = $(HANDOFF_STOP_SDC)
 HANDOFF_ers_top_SDC_func = $(HANDOFF_TOP_SDC)
 HANDOFF_ers_top_SDC_shift = $(HANDOFF_TOP_SHIFT_SDC)
+HANDOFF_ers_stop_ENV = VIEW_CLOCK_SLEW='$(STOP_VIEW_CLOCK_SLEW)'
 HANDOFF_ers_top_ENV = STOP_VIEWS=$(HANDOFF_STOP_DIR)
 HANDOFF_ers_top_INPUTS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STOP_DIR)/ers_stop_$(corner).lib)
 HANDOFF_ers_top_ABSTRACT_ENV = BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(HANDOFF_BUMP_PAD)
@@ -69,7 +70,7 @@ $(HANDOFF_OUT)/$(1)/$(1).v $(HANDOFF_OUT)/$(1)/$(1).pg.v &: $(2)/6_final.odb $(F
 
 # timing views in func, one session a corner
 $(HANDOFF_OUT)/$(1)/$(1)_%.lib: $(2)/6_final.odb $$(HANDOFF_$(1)_SDC_func) $$(HANDOFF_$(1)_INPUTS) \
-  $(FLOW_DIR)/handoff/timing_model.tcl $(HANDOFF_SESSION_TCL)
+  $(FLOW_DIR)/handoff/timing_model.tcl $(FLOW_DIR)/handoff/timing_view.tcl $(HANDOFF_SESSION_TCL)
 	@mkdir -p $$(@D)/logs
 	$$(call run,$$(@D)/logs/lib_$$*.log,env FLOW_DIR=$(FLOW_DIR) NUM_THREADS=$(HANDOFF_THREADS) CELL_VTS='$(HANDOFF_CELL_VTS)' \
 	  DESIGN=$(1) SOURCE=$(2) SPEF=$(2)/6_final.spef SDC=$$(HANDOFF_$(1)_SDC_func) SIGNOFF_MODE=func CORNER=$$* \

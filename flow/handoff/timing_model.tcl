@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/handoff/open.tcl
+source $::env(FLOW_DIR)/handoff/timing_view.tcl
 
 set corner $::env(CORNER)
 read_libraries $corner
@@ -16,4 +17,8 @@ rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
 read_spef $::env(SPEF)
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(OUTPUT)
+# the stop's clock pin takes the slew of the top's tap, as in the views that the top was closed with
+if {[info exists ::env(VIEW_CLOCK_SLEW)]} {
+  set_input_transition [dict get $::env(VIEW_CLOCK_SLEW) $corner] [get_ports ring_clk]
+}
+write_bounded_timing_model $::env(DESIGN)_$corner $::env(DESIGN) $::env(OUTPUT)

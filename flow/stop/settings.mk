@@ -68,3 +68,7 @@ STOP_PICTURE_WIDTH = 1200
 # from the final database once it exists, else from placement
 STOP_VIEW_SOURCE ?= $(if $(wildcard $(STOP_DIR)/6_final.odb),6_final.odb,2_place.odb)
 STOP_VIEW_CORNERS = SS TT FF
+# slew (ps) of the top's clock tap at the stop's clock pin, by corner: the
+# largest of the eight taps in run top-route-14 (34.4, 25.0 and 20.1 ps),
+# rounded up
+STOP_VIEW_CLOCK_SLEW = SS 35 TT 26 FF 21

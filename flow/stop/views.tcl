@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/handoff/timing_view.tcl
 
 set corner $::env(CORNER)
 read_cell_libraries $corner
@@ -26,5 +27,8 @@ if {[file exists $spef]} {
   set_wire_parasitics
   estimate_parasitics -placement
 }
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
-  $::env(RESULTS)/$::env(DESIGN)_$corner.lib
+# The top's tap drives the clock pin with a slew of its own, which delays
+# the tile's first buffer: 34 ps at SS made every check 10 ps later than an
+# ideal edge did.
+set_input_transition [dict get $::env(VIEW_CLOCK_SLEW) $corner] [get_ports ring_clk]
+write_bounded_timing_model $::env(DESIGN)_$corner $::env(DESIGN) $::env(RESULTS)/$::env(DESIGN)_$corner.lib
