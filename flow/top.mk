@@ -313,9 +313,12 @@ $(TOP_DIR)/5_5_closure.odb: $(TOP_DIR)/5_5_closure.inputs
 # the shortfall while setup keeps TOP_FLAT_SETUP_FLOOR (ps) flat and in the
 # top's own timing. Cells are chosen by their delay at SS (TOP_ECO_HOLD_CELLS)
 # and the share of it that they give at each corner, and each round measures
-# what the cells gave.
-TOP_FLAT_HOLD_TARGET = 5
-TOP_FLAT_SETUP_FLOOR = 10
+# what the cells gave. Routing every net again after the edits moved flat hold
+# at FF by up to 5.5 ps and setup at SS by up to 8.8 ps (run top-route-16,
+# whose target was 5 ps and floor 10 ps), so both keep that much beyond the
+# flow's guard band of 5 ps of hold and 10 ps of setup.
+TOP_FLAT_HOLD_TARGET = 10
+TOP_FLAT_SETUP_FLOOR = 19
 TOP_FLAT_ROUNDS = 3
 TOP_FLAT_CORNER_SHARES = SS 1.0 FF 0.55
 TOP_SHIFT_SDC = $(ROOT)/constraints/ers_top_shift.sdc
