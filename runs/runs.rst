@@ -351,12 +351,22 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,567
+   * - top-route-16
+     - 17353b7
+     - ers_top
+     - flat hold stage (target 5 ps) and final on top-route-14's closure database, GDS, sign-off (SIGNOFF PASS, 30 checks, working-state testbench)
+     - +9.9 (final; sign-off +11.7)
+     - 0
+     - +16.0 SS, +2.2 FF (sign-off +2.2 FF; flat +5.0 SS, +0.0 FF)
+     - 0
+     - 0
+     - 5,659
 
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's
 clock tree, routing and ECO in ``runs/stop_cts.rst`` and
 ``runs/stop_route.rst``; and the top's routing, ECO, repair and sign-off in
-``runs/top_route.rst``, whose cell areas are the top's own cells. The tile's rows from stop-route-1 on give timing on
+``runs/top_route.rst``, whose cell areas are the top's own cells; hold across the levels in ``runs/top_flat.rst``. The tile's rows from stop-route-1 on give timing on
 the SPEF extracted by the flow; stop-route-2 was stopped at global route.
 stop-route-5 rebuilt the tile from a clean build folder with the tile flow
 of stop-route-4, whose views are since written with the clock propagated
