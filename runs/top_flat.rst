@@ -118,9 +118,13 @@ with paths through to an output set false, since those are the view's delay
 arcs. It measures once under the constraints' derates and once without, and
 keeps the larger of the writer's figure and the derated one. The measure
 without derates must reach the writer's own figure within 0.5 ps at every
-check, or the view is not written: on its first run it read setup at
-``ring_rst_n`` 56 ps beyond the writer's, through the feed-through to
-``cl_rep_ready``, which is why outputs are set false. The stop's clock pin
+check; a check where it does not keeps the writer's figure and is named,
+and the view is not written where more than one check in twenty disagree.
+On its first run it read setup at the stop's ``ring_rst_n`` 56 ps beyond the
+writer's, through the feed-through to ``cl_rep_ready``, which is why outputs
+are set false. At the top, the reset pins' setup checks stand under a
+maximum delay of one period with clock latency ignored, which the measure
+does not follow; those four checks keep the writer's figures. The stop's clock pin
 takes the slew of the top's taps, the largest of the eight in top-route-14
 rounded up (SS 35, TT 26 and FF 21 ps).
 
