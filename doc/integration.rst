@@ -714,7 +714,10 @@ mesh input buffer on the block's side and the partner's buffer on the other.
    spends one credit. A credit pulse on ``mesh_out_credit`` in cycle N lets
    the next flit appear on the pins from cycle N + 2.
 6. The partner sends a flit only while it holds a credit, with
-   ``mesh_in_valid`` high for one cycle. The bridge returns its credit in the
+   ``mesh_in_valid`` high for one cycle. It may spend a credit in the cycle
+   in which that credit's pulse arrives on ``mesh_in_credit``, including the
+   six pulses after the link comes up; the top's testbench runs such a
+   partner in its ``mesh`` test. The bridge returns its credit in the
    cycle after it moves the flit on from the buffer's head or drops it.
 
 The partner must return credits without waiting on flits from the block.

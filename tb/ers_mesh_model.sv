@@ -21,13 +21,23 @@ module ers_mesh_model (
   int down_cycles = 0;
   bit link_ok;
   flit_t offer;
+  flit_t eager_offer;
+  logic [159:0] sent_flit;
+  logic sent_valid;
+  logic [159:0] eager_flit;
+  logic eager_valid;
 
   initial begin
-    in_flit = '0;
-    in_valid = 1'b0;
+    sent_flit = '0;
+    sent_valid = 1'b0;
+    eager_flit = '0;
+    eager_valid = 1'b0;
     out_credit = 1'b0;
     peer_up = 1'b0;
   end
+
+  assign in_valid = sent_valid || eager_valid;
+  assign in_flit = eager_valid ? eager_flit : sent_flit;
 
   always @(posedge clock) begin
     if (active) begin
@@ -46,7 +56,7 @@ module ers_mesh_model (
         mesh_credit_level = 0;
         occupancy = 0;
         unreturned = mesh_tight ? 1 : mesh_depth;
-        in_valid <= 1'b0;
+        sent_valid <= 1'b0;
         out_credit <= mesh_peer_cmd && unreturned > 0;
 
       end else begin
@@ -84,17 +94,32 @@ module ers_mesh_model (
         if (credits == 0) mesh_no_credit++;
         mesh_credit_level = credits;
         if (mesh_peer_cmd && credits > 0 && next_offer(BRIDGE, offer)) begin
-          in_valid <= 1'b1;
-          in_flit <= offer;
+          sent_valid <= 1'b1;
+          sent_flit <= offer;
           credits--;
           on_mesh_send(offer);
         end else begin
-          in_valid <= 1'b0;
-          in_flit <= {rand64(), rand64(), rand64()};
+          sent_valid <= 1'b0;
+          sent_flit <= {rand64(), rand64(), rand64()};
         end
 
       end
       peer_up <= mesh_peer_cmd;
+    end
+  end
+
+  // An eager partner's counter takes the credit pin directly, so it sends in the cycle in which a
+  // credit pulse arrives when its register sent nothing. The credit is counted at the next edge.
+  initial forever begin
+    @(negedge clock);
+    if (active && mesh_eager && mesh_peer_cmd && link_up && peer_up && in_credit && !sent_valid
+        && next_offer(BRIDGE, eager_offer)) begin
+      eager_flit = eager_offer;
+      eager_valid = 1'b1;
+      credits--;
+      on_mesh_send(eager_offer);
+      @(posedge clock);
+      eager_valid <= 1'b0;
     end
   end
 

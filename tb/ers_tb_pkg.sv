@@ -842,6 +842,7 @@ package ers_tb_pkg;
   bit mesh_drain_stall = 0;
   int mesh_drain_credits = 0;
   bit mesh_tight = 0;
+  bit mesh_eager = 0;
 
   // ejection back-pressure
   logic [7:0] ej_stall = '0;

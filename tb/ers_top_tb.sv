@@ -938,6 +938,55 @@ module ers_top_tb;
     end
   endtask
 
+  // Below its STARVE_LIMIT a stop's injection yields to every passing flit, so in a stream of one flit
+  // per cycle it waits the whole limit before it takes the token. Stops 1 and 5 are tested in both
+  // directions with a limit of 100.
+  localparam int RAISED_LIMIT = 100;
+
+  task automatic starve_at_raised_limit();
+    flit_t f;
+    int key;
+    int upstream;
+    int downstream;
+    int stops [2] = '{1, 5};
+    longint accepted;
+    longint latency;
+    int bound;
+    string name;
+    bound = RAISED_LIMIT + 9 * (TOKEN_WAIT + HOLDER_CREDIT_WAIT);
+    foreach (stops[i]) begin
+      for (int way = 1; way >= 0; way--) begin
+        if (way == 1) name = "clockwise";
+        else name = "counterclockwise";
+        upstream = node_at(step(position(stops[i]), way == 0, 1));
+        downstream = node_at(step(position(stops[i]), way == 1, 1));
+        cfg_write(stops[i], A_STARVE, 32'(RAISED_LIMIT), 0, 1);
+        gen_mode[upstream] = GEN_STREAM;
+        gen_stream_dest[upstream] = downstream;
+        cycles(20);
+        f = unicast_to(stops[i], node_at(step(position(stops[i]), way == 1, 2)));
+        key = key_of(stops[i], f_tag(f));
+        offer(stops[i], f);
+        while (!unicasts.exists(key)) cycles(1);
+        accepted = unicasts[key].accepted;
+        for (int w = 0; w < bound + 200 && unicasts.exists(key); w++) cycles(1);
+        latency = cycle - accepted;
+        if (unicasts.exists(key) || latency > bound + 20)
+          fail($sformatf("stop %0d with STARVE_LIMIT %0d injecting %s into a stream: delivered %0d cycles after it was accepted, bound %0d plus 20",
+                         stops[i], RAISED_LIMIT, name, latency, bound));
+        else if (latency < RAISED_LIMIT)
+          fail($sformatf("stop %0d with STARVE_LIMIT %0d injected %s ahead of a passing stream %0d cycles after acceptance",
+                         stops[i], RAISED_LIMIT, name, latency));
+        else
+          note($sformatf("stop %0d with STARVE_LIMIT %0d, %s: delivered %0d cycles after acceptance", stops[i], RAISED_LIMIT,
+                         name, latency));
+        gen_mode[upstream] = GEN_OFF;
+        drain(600);
+        cfg_write(stops[i], A_STARVE, 32'd8, 0, 1);
+      end
+    end
+  endtask
+
   task automatic run_starve();
     int key;
     longint accepted;
@@ -994,6 +1043,7 @@ module ers_top_tb;
 
     starve_behind_block();
     starve_each_stop(bound);
+    starve_at_raised_limit();
 
     // every stop waits to inject into a saturated direction, clockwise and then counterclockwise
     lap_allowed = 1;
@@ -1379,6 +1429,18 @@ module ers_top_tb;
     if (delivered_count[BRIDGE] - mesh_before < 20) fail("mesh traffic did not resume after mesh_peer_up rose");
     drain(2000);
 
+    // An eager partner spends each credit in the cycle in which it arrives, so its first flit is
+    // taken from the bridge's buffer while the first credits are still being returned. All six
+    // credits must still come back (checked by the drain).
+    mesh_peer_cmd = 0;
+    cycles(10);
+    for (int j = 0; j < 8; j++) offer(BRIDGE, unicast_to(BRIDGE, (3 * j + 2) % 8));
+    mesh_eager = 1;
+    mesh_peer_cmd = 1;
+    cycles(60);
+    mesh_eager = 0;
+    drain(1000);
+
     // a mesh-bound flit laps until its lap count saturates at 31, behind a full partner
     mesh_drain_stall = 1;
     for (int j = 0; j < 20; j++) offer(0, unicast_to(0, BRIDGE));
@@ -1584,6 +1646,23 @@ module ers_top_tb;
     end
     cycles(200);
     drain(2500);
+
+    // one-cycle ring resets with both directions saturated, so that every link stage holds a flit
+    for (int n = 0; n < 9; n++) begin
+      gen_mode[n] = GEN_VIRUS;
+      gen_snoop_rate[n] = 0;
+    end
+    for (int i = 0; i < 2; i++) begin
+      cycles(200);
+      ring_rst_n <= 1'b0;
+      cycles(1);
+      ring_rst_n <= 1'b1;
+      for (int w = 0; w < 12 && cl_ring_up == 8'hff; w++) cycles(1);
+      if (cl_ring_up == 8'hff) fail("a one-cycle ring reset did not act");
+      for (int w = 0; w < 12 && cl_ring_up != 8'hff; w++) cycles(1);
+    end
+    cycles(200);
+    drain(2500);
   endtask
 
   task automatic run_fabric_reset();
@@ -1602,6 +1681,43 @@ module ers_top_tb;
     drain(1500);
     if (fabric_phase != 3) fail("fabric pipeline check not running at the end");
     note($sformatf("fabric cycles checked: %0d", fabric_checked));
+  endtask
+
+  // Every stop in turn gives the only reply with data to a broadcast of every ID, in each direction,
+  // once with a random word and once with its complement. Each originator offers all its IDs at once,
+  // so that none is freed and stamped again before the others, and the replies are prompt, so the
+  // COMBINEs merge them at the heads as they pass. Every data bit of every entry is read both ways.
+  task automatic merge_every_id();
+    flit_t f;
+    snoop_plan_t plan;
+    int provider;
+    logic [63:0] word [8][4];
+    for (int direction = 1; direction < 3; direction++) begin
+      for (int s = 0; s < 8; s++) set_control(s, {2'(direction), 2'b11});
+      for (int offset = 1; offset < 8; offset++) begin
+        for (int s = 0; s < 8; s++) begin
+          for (int j = 0; j < 4; j++) word[s][j] = rand64();
+        end
+        for (int polarity = 0; polarity < 2; polarity++) begin
+          for (int s = 0; s < 8; s++) begin
+            provider = (s + offset) % 8;
+            for (int j = 0; j < reset_count(s); j++) begin
+              f = snoop_from(s, rand128());
+              plan = prompt_plan();
+              for (int k = 0; k < 8; k++) plan.reply[k].data_valid = 1'b0;
+              plan.reply[provider].dirty = 1'b0;
+              plan.reply[provider].data_valid = 1'b1;
+              plan.reply[provider].data = polarity == 0 ? word[s][j] : ~word[s][j];
+              plans[key_of(s, f_tag(f))] = plan;
+              offer(s, f);
+            end
+            cycles(12);
+          end
+          wait_snoops_done(1500);
+        end
+      end
+    end
+    for (int s = 0; s < 8; s++) set_control(s, 4'b0011);
   endtask
 
   // ID stamping
@@ -1653,6 +1769,8 @@ module ers_top_tb;
       set_control(s, 4'b0011);
     end
     for (int s = 0; s < 8; s++) cfg_expect(s, A_ID_RANGE, reset_range(s), "ID_RANGE restored after the sweep");
+
+    merge_every_id();
   endtask
 
   logic [127:0] config_vectors [0:255];
@@ -2051,6 +2169,7 @@ module ers_top_tb;
       "config": watchdog_limit = 16000;
       "stream": watchdog_limit = 14000;
       "starve": watchdog_limit = 12000;
+      "ids": watchdog_limit = 14000;
       default: watchdog_limit = 9000;
     endcase
     model_reset();
