@@ -168,7 +168,7 @@ for {set round 1} {$round <= $::env(FLAT_ROUNDS)} {incr round} {
     set lost [expr {[dict get $start $name $first max] - [dict get $figures $first max]}]
     set room [expr {[dict exists $rooms $name] ? [dict get $rooms $name] : 1e6}]
     if {[dict get $figures $first max] < $::env(FLAT_SETUP_FLOOR) || $room - $lost < $::env(FLAT_SETUP_FLOOR)} {
-      splice_out [[[sta::sta_to_db_pin $sta_pin] getNet] getFirstOutput]
+      splice_out [[[[sta::sta_to_db_pin $sta_pin] getNet] getFirstOutput] getInst]
       dict set refused $name [format "setup %.1f ps in the top's view, %.1f ps flat" \
         [dict get $figures $first max] [expr {$room - $lost}]]
       incr removed
