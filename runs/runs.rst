@@ -361,6 +361,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,659
+   * - top-route-17
+     - 22516f9, flat stage of 519488d
+     - ers_top
+     - from synthesis in a clean clone on the stop's derated views, flat hold stage (target 10 ps), final, GDS, sign-off (record failed, then SIGNOFF PASS, 30 checks)
+     - +4.2 (final; sign-off +0.30)
+     - 0
+     - +17.1 SS, +6.5 FF (sign-off +6.5 FF; flat +13.9 SS, -0.2 FF)
+     - 0
+     - 0
+     - 5,786
 
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's

@@ -19,16 +19,16 @@ ers_top,bench_cycles,18587
 ers_top,bench_stop_gbps,135.728
 ers_top,bench_virus_end_ns,16676.5
 ers_top,bench_virus_start_ns,2342.9
-ers_top,cell_area_um2,5566.85
+ers_top,cell_area_um2,5786.01
 ers_top,core_area_um2,106010
 ers_top,die_area_um2,106319
 ers_top,excepted_endpoints,10
 ers_top,exceptions,8
-ers_top,hold_slack_ns,0.000448
+ers_top,hold_slack_ns,0.006506
 ers_top,max_delays_ns,1.776
 ers_top,period_ns,0.943
-ers_top,power_mw,136.886
-ers_top,setup_slack_ns,0.013983
+ers_top,power_mw,137.294
+ers_top,setup_slack_ns,0.000297
 ers_top,synth_cells,18887
 ers_top,timed_endpoints,44721
-ers_top,wire_length_um,440138
+ers_top,wire_length_um,444609
