@@ -348,3 +348,75 @@ half the cycles over the whole run, against one toggle a cycle for
 alternating data, so the ring's share of the virus is not shown to meet
 that definition by this figure. The activity covers reset and fill as
 well as the virus window, which the summary cannot separate.
+
+Run reports-3
+-------------
+
+``make -C flow timing-reports-stop timing-reports-top`` ran on the builds
+of stop-route-11 and top-route-17 (two threads a session), and the
+activity summary on the second sign-off run ``ers_top`` of top-route-17.
+Flat timing is that of ``scripts/flat_timing.py`` on the same files as
+``make signoff`` runs it (``build/checks``). The worst slack of the main
+groups (ps):
+
+=======================  ===============  ===============  ===============  ===============
+group                    top SS func      top FF func      tile SS func     tile FF func
+=======================  ===============  ===============  ===============  ===============
+reg2reg setup / hold     +61.8 / +25.4    +191.5 / +6.5    +16.9 / +25.2    +381.9 / +7.1
+in2reg setup / hold      +0.3 / +19.8     +187.0 / +8.2    +18.0 / +26.6    +134.1 / +10.2
+reg2out setup / hold     +72.6 / +89.2    +228.1 / +47.8   +82.8 / +59.2    +260.2 / +29.3
+gating setup / hold      +20.6 / +130.3   +184.7 / +58.6   +33.8 / +163.2   +286.5 / +88.2
+path delay setup         +640.5           +703.9           no path          no path
+=======================  ===============  ===============  ===============  ===============
+
+The top has no input-to-output path. In ``shift`` every group has over
+4.6 ns of setup; hold is +23.0 ps at SS and +6.3 ps at FF at the top, and
++30.8 ps and +13.4 ps in the tile. No register has an asynchronous pin,
+so neither level has recovery or removal checks.
+
+Clock insertion at the register clock pins, midway between early and late
+(``clocks.txt``):
+
+::
+
+    ring_clk SS: 7171 top registers, mean 749.5 min 691.7 max 848.6 ps; stop pins 462.7 to 494.9 ps, stop registers at 742.7 ps with 264.7 ps of insertion, -6.8 ps from the top's mean
+    ring_clk TT: 7171 top registers, mean 574.0 min 509.5 max 602.4 ps; stop pins 361.6 to 374.6 ps, stop registers at 568.4 ps with 199.2 ps of insertion, -5.6 ps from the top's mean
+    ring_clk FF: 7171 top registers, mean 471.5 min 394.7 max 491.1 ps; stop pins 294.4 to 314.0 ps, stop registers at 465.7 ps with 161.3 ps of insertion, -5.8 ps from the top's mean
+    fabric_clk SS: 866 registers, mean 543.0 min 532.9 max 553.6 ps
+    fabric_clk FF: 866 registers, mean 333.9 min 317.7 max 355.5 ps
+    ring_clk SS: skew 156.9 ps over the top's 7171 registers
+    fabric_clk SS: skew 20.7 ps over the top's 866 registers
+    ring_clk SS: 8899 registers, latency mean 289.9 min 256.1 max 313.3 ps, skew 57.2 ps; 3695 port registers, worst 33.8 ps from the mean (eb_out_flit[158]$_DFF_P_)
+    ring_clk FF: 8899 registers, latency mean 167.2 min 148.2 max 188.6 ps, skew 40.4 ps; 3695 port registers, worst 18.6 ps from the mean (eb_out_flit[150]$_DFF_P_)
+
+The last two lines are the tile's. The top's stop pins lie 32.2 ps apart at
+SS: the four stop taps' delay chains are whole delay buffers of about
+24 ps at SS, so the stops of the four columns sit +10.1, -6.9, -22.1 and
+-8.3 ps from the top's mean after routing, and that spread is the larger
+part of the link skew that flat timing fails (``runs/top_flat.rst``, Link
+skew).
+
+Flat timing:
+
+::
+
+    flat, SS func: setup 1.5 ps (TNS 0.0 ps, 0 endpoints failing), hold 13.9 ps (TNS 0.0 ps, 0 endpoints failing)
+    FAIL link skew u_stop2 SS func: g_lower[1].u_ccw_link.in_credit$_SDFF_PN0_ clocked +56.1 ps from the mean of u_stop2's ring_clk registers (limit 47.2 ps)
+    FAIL link skew u_stop5 SS func: eb_in_flit[404]$_DFF_P_ clocked +53.4 ps from the mean of u_stop5's ring_clk registers (limit 47.2 ps)
+    flat, SS shift: setup 4591.5 ps (TNS 0.0 ps, 0 endpoints failing), hold 13.9 ps (TNS 0.0 ps, 0 endpoints failing)
+    flat, FF func: setup 191.5 ps (TNS 0.0 ps, 0 endpoints failing), hold -0.2 ps (TNS -0.3 ps, 2 endpoints failing)
+    flat, FF shift: setup 4720.0 ps (TNS 0.0 ps, 0 endpoints failing), hold 2.2 ps (TNS 0.0 ps, 0 endpoints failing)
+
+The power virus's activity, from the second sign-off run ``ers_top`` of
+top-route-17:
+
+::
+
+    virus window 2342.9 to 16676.5 ns, 82% of the run; the activity covers the whole run, reset and fill included
+    annotated: 118340 pins and ports in activity.tcl; the power session annotated 113716 of its 113716 cell pins, 0 left out
+    ring link flops: 2294 flops on ring_clk, output toggles per cycle mean 0.410, min 0.000, median 0.458, max 0.776; 174 toggle at least every other cycle
+    of which flit data bits: 1792 flops on ring_clk, output toggles per cycle mean 0.467, min 0.450, median 0.461, max 0.505; 144 toggle at least every other cycle
+    fabric flops: 864 flops on fabric_clk, output toggles per cycle mean 0.938, min 0.935, median 0.938, max 0.942; 864 toggle at least every other cycle
+
+The bench and its workload did not change since run reports-2, and the
+activity figures are the same.
