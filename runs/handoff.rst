@@ -237,3 +237,38 @@ loaded. In ``shift`` the 10,261 unconstrained endpoints are the registers
 behind clock gates, which OpenSTA leaves untimed while the gate's SE input
 is held at 1, as in run handoff-1. The failing inputs above were not run
 again on these views.
+
+Run handoff-3
+-------------
+
+``make -C flow handoff`` (one thread a session), with the level folders
+named by ``HANDOFF_STOP_DIR`` and ``HANDOFF_TOP_DIR`` so that no flow rule
+could run, built the views again from the signed-off builds of
+stop-route-11 and top-route-17, and every read-back passed. The lines that
+the read-back sessions printed, the top's first:
+
+::
+
+    lef: ers_top, 572.346 x 185.760 um, 4209 signal pins (M4 1009, M5 3200), by side (east 697, north 1600, south 1600, west 312)
+    lef: supply pin VDD, 24 ports on M8, M9
+    lef: obstructions on LVTN, LVTP, M1, M2, M3, M4, M5, M6, M7, M8, M9, RVTN, RVTP, SLVTN, SLVTP
+    timing view: 4630 checks measured under the derates, the largest raised by 34.4 ps (setup at cfg_req_write)
+    liberty SS: ers_top_SS, 4211 pins as in the LEF, supply pins VSS (input), VDD (input), clocks fabric_clk, ring_clk, 6442 arc sets (...), 12884 arcs
+    netlist plain: ers_top, ers_stop with 1074 port bits, 33391 cells and 0 blocks, ers_top with 4209 port bits, 38315 cells and 8 blocks, 305443 cells in all, every cell type defined
+    constraints func: clocks ring_clk 943 ps, fabric_clk 833 ps, 2401 inputs and 1808 outputs
+    timing func SS: setup 4.19 ps, hold 17.11 ps
+    timing func TT: setup 124.66 ps, hold 13.95 ps
+    timing func FF: setup 181.28 ps, hold 6.51 ps
+    timing shift SS: setup 4643.49 ps, hold 24.79 ps
+    timing shift FF: setup 4750.96 ps, hold 4.62 ps
+    lef: ers_stop, 121.284 x 81.000 um, 1074 signal pins (M4 652, M5 422), by side (east 326, north 22, south 400, west 326)
+    timing func SS: setup 16.85 ps, hold 25.23 ps
+    timing func FF: setup 95.70 ps, hold 7.10 ps
+    timing shift FF: setup 9152.70 ps, hold 13.36 ps
+
+The hand-off SDC timed from the netlists and SPEF reads the top as its
+flow's final report does (setup +4.19 ps at SS, hold +6.51 ps at FF in
+``func``), and hold at FF in ``shift`` +4.62 ps, under the guard band of
+5 ps that the flow aims at. The 10,261 unconstrained endpoints in
+``shift`` are the registers behind clock gates, which OpenSTA leaves
+untimed while the gate's SE input is held at 1, as in the earlier runs.
