@@ -221,3 +221,22 @@ repair stage only up to its detailed route. Builds at other thread counts
 were not compared. The tile's flow calls the mirroring too, after its
 placement and its clock tree. Its builds in one folder have given the
 same figures, and it was not built elsewhere.
+
+The tile from a clean checkout
+------------------------------
+
+``make signoff`` (``JOBS=8``) in a clean clone of commit 71f83dc, in an
+empty build folder, rebuilt the tile at 8 threads, the thread count of
+stop-route-11, whose databases came from a build folder on an earlier
+machine. Every stage's stamp listed the same checksums as stop-route-11's,
+and every database that the stages wrote was the same file:
+``1_synth.v``, ``2_1_floorplan.odb``, ``2_2_pdn.odb``, ``2_place.odb``,
+``3_cts.odb``, ``5_route.odb``, ``5_2_eco.odb``, ``6_final.odb`` and
+``6_final.v``, and the timing views and LEF (``ers_stop_SS.lib``,
+``_TT.lib``, ``_FF.lib``, ``ers_stop.lef``). The SPEF differed only in its
+``*DATE`` line, and the GDS had the same 7,410,881 records, differing only
+in the dates of its library and structure headers (read record by record).
+The tile's sign-off run on it gave SIGNOFF PASS, 27 checks (the record
+check passed on the recorded figures of stop-route-11). So the tile's
+flow, mirroring included, repeats itself at a fixed thread count across
+machines and folders.
