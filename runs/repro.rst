@@ -240,3 +240,24 @@ The tile's sign-off run on it gave SIGNOFF PASS, 27 checks (the record
 check passed on the recorded figures of stop-route-11). So the tile's
 flow, mirroring included, repeats itself at a fixed thread count across
 machines and folders.
+
+The top from a clean checkout
+-----------------------------
+
+The same ``make signoff`` run (commit 71f83dc, ``JOBS=8``) then built the
+top at 8 threads on the rebuilt tile, while top-route-17 had been built
+at 14 threads. Every stage's database through the route stage was the
+same file as top-route-17's (``1_synth.v`` to ``5_route.odb``). The ECO,
+repair and closure databases differed as files (the same size for the
+ECO's), but each stage's figures in its log were the same line for line,
+the closure's netlist was the same file, its extraction the same SPEF but
+for the date, and the flat stage's list of pins the same file. So the
+flow repeated top-route-17's layout as extracted across thread counts 8
+and 14.
+
+The run did not finish: its flat hold stage was killed by the kernel for
+want of memory during its detailed route (``Out of memory: Killed process
+... (openroad.bin)``), while a sign-off run and four flat timing sessions
+of another build ran beside it on the same machine. Every later step of
+the run failed for want of the top's final files. This is a failure of
+the machine's load, not of the flow; the run was not repeated.
