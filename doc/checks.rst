@@ -161,12 +161,20 @@ hold ``scan_en`` at 1, the check therefore moves that constant from the port
 to the scan flops' ``SE`` pins, and the clock gates see a free test enable.
 
 The top's port delays count from the register nearest the mean clock arrival
-(``at_mean_arrival``). In the flat session that mean includes the tiles'
-registers, which are clocked later than the top's own, so input paths from
-the top's ports lose as much setup slack as output paths gain against the
-top's own session. Each session prints the register that it counts from and
-its arrival. report_checks gives one path for each path group, and the path
-printed beside a worst slack is the worst of them.
+(``at_mean_arrival``). The sessions of each level alone run first, and the
+top's session writes its constraints as it resolved them
+(``ers_top_resolved.sdc``, ``write_sdc``), with that register named as
+each port delay's reference pin, as the top's hand-off SDC gives it to the
+chip. The flat session reads those written constraints, so its port
+delays count from the top register that the top's sign-off counts from. An
+earlier form read the top's constraints in the flat session itself, where
+the mean includes the tiles' registers: on top-route-17 it counted from a
+tile register 7.7 ps earlier than the top's at FF, and on top-route-18
+from one 9.7 ps later at SS, which moved every port path's slack by that
+much against the top's sign-off. Each level's session prints the register
+that it counts from and its arrival. report_checks gives one path for each
+path group, and the path printed beside a worst slack is the worst of
+them.
 
 =================  ============================================================
 item               passes when

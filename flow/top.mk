@@ -316,8 +316,11 @@ $(TOP_DIR)/5_5_closure.odb: $(TOP_DIR)/5_5_closure.inputs
 # what the cells gave. Routing every net again after the edits moved flat hold
 # at FF by up to 5.5 ps and setup at SS by up to 8.8 ps (run top-route-16,
 # whose target was 5 ps and floor 10 ps), so both keep that much beyond the
-# flow's guard band of 5 ps of hold and 10 ps of setup.
-TOP_FLAT_HOLD_TARGET = 10
+# flow's guard band of 5 ps of hold and 10 ps of setup. On top-route-17
+# (target 10 ps), pins that took no cell moved by -3.2 ps at the 5th
+# percentile and at worst by -10.9 ps at FF, on the mesh input port paths,
+# whose reference register moved with the routing; the target covers that.
+TOP_FLAT_HOLD_TARGET = 14
 TOP_FLAT_SETUP_FLOOR = 19
 TOP_FLAT_ROUNDS = 3
 TOP_FLAT_CORNER_SHARES = SS 1.0 FF 0.55
@@ -335,6 +338,7 @@ $(TOP_DIR)/5_6_flat.odb: $(TOP_DIR)/5_6_flat.inputs
 	$(call run,$(TOP_DIR)/5_5_closure_extract.log,env $(TOP_ENV) STAGE=5_5_closure $(TOP_OPENROAD) $(FLOW_DIR)/top/flat_inputs.tcl)
 	$(call run,$(TOP_DIR)/5_6_flat_list.log,$(PYTHON) $(ROOT)/scripts/flat_needs.py \
 	  --top $(TOP_DESIGN) $(TOP_DIR)/5_5_closure.v $(TOP_DIR)/5_5_closure.spef --block ers_stop $(TOP_FLAT_STOP_FILES) \
+	  $(foreach corner,$(TOP_TIMING_CORNERS),--view $(corner) $(TOP_STOP_VIEWS)/ers_stop_$(corner).lib) \
 	  --mode func $(TOP_SDC) --mode shift $(TOP_SHIFT_SDC) --corners $(TOP_TIMING_CORNERS) --target $(TOP_FLAT_HOLD_TARGET) \
 	  --threads $(TOP_NUM_THREADS) --out $(TOP_DIR)/5_6_flat_sessions --list $(TOP_DIR)/5_6_flat.list)
 	@grep -E "^flat needs" $(TOP_DIR)/5_6_flat_list.log
@@ -342,15 +346,33 @@ $(TOP_DIR)/5_6_flat.odb: $(TOP_DIR)/5_6_flat.inputs
 	  $(TOP_OPENROAD) $(FLOW_DIR)/top/flat.tcl)
 	@grep -E "^(flat|SS: |FF: |detailed route)" $(TOP_DIR)/5_6_flat.log
 
-# fill, final database, DEF and netlist, with timing on extracted parasitics
-TOP_FINAL_ENV = TIMING_CORNERS='$(TOP_TIMING_CORNERS)' FILL_CELLS='$(TOP_FILL_CELLS)'
+# fill, final database, DEF and netlist, with timing on extracted parasitics;
+# then threshold swaps on the paths within TOP_FINAL_SETUP_MARGIN (ps) of
+# setup at SS, each kept where hold keeps TOP_FINAL_HOLD_MARGIN (ps) at every
+# corner, which need no new wire (flow/top/final_swaps.tcl). The margins are
+# the flow's guard band. The filled database before the swaps is kept as
+# 6_final_fill.odb.
+TOP_FINAL_SETUP_MARGIN = 10
+TOP_FINAL_HOLD_MARGIN = 5
+TOP_FINAL_ENV = TIMING_CORNERS='$(TOP_TIMING_CORNERS)' FILL_CELLS='$(TOP_FILL_CELLS)' \
+  FINAL_SETUP_MARGIN=$(TOP_FINAL_SETUP_MARGIN) FINAL_HOLD_MARGIN=$(TOP_FINAL_HOLD_MARGIN)
 $(TOP_DIR)/6_final.inputs: $(TOP_DIR)/5_6_flat.odb FORCE
 	$(call stamp,$@,$(TOP_DIR)/5_6_flat.odb $(TOP_SDC) $(TOP_TIMING_LIBS) $(FLOW_DIR)/top/final.tcl $(FLOW_DIR)/top/trunk.tcl \
+	  $(FLOW_DIR)/top/final_swaps.tcl $(FLOW_DIR)/top/final_report.tcl $(FLOW_DIR)/top/eco_procs.tcl \
+	  $(FLOW_DIR)/top/closure_procs.tcl \
 	  $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_FINAL_ENV))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.inputs
+	@rm -f $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final_fill.odb
 	$(call run,$(TOP_DIR)/6_final.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_FINAL_ENV) $(TOP_OPENROAD) $(FLOW_DIR)/top/final.tcl)
 	@grep -E "^(cells|SS: |FF: |ring_clk|fabric_clk)" $(TOP_DIR)/6_final.log
+	@mv $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final_fill.odb
+	$(call run,$(TOP_DIR)/6_final_swaps.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_FINAL_ENV) $(TOP_OPENROAD) \
+	  $(FLOW_DIR)/top/final_swaps.tcl)
+	@grep -E "^(final swaps: round|cells)" $(TOP_DIR)/6_final_swaps.log
+	$(call run,$(TOP_DIR)/6_final_report.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_FINAL_ENV) $(TOP_OPENROAD) \
+	  $(FLOW_DIR)/top/final_report.tcl)
+	@grep -E "^(cells|SS: |FF: |ring_clk|fabric_clk)" $(TOP_DIR)/6_final_report.log
 
 # GDS from the final DEF, the kit's cell layouts and the routed stop's GDS
 $(TOP_DIR)/6_final_gds.inputs: $(TOP_DIR)/6_final.odb FORCE

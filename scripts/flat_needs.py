@@ -94,6 +94,42 @@ def session_script(corner, top, netlists, top_spef, blocks, sdc, listed_below):
     ]) + "\n"
 
 
+def resolve_script(corner, top, top_netlist, top_spef, view, sdc, resolved):
+    """The top alone with the block's timing view, as its sign-off reads it, writing its constraints as resolved:
+    the register that each port delay counts from by name, as the hand-off SDC gives it to the chip."""
+    return "\n".join([
+        f"foreach library {tcl_list(liberty_files(corner) + [view])} {{ read_liberty $library }}",
+        f"read_verilog {top_netlist}",
+        f"link_design {top}",
+        f"read_spef {top_spef}",
+        "set ::clock_tree_built 1",
+        f"read_sdc {sdc}",
+        "set_propagated_clock [all_clocks]",
+        f"write_sdc -no_timestamp {resolved}.new",
+        f"set channel [open {resolved}.new]",
+        "set text [read $channel]",
+        "close $channel",
+        f"file delete {resolved}.new",
+        f"set channel [open {resolved} w]",
+        "puts $channel \"set_units -time [sta::unit_scale_abbrev_suffix time] "
+        "-capacitance [sta::unit_scale_abbrev_suffix capacitance]\"",
+        "puts -nonewline $channel $text",
+        "close $channel",
+        "puts \"SESSION DONE\"",
+    ]) + "\n"
+
+
+def run_plain(label, script_path, log_path, mode, threads):
+    environment = dict(os.environ, SIGNOFF_MODE=mode)
+    with open(log_path, "w") as output:
+        finished = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", script_path],
+                                  stdout=output, stderr=subprocess.STDOUT, env=environment)
+    with open(log_path) as source:
+        text = source.read()
+    if finished.returncode != 0 or "SESSION DONE" not in text:
+        raise RuntimeError(f"sta session {label} failed, see {log_path}")
+
+
 def run_session(label, script_path, log_path, mode, threads):
     environment = dict(os.environ, SIGNOFF_MODE=mode)
     with open(log_path, "w") as output:
@@ -126,6 +162,8 @@ def main():
                     "endpoints, from flat sessions in sta, as a list for the top's flat hold stage.")
     parser.add_argument("--top", nargs=3, required=True, metavar=("MODULE", "NETLIST", "SPEF"))
     parser.add_argument("--block", nargs=3, required=True, metavar=("MODULE", "NETLIST", "SPEF"))
+    parser.add_argument("--view", nargs=2, action="append", required=True, metavar=("CORNER", "LIBERTY"),
+                        help="the block's timing view at a corner, for the top's own session")
     parser.add_argument("--mode", nargs=2, action="append", required=True, metavar=("MODE", "SDC"))
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--target", type=float, required=True, help="hold slack (ps) that each pin must reach")
@@ -143,6 +181,40 @@ def main():
         if not os.path.exists(path):
             raise SystemExit(f"flat needs: missing {path}")
 
+    views = {corner: os.path.abspath(path) for corner, path in arguments.view}
+    for corner in arguments.corners:
+        if corner not in views or not os.path.exists(views[corner]):
+            raise SystemExit(f"flat needs: no timing view of {block} at {corner}")
+
+    # The top's own sessions first: each writes the top's constraints as it resolved them, and the flat
+    # session reads those, so that its port delays count from the top register that the top's sign-off and
+    # its hand-off SDC name, as the project's flat timing check does.
+    resolved = {}
+    with ThreadPoolExecutor(max_workers=max(1, min(arguments.threads, 4))) as pool:
+        futures = {}
+        for corner in arguments.corners:
+            for mode, sdc in arguments.mode:
+                label = f"{corner}_{mode}_top"
+                path = os.path.join(out_dir, f"{label}_resolved.sdc")
+                if os.path.exists(path):
+                    os.remove(path)
+                script = os.path.join(out_dir, f"{label}.tcl")
+                with open(script, "w") as output:
+                    output.write(resolve_script(corner, top, top_netlist, top_spef, views[corner],
+                                                os.path.abspath(sdc), path))
+                resolved[(corner, mode)] = path
+                futures[label] = pool.submit(run_plain, label, script, os.path.join(out_dir, f"{label}.log"), mode, 1)
+        for label, future in futures.items():
+            try:
+                future.result()
+            except RuntimeError as error:
+                print(f"FAIL {error}")
+                return 1
+    for path in resolved.values():
+        if not os.path.exists(path):
+            print(f"FAIL no resolved constraints in {path}")
+            return 1
+
     sessions = {}
     for corner in arguments.corners:
         for mode, sdc in arguments.mode:
@@ -150,7 +222,7 @@ def main():
             script = os.path.join(out_dir, f"{label}.tcl")
             with open(script, "w") as output:
                 output.write(session_script(corner, top, [block_netlist, top_netlist], top_spef,
-                                            {block: block_spef}, os.path.abspath(sdc),
+                                            {block: block_spef}, resolved[(corner, mode)],
                                             arguments.target + LISTED_RANGE))
             sessions[label] = (corner, mode, script)
     count = len(sessions)

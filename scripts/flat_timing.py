@@ -47,8 +47,9 @@ def tcl_list(items):
     return "{" + " ".join("{" + item + "}" for item in items) + "}"
 
 
-def session_script(name, corner, design, netlists, spefs, blocks, views, sdc, out_dir, flat):
-    """spefs: the design's own SPEF; blocks: {module: SPEF} read under every instance of the module."""
+def session_script(name, corner, design, netlists, spefs, blocks, views, sdc, out_dir, flat, resolved=None):
+    """spefs: the design's own SPEF; blocks: {module: SPEF} read under every instance of the module;
+    resolved: a path for the constraints as this session resolved them, reference registers by name."""
     lines = [f"foreach library {tcl_list(liberty_files(corner) + views)} {{ read_liberty $library }}",
              f"foreach netlist {tcl_list(netlists)} {{ read_verilog $netlist }}",
              f"link_design {design}",
@@ -66,6 +67,20 @@ def session_script(name, corner, design, netlists, spefs, blocks, views, sdc, ou
              "set ::clock_tree_built 1",
              f"read_sdc {sdc}",
              "set_propagated_clock [all_clocks]",
+             ] + ([
+             "# the constraints as resolved here, the reference registers of the port delays by name, as the",
+             "# hand-off SDC gives them to the chip",
+             f"write_sdc -no_timestamp {resolved}.new",
+             f"set channel [open {resolved}.new]",
+             "set text [read $channel]",
+             "close $channel",
+             f"file delete {resolved}.new",
+             f"set channel [open {resolved} w]",
+             "puts $channel \"set_units -time [sta::unit_scale_abbrev_suffix time] "
+             "-capacitance [sta::unit_scale_abbrev_suffix capacitance]\"",
+             "puts -nonewline $channel $text",
+             "close $channel",
+             ] if resolved else []) + [
              "",
              "# the register that each clock's port delays count from, as the constraints chose it",
              "foreach {key pin} [array get ::clock_arrival::chosen] {",
@@ -366,7 +381,7 @@ def main():
     try:
         os.makedirs(out_dir, exist_ok=True)
         for stale in os.listdir(out_dir):
-            if stale.endswith((".json", ".log")):
+            if stale.endswith((".json", ".log", "_resolved.sdc")):
                 os.remove(os.path.join(out_dir, stale))
         for path in arguments.top[1:] + [path for block in arguments.block for path in block[1:]] + \
                 liberty_files(arguments.corner):
@@ -375,25 +390,39 @@ def main():
         top_netlist, top_spef, top_sdc = (os.path.abspath(path) for path in arguments.top[1:])
         blocks = {block[0]: [os.path.abspath(path) for path in block[1:]] for block in arguments.block}
 
-        sessions = {"flat": session_script("flat", arguments.corner, top,
-                                           [files[0] for files in blocks.values()] + [top_netlist], top_spef,
-                                           {module: files[1] for module, files in blocks.items()}, [], top_sdc,
-                                           out_dir, True)}
+        # The sessions of each level alone run first. The flat session then reads the top's constraints as
+        # the top's own session resolved them, so that its port delays count from the top register that the
+        # top's sign-off and its hand-off SDC name, not from one picked again over both levels' registers.
+        resolved = os.path.join(out_dir, f"{top}_resolved.sdc")
+        sessions = {}
         if blocks:
             sessions[top] = session_script(top, arguments.corner, top, [top_netlist], top_spef, {},
-                                           [files[3] for files in blocks.values()], top_sdc, out_dir, False)
+                                           [files[3] for files in blocks.values()], top_sdc, out_dir, False,
+                                           resolved)
             for module, files in blocks.items():
                 sessions[module] = session_script(module, arguments.corner, module, [files[0]], files[1], {}, [],
                                                   files[2], out_dir, False)
+        texts = {}
         with ThreadPoolExecutor(max_workers=max(1, arguments.threads)) as pool:
             futures = {name: pool.submit(run_session, name, script, out_dir, arguments.mode)
                        for name, script in sessions.items()}
-            texts = {}
             for name, future in futures.items():
                 try:
                     texts[name] = future.result()
                 except RuntimeError as error:
                     report(f"session {name} {label}", False, str(error))
+        flat_sdc = top_sdc
+        if blocks:
+            if top not in texts or not os.path.exists(resolved):
+                raise RuntimeError(f"the top's session wrote no resolved constraints ({resolved})")
+            flat_sdc = resolved
+        script = session_script("flat", arguments.corner, top,
+                                [files[0] for files in blocks.values()] + [top_netlist], top_spef,
+                                {module: files[1] for module, files in blocks.items()}, [], flat_sdc, out_dir, True)
+        try:
+            texts["flat"] = run_session("flat", script, out_dir, arguments.mode)
+        except RuntimeError as error:
+            report(f"session flat {label}", False, str(error))
         figures = {name: parse_session(name, text, out_dir) for name, text in texts.items()}
 
         for name in list(blocks) + [top]:

@@ -271,19 +271,103 @@ proc balance_trees {delay_buffer steps} {
   return $::eco_edited
 }
 
-# Stop taps toward the new mean, by the same fit, against the stops'
-# insertion from their views. Returns the edited nets.
-proc balance_taps {delay_buffer steps} {
+# The top's registers beside the stops that a tap clocks: those in the
+# fan-in of the stops' inputs and the fan-out of their outputs, through any
+# cells but registers and stops, leaving out the clock pin and the pins that
+# are static in the signed-off modes or carry scan data. These are the
+# registers that the project's flat timing check judges against each stop's
+# mean (its link skew item), and the ends of every path between the levels.
+# The walk is by the database's nets, since OpenSTA's fan-in search crashed
+# on a stop's pins in this session.
+set ::tap_static_pins {ring_clk scan_en scan_in scan_out stop_id test_mode}
+proc tap_neighbours {tap registers} {
+  set found {}
+  foreach iterm [[output_net $tap] getITerms] {
+    set stop [$iterm getInst]
+    if {![[$stop getMaster] isBlock]} continue
+    foreach pin [$stop getITerms] {
+      if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ni {SIGNAL CLOCK}} continue
+      if {[[$pin getMTerm] getName] in $::tap_static_pins ||
+          [regsub {\[.*} [[$pin getMTerm] getName] {}] in $::tap_static_pins} continue
+      set forward [$pin isOutputSignal]
+      set nets [list [$pin getNet]]
+      set seen {}
+      while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+          foreach other [$net getITerms] {
+            if {$forward ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+            set inst [$other getInst]
+            set name [$inst getName]
+            if {[dict exists $seen $name] || [[$inst getMaster] isBlock]} continue
+            dict set seen $name 1
+            if {[dict exists $registers $name]} {
+              dict set found $name 1
+              continue
+            }
+            foreach through [$inst getITerms] {
+              if {($forward ? [$through isOutputSignal] : [$through isInputSignal]) && [$through getNet] ne "NULL" &&
+                  [[$through getNet] getSigType] eq "SIGNAL"} {
+                lappend next [$through getNet]
+              }
+            }
+          }
+        }
+        set nets $next
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Where a tap's stops' registers should sit at each corner: midway between
+# the earliest and the latest ring register beside them, which makes the
+# largest offset of a register beside a stop from the stop's registers as
+# small as the top's tree allows.
+proc tap_targets {tap} {
+  set registers {}
+  foreach clock {ring_clk fabric_clk} {
+    dict for {name time} [register_latencies $clock [lindex [sta::scenes] 0]] {
+      dict set registers [regsub {/[^/]*$} $name {}] 1
+    }
+  }
+  set neighbours {}
+  foreach name [tap_neighbours $tap $registers] {
+    dict set neighbours $name 1
+  }
+  set targets {}
+  foreach corner [sta::scenes] {
+    set times {}
+    dict for {name time} [register_latencies ring_clk $corner] {
+      if {[dict exists $neighbours [regsub {/[^/]*$} $name {}]]} {
+        lappend times $time
+      }
+    }
+    if {![llength $times]} {
+      error "[$tap getName]: no ring register beside its stops"
+    }
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    puts [format "%s at %s: %d ring registers beside its stops, %.1f to %.1f ps" [$tap getName] $corner \
+      [llength $times] $earliest $latest]
+    dict set targets $corner [list [expr {($earliest + $latest) / 2.0}] [expr {($latest - $earliest) / 2.0}]]
+  }
+  return $targets
+}
+
+# Stop taps toward the registers beside their stops, against the stops'
+# insertion from their views. Each tap takes the count of delay buffers
+# that makes the largest offset of a register beside its stops, at any
+# corner, least: half the registers' span plus the stops' distance from
+# their middle after the change. New delay buffers are named after the tap
+# and the stage (suffix). Returns the edited nets.
+proc balance_taps {delay_buffer steps {suffix eco}} {
   set block [ord::get_db_block]
-  set weight [tcl::mathop::+ {*}[lmap {corner step} $steps {expr {$step * $step}}]]
   set stop_taps [lmap inst [$block getInsts] {expr {[regexp {^stop_clock_tap_\d+$} [$inst getName]] ? $inst : [continue]}}]
   set edited {}
-  set ring_targets {}
-  foreach corner [sta::scenes] {
-    dict set ring_targets $corner [lindex [dict get [register_arrivals ring_clk] $corner] 0]
-  }
   foreach tap $stop_taps {
-    set need 0.0
+    set targets [tap_targets $tap]
+    set lags {}
     dict for {corner step} $steps {
       set times {}
       foreach iterm [[output_net $tap] getITerms] {
@@ -292,14 +376,30 @@ proc balance_taps {delay_buffer steps} {
         lappend times [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] ring_clk $corner]]
       }
       set insertion [stop_insertion_delay $::env(STOP_LIB_$corner)]
-      set lag [expr {[dict get $ring_targets $corner] - [tcl::mathop::+ {*}$times] / [llength $times] - $insertion}]
-      set need [expr {$need + $lag * $step / $weight}]
+      lassign [dict get $targets $corner] middle half
+      set lag [expr {$middle - [tcl::mathop::+ {*}$times] / [llength $times] - $insertion}]
+      puts [format "%s at %s: stops' registers %+.1f ps from the middle of the registers beside them" \
+        [$tap getName] $corner [expr {-$lag}]]
+      dict set lags $corner [list $lag $half $step]
     }
-    set count [expr {round($need)}]
+    set count 0
+    set least ""
+    for {set trial [expr {-[llength [tap_delays $tap]]}]} {$trial <= 4} {incr trial} {
+      set largest 0.0
+      dict for {corner figures} $lags {
+        lassign $figures lag half step
+        set largest [expr {max($largest, $half + abs($lag - $trial * $step))}]
+      }
+      if {$least eq "" || $largest < $least - 0.05} {
+        set least $largest
+        set count $trial
+      }
+    }
+    puts [format "%s: largest offset of a register beside its stops %.1f ps expected" [$tap getName] $least]
     set input [$tap findITerm A]
     if {$count > 0} {
       lappend edited [$input getNet]
-      delay_pins [list $input] $count $delay_buffer [$tap getName]_delay_eco
+      delay_pins [list $input] $count $delay_buffer [$tap getName]_delay_$suffix
     }
     foreach delay [lrange [tap_delays $tap] 0 [expr {-$count - 1}]] {
       lappend edited [splice_out $delay]

@@ -1,7 +1,8 @@
 # Repair on the extracted wires of the ECO's routing. The ECO chose its hold
 # cells while its new clock-balance nets had no parasitics yet, and those
 # nets came out of extraction later than it read them; here every clock net
-# has its extracted wire. Clock gates whose enable misses setup take delay
+# has its extracted wire. The stop taps are set again against the registers
+# beside the stops. Clock gates whose enable misses setup take delay
 # buffers from under them, or new ones where too few stand under them, nets
 # near the slew limit get a buffer at their driver, setup paths swap to SLVT,
 # and hold cells go in as in the ECO. Only the edited nets get new guides;
@@ -45,6 +46,15 @@ start_route_edits
 set delay_buffer [[ord::get_db] findMaster BUFx[lindex $::env(TREE_BUFFER_SIZES) 0]_ASAP7_75t_$primary_suffix]
 set edited {}
 set serial 0
+
+# The stop taps once more, on the ECO's extracted wires. The ECO set them
+# while its new clock-balance chains had no parasitics, and extraction then
+# put the registers beside the stops 5 to 30 ps later than it read them
+# (run top-route-18), which the project's flat timing check judges as link
+# skew.
+lappend edited {*}[balance_taps $delay_buffer $::env(BALANCE_STEPS) repair]
+puts "repair: after the stop taps"
+report_corner_slack
 set hoisted {}
 foreach gate [failing_gate_enables] {
   set nets [hoist_gate_delays $gate $::env(REPAIR_GATE_DELAYS) $delay_buffer ring_clk_repair_[incr serial]]
@@ -102,7 +112,7 @@ foreach inst [concat $added [lmap inst [$block getInsts] {expr {[string match re
     }
   }
 }
-route_edits [lsort -unique $edited] {^(ring_clk_repair|repair_hold|repair_slew)_} $::env(RESULTS)/5_4_repair_drc.rpt
+route_edits [lsort -unique $edited] {^(ring_clk_repair|repair_hold|repair_slew)_|_delay_repair_} $::env(RESULTS)/5_4_repair_drc.rpt
 check_placement -verbose
 global_connect
 check_supply_pins
