@@ -371,6 +371,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,786
+   * - top-route-18
+     - b8603fb from the ECO on, flat listing of 71f83dc
+     - ers_top
+     - from top-route-17's route stage at 6 threads: stop taps to the registers beside the stops (ECO and repair), flat hold stage (target 14 ps), final with threshold swaps, GDS, sign-off (SIGNOFF PASS, 30 checks, in the project's build folder)
+     - +10.9 (final; sign-off +8.0)
+     - 0
+     - +2.8 SS, +5.4 FF (sign-off +5.6 SS, +7.8 FF; flat +10.3 SS, +7.1 FF, +1.3 FF shift)
+     - 0
+     - 0
+     - 5,873
 
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's

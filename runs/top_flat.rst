@@ -216,3 +216,143 @@ skew fails at two stops: the top's balancing aims its registers at the mean
 of all its registers, and no stage judges a link stage against the mean of
 the tile beside it. The scan shift check (19 of 19) and the layout check
 (SLVT 0.5%, channels 10.044 and 11.880 um) passed on this build.
+
+Link skew (run top-route-18)
+----------------------------
+
+The project's flat timing check judges every top register beside a stop
+(in the fan-in of a stop's inputs or the fan-out of its outputs, static
+and scan pins aside) against the mean clock arrival at that stop's own
+registers, within 5% of the ring period (47.2 ps). On top-route-17 it
+failed at ``u_stop2`` (+56.1 ps) and ``u_stop5`` (+53.4 ps) at SS. The
+flat session's log (``build/checks/flat_SS_func/flat.log``, its
+``ARRIVAL`` and ``OUTSIDE`` lines) gave, per stop, the mean of its
+registers and the span of the top's registers beside it (ps, SS):
+
+=========  ===============  ==========================  ==========
+stop       stop's mean      registers beside it,        over 47.2
+                            offset from the stop's mean
+=========  ===============  ==========================  ==========
+u_stop0    762.7            -20.8 to +35.9              0
+u_stop1    745.8            -7.2 to +41.1               0
+u_stop2    730.8            +1.3 to +56.1               3
+u_stop3    744.4            -17.3 to +21.8              0
+u_stop4    744.4            -16.6 to +13.4              0
+u_stop5    730.7            +3.8 to +53.4               8
+u_stop6    745.7            +5.3 to +38.4               0
+u_stop7    762.8            -20.9 to +35.8              0
+=========  ===============  ==========================  ==========
+
+The top's own registers had a mean of 749.5 ps. Stops are clocked in
+pairs, one tap to a column (0 and 7, 1 and 6, 2 and 5, 3 and 4), and the
+columns sat +13.2, -3.7, -18.7 and -5.1 ps from the top's mean. Two
+causes:
+
+- The taps aimed the stops at the mean of all 7,171 top registers, not
+  at the registers beside the stops, which span 40 to 55 ps at SS and
+  whose middle lies up to 28 ps from that mean (column 2 and 5: 732.1 to
+  786.9 ps, middle 759.5 ps).
+- The ECO set the taps while its new clock-balance chains had no
+  parasitics. A session on the ECO's extracted database of this run found
+  the stops 5 to 31 ps further from the middle of the registers beside
+  them than the ECO had read (tap 0: -34.8 ps at SS after the ECO, which
+  expected -4.3 ps).
+
+Each tap is now set so that the largest offset of a register beside its
+stops, at either corner, is least: half the span of those registers plus
+the stops' distance from their middle, over whole delay buffers of 24 ps
+at SS and 13.5 ps at FF (``balance_taps`` in ``flow/top/eco_procs.tcl``).
+The registers are found by walking the database's nets from the stops'
+pins through any cell but a register or a stop, since OpenSTA's
+``get_fanin`` crashed (signal 11 in ``findFaninPins``) on a stop's pin in
+an OpenROAD session. The ECO does it on the route stage's extraction, and
+the repair stage again on the ECO's extraction, where every clock net has
+its wire. On top-route-17's final database the walk found the same spans
+per tap as the flat check.
+
+Run top-route-18 rebuilt the top from the route stage of top-route-17
+(the same database, extracted again) in a build folder of its own at 6
+threads, on the same tile views, with the taps set as above and the flat
+hold stage's target raised from 10 to 14 ps: on top-route-17, pins that
+took no hold cell moved by -3.2 ps at the 5th percentile and by up to
+-10.9 ps at FF through the flat stage's routing (a listing of the final
+database against the stage's own list), the worst on the mesh input port
+paths. The ECO set taps 0, 2 and 3 one buffer later, and the repair stage,
+on the ECO's extraction, set tap 1 one buffer later. A session on each
+stage's extracted database read the largest offset of a register beside a
+tap's stops (ps):
+
+=========  =======================  =======================
+tap        after the ECO, SS / FF   after the repair, SS / FF
+=========  =======================  =======================
+0 (0, 7)   61.3 / 24.9              39.0 / 15.9
+1 (1, 6)   45.5 / 20.3              28.1 / 40.1
+2 (2, 5)   34.9 / 21.9              34.9 / 21.6
+3 (3, 4)   25.7 / 17.3              26.2 / 16.9
+=========  =======================  =======================
+
+The flat stage put in 4,721 hold cells for 4,037 pins short of 14 ps
+(four refused for setup). Flat timing on the final database, judged by
+the project's check: link skew passes at every stop, at most +38.6 ps
+(``u_stop4``) at SS and -32.4 ps at FF, against 56.1 ps at ``u_stop2`` on
+top-route-17; flat hold passes in every corner and mode; flat setup at
+SS failed by -14.6 ps on 28 top-only paths from the mesh input ports,
+which the check then counted from a tile register 9.7 ps later than the
+top's own reference (``u_stop7``'s at 752.5 ps against
+``mesh_out_flit[29]`` at 742.8 ps). The top's own session of the same
+check read -2.1 ps on that path, and the top's sign-off -2.4 ps
+(``mesh_in_flit[121]`` into ``u_bridge.u_mesh_port``'s buffer, one
+endpoint), while the flow's final report read +0.4 ps: the flat stage's
+routing had taken setup from +4.4 ps on its estimate to +0.4 ps.
+
+Two changes followed, both on this build:
+
+- Flat timing's port reference. A chip times the block by its hand-off
+  SDC, which names the top register that each port delay counts from, as
+  the top's own session chose it. The check's flat session had picked
+  that register again over both levels' registers. It now reads the
+  top's constraints as the top's own session resolved them
+  (``write_sdc``), and the flow's flat hold stage lists its pins the same
+  way (``scripts/flat_needs.py``, with the tile's views for the top's
+  session). On top-route-17's final files the listing read FF hold -1.8 ps
+  in ``shift`` and +4.5 ps in ``func`` with the top's reference, against
+  +2.2 and -0.2 ps with the earlier choice. This build's flat stage ran
+  with the earlier listing.
+- Threshold swaps at the end of the final stage (``flow/top/final_swaps.tcl``):
+  cells on paths within 10 ps of setup swap to a faster flavour of the
+  same footprint, each kept only where hold keeps 5 ps through it at both
+  corners, so no wire changes and the final SPEF stays valid. It swapped
+  22 hold cells and 12 other cells in one round (a second found none).
+  The swap session then read setup of -1469.6 ps, as the ECO and closure
+  sessions do after cell edits, so the written database is timed in a
+  session of its own (``flow/top/final_report.tcl``): setup +10.9 ps at
+  SS, hold +2.8 ps at SS and +5.4 ps at FF (before the swaps: +0.4,
+  +2.8 and +6.8 ps).
+
+Flat timing of the final database with the swaps, by the changed check
+(``build/checks``-style runs in a folder of their own):
+
+=================  ==============  ==============  ==============  ==============
+item               SS func         SS shift        FF func         FF shift
+=================  ==============  ==============  ==============  ==============
+flat setup         +7.0            +4590.6         +182.1          +4719.5
+flat hold          +10.3           +6.7            +7.1            +1.3
+link skew, worst   +38.6           +38.6           -32.4           -32.4
+=================  ==============  ==============  ==============  ==============
+
+The worst setup path at SS is ``cl2_inj_valid`` into ``u_stop2``'s
+cluster port clock gate, across the levels; the worst hold at FF in
+``shift`` is ``mesh_in_flit[131]`` into the bridge (+1.3 ps), a top-only
+port path; across the levels it is +8.4 ps there.
+
+Sign-off of top-route-18. A first run in the experiment's own build
+folder failed ``levels`` (no sign-off run of the tile stood there) and
+``record`` (power 44.6 mW against 137.3 mW recorded: without that run
+the tiles' power was left out, and with it the drop figures of that run).
+Run in the project's build folder beside the tile's sign-off run
+(``signoff run signoff/ers_top.toml -j 12``, 51 minutes), it gave SIGNOFF
+PASS with 30 checks: setup +8.0 ps at SS (+122.7 ps TT, +182.0 ps FF),
+hold +5.6 ps at SS, +14.3 ps at TT and +7.8 ps at FF in both modes, power
+137.5 mW on the workload, drop 8.11 mV (1.16%) on VDD at ``u_stop5`` and
+7.64 mV (1.09%) on VSS at ``u_stop0``, cell area 5,872.5 um2, within 2% of
+the recorded figures of top-route-17.

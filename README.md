@@ -16,8 +16,8 @@ half, and the combine table's M5 wiring between them.
 
 ![ers_top routed](doc/images/ers_top_routed.png)
 
-The routed top (`make -C flow top-picture`, M2 to M7, run top-route-17 of
-commit 519488d): the eight tiles in two rows of four, the horizontal
+The routed top (`make -C flow top-picture`, M2 to M7, run top-route-18):
+the eight tiles in two rows of four, the horizontal
 channel with the link stages and the ring trunk between them, the vertical
 channels, the bridge and injector in the east end region, and the M6 and
 M7 straps over it all. `doc/images/ers_top_placed.png` shows an earlier
@@ -28,44 +28,50 @@ named below.
 
 ## Status
 
-Both levels give SIGNOFF PASS on their last builds (the top's on its
-second sign-off run, after its record was updated). The design is not
-signed off: flat
-timing across both levels still fails on link skew and on one port path by
-0.2 ps, the guard band of the flow's final report is not met for setup at
-the top, and release 1.0 has not been cut (Open, below).
+Both levels give SIGNOFF PASS on their last builds, and flat timing across
+both levels passes at SS and FF in `func` and `shift` on the top's last
+build. The design is not signed off: the guard band of the flow's final
+report is not met for hold at SS at the top (+2.8 ps against 5 ps), no
+`make signoff` from a clean checkout has finished (the one tried was
+stopped for want of memory, below), the last top was built partly with an
+earlier form of the flat hold stage, and release 1.0 has not been cut
+(Open, below).
 
-The tile of commit ddbc4b0 (run stop-route-11: stop-route-10's route stage,
-built from an empty folder on a new machine at 8 threads, with the ECO and
-final stages of ddbc4b0) gives SIGNOFF PASS with 28 checks passed on its
-sign-off run of this commit's testbench, and its figures are recorded in
-`runs/signoff.csv`. Two builds of stop-route-10 from empty folders gave the
-same file at every stage (`runs/stop_route.rst`). Its timing views are now
-written with derated checks and the top's tap slew at the clock pin
-(`runs/top_flat.rst`, Views with derated checks).
+The tile of commit ddbc4b0 (run stop-route-11) gives SIGNOFF PASS with 28
+checks passed on its sign-off run of the testbench of commit c918518, and
+its figures are recorded in `runs/signoff.csv`. A `make signoff` in a
+clean clone of commit 71f83dc rebuilt it at 8 threads with every database,
+netlist and view the same file as stop-route-11's (SPEF and GDS apart from
+their dates), and that run's tile sign-off gave SIGNOFF PASS with 27 checks
+(`runs/repro.rst`, The tile from a clean checkout). Its timing views carry
+derated checks and the top's tap slew at the clock pin (`runs/top_flat.rst`).
 
-The top of run top-route-17 was built from synthesis in a clean clone at 14
-threads on those views, with the flow of commit 22516f9 and the flat hold
-stage of commit 519488d, which changed after the first stage run stopped on
-a bug (`runs/top_flat.rst`, Build on the derated views). Its first sign-off
-run passed 29 checks and failed `record` on cell area (5,786 against
-5,567 um2 recorded for top-route-14), since the flat hold stage adds 3,820
-hold cells; the recorded figures were updated to this build, and the second run gave
-SIGNOFF PASS with 30 checks: setup +0.30 ps at SS, hold +6.5 ps at FF,
-137.3 mW on the workload, drop 1.16% and 1.09%.
+The top of run top-route-18 was rebuilt from top-route-17's route stage,
+in a build folder of its own at 6 threads on the same tile views, with
+the stop taps set to the middle of the registers beside their stops (ECO
+and repair), the flat hold stage at a 14 ps target, and threshold swaps at
+the end of the final stage (`runs/top_flat.rst`, Link skew). Its flow is
+that of commit b8603fb but for two things: its flat hold stage listed pins
+with the port reference picked over both levels' registers (the
+`scripts/flat_needs.py` and `scripts/flat_timing.py` of commit 71f83dc),
+and its swap session ended with a report in the same session, which the
+committed flow moved to `flow/top/final_report.tcl`; that script was then
+run on the written database. A rebuild from this commit therefore runs the
+flat stage again with the top's own reference and comes out as another
+layout. Its sign-off run (`signoff run signoff/ers_top.toml -j 6`) passed
+every check with setup +8.0 ps at SS and hold +5.6 ps at SS, +14.3 ps at
+TT and +7.8 ps at FF, drop 1.16% and 1.09% (SIGNOFF PASS with 30 checks on its run in the project's build folder, 137.5 mW; a first run in the experiment's own folder failed `levels` and `record`, since no sign-off run of the tile stood there and the tiles' power was left out).
 
-Flat timing (`scripts/flat_timing.py`) on this build: hold across the
-levels passes everywhere (+13.9 ps at SS, +4.5 ps at FF); hold at FF in
-`func` fails by -0.2 ps on two top-only paths from `mesh_in_flit[99]`,
-whose port delays the flat session counts from a tile register 7.7 ps
-earlier than the top's own reference register; setup passes (+1.5 ps at SS
-on a top-only mesh input path, +5.5 ps across the levels); link skew fails
-at `u_stop2` (56.1 ps) and `u_stop5` (53.4 ps) against 47.2 ps. The scan
-shift check (19 of 19) and the layout check (SLVT 0.5%, channels 10.044 and
-11.880 um) pass. The earlier run top-route-16 put the same flat hold stage
-(at a 5 ps target) on top-route-14's closure and gave SIGNOFF PASS with
-flat hold +5.0 ps at SS and +0.0 ps at FF. `signoff/pending` lists flat
-timing.
+Flat timing (`scripts/flat_timing.py`) on top-route-18 passes every item
+in all four corners and modes: setup +7.0 ps at SS, hold +10.3 ps at SS,
++7.1 ps at FF in `func` and +1.3 ps at FF in `shift` (a top-only mesh port
+path; +8.4 ps across the levels), link skew at most 38.6 ps against
+47.2 ps. The check now counts the top's port delays from the register
+that the top's own session resolves, as the hand-off SDC names it; with
+the earlier choice over both levels' registers it read setup -14.6 ps at
+SS on mesh input paths of this build (`doc/checks.rst`, Flat timing). The
+scan shift check (19 of 19) and the layout check (SLVT 0.5%, channels
+10.044 and 11.880 um) pass.
 
 `make test` runs its steps in three lanes side by side, at thread counts
 fixed in `scripts/ci_test.sh` that together take the 15 cores of the CI
@@ -99,9 +105,12 @@ Closed:
 - Tile to GDS with its views, SIGNOFF PASS (stop-route-11): setup +16.9 ps,
   hold +7.1 ps, port skew 33.8 ps, clock slew 41.6 ps at TT, drop 0.30% and
   0.33%, 11.61 mW.
-- Top to GDS (top-route-17), every sign-off check passed on its first run
-  but `record`, with DRC, LVS and both modes at SS, TT and FF; the earlier
-  top-route-14 and top-route-16 gave SIGNOFF PASS.
+- Top to GDS (top-route-18), SIGNOFF PASS (30 checks), with DRC, LVS and
+  both modes at SS, TT and FF; the earlier top-route-14, top-route-16 and
+  top-route-17 gave SIGNOFF PASS.
+- Flat timing across both levels (setup, hold and link skew at SS and FF
+  in `func` and `shift`) on top-route-18, after the stop taps were set to
+  the registers beside their stops (`runs/top_flat.rst`, Link skew).
 - Flat hold stage at the end of the top's flow (`flow/top/flat.tcl`,
   `scripts/flat_needs.py`), and timing views whose checks carry the derates
   (`flow/handoff/timing_view.tcl`), from the trace of why the views read
@@ -109,39 +118,44 @@ Closed:
 - Static drop of both levels on the final grids, at least 10% under the
   limits: tile 0.30% and 0.33% (goal 0.45%), top 1.16% and 1.09% (goal
   1.71%).
-- Hand-off views of both levels (`make handoff`, `runs/handoff.rst`).
+- Hand-off views of both levels (`make handoff`, `runs/handoff.rst`), last
+  built from stop-route-11 and top-route-17 (run handoff-3), not yet from
+  top-route-18.
 - Timing and clock reports of both levels and the virus's activity
-  (`make -C flow timing-reports-stop timing-reports-top`, run reports-2 of
-  `runs/reports.rst`). The flat runs of that record ran by
+  (`make -C flow timing-reports-stop timing-reports-top`, run reports-3 of
+  `runs/reports.rst`, on stop-route-11 and top-route-17, not yet on
+  top-route-18). The flat runs of that record ran by
   `scripts/flat_timing.py` as `make signoff` runs them, not through the
   target's own flat rules.
 
 Open:
 
-- Flat timing on top-route-17 fails link skew at `u_stop2` (56.1 ps) and
-  `u_stop5` (53.4 ps) against 47.2 ps, a matter of the top's clock tree,
-  which no stage judges against the tiles' mean, and hold at FF in `func`
-  by -0.2 ps on two top-only paths from `mesh_in_flit[99]`: the flat
-  session counts port delays from a tile register 7.7 ps earlier than the
-  top's own reference. Hold across the levels passes (+13.9 ps SS, +4.5 ps
-  FF) and setup passes (+1.5 ps at SS).
+- `make signoff` has not finished from a clean checkout. The run of
+  commit 71f83dc rebuilt the tile file for file and the top figure for
+  figure with top-route-17 through its closure, and then its flat hold
+  stage was killed for want of memory while other runs shared the machine
+  (`runs/repro.rst`). Top-route-18 was not built from one commit in one
+  run (Status, above), and no second clean build was made. Release 1.0
+  waits for those runs.
+- The guard band of the flow's final report (setup at least +10 ps at SS,
+  hold at least +5 ps at every corner) is met at the top for setup
+  (+10.9 ps) and hold at FF (+5.4 ps), not for hold at SS (+2.8 ps; sign-off
+  +5.6 ps). The tile's final report reads hold +2.1 ps at FF from
+  `stop_id[1]` (sign-off +7.1 ps). The top's post-route stages route every
+  net again, which moved setup by up to 12 ps and flat hold by up to
+  11 ps between a stage's estimate and the next extraction.
+- The hand-off views, timing reports and `doc/integration.rst` quote
+  top-route-17 or earlier builds, not top-route-18.
 - The timing views' output arcs serve the early and the late path with one
   table, so the top's own timing reads hold behind the stops' outputs
   kinder than flat timing (up to 22 ps at SS on top-route-17, at
-  `u_stop6`'s link stages); only the flat hold stage covers it.
-- The guard band of the flow's final report (setup at least +10 ps, hold
-  at least +5 ps at every corner) is met for hold at the top (+6.5 ps at
-  FF) but not for setup (+4.2 ps at SS; sign-off +0.30 ps): routing every
-  net again after the closure took setup from +15.0 to +2.7 ps. The tile's
-  final report reads hold +2.1 ps at FF from `stop_id[1]` (sign-off +7.1
-  ps).
-- `make signoff` has not been run as one run from a clean checkout. The
-  top-route-17 was built from synthesis in a clean clone on a copy of the
-  routed tile, and its flat hold stage ran a second time after a fix; the
-  tile was not rebuilt with it. Release 1.0 waits for that run.
-- The ECO and closure sessions read setup of -1000 ps and more after their
-  cell edits (-1083.6 ps in the tile's ECO, -1601.4 ps after the top's
-  spare hold cells came out), while a fresh session on the written
+  `u_stop6`'s link stages); only the flat hold stage covers it. The flat
+  hold stage of top-route-18 listed its pins with the earlier port
+  reference; the committed stage counts from the top's own.
+- The ECO, closure and final swap sessions read setup of -1000 ps and more
+  after their cell edits (-1083.6 ps in the tile's ECO, -1601.4 ps after
+  the top's spare hold cells came out, -1469.6 ps after top-route-18's
+  final swaps), while a fresh session on the written
   database reads the true figure. The cause was not traced, and the hold
   swaps that these sessions judge by setup rely on it.
 - The tile's flow reports ports against sign-off's reference register
@@ -167,7 +181,7 @@ Open:
   data bits toggle 0.467 times a cycle on average over the run (reset and
   fill included), against one toggle a cycle for alternating data, while
   the fabric flops toggle 0.938 times a cycle (`runs/reports.rst`, Run
-  reports-2).
+  reports-3).
 - The workload balances its directions by a fixed SNOOP direction per
   stop; traffic that frees unequal numbers of slots per direction cannot
   keep the ring full, because the cluster port's one edge register serves
@@ -183,45 +197,46 @@ Open:
 
 Tile figures come from sign-off run `ers_stop` of run stop-route-11 (commit
 ddbc4b0, signed off again with the testbench of commit c918518), top
-figures from the second sign-off run `ers_top` of run top-route-17 (flow of
-commit 519488d), and the project's checks from the same builds.
+figures from sign-off run `ers_top` of run top-route-18 (commit b8603fb's
+flow from the ECO on, Status above), and the project's checks from the
+same builds.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | ring clock, tile | 0.943 ns at SS, every mode and corner | setup +16.9 ps at SS, hold +7.1 ps (func and shift) | stop-route-11, sign-off |
-| ring and fabric clocks, top | 0.943 and 0.833 ns at SS, hold at every corner | setup +0.30 ps at SS (+124.7 ps TT, +184.7 ps FF), hold +19.8 ps SS, +14.0 ps TT, +6.5 ps FF | top-route-17, sign-off |
-| flat timing across both levels | as each level | setup +1.5 ps at SS (func); hold +13.9 ps SS, -0.2 ps FF func (top-only port path), +2.2 ps FF shift, across the levels +4.5 ps FF; link skew 56.1 ps at `u_stop2`, 53.4 ps at `u_stop5` | `scripts/flat_timing.py` on top-route-17 |
-| instances, eight tiles and the top | about 240,000 | 305,443 placed cells without fillers and taps (table below) | `scripts/instance_count.py` on both final databases |
+| ring and fabric clocks, top | 0.943 and 0.833 ns at SS, hold at every corner | setup +8.0 ps at SS (+122.7 ps TT, +182.0 ps FF), hold +5.6 ps SS, +14.3 ps TT, +7.8 ps FF | top-route-18, sign-off |
+| flat timing across both levels | as each level | setup +7.0 ps at SS (func); hold +10.3 ps SS, +7.1 ps FF func, +1.3 ps FF shift (+8.4 ps across the levels); link skew at most 38.6 ps | `scripts/flat_timing.py` on top-route-18 |
+| instances, eight tiles and the top | about 240,000 | 306,849 placed cells without fillers and taps (table below) | `scripts/instance_count.py` on both final databases |
 | tile outline | 9,825 um2 at RTL freeze | 121.284 x 81.000 um (9,824 um2), 60.6% of the core in cells | stop-route-11, sign-off, layout check |
-| top outline | 106,320 um2 at RTL freeze | 572.346 x 185.76 um (106,320 um2) | top-route-17, sign-off |
-| channels | at most 12 um | 10.044 um vertical, 11.88 um horizontal | layout check on top-route-17 |
-| SLVT share | at most 32% of cells | tile 5.9% (1,970 of 33,391), top 0.5% (188 of 38,315) | layout check |
+| top outline | 106,320 um2 at RTL freeze | 572.346 x 185.76 um (106,320 um2) | top-route-18, sign-off |
+| channels | at most 12 um | 10.044 um vertical, 11.88 um horizontal | layout check on top-route-18 |
+| SLVT share | at most 32% of cells | tile 5.9% (1,970 of 33,391), top 0.5% (188 of 39,721) | layout check |
 | tile port skew | 5% of the period (47.15 ps) | 33.8 ps at SS | stop-route-11, sign-off |
-| top port skew | 47.15 and 41.65 ps | 31.6 ps, the larger of the two clocks | top-route-17, sign-off |
-| clock slew at TT | at most 60 ps | tile 41.6 ps, top 47.3 ps | sign-off |
+| top port skew | 47.15 and 41.65 ps | passed in sign-off of top-route-18 (31.6 ps on top-route-17; this run's figure was not read out) | top-route-18, sign-off |
+| clock slew at TT | at most 60 ps | tile 41.6 ps; top passed in sign-off of top-route-18 (47.3 ps on top-route-17) | sign-off |
 | data rate per stop direction | 135.6 Gb/s | 135.73 Gb/s (lowest of sixteen) | `workload` run, sign-off bench |
 | stop crossing | at most 3 cycles | 2 cycles by design (`stream` run) | bench |
 | fabric bus latency | exactly 3 fabric cycles | 3, checked every cycle | `fabric_reset` and `workload` runs |
-| power at TT on the workload | | tile 11.61 mW, top 137.3 mW with the eight tiles | sign-off |
+| power at TT on the workload | | tile 11.61 mW, top 137.5 mW with the eight tiles | sign-off |
 | static IR drop, tile | 0.5% per rail (goal 0.45%) | VDD 0.30% (2.10 mV), VSS 0.33% (2.29 mV at 121.0 x 43.5 um) | stop-route-11, sign-off |
-| static IR drop, top | 1.9% per rail (goal 1.71%) | VDD 1.16% (8.11 mV at `u_stop5`, 335.2 x 139.3 um), VSS 1.09% (7.64 mV at `u_stop0`, 72.6 x 46.4 um) | top-route-17, sign-off |
+| static IR drop, top | 1.9% per rail (goal 1.71%) | VDD 1.16% (8.11 mV at `u_stop5`, 335.2 x 139.3 um), VSS 1.09% (7.64 mV at `u_stop0`, 72.6 x 46.4 um) | top-route-18, sign-off |
 | mutants | 85% (control 70%) | top 30 of 30, two proved equivalent (18 of 20); tile 29 of 30 (19 of 20), 90.0% by the top's testbench alone | sign-off |
-| sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks), top PASS (30 checks, on its second run after the record was updated); `signoff/pending` lists flat timing | stop-route-11, top-route-17 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks), top PASS (30 checks); `signoff/pending` lists the guard band and the clean build | stop-route-11, top-route-18 |
 
 ### Placed instances
 
 Counted by `scripts/instance_count.py` on the final databases of
-stop-route-11 and top-route-17, by the name or cell of each instance.
+stop-route-11 and top-route-18, by the name or cell of each instance.
 
 | kind | tile | eight tiles | top's own | total |
 |---|---|---|---|---|
 | synthesized cells | 25,080 | 200,640 | 18,814 | 219,454 |
 | scan (chain buffers and lockup latches) | 554 | 4,432 | 73 | 4,505 |
-| clock trees | 1,684 | 13,472 | 3,433 | 16,905 |
-| hold cells | 2,805 | 22,440 | 8,514 | 30,954 |
+| clock trees | 1,684 | 13,472 | 3,435 | 16,907 |
+| hold cells | 2,805 | 22,440 | 9,918 | 32,358 |
 | timing and design-rule repair | 3,268 | 26,144 | 7,481 | 33,625 |
-| placed cells | 33,391 | 267,128 | 38,315 | 305,443 |
-| fillers | 136,125 | 1,089,000 | 695,102 | 1,784,102 |
+| placed cells | 33,391 | 267,128 | 39,721 | 306,849 |
+| fillers | 136,125 | 1,089,000 | 692,323 | 1,781,323 |
 | taps and end caps | 1,196 | 9,568 | 7,464 | 17,032 |
 
 ## Layout of the repository
@@ -256,7 +271,7 @@ for the protocol models, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make bench` | the testbench under `signoff`, both levels |
 | `make stop-place`, `make top-place` | the flow of a level through placement |
 | `make -C flow stop-gds stop-views` | the tile to GDS and the abstract and timing views that the top is built from |
-| `make -C flow top-gds top-picture` | the top to GDS from the tile's views, through its ECO, repair and closure stages, and its routed picture |
+| `make -C flow top-gds top-picture` | the top to GDS from the tile's views, through its ECO, repair, closure and flat hold stages and the final stage's threshold swaps, and its routed picture |
 | `make handoff` | the hand-off views of both levels from their final databases into `build/handoff/`: database, GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF and the SDC of both modes, each read back by the tool that integration uses (`runs/handoff.rst`) |
 | `make timing-reports` | timing reports of both levels from their final databases into `build/reports/`: the worst paths of each path group at SS and FF in `func` and `shift`, one session each, clock insertion delay and skew at SS, TT and FF, flat timing across both levels by `scripts/flat_timing.py`, and the toggle rates of the workload run from the activity of sign-off run `build/signoff/ers_top` (`runs/reports.rst`) |
 | `make ir-maps` | the drop maps of both levels from the IR results of sign-off runs `build/signoff/ers_stop` and `build/signoff/ers_top` (`make -C flow stop-ir-maps` or `top-ir-maps` for one level, another run by `STOP_IR_RUN=` or `TOP_IR_RUN=` and its absolute path), into `doc/images/` |
