@@ -76,9 +76,11 @@ scan shift check (19 of 19) and the layout check (SLVT 0.5%, channels
 `make test` runs its steps in three lanes side by side, at thread counts
 fixed in `scripts/ci_test.sh` that together take the 15 cores of the CI
 machine, with each step's log in `build/ci/` and a summary of every step
-with its time. A trial of `.ci/run` in a clean clone of commit c918518 with
-an empty HOME, niced beside a top build at 14 threads, passed all 17 steps
-in 17.3 minutes (9.2 minutes on an idle machine at commit 0e784bf).
+with its time. A trial of `.ci/run` in a clean clone of commit 2e92098 with
+an empty HOME on an idle machine passed all 17 steps in 8.7 minutes (518 s
+of wall time in its summary). A first trial with the whole environment
+emptied as well failed the flow's steps, since the flow reads `FLOW_HOME`
+from the machine's environment.
 
 The RTL changed after its freeze at commit 0d6c14e for the registered
 cluster reply, which flat timing asked for (Eremurus-RS design review,
