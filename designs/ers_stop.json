@@ -49,7 +49,8 @@
     "inc": [],
     "data": [
       "tests/cases/combine.hex",
-      "tests/cases/config.hex"
+      "tests/cases/config.hex",
+      "tests/cases/virus.hex"
     ],
     "seconds": 40,
     "plusargs": [

@@ -298,13 +298,33 @@ package ers_tb_pkg;
   int gen_dirty_rate = 250;
   int virus_step [9] = '{default: 0};
   int virus_unicasts [9] = '{default: 0};
-  bit virus_phase [9][2] = '{default: '{default: 1'b0}};
   logic [15:0] next_tag [9] = '{default: 16'h0};
   flit_t offer_store [longint];
   longint offer_head [9] = '{default: 0};
   longint offer_tail [9] = '{default: 0};
 
   localparam logic [127:0] VIRUS_DATA = {4{32'h5a5a_a5a5}};
+
+  // Workload slot schedule, two bits a tag of each node, 32 tags a word: [0] the flit's slot
+  // parity, which picks VIRUS_DATA or its complement, and [1] the parity of the cycle in which
+  // the recording run took the flit. Written by scripts/virus_activity.py from an RTL run.
+  localparam int VIRUS_WORDS = 512;
+  logic [63:0] virus_schedule [9 * VIRUS_WORDS];
+  bit virus_scheduled = 0;
+  longint virus_checked = 0;
+  longint virus_matched = 0;
+
+  function automatic logic [1:0] virus_entry(int node, logic [15:0] tag);
+    if (int'(tag) >= VIRUS_WORDS * 32) return 2'b00;
+    return virus_schedule[node * VIRUS_WORDS + int'(tag) / 32][int'(tag) % 32 * 2 +: 2];
+  endfunction
+
+  // outside the workload run the pattern alternates by tag
+  function automatic logic [127:0] virus_data(int node, logic [15:0] tag);
+    bit phase;
+    phase = virus_scheduled ? virus_entry(node, tag)[0] : tag[0];
+    return phase ? ~VIRUS_DATA : VIRUS_DATA;
+  endfunction
 
   function automatic logic [15:0] new_tag(int node);
     logic [15:0] tag;
@@ -317,6 +337,7 @@ package ers_tb_pkg;
     int dest;
     int pos;
     bit cw;
+    logic [15:0] tag;
     logic [127:0] data;
     f = '0;
     case (gen_mode[node])
@@ -337,18 +358,18 @@ package ers_tb_pkg;
       end
       GEN_VIRUS: begin
         virus_step[node]++;
+        tag = new_tag(node);
+        data = virus_data(node, tag);
         if (node < STOPS && gen_snoop_rate[node] > 0 && virus_step[node] % gen_snoop_rate[node] == 0) begin
-          data = virus_step[node] / gen_snoop_rate[node] % 2 == 1 ? ~VIRUS_DATA : VIRUS_DATA;
-          f = make_flit(T_SNOOP, node, node, 0, new_tag(node), data);
+          f = make_flit(T_SNOOP, node, node, 0, tag, data);
+          plans[key_of(node, tag)] = virus_plan(node, data);
           return 1;
         end
         virus_unicasts[node]++;
         pos = position(node);
         cw = virus_unicasts[node] % 2 == 0;
         dest = node_at(step(pos, cw, 4));
-        data = virus_phase[node][cw] ? ~VIRUS_DATA : VIRUS_DATA;
-        virus_phase[node][cw] = !virus_phase[node][cw];
-        f = make_flit(virus_unicasts[node] % 4 < 2 ? T_REQ : T_RSP, dest, node, 0, new_tag(node), data);
+        f = make_flit(virus_unicasts[node] % 4 < 2 ? T_REQ : T_RSP, dest, node, 0, tag, data);
         return 1;
       end
       default: return 0;
@@ -407,6 +428,15 @@ package ers_tb_pkg;
     return plan;
   endfunction
 
+  // A workload broadcast's replies carry the upper half of its data, so that the COMBINE keeps its
+  // slot's pattern, and a random low byte, so that the merged reply can still be told apart.
+  function automatic snoop_plan_t virus_plan(int orig, logic [127:0] data);
+    snoop_plan_t plan;
+    plan = random_plan(orig);
+    for (int k = 0; k < STOPS; k++) plan.reply[k].data[63:8] = data[127:72];
+    return plan;
+  endfunction
+
   // combine merge along the COMBINE's path
   function automatic logic [127:0] merge_expect(int orig, bit cw, logic [48:0] carried, reply_t [7:0] reply,
                                                 output logic [7:0] double_owner);
@@ -458,6 +488,13 @@ package ers_tb_pkg;
   longint passages [STOPS][2] = '{default: '{default: 0}};
   longint account_missed = 0;
 
+  // a flit taken in the cycle that the recording run took it keeps the recorded timing
+  function automatic void virus_check_taken(int node, flit_t f);
+    if (!virus_scheduled || gen_mode[node] != GEN_VIRUS || cycle < window_lo || cycle >= window_hi) return;
+    virus_checked++;
+    if (virus_entry(node, f_tag(f))[1] == cycle[0]) virus_matched++;
+  endfunction
+
   function automatic int hop_cycles(int from_pos, int to_pos);
     return (from_pos == 4 || to_pos == 4) ? 2 : 3;
   endfunction
@@ -501,6 +538,7 @@ package ers_tb_pkg;
     key = key_of(s, f_tag(f));
     if (trace) note($sformatf("cluster %0d injects %s", s, flit_text(f)));
     accepted_count[s]++;
+    virus_check_taken(s, f);
     if (is_unicast(kind)) begin
       if (dest > 8 || dest == s) begin
         error_expected[s][E_INJECT] = 1'b1;
@@ -584,6 +622,7 @@ package ers_tb_pkg;
     if (trace) note($sformatf("mesh sends %s", flit_text(f)));
     mesh_sent++;
     accepted_count[BRIDGE]++;
+    virus_check_taken(BRIDGE, f);
     if (is_unicast(f_type(f)) && dest < STOPS) begin
       if (!present(dest)) begin
         error_expected[dest][E_ABSENT] = 1'b1;

@@ -624,6 +624,7 @@ module ers_top_tb;
     int lowest_stop;
     int lowest_dir;
     int snoop_every;
+    int schedule_file;
     longint mesh_sent_start;
     longint no_credit_start;
     longint mesh_got_start;
@@ -633,6 +634,17 @@ module ers_top_tb;
     gen_prompt_max = 0;
     gen_dirty_rate = 300;
     if (!$value$plusargs("snoop_every=%d", snoop_every)) snoop_every = 24;
+
+    // slot schedule of the data
+    schedule_file = $fopen("tests/cases/virus.hex", "r");
+    if (schedule_file == 0) begin
+      fail("tests/cases/virus.hex is missing");
+    end else begin
+      $fclose(schedule_file);
+      for (int i = 0; i < 9 * VIRUS_WORDS; i++) virus_schedule[i] = '0;
+      $readmemh("tests/cases/virus.hex", virus_schedule);
+      virus_scheduled = 1;
+    end
 
     // Stops 0, 1, 4 and 5 send their SNOOPs clockwise and the others counterclockwise. A passing
     // broadcast takes the slot that four stops would have refilled, and since the bridge originates
@@ -666,6 +678,9 @@ module ers_top_tb;
     end
     $display("FIGURE virus_start_ns %0.1f", start_ns);
     $display("FIGURE virus_end_ns %0.1f", $realtime);
+    note($sformatf("%0d of %0d flits in the window taken in the cycle parity of the slot schedule", virus_matched,
+                   virus_checked));
+    $display("FIGURE virus_schedule_match %0.3f", real'(virus_matched) / real'(virus_checked > 0 ? virus_checked : 1));
     cycles(300);
     drain(3000);
     account_on = 0;
