@@ -38,3 +38,10 @@ timing-reports:
 .PHONY: ir-maps
 ir-maps:
 	$(MAKE) -C flow stop-ir-maps top-ir-maps
+
+.PHONY: virus-activity virus-schedule
+virus-activity:
+	JOBS=$(JOBS) bash scripts/virus_activity.sh
+
+virus-schedule:
+	JOBS=$(JOBS) bash scripts/virus_activity.sh --schedule tests/cases/virus.hex

@@ -21,10 +21,11 @@ EARLY_CORES=2
 export SCAN_CASES_OUT=$root/build/checks/ci_scan_shift_cases
 export FLAT_CASES_OUT=$root/build/checks/ci_flat_timing_cases
 export LAYOUT_CASES_OUT=$root/build/checks/ci_layout_cases
+export VIRUS_CASES_OUT=$root/build/checks/ci_virus_activity_cases
 
 steps=(lock reference-model vectors-current top-function stop-function top-xprop xprop-check-fails
   stop-place stop-early top-synth top-early stop-floorplan-check stop-scan-shift scan-shift-fails
-  flat-timing-fails layout-fails floorplan-check-fails)
+  flat-timing-fails virus-activity-fails layout-fails floorplan-check-fails)
 
 rm -rf "$ci"
 mkdir -p "$ci"
@@ -72,6 +73,7 @@ stop_lane() {
   step top-xprop bash scripts/check_xprop.sh
   step xprop-check-fails bash scripts/check_xprop_bad.sh
   step flat-timing-fails bash scripts/flat_timing_bad.sh
+  step virus-activity-fails bash scripts/virus_activity_bad.sh
   step stop-function signoff_step build/signoff/ci_stop_function "$STOP_FUNCTION_CORES" \
     signoff/ers_stop.toml --only lock,design,bench,mutants,coverage
 }
