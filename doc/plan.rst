@@ -786,9 +786,10 @@ together.
      - the power virus, under 20,000 cycles: every stop forwards full flits
        both ways in every cycle with alternating data, broadcasts combine at
        every stop, every fabric bus bit toggles, SNOOP directions fixed per
-       stop as given below
-     - every flit against the reference model, ``FIGURE stop_gbps``, and the
-       activity for power and IR analysis
+       stop and data by ring slot as given below
+     - every flit against the reference model, ``FIGURE stop_gbps``,
+       ``FIGURE virus_schedule_match``, and the activity for power and IR
+       analysis
    * - stream
      - one source at one flit per cycle through a link stage, and a stop
        downstream that injects into it
@@ -882,6 +883,63 @@ commit 45a2f80). The workload therefore fixes the SNOOP direction in CONTROL,
 clockwise at stops 0, 1, 4 and 5 and counterclockwise at stops 2, 3, 6 and 7.
 Of all settings of the direction field, this is the only one that gives every
 node, the bridge included, equal losses in both directions.
+
+Workload data
+~~~~~~~~~~~~~
+
+In the full ring each direction is a loop of 25 registers (two in each of
+the nine nodes and one in each of the seven link stages), and every flit
+moves one register a cycle, so each direction holds 25 slots that pass every
+register in turn. A flit keeps its slot from injection to ejection, and a
+node injects only into a slot that it has just emptied or that arrived
+empty. The workload's data therefore follow the slot rather than the source.
+A slot is numbered by the cycle, modulo 25, in which it leaves stop 0's
+output register, and a flit carries ``VIRUS_DATA`` (``5a5aa5a5`` repeated)
+in an even slot and its complement in an odd one. A register sees
+consecutive slots in consecutive cycles, so its data bits toggle in every
+cycle but one in 25, when slot 24 is followed by slot 0. The lap is odd, so
+such a seam cannot be avoided. It passes every register once a lap instead
+of resting on one link, because flits cross every link.
+
+A cluster must fix a flit's data when it offers the flit, about five
+injections of its direction before the flit enters the ring, and nothing at
+the ports tells then which slot it will take. The testbench therefore reads
+each flit's slot parity, by node and tag, from ``tests/cases/virus.hex``,
+which ``make virus-schedule`` writes from a traced RTL run of the workload.
+The data do not change the ring's timing, so a run with the schedule puts
+every flit into the slot of the recording run. The file also holds the
+parity of the cycle in which each flit was taken, and the run prints the
+share of the window's flits taken in that parity as
+``FIGURE virus_schedule_match``. It reads 1.000 while the schedule is
+current. A change that moves the workload's timing lowers it, and the
+schedule must then be written again.
+
+A SNOOP's replies carry the upper half of its data with a random low byte.
+The COMBINE keeps the SNOOP's slot for its second lap and its carried bits,
+so it holds the slot's pattern in those bits, and in its data field once a
+reply with data has merged.
+
+``make virus-activity`` runs the workload on the RTL with a VCD of the top's
+own nets and link stages (``scripts/virus_activity.sh``), and
+``scripts/virus_activity.py`` reports each link stage's data-bit toggles per
+cycle inside the virus window. Its failing cases in
+``tests/cases/virus_activity`` are run by ``scripts/virus_activity_bad.sh``.
+The figures below are the 14 link stages' data bits over the 15,199 cycles
+of the window. The earlier rule, at commit 6869213, alternated the pattern
+per source and direction, so a link saw flits of unrelated phases.
+
+=========================================  ==================  ===============
+data rule                                  toggles per bit     data unchanged
+                                           and cycle           (share of
+                                           (mean, range)       cycles)
+=========================================  ==================  ===============
+per source and direction                   0.490, 0.475-0.525  40% to 45%
+by slot                                    0.937, 0.933-0.942  3.4%
+=========================================  ==================  ===============
+
+Of the 6.3% that the slot rule leaves, the seam takes 3.4% and transitions
+into or out of a COMBINE take 2.9%, because its merge fields and, until a
+reply with data merges, its data field do not follow the pattern.
 
 Four-state check
 ~~~~~~~~~~~~~~~~
