@@ -261,3 +261,86 @@ want of memory during its detailed route (``Out of memory: Killed process
 of another build ran beside it on the same machine. Every later step of
 the run failed for want of the top's final files. This is a failure of
 the machine's load, not of the flow; the run was not repeated.
+
+A whole make signoff from a clean checkout
+------------------------------------------
+
+``make signoff JOBS=8`` ran in a clean clone of commit 6869213 on a new
+machine, with an empty build folder and no other build beside it, and
+finished every step in 222 minutes (run clean-1; its top is top-route-19).
+The tile came out as stop-route-11 again: the same synthesis, clock tree,
+route database and LEF as the table of ``runs/stop_route.rst``
+(``1_synth.v`` dbbd1e71034b, ``3_cts.odb`` a28a6dfd971e, ``5_route.odb``
+5d2cc15296c3, ``ers_stop.lef`` 459e8c64328c), the same figures in every
+stage's log, and the same sign-off figures (setup +16.854 ps, hold
++7.096 ps, 11.607 mW). The top was built for the first time from one
+commit in one run with the flow of b8603fb, so its flat hold stage listed
+pins from the top's own port reference and its layout is new.
+
+=====================  ========  ==========================================
+step                   time (s)  result
+=====================  ========  ==========================================
+stop-gds               2,075     pass
+stop-views             123       pass
+stop-signoff           732       SIGNOFF PASS, 27 checks
+top-gds                6,699     pass
+top-signoff            1,873     SIGNOFF FAIL on ``record`` alone
+stop-scan-shift        107       pass, 17 of 17
+top-scan-shift         576       pass, 19 of 19
+flat-timing-SS-func    295       pass, 16 of 16
+flat-timing-SS-shift   274       pass, 16 of 16
+flat-timing-FF-func    285       pass, 16 of 16
+flat-timing-FF-shift   295       fail, 15 of 16 (flat hold -0.3 ps)
+stop-layout            2         pass
+top-layout             5         pass
+reset-xcheck           2         pass
+=====================  ========  ==========================================
+
+The top's sign-off passed every check of the design and failed only the
+comparison with the recorded figures::
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail cell_area_um2: 5905.2, recorded as 5786 (within 116)
+   SIGNOFF FAIL ers_top (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The recorded area was top-route-17's. The flat hold stage put in 5,218
+hold cells (4,721 on top-route-18), which took the top's own cell area
+2.1% over it. Setup read +11.89 ps at SS, hold +11.41 ps at SS and
++7.05 ps at FF in both modes, 137.52 mW, and drop 1.16% on VDD and 1.09%
+on VSS. A sign-off run with ``--record`` on the same databases, with the
+testbench of the next commits, follows in ``runs/reports.rst`` (Run
+reports-4).
+
+The flat check missed hold at FF in ``shift`` on a top-only path::
+
+   ers_top alone, FF shift: setup 4720.5 ps (TNS 0.0 ps, 0 endpoints failing), hold -1.3 ps (TNS -3.2 ps, 5 endpoints failing)
+   flat, FF shift: setup 4720.5 ps (TNS 0.0 ps, 0 endpoints failing), hold -0.3 ps (TNS -0.6 ps, 3 endpoints failing)
+   FAIL flat hold FF shift: worst -0.3 ps (mesh_in_flit[104] to u_bridge.u_mesh_port.u_buffer.g_entry[4].entry_data[104]$_DFF_P_/D); across the levels 1.9 ps (cl1_ej_ready to u_stop1/cl_ej_valid$_SDFFE_PN0P_/D); TNS -0.6 ps over 3 endpoints
+
+Two causes were read from the run's logs. First, the final stage's
+threshold swaps judge hold with the flow's constraints, which time the
+functional port delays with the scan enable free, and not with the
+``shift`` constraints. The path's first hold cell was swapped for setup
+while the session read 12.1 ps of hold at FF through it::
+
+   closure: hold cell hold7356 (HB2xp67_ASAP7_75t_R) setup 6.9 to 40.2 ps, hold SS 78.5, FF 12.1 ps, swapped to HB2xp67_ASAP7_75t_SL
+
+Second, the check's ``shift`` session counts the ring ports' delays from a
+register clocked at 457.2 ps at FF, where its ``func`` session takes one
+at 466.5 ps and sign-off's ``shift`` port-skew item gives a mean of
+466.6 ps. The check therefore reads input hold in ``shift`` about 9 ps
+harsher than sign-off, which read +7.05 ps at FF in ``shift``. Why the
+mean arrival moves in that session was not traced. Neither cause was
+fixed in this run.
+
+The flow's final report of the top read setup +10.0 ps at SS, hold
++16.0 ps at SS and +4.4 ps at FF, so the guard band is met for setup and
+missed by 0.6 ps for hold at FF. The tile's report read hold +2.1 ps at FF,
+as on stop-route-11.
+
+Files of the top (first 12 digits of SHA-256): ``1_synth.v``
+29c5a3ac776b, ``5_route.odb`` 60cb23d7c70c, ``6_final.odb``
+f0f106a6b56e, ``6_final.v`` 5c482b859c8a, ``6_final.spef``
+3b5dd0fbae99. No second build of this commit was made, so the top's
+repeatability from a clean checkout rests on the earlier record above
+(top-route-17 through its closure).

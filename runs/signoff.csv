@@ -2,6 +2,7 @@ name,figure,value
 ers_stop,bench_cycles,18587
 ers_stop,bench_stop_gbps,135.728
 ers_stop,bench_virus_end_ns,16676.5
+ers_stop,bench_virus_schedule_match,1
 ers_stop,bench_virus_start_ns,2342.9
 ers_stop,cell_area_um2,5915.79
 ers_stop,core_area_um2,9758.51
@@ -10,7 +11,7 @@ ers_stop,excepted_endpoints,0
 ers_stop,exceptions,2
 ers_stop,hold_slack_ns,0.007096
 ers_stop,period_ns,0.943
-ers_stop,power_mw,11.6067
+ers_stop,power_mw,15.4923
 ers_stop,setup_slack_ns,0.016854
 ers_stop,synth_cells,27290
 ers_stop,timed_endpoints,36790
@@ -18,17 +19,18 @@ ers_stop,wire_length_um,312397
 ers_top,bench_cycles,18587
 ers_top,bench_stop_gbps,135.728
 ers_top,bench_virus_end_ns,16676.5
+ers_top,bench_virus_schedule_match,1
 ers_top,bench_virus_start_ns,2342.9
-ers_top,cell_area_um2,5786.01
+ers_top,cell_area_um2,5905.19
 ers_top,core_area_um2,106010
 ers_top,die_area_um2,106319
 ers_top,excepted_endpoints,10
 ers_top,exceptions,8
-ers_top,hold_slack_ns,0.006506
+ers_top,hold_slack_ns,0.007051
 ers_top,max_delays_ns,1.776
 ers_top,period_ns,0.943
-ers_top,power_mw,137.294
-ers_top,setup_slack_ns,0.000297
+ers_top,power_mw,173.569
+ers_top,setup_slack_ns,0.01189
 ers_top,synth_cells,18887
 ers_top,timed_endpoints,44721
-ers_top,wire_length_um,444609
+ers_top,wire_length_um,446495
