@@ -272,3 +272,30 @@ flow's final report does (setup +4.19 ps at SS, hold +6.51 ps at FF in
 5 ps that the flow aims at. The 10,261 unconstrained endpoints in
 ``shift`` are the registers behind clock gates, which OpenSTA leaves
 untimed while the gate's SE input is held at 1, as in the earlier runs.
+
+Run handoff-4
+-------------
+
+``make -C flow handoff`` with ``HANDOFF_STOP_DIR`` and ``HANDOFF_TOP_DIR``
+set to the build folder of run clean-1 built the views of the tile
+(stop-route-11 rebuilt) and of top-route-19, and every read-back passed.
+The lines that differ from run handoff-3:
+
+::
+
+    netlist plain: ers_top, ers_stop with 1074 port bits, 33391 cells and 0 blocks, ers_top with 4209 port bits, 40218 cells and 8 blocks, 307346 cells in all, every cell type defined
+    timing view: 4630 checks measured under the derates, the largest raised by 33.9 ps (setup at cfg_req_addr[6])
+    timing func SS: setup 10.05 ps, hold 16.00 ps
+    timing func TT: setup 125.42 ps, hold 18.09 ps
+    timing func FF: setup 187.75 ps, hold 4.40 ps
+    timing shift SS: setup 4645.15 ps, hold 15.65 ps
+    timing shift TT: setup 4723.29 ps, hold 14.48 ps
+    timing shift FF: setup 4756.09 ps, hold -1.32 ps
+
+The tile's lines are those of handoff-3, as its files are. The read-back
+session loads three corners at once, as the flow's final report does, and
+reads the top as that report does in ``func`` (setup +10.05 ps at SS, hold
++4.40 ps at FF). In ``shift`` it reads hold -1.32 ps at FF, where sign-off,
+one corner a session, reads +7.05 ps and the timing report of run reports-4
++0.1 ps. A chip that times the block by its hand-off SDC in ``shift`` at FF
+with all corners loaded would see that miss. It is listed as open.

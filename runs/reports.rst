@@ -420,3 +420,91 @@ top-route-17:
 
 The bench and its workload did not change since run reports-2, and the
 activity figures are the same.
+
+Run reports-4
+-------------
+
+``make -C flow timing-reports-stop timing-reports-top timing-reports-flat``
+(two threads a session, level folders named by ``REPORTS_STOP_DIR`` and
+``REPORTS_TOP_DIR``) ran on the tile and top of run clean-1, the clean
+``make signoff`` of commit 6869213 (tile stop-route-11 rebuilt, top
+top-route-19), and the activity summary on the sign-off run ``ers_top`` of
+the same databases with the testbench of commit 1a8cdb9, whose workload
+data follow the ring slot. The worst slack of the main groups (ps), one
+corner and one mode a session:
+
+=======================  ===============  ===============  ===============  ===============
+group                    top SS func      top FF func      tile SS func     tile FF func
+=======================  ===============  ===============  ===============  ===============
+reg2reg setup / hold     +60.3 / +33.4    +192.0 / +11.0   +16.9 / +25.2    +381.9 / +7.1
+in2reg setup / hold      +11.9 / +11.4    +190.0 / +7.1    +18.0 / +26.6    +134.1 / +10.2
+reg2out setup / hold     +64.2 / +86.2    +228.1 / +45.2   +82.8 / +59.2    +260.2 / +29.3
+gating setup / hold      +20.5 / +133.6   +183.9 / +61.1   +33.8 / +163.2   +286.5 / +88.2
+path delay setup         +639.6           +703.1           no path          no path
+=======================  ===============  ===============  ===============  ===============
+
+In ``shift`` every group has over 4.6 ns of setup. Hold in ``shift`` is
++11.3 ps at SS and +0.1 ps at FF at the top (in2reg, ``cl1_ej_ready``
+into ``u_stop1``), and +30.8 ps and +13.4 ps in the tile. Sign-off read
+the same top path at +7.05 ps at FF in both modes. The report's ``shift``
+session counts the ring ports' delays from
+``u_bridge.u_cw_merge.eject_full``, while sign-off's mean of the port
+registers at FF is 466.6 ps in both modes, and the difference was not
+traced (``runs/repro.rst``, A whole make signoff from a clean checkout).
+Against the flow's guard band (setup +10 ps at SS, hold +5 ps), these
+sessions meet it at the tile in both modes and at the top in ``func``, and
+miss it at the top's FF ``shift`` hold.
+
+Clock insertion at the register clock pins, midway between early and late
+(``clocks.txt``)::
+
+    ring_clk SS: 7171 top registers, mean 743.7 min 681.1 max 846.4 ps; stop pins 468.4 to 496.5 ps, stop registers at 749.9 ps with 264.7 ps of insertion, +6.3 ps from the top's mean
+    ring_clk FF: 7171 top registers, mean 466.6 min 394.3 max 495.5 ps; stop pins 293.9 to 317.2 ps, stop registers at 468.9 ps with 161.3 ps of insertion, +2.2 ps from the top's mean
+    fabric_clk SS: 866 registers, mean 545.1 min 536.7 max 553.8 ps
+    ring_clk SS: skew 165.3 ps over the top's 7171 registers
+    ring_clk SS: 8899 registers, latency mean 289.9 min 256.1 max 313.3 ps, skew 57.2 ps; 3695 port registers, worst 33.8 ps from the mean (eb_out_flit[158]$_DFF_P_)
+
+The last line is the tile's. The stop pins lie 28.1 ps apart at SS, against
+32.2 ps on top-route-17, since the taps are now set to the registers
+beside their stops.
+
+Flat timing (``timing-reports-flat``, the same figures as the clean run's
+own steps)::
+
+    flat, SS func: setup 6.0 ps (TNS 0.0 ps, 0 endpoints failing), hold 13.0 ps (TNS 0.0 ps, 0 endpoints failing)
+    flat, SS shift: setup 4592.0 ps (TNS 0.0 ps, 0 endpoints failing), hold 13.0 ps (TNS 0.0 ps, 0 endpoints failing)
+    flat, FF func: setup 182.8 ps (TNS 0.0 ps, 0 endpoints failing), hold 6.6 ps (TNS 0.0 ps, 0 endpoints failing)
+    flat, FF shift: setup 4720.5 ps (TNS 0.0 ps, 0 endpoints failing), hold -0.3 ps (TNS -0.6 ps, 3 endpoints failing)
+    FAIL flat hold FF shift: worst -0.3 ps (mesh_in_flit[104] to u_bridge.u_mesh_port.u_buffer.g_entry[4].entry_data[104]$_DFF_P_/D); across the levels 1.9 ps (cl1_ej_ready to u_stop1/cl_ej_valid$_SDFFE_PN0P_/D); TNS -0.6 ps over 3 endpoints
+
+Link skew passes at every stop, at most +41.5 ps (``u_stop4``) at SS and
+-32.4 ps (``u_stop1``) at FF against 47.2 ps.
+
+The power virus's activity, from sign-off run ``ers_top`` on top-route-19
+with the slot-data workload::
+
+    virus window 2342.9 to 16676.5 ns, 82% of the run; the activity covers the whole run, reset and fill included
+    annotated: 129318 pins and ports in activity.tcl; the power session annotated 124694 of its 124694 cell pins, 0 left out
+    ring link flops: 2294 flops on ring_clk, output toggles per cycle mean 0.743, min 0.000, median 0.891, max 0.915; 1822 toggle at least every other cycle
+    of which flit data bits: 1792 flops on ring_clk, output toggles per cycle mean 0.894, min 0.847, median 0.896, max 0.915; 1792 toggle at least every other cycle
+    fabric flops: 864 flops on fabric_clk, output toggles per cycle mean 0.938, min 0.935, median 0.938, max 0.942; 864 toggle at least every other cycle
+
+==========================  ===============  ===============
+figure                      earlier data     slot data
+                            (reports-3)      (reports-4)
+==========================  ===============  ===============
+link data bits, toggles     0.467            0.894
+per ring cycle (run)
+top power on the workload   137.5 mW         173.6 mW
+tile power                  11.61 mW         15.49 mW
+top drop VDD / VSS          1.16% / 1.09%    1.53% / 1.44%
+tile drop VDD / VSS         0.30% / 0.33%    0.46% / 0.46%
+==========================  ===============  ===============
+
+The figures are over the whole run, reset and fill included, so they lie
+under the 0.937 that the RTL trace gives inside the virus window
+(Eremurus-RS plan, Workload data). The header bits and the valid and
+credit flops still toggle rarely, which the 0.743 of all link flops shows.
+The drop of both levels stays under its limit (1.9% and 0.5%); the top
+keeps its goal of 1.71%, and the tile misses its goal of 0.45% by about
+0.01 point on each rail.

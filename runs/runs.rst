@@ -381,6 +381,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,873
+   * - top-route-19
+     - 6869213
+     - ers_top
+     - clean make signoff (run clean-1) at the pinned 14 threads on the rebuilt stop-route-11: synthesis to GDS, sign-off (record failed on area, then SIGNOFF PASS, 29 checks, with --record and the slot-data workload)
+     - +10.0 (final; sign-off +11.9)
+     - 0
+     - +16.0 SS, +4.4 FF (sign-off +11.4 SS, +7.05 FF; flat +13.0 SS, +6.6 FF, -0.3 FF shift)
+     - 0
+     - 0
+     - 5,905
 
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's
