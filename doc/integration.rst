@@ -11,14 +11,17 @@ specified in Eremurus-RS interface, and the structure behind it in
 Eremurus-RS specification.
 
 Geometry is read from the final databases of the builds of the committed
-design, run stop-route-11 for the tile and run top-route-14 for the top.
-Both hold the reply registers described under Cluster port, and the top
-holds the M8 and M9 grid of 2.0 um straps every 6.25 um. Timing, power and
-drop figures come from the sign-off runs of those builds, sign-off run
-``ers_stop`` on stop-route-11 and sign-off run ``ers_top`` on top-route-14,
-and the figures of the project's own checks from the same builds, unless a
-figure names another run. Every figure of a build is read again on the
-release build.
+design, run stop-route-11 for the tile and run top-route-19 for the top.
+Both come from run clean-1, a ``make signoff`` of commit 6869213 in a clean
+clone, which rebuilt the tile of stop-route-11 file for file and built the
+top anew. Both hold the reply registers described under Cluster port, and
+the top holds the M8 and M9 grid of 2.0 um straps every 6.25 um. Timing,
+power and drop figures come from sign-off run ``ers_stop`` on stop-route-11
+and sign-off run ``ers_top`` on top-route-19, run on those databases with
+the testbench of commit 1a8cdb9. The timing and clock reports are those of
+run reports-4, the hand-off figures those of run handoff-4, and the figures
+of the project's own checks those of run clean-1, unless a figure names
+another run. Every figure of a build is read again on the release build.
 
 Hand-off files
 --------------
@@ -75,8 +78,12 @@ also time the block flat from the netlists and parasitics of both levels, as
 the flat timing check does (Eremurus-RS layout and netlist checks, Flat
 timing).
 
-The views of run handoff-2 were made from the builds of stop-route-11 and
-top-route-14, and every read-back passed (run record Hand-off views).
+The views of run handoff-4 were made from the final databases of
+stop-route-11 and top-route-19, and every view was read back. The tile's
+views meet setup and hold at every corner in both modes, with hold +7.10 ps
+at FF in ``func``. The top's views meet both in ``func``, with hold
++4.40 ps at FF, and in ``shift`` at SS and TT, but read hold -1.32 ps at FF
+in ``shift``, a miss (Status of the sign-off).
 
 Outline and regions
 -------------------
@@ -122,7 +129,7 @@ north strip         179.82 to 185.76       port buffers of ``cl4`` to ``cl7``
 
 The vertical channels are 10.044 um (186 sites) and the horizontal channel
 11.88 um (44 rows) wide, within the specification's 12 um. The layout check
-measured 10.044 and 11.880 um on the top of top-route-14.
+of run clean-1 measured 10.044 and 11.880 um on the top of top-route-19.
 
 The fabric bus runs on M6 in two bands of 9.6 um (150 M6 tracks) over the
 tile rows beside the horizontal channel, at y 77.34 to 86.94 um and 98.82 to
@@ -320,8 +327,10 @@ Each tile builds its own tree from its north-edge pin.
      - fabric stages 1, 2 and 3
 
 The trees use ``BUFx4`` to ``BUFx12``, and the top's clock gates are
-``ICGx3`` cells. The positions above, and the top's 7,171 ring registers and
-866 fabric registers, are those of the final database of top-route-14.
+``ICGx3`` cells. The positions above were read from the final database of
+top-route-14 and were not read out for top-route-19. The top's 7,171 ring
+registers and 866 fabric registers are those of the clock report of run
+reports-4 on top-route-19.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -341,40 +350,40 @@ register.
      - FF
      - run
    * - ``ring_clk``, mean at the top's registers
-     - 749.5
-     - 573.1
-     - 470.2
-     - sign-off run ``ers_top`` on top-route-14
+     - 743.7
+     - 568.8
+     - 466.6
+     - sign-off run ``ers_top`` on top-route-19
    * - ``fabric_clk``, mean at the fabric registers
-     - 553.8
-     - 419.2
-     - 340.7
-     - sign-off run ``ers_top`` on top-route-14
+     - 545.1
+     - 412.6
+     - 335.4
+     - sign-off run ``ers_top`` on top-route-19
    * - ``ring_clk``, earliest to latest of the top's registers
-     - 689.3 to 928.4
-     - not reported
-     - 400.2 to 514.4
-     - final stage of top-route-14
+     - 681.1 to 846.4
+     - 509.1 to 600.7
+     - 394.3 to 495.5
+     - run reports-4 on top-route-19
    * - ``fabric_clk``, earliest to latest
-     - 538.7 to 580.3
-     - not reported
-     - 327.3 to 361.9
-     - final stage of top-route-14
+     - 536.7 to 553.8
+     - 402.6 to 426.5
+     - 317.1 to 358.1
+     - run reports-4 on top-route-19
    * - ``ring_clk`` at the tiles' clock pins
-     - 472.0 to 503.4
-     - not reported
-     - 294.4 to 313.9
-     - final stage of top-route-14
+     - 468.4 to 496.5
+     - 367.6 to 384.1
+     - 293.9 to 317.2
+     - run reports-4 on top-route-19
    * - tile insertion from its timing view
-     - 254.7
-     - not reported
-     - 157.0
-     - final stage of top-route-14
+     - 264.7
+     - 199.2
+     - 161.3
+     - run reports-4 on top-route-19
    * - tiles' registers against the top's mean
-     - -12.6
-     - not reported
-     - -7.9
-     - final stage of top-route-14
+     - +6.3
+     - +4.3
+     - +2.2
+     - run reports-4 on top-route-19
    * - tile's own mean from its clock pin
      - 289.9
      - 211.3
@@ -384,13 +393,12 @@ register.
      - 256.1 to 313.3
      - 187.1 to 233.5
      - 148.2 to 188.6
-     - ``make timing-reports`` on stop-route-11
+     - run reports-4 on stop-route-11
 
-The shift mode reads the same means in both sign-off runs. The final stage
-of top-route-14 reports SS and FF alone, so the spread of the top's
-arrivals at TT is not given. The tile's spread is the clock report of
-``make timing-reports``, read in ``func`` on the final database and
-parasitics of stop-route-11.
+The shift mode reads the same means in both sign-off runs. The spreads and
+the tiles' figures are the clock reports of ``make timing-reports`` in run
+reports-4, read in ``func`` with SS, TT and FF loaded on the final databases
+and parasitics of top-route-19 and stop-route-11.
 
 What the chip's tree must give
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -400,9 +408,9 @@ registers (Port timing). The chip's tree must therefore clock the register
 on the far side of every port (the clusters, the mesh partner, the
 configuration master and the fabric neighbors) at that mean arrival, that
 is, later than the edge at the block's pin by the mean insertion delay
-above. In sign-off run ``ers_top`` on top-route-14 this was 749.5 ps at SS,
-573.1 ps at TT and 470.2 ps at FF for ``ring_clk``, and 553.8, 419.2 and
-340.7 ps for ``fabric_clk``. A partner clocked earlier than that costs setup
+above. In sign-off run ``ers_top`` on top-route-19 this was 743.7 ps at SS,
+568.8 ps at TT and 466.6 ps at FF for ``ring_clk``, and 545.1, 412.6 and
+335.4 ps for ``fabric_clk``. A partner clocked earlier than that costs setup
 on the block's outputs and hold on its inputs, and one clocked later costs
 setup on its inputs and hold on its outputs, by the difference in each
 case.
@@ -525,26 +533,33 @@ the top sees as instances of a timing view. The constraints find the
 register with ``at_mean_arrival``, a procedure that the sign-off command
 provides, and each timing session picks it for itself. Sign-off picks one in
 the session of each corner, and the hand-off SDC names the one picked with
-SS, TT and FF loaded together. The registers below are those named by
-``-reference_pin`` in the effective constraints of sign-off run ``ers_top``
-on top-route-14, the same in ``func`` and ``shift``.
+SS, TT and FF loaded together. The registers below are those of top-route-19
+named by ``-reference_pin`` in the sessions of ``make timing-reports`` in run
+reports-4, one corner and mode a session, and in the hand-off SDC of run
+handoff-4. They differ between ``func`` and ``shift``. The registers that
+sign-off run ``ers_top`` picked, and those at TT, were not read out for this
+build.
 
-===============  =======  ===============================================================
-clock            corner   reference register
-===============  =======  ===============================================================
-``ring_clk``     SS       ``u_bridge.u_mesh_port.u_buffer.g_entry[0].entry_data[73]``
-``ring_clk``     TT       ``cfg_send_flit[36]``
-``ring_clk``     FF       ``u_bridge.u_cw_merge.u_inject_queue.g_entry[1].entry_data[9]``
-``fabric_clk``   SS       ``fbus_out[1]``
-``fabric_clk``   TT       ``u_fabric_pipe.stage_q[0][1]``
-``fabric_clk``   FF       ``u_fabric_pipe.stage_q[0][194]``
-===============  =======  ===============================================================
+===============  ==================  ============================================================
+clock            session             reference register
+===============  ==================  ============================================================
+``ring_clk``     SS ``func``         ``u_bridge.u_mesh_port.u_buffer.g_entry[0].entry_data[57]``
+``ring_clk``     SS ``shift``        ``u_bridge.u_ccw_merge.u_buffer.read_pointer[3]``
+``ring_clk``     FF ``func``         ``u_bridge.u_ccw_merge.claim_lap[1]``
+``ring_clk``     FF ``shift``        ``u_bridge.u_cw_merge.eject_full``
+``ring_clk``     hand-off ``func``   ``g_upper[4].u_cw_link.rst_n``
+``ring_clk``     hand-off ``shift``  ``g_upper[5].u_ccw_link.out_token``
+``fabric_clk``   SS, both modes      ``u_fabric_pipe.stage_q[0][430]``
+``fabric_clk``   FF and hand-off,    ``u_fabric_pipe.stage_q[0][559]``
+                 both modes
+===============  ==================  ============================================================
 
-A session that flattens the block takes the tiles' registers into the mean
-as well. At SS in ``func`` the flat check on stop-route-11 and top-route-14
-counted ``ring_clk`` from a register of ``u_stop5`` at 749.9 ps against
-749.2 ps for the top alone (Eremurus-RS layout and netlist checks,
-Results).
+The flat timing check counts the top's port delays from the register that
+the top's own session resolves, as the hand-off SDC names it, and not from
+the mean over both levels (Eremurus-RS layout and netlist checks, Flat
+timing). At SS in ``func`` in run reports-4 that was ``eb_in_flit[928]``,
+clocked at 743.4 ps, while the tiles' registers lie 6.3 ps after the top's
+mean at SS (Insertion delay).
 
 The tile's constraints count every port delay of the tile in the same way,
 from the tile register nearest the tile's own mean arrival, and the tile's
@@ -565,18 +580,18 @@ clock's mean arrival, which sign-off checks at each corner.
      - FF
      - limit
    * - ``ring_clk``, top
-     - ``u_bridge.inbound_flit[98]`` (SS, TT),
-       ``u_ring_reset_pipe.g_stop[7].leaf_rst_n`` (FF)
-     - 32.8 ps
-     - 18.8 ps
-     - 20.3 ps
+     - ``u_ring_reset_pipe.g_stop[5].leaf_rst_n`` (SS, TT),
+       ``mesh_out_flit[83]`` (FF)
+     - 34.8 ps
+     - 21.5 ps
+     - 16.9 ps
      - 47.15 ps
    * - ``fabric_clk``, top
-     - ``u_fabric_pipe.stage_q[0][194]`` (SS),
+     - ``u_fabric_pipe.stage_q[0][113]`` (SS),
        ``fbus_out[1]`` (TT, FF)
-     - 26.5 ps
-     - 12.7 ps
-     - 21.2 ps
+     - 8.7 ps
+     - 14.0 ps
+     - 22.7 ps
      - 41.65 ps
    * - ``ring_clk``, tile
      - ``eb_out_flit[158]`` (SS, TT),
@@ -586,18 +601,19 @@ clock's mean arrival, which sign-off checks at each corner.
      - 18.6 ps
      - 47.15 ps
 
-The top's figures are those of sign-off run ``ers_top`` on top-route-14 in
+The top's figures are those of sign-off run ``ers_top`` on top-route-19 in
 ``func``, over 1,242 ring and 576 fabric port registers, and the tile's
 those of sign-off run ``ers_stop`` on stop-route-11, over 3,695 port
 registers. In ``shift``, where the limit is 500 ps, the top's worst ring
-port register reads 39.6 ps at SS.
+port register reads 34.8 ps at SS.
 
 First and last registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every top-level port has a buffer in the top, a ``BUFx4`` for signals (4,189
-of them in the placement of top-route-14) and the ``BUFx12`` root buffer for
-each clock.
+Every top-level port has a buffer in the top, a ``BUFx4`` for signals and
+the ``BUFx12`` root buffer for each clock. In the hand-off netlist of run
+handoff-4 the flow has upsized a few signal port buffers, among them those
+of ``mesh_in_valid`` (``BUFx4f``) and ``mesh_peer_up`` (``BUFx12f``).
 
 .. list-table::
    :header-rows: 1
@@ -778,7 +794,9 @@ M7      VDD         x = 4.829 + 10.8k, k = 0 to 52         broken at the fabric 
 M7      VSS         x = 5.917 + 10.8k, k = 0 to 52         as VDD                  53
 ======  ==========  ====================================  ======================  =====
 
-The rows are read from the final database of top-route-14.
+The rows were read from the final database of top-route-14 and were not
+read out for top-route-19. The bump ports of the hand-off abstract of run
+handoff-4 lie on the M8 and M9 rows above.
 
 The M7 straps and the M6 pairs are 0.544 um wide. The M6 pairs lie about
 11.2 um apart, mirrored about the middle of the horizontal channel, with one
@@ -831,9 +849,13 @@ distribution above the block's M9 is not part of the 3% and must be
 budgeted by the chip.
 
 The figures below are those of sign-off run ``ers_stop`` on stop-route-11
-and sign-off run ``ers_top`` on top-route-14, under the activity of the
-``workload`` run, the power virus. The top's sign-off feeds each net at the
-120 points of its 24 bumps (Bump map).
+and sign-off run ``ers_top`` on top-route-19, under the activity of the
+``workload`` run, the power virus. Its data follow the ring slot
+(Eremurus-RS specification, Workload data), and over the whole run, reset
+and fill included, the link stages' flit data bits toggle 0.894 times a
+cycle on average and the fabric flops 0.938 times (activity report of run
+reports-4). The top's sign-off feeds each net at the 120 points of its 24
+bumps (Bump map).
 
 .. list-table::
    :header-rows: 1
@@ -844,20 +866,20 @@ and sign-off run ``ers_top`` on top-route-14, under the activity of the
      - top (limit 1.9%, 13.3 mV)
      - both levels at 1.25 times (limit 3%)
    * - VDD
-     - 0.30% (2.10 mV) at 120.987, 48.60 um, at the tile's east edge
-     - 1.16% (8.10 mV) at the supply node of ``u_stop5``, 335.2, 139.3 um
-     - 1.82%
+     - 0.46% (3.20 mV) at 120.987, 48.60 um, at the tile's east edge
+     - 1.53% (10.70 mV) at the supply node of ``u_stop5``, 335.2, 139.3 um
+     - 2.48%
    * - VSS
-     - 0.33% (2.29 mV) at 120.987, 43.47 um, at the tile's east edge
-     - 1.09% (7.63 mV) at the supply node of ``u_stop0``, 72.6, 46.4 um
-     - 1.77%
+     - 0.46% (3.24 mV) at 120.987, 11.07 um, at the tile's east edge
+     - 1.44% (10.10 mV) at the supply node of ``u_stop0``, 72.6, 46.4 um
+     - 2.38%
 
 The last column adds the worst drop of each level, although the worst points
 of the two levels do not coincide, and scales the sum by 1.25. The power of
-the whole block on the workload in sign-off run ``ers_top`` on top-route-14
-is 136.9 mW at TT, of which the eight tiles take 92.9 mW (11.61 mW each, as
+the whole block on the workload in sign-off run ``ers_top`` on top-route-19
+is 173.6 mW at TT, of which the eight tiles take 123.9 mW (15.49 mW each, as
 in sign-off run ``ers_stop`` on stop-route-11), so 1.25 times the virus
-power is 171.1 mW, or about 245 mA per rail at 0.7 V and 10 mA per bump on
+power is 217.0 mW, or about 310 mA per rail at 0.7 V and 13 mA per bump on
 average. The current of each bump was not measured, and the grid's
 currents are not judged for electromigration, because the kit gives no
 current limits.
@@ -1041,14 +1063,16 @@ on the chain, so no chain ends on the first stage of a synchronizer.
 
 A chain of length L repeats its input L cycles later, inverted when L is odd,
 because the scan flop has only an inverted output. The lengths are those of
-the final netlists of stop-route-11 and top-route-14, on which the scan
-shift check passed every chain (79,165 flops, Eremurus-RS layout and
-netlist checks, Results). They change with every build, since the top's own
-registers are dealt to the chains by location, so the lengths and the sense
-of each ``scan_out`` are read from the release build's netlists. In
-``shift`` every port other than the test controls has 3 ns of the 10 ns
-period each way, and sign-off run ``ers_top`` on top-route-14 met setup and
-hold in ``shift`` at SS, TT and FF.
+the tile of stop-route-11 and of the top of top-route-19, counted along each
+chain in the hand-off netlist of run handoff-4, and the scan shift checks of
+run clean-1 passed every chain of both levels, 79,165 flops in all. They
+change with every build, since the top's own registers are dealt to the
+chains by location, so the lengths and the sense of each ``scan_out`` are
+read from the release build's netlists. In ``shift`` every port other than the test
+controls has 3 ns of the 10 ns period each way. Sign-off run ``ers_top`` on
+top-route-19 met setup and hold in ``shift`` at SS, TT and FF, with hold
++7.05 ps at FF, but other timings of the same top miss hold at FF in
+``shift`` (Status of the sign-off).
 
 After scan shift a ring reset is needed before functional operation, since
 shift leaves arbitrary state in the ring, the tokens among it.
@@ -1154,58 +1178,87 @@ Status of the sign-off
 ----------------------
 
 The last builds are the tile of run stop-route-11, at commit ddbc4b0, and
-the top of run top-route-14, at commit 0e784bf, both of the committed
-design. Each gives SIGNOFF PASS, the tile with 27 checks passed in sign-off
-run ``ers_stop`` and the top with 29 in sign-off run ``ers_top``. The block
-is nevertheless not signed off, because flat timing of both levels together
-misses hold, and ``signoff/pending`` lists flat timing. Release 1.0 has not
-been cut. The following is not signed off, or holds only for those builds.
+the top of run top-route-19, both from run clean-1, a ``make signoff`` of
+commit 6869213 from a clean clone, in which 12 of 14 steps passed
+(Rebuilds of the top, A whole make signoff from a clean checkout). The tile
+gave SIGNOFF PASS with 27 checks. The top's sign-off failed only
+``record``, because the top's own cell area of 5,905.2 um2 was 2.1% over
+the figure recorded for top-route-17, and flat timing failed hold at FF in
+``shift``. Sign-off runs ``ers_stop`` and ``ers_top`` on the same databases,
+with the testbench of commit 1a8cdb9 and ``--record``, then gave SIGNOFF
+PASS, the tile with 27 checks passed and the top with 29. The block is
+nevertheless not signed off, because hold at FF in ``shift`` is missed on
+top-route-19, and ``signoff/pending`` lists flat timing, the flow's hold
+guard band, the clean build and the drop margin. Release 1.0 has not been
+cut.
 
-- Flat timing of stop-route-11 and top-route-14 together meets setup, at
-  +8.8 ps at SS in ``func``, but misses hold where each level alone meets.
-  In ``func`` hold reads -8.7 ps at SS from ``cl0_rep_valid`` into
-  ``u_stop0``'s ``combine_table.reply_taken`` (80 endpoints) and -2.8 ps
-  at FF from the tiles' link outputs into the top's link stages (283
-  endpoints). In ``shift`` it reads -5.4 ps at SS and -2.8 ps at FF on the
-  same kind of path. At SS the top's link register ``eb_in_flit[300]``
-  beside ``u_stop6`` is clocked 50.7 ps after the mean of that tile's
-  registers, against 47.2 ps. The tile's timing views thus do not bound
-  what a flat session sees at the tile's pins, and the difference has not
-  been traced. The same check reads the top alone at -3.4 ps of hold in
-  ``shift`` at FF, where sign-off reads +0.45 ps (Eremurus-RS layout and
-  netlist checks, Results).
-- The top signs off with 14.0 ps of setup slack at SS and 0.45 ps of hold
-  slack at FF (5.2 ps at SS, 3.5 ps at TT) in sign-off run ``ers_top`` on
-  top-route-14, and the tile with 16.9 ps of setup slack at SS and 7.1 ps
-  of hold slack at FF (25.2 ps at SS) in sign-off run ``ers_stop`` on
-  stop-route-11. The top's hold at FF, from ``eb_in_flit[54]`` into the
-  lockup latch ``scan_lockup_0_6``, is under the 5 ps that closure aims
-  at.
-- A second build of the top from a clean clone gave the same netlist and
-  extracted parasitics through its repair stage as top-route-12, but
-  databases that differ in bytes from its ECO stage on, and it was not
-  signed off. Only one ``make signoff`` of each level has been run, in
-  stages, and not as one run from a clean checkout.
+Hold at FF in ``shift`` on top-route-19 reads as below, in ps. Three of the
+readings are misses.
+
+====================================  ==============  =====================================
+timing                                worst hold      path
+====================================  ==============  =====================================
+flat timing check, run clean-1, flat  -0.3, missed    ``mesh_in_flit[104]`` into the bridge's
+                                      (3 endpoints)   mesh port buffer
+same check, the top alone             -1.3, missed
+                                      (5 endpoints)
+hand-off read-back, run handoff-4     -1.32, missed
+timing report, run reports-4          +0.1            ``cl1_ej_ready`` into ``u_stop1``
+sign-off run ``ers_top``              +7.05           ``cl1_ej_ready`` into ``u_stop1``
+====================================  ==============  =====================================
+
+The flat check's ``shift`` session counts the ring ports' delays from a
+register clocked at 457.2 ps at FF, where its ``func`` session takes one at
+466.5 ps and sign-off's mean is 466.6 ps, so it reads input hold in
+``shift`` about 9 ps harsher than sign-off. The hand-off ``shift`` SDC names
+that same register (Reference register). The final stage's threshold swaps
+judge hold with the functional constraints alone, and one of them swapped
+the first hold cell of the missing path for setup. Why the mean arrival
+moves in that session has not been traced (Rebuilds of the top, A whole
+make signoff from a clean checkout). The following is not signed off, or
+holds only for those builds.
+
+- Apart from hold at FF in ``shift``, flat timing of stop-route-11 and
+  top-route-19 together passes. In run reports-4 it reads setup +6.0 ps at
+  SS in ``func``, from ``cl2_inj_valid`` into the clock gate of
+  ``u_stop2``'s cluster port, hold +13.0 ps at SS and +6.6 ps at FF in
+  ``func``, and link skew at most 41.5 ps (``u_stop4``) against 47.2 ps.
+  Run clean-1 passed the same steps.
+- The top signs off with 11.9 ps of setup slack at SS and 7.05 ps of hold
+  slack at FF (11.4 ps at SS, 17.5 ps at TT) in sign-off run ``ers_top`` on
+  top-route-19, and the tile with 16.9 ps of setup slack at SS and 7.1 ps
+  of hold slack at FF (25.2 ps at SS, 15.8 ps at TT) in sign-off run
+  ``ers_stop`` on stop-route-11. The flow's final report of run clean-1,
+  with SS and FF in one session, reads hold +4.4 ps at FF on the top and
+  +2.1 ps on the tile, under the 5 ps that closure aims at.
+- Run clean-1 is the only ``make signoff`` from a clean checkout that has
+  finished. It repeated the tile of stop-route-11 file for file, but the top
+  was built once from its commit, and no second build of it was made.
+- Under the slot-data workload the tile's drop, 0.46% on both rails, passes
+  its 0.5% limit but not the goal of 0.45% that ``signoff/pending`` keeps.
+  The top's 1.53% and 1.44% stay under its goal of 1.71%.
 - Clock delay buffers were not kept out of the crossings of the fabric bands
   and the vertical channels (Eremurus-RS design review, GR-02), and
   electromigration is not judged (GR-09).
-- In sign-off run ``ers_top`` on top-route-14 the top's testbench caught
-  29 of 30 mutants (18 of 20 of the control draw), and in sign-off run
-  ``ers_stop`` on stop-route-11 the tile read 29 of 30 (19 of 20), of
-  which the top's testbench alone caught 26 (86.7%).
+- In sign-off run ``ers_top`` on top-route-19 the top's testbench caught
+  30 of 30 mutants, with two more proved equivalent (18 of 20 of the
+  control draw), and in sign-off run ``ers_stop`` on stop-route-11 the tile
+  read 29 of 30 (19 of 20). How many of the tile's mutants the top's
+  testbench alone catches was not read out for this testbench.
 - Progress between colliding ownership requests rests on the clusters'
   back-off, and a lost token is not detected (CR-03, CR-11).
 - Traffic that frees unequal numbers of slots in the two directions cannot
   keep the ring full, because the cluster port's one inject edge register
   serves both directions. The 135.73 Gb/s per stop direction measured in
-  sign-off run ``ers_top`` on top-route-14 comes from a workload that fixes
+  sign-off run ``ers_top`` on top-route-19 comes from a workload that fixes
   each stop's SNOOP direction to balance them
   (Eremurus-RS specification, Verification).
 - The top's Liberty views are written in ``func`` alone, and no capture mode
   is timed.
 
 Release status. Release 1.0 has not been cut. The latest hand-off views
-are those of run handoff-2, made from the tile of stop-route-11 and the top
-of top-route-14, each with SIGNOFF PASS (commits ddbc4b0 and 0e784bf), and
-the items above stand open. This paragraph gives, for each release, the commit,
-the builds handed off and their sign-off verdicts.
+are those of run handoff-4, made from the tile of stop-route-11 and the top
+of top-route-19 (commit 6869213), on which sign-off runs ``ers_stop`` and
+``ers_top`` gave SIGNOFF PASS, and the items above stand open. This
+paragraph gives, for each release, the commit, the builds handed off and
+their sign-off verdicts.
