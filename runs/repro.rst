@@ -344,3 +344,32 @@ f0f106a6b56e, ``6_final.v`` 5c482b859c8a, ``6_final.spef``
 3b5dd0fbae99. No second build of this commit was made, so the top's
 repeatability from a clean checkout rests on the earlier record above
 (top-route-17 through its closure).
+
+The shift port reference
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints of ``shift`` hold ``scan_en`` at 1 before they call
+``at_mean_arrival``. The kit's clock gates carry
+``when : "(ENA) + (!ENA * SE)"`` on their clock arcs, so OpenSTA then passes
+no clock through a gate, and the mean that the helper takes over the
+registers' clock arrivals leaves every gated register out. The ungated
+registers sit earlier in the tree, so the project's ``shift`` sessions
+(flat timing, the timing reports, the hand-off read-back and the flow's
+flat stage) count the ring ports from a register 9.3 ps earlier at FF
+than their ``func`` sessions, while sign-off, which times the gated
+registers in ``shift``, gives the port registers the same mean in both
+modes (466.6 ps at FF). Input hold therefore reads about 9 ps harsher in
+those sessions than in sign-off. The flat check moves the constant from
+``scan_en`` to the scan flops' SE pins after the constraints are read, which
+times the gated registers but comes too late for the reference.
+
+A copy of the constraints that calls ``at_mean_arrival`` before holding
+``scan_en`` at 1 was tried with the flat check at FF in ``shift`` on the
+files of run clean-1. The helper then picked a gated register for
+``ring_clk``, which had no clock once ``scan_en`` was held, and the top's
+session stopped (``domain error`` where the check reads the reference's
+arrival). The copy was not committed. A fix must leave the clock gates
+passing the clock while the reference is chosen and keep a reference that
+is clocked in ``shift``, for example by holding the scan flops' SE pins
+rather than the port in the constraints; that changes what sign-off reads
+in ``shift`` and was not tried.

@@ -71,8 +71,11 @@ The flat FF `shift` miss has two causes read from the run
 functional port delays only, and swapped a hold cell on that path to SLVT,
 and the check's `shift` session counts the ring ports' delays from a
 register 9.3 ps earlier than its `func` session does, so it reads input
-hold harsher than sign-off (+7.05 ps there). Neither was fixed in this
-session.
+hold harsher than sign-off (+7.05 ps there). The `shift` constraints hold
+`scan_en` at 1 before they choose the port reference, and OpenSTA then
+passes no clock through the clock gates, so the mean arrival leaves the
+gated registers out (`runs/repro.rst`, The shift port reference). Neither
+cause was fixed in this session; one attempt at the second is recorded.
 
 `make test` runs its steps in three lanes side by side, at thread counts
 fixed in `scripts/ci_test.sh` that together take the 15 cores of the CI
@@ -134,8 +137,9 @@ Open:
   and the final threshold swaps judge hold in `func` only, which broke the
   flat FF `shift` hold above. The project's `shift` sessions, the hand-off
   read-back (-1.32 ps at FF) and the timing report (+0.1 ps) read the
-  top's input hold harsher than sign-off (+7.05 ps); the cause of the
-  moved port reference in those sessions was not traced.
+  top's input hold harsher than sign-off (+7.05 ps), because the `shift`
+  constraints choose the port reference with the clock gates closed to
+  OpenSTA.
 - The tile's drop under the virus is 0.457% on VDD and 0.462% on VSS,
   under its limit of 0.5% and over the goal of 0.45%.
 - The clock trunk (insertion delay about 744 ps at SS at the top's
