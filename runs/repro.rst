@@ -373,3 +373,21 @@ passing the clock while the reference is chosen and keep a reference that
 is clocked in ``shift``, for example by holding the scan flops' SE pins
 rather than the port in the constraints; that changes what sign-off reads
 in ``shift`` and was not tried.
+
+A second copy held the scan enable at the scan flops' SE pins instead of
+at ``scan_en``, so that the clock gates pass the clock in every session.
+On the files of run clean-1 the flat check at FF in ``shift`` then counted
+the ring ports from ``u_bridge.ccw_out_flit[62]`` at 466.5 ps, as in
+``func``, and passed 16 of 16 (hold +6.6 ps flat, +5.6 ps in the top's
+own session, against -0.3 and -1.3 ps). Sign-off's timing checks on the
+same copy (``--only slack,corners,sdc,constrained,exceptions,clocks,electrical``)
+passed slack, corners, exceptions, clocks, electrical and sdc with the
+same slacks, and failed ``constrained``::
+
+   fail input_delay/shift: 1 inputs have no set_input_delay: scan_en
+   fail endpoints/shift: 53 endpoints are unconstrained: g_lower[0].u_ccw_link.u_flit_gate.gate/SE, ...
+
+With the port free, ``scan_en`` needs the tester's input delay in
+``shift`` and then times into the clock gates' SE pins. The change was not
+committed in this form, since a full sign-off run with it did not fit in
+the session; it is the next step for the flat ``shift`` miss.
