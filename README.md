@@ -75,7 +75,11 @@ hold harsher than sign-off (+7.05 ps there). The `shift` constraints hold
 `scan_en` at 1 before they choose the port reference, and OpenSTA then
 passes no clock through the clock gates, so the mean arrival leaves the
 gated registers out (`runs/repro.rst`, The shift port reference). Neither
-cause was fixed in this session; one attempt at the second is recorded.
+cause was fixed in this session. Holding the scan enable at the scan flops'
+SE pins instead of at its port made the flat check pass at FF in `shift`
+(+6.6 ps) on these files, and sign-off's timing checks then asked for an
+input delay on `scan_en` into 53 clock gate SE pins; that change waits for
+a full sign-off run.
 
 `make test` runs its steps in three lanes side by side, at thread counts
 fixed in `scripts/ci_test.sh` that together take the 15 cores of the CI
