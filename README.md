@@ -84,10 +84,10 @@ a full sign-off run.
 `make test` runs its steps in three lanes side by side, at thread counts
 fixed in `scripts/ci_test.sh` that together take the 15 cores of the CI
 machine, with each step's log in `build/ci/` and a summary of every step
-with its time. A trial of `.ci/run` in a clean clone of commit 1a8cdb9 with
-an empty HOME passed all 18 steps in 1,123 s of wall time, run at the
-lowest priority beside the clean build; the earlier trial of commit 2e92098
-on an idle machine took 8.7 minutes for 17 steps. A trial with the whole
+with its time. A trial of `.ci/run` in a clean clone of commit b69fc11 with
+an empty HOME on an idle machine passed all 18 steps in 623 s of wall time
+(10.4 minutes); an earlier trial of commit 1a8cdb9, at the lowest priority
+beside the clean build, passed the same 18 steps in 1,123 s. A trial with the whole
 environment emptied fails the flow's steps, since the flow reads
 `FLOW_HOME` from the machine's environment.
 
