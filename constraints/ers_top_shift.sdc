@@ -13,8 +13,15 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 # The fabric chain is separate from the ring chains and no path joins the two
 # clocks, so no clock groups are set, as in the functional mode.
 
-# scan shift: enable on, reset synchronizers bypassed
-set_case_analysis 1 [get_ports scan_en]
+# scan shift: enable on at the scan flops, reset synchronizers bypassed
+# The enable is held at the scan flops' SE pins and not at its port. The
+# kit's clock gates pass the clock when ENA + !ENA * SE, and OpenSTA passes
+# none through a gate whose SE pin is held at 1, so a port held at 1 would
+# leave the gated registers untimed and out of the mean arrival that the
+# port delays below count from (Rebuilds of the top, The shift
+# port reference). The port stays a timed input, like every other port of
+# this mode, into the clock gates' SE pins.
+set_case_analysis 1 [get_pins -quiet -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == SE"]
 set_case_analysis 1 [get_ports test_mode]
 
 set_timing_derate -early 0.95
@@ -37,7 +44,7 @@ set fabric [at_mean_arrival fabric_clk]
 # The tester reaches every port through its pads and board, so 3 ns of the
 # 10 ns period is left outside in each direction. Resets are synchronous here,
 # since test_mode bypasses the synchronizers.
-set ring_inputs [get_ports -filter "direction == input" {cl* mesh_* cfg_* ring_rst_n}]
+set ring_inputs [get_ports -filter "direction == input" {cl* mesh_* cfg_* ring_rst_n scan_en}]
 set ring_outputs [get_ports -filter "direction == output" {cl* mesh_* cfg_*}]
 set_input_delay {*}$ring -max 3000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
