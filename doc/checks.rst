@@ -7,7 +7,9 @@ netlist, timing of the whole block flat across both levels, and the layout
 targets of the specification that no sign-off figure states (SLVT share, tile
 utilization and aspect, channel widths) together with the clock skew between
 the levels. The limits are those of Eremurus-RS specification, Floorplan and
-clocking and Timing budgets.
+clocking and Timing budgets. A fourth check reads the flow's guard band
+over sign-off's zero slack in the final timing reports of both levels
+(Guard band, below).
 
 Each check takes its inputs as arguments and prints one ``PASS`` or ``FAIL``
 line per item, then a count. It exits 1 when an item fails, when an input is
@@ -252,6 +254,41 @@ case                    edit                                               fails
 ``top_wide_channel``    stops 2 and 3 moved 2.052 um east, which widens    channels
                         the channel west of stop 2 to 12.096 um
 ======================  =================================================  ============
+
+Guard band
+----------
+
+The flow closes each level to a guard band over sign-off's zero slack:
+setup at least +10 ps and hold at least +5 ps, in ``func`` and ``shift``,
+at SS and FF. The band is judged on the level's final timing reports
+(``make timing-reports``, ``flow/reports/timing.tcl``), which time one
+corner in one mode a session, as sign-off does. Each session then counts
+the port delays from the register nearest that corner's mean clock
+arrival. The flow's own stage reports load SS and FF together, and their
+port reference is one register for both corners: on top-route-19 it sat
+3.2 ps before the mean at FF, so those reports read input hold at FF
+harsher than sign-off and are not the measure of the band.
+
+``python3 scripts/guard_band.py build/reports`` reads the summary lines of
+``ers_stop`` and ``ers_top`` at SS and FF in both modes and fails on any
+path group whose setup or hold slack is under the band, on a missing report
+or group, and on a summary line that it cannot read. A group without a path
+is listed and passes. ``make signoff`` runs it after the reports.
+
+``scripts/guard_band_bad.sh`` runs it on the written cases of
+``tests/cases/guard_band``:
+
+==================  ===========================================  ============
+case                content                                      fails
+==================  ===========================================  ============
+``good``            every group at or over the band              passes
+``hold_short``      input-to-register hold +4.9 ps               hold
+``setup_short``     register-to-register setup +9.5 ps           setup
+``other_group``     setup -3.0 ps in a clock's own group         setup
+``missing_group``   no clock-gating line                         missing group
+``unread_line``     a slack written without its space            unread line
+``good`` at FF      no report at that corner                     missing report
+==================  ===========================================  ============
 
 Results
 -------

@@ -25,7 +25,7 @@ export VIRUS_CASES_OUT=$root/build/checks/ci_virus_activity_cases
 
 steps=(lock reference-model vectors-current top-function stop-function top-xprop xprop-check-fails
   stop-place stop-early top-synth top-early stop-floorplan-check stop-scan-shift scan-shift-fails
-  flat-timing-fails virus-activity-fails layout-fails floorplan-check-fails)
+  flat-timing-fails virus-activity-fails guard-band-fails layout-fails floorplan-check-fails)
 
 rm -rf "$ci"
 mkdir -p "$ci"
@@ -74,6 +74,7 @@ stop_lane() {
   step xprop-check-fails bash scripts/check_xprop_bad.sh
   step flat-timing-fails bash scripts/flat_timing_bad.sh
   step virus-activity-fails bash scripts/virus_activity_bad.sh
+  step guard-band-fails bash scripts/guard_band_bad.sh
   step stop-function signoff_step build/signoff/ci_stop_function "$STOP_FUNCTION_CORES" \
     signoff/ers_stop.toml --only lock,design,bench,mutants,coverage
 }

@@ -61,6 +61,10 @@ for corner in SS FF; do
     step "flat-timing-$corner-$mode" flat_timing "$corner" "$mode"
   done
 done
+# the guard band over sign-off's zero in the flow's final timing reports, one
+# corner and mode a session as sign-off times them
+step timing-reports make -C flow timing-reports-stop timing-reports-top
+step guard-band "$PYTHON" scripts/guard_band.py build/reports
 step stop-layout openroad -python scripts/check_layout.py ers_stop build/ers_stop/6_final.odb
 step top-layout openroad -python scripts/check_layout.py ers_top build/ers_top/6_final.odb
 step reset-xcheck bash scripts/check_xprop.sh
