@@ -259,8 +259,8 @@ routes on M1 to M5 and its power pins are its M5 straps.
      - 22
    * - north and south
      - M5
-     - VSS and VDD strap pairs, 0.12 um wide, VSS at x 2.700 + 5.4k and
-       VDD at 2.892 + 5.4k um, k = 0 to 21, over the whole height
+     - VSS and VDD strap pairs, 0.12 um wide, VSS at x 3.654 + 5.4k and
+       VDD at 3.846 + 5.4k um, k = 0 to 21, over the whole height
      -
      - 22 pairs
 

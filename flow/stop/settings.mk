@@ -16,11 +16,15 @@ STOP_DIE_ROWS = 300
 STOP_TAP_DISTANCE = 25
 
 # power grid
-# M5 strap pairs every 5.4 um, which are also the tile's supply pins
+# M5 strap pairs every 5.4 um, which are also the tile's supply pins. The
+# offset centres the 22 pairs on the outline (3.594 um to the west edge,
+# 3.978 um to the east): at 2.7 um the rails ran 4.932 um past the last pair
+# to the east edge, where the tile's worst drop lay under the slot-data virus
+# (3.20 mV on VDD at 121.0 x 48.6 um, 0.457%).
 STOP_STRAP_WIDTH = 0.12
 STOP_STRAP_SPACING = 0.072
 STOP_STRAP_PITCH = 5.4
-STOP_STRAP_OFFSET = 2.7
+STOP_STRAP_OFFSET = 3.654
 
 # placement
 STOP_PLACE_CORNERS = SS
