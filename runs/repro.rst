@@ -391,3 +391,36 @@ With the port free, ``scan_en`` needs the tester's input delay in
 ``shift`` and then times into the clock gates' SE pins. The change was not
 committed in this form, since a full sign-off run with it did not fit in
 the session; it is the next step for the flat ``shift`` miss.
+
+The fix
+~~~~~~~
+
+Commit ca88c78 holds the scan enable at the scan flops' SE pins in the
+``shift`` constraints and gives ``scan_en`` the tester's input delay
+(0 to 3 ns), as every other port of that mode has. On the files of run
+clean-1, in this session:
+
+===========================================  ==============  ==============
+run                                          before          with the fix
+===========================================  ==============  ==============
+flat check, FF ``shift``, flat hold          -0.3 ps (fail)  +6.6 ps
+flat check, FF ``shift``, top alone          -1.3 ps         +5.6 ps
+flat check, SS ``shift``, flat hold          +13.0 ps        +13.0 ps
+sign-off ``--only timing``, hold FF shift    +7.05 ps        +7.1 ps
+sign-off ``--only timing``, endpoints        44,721          44,774
+===========================================  ==============  ==============
+
+The sign-off run (``--only timing``, folder ``top_shift_v2``) passed
+parasitics, electrical, slack, corners, exceptions, clocks, constrained
+(19 of 19) and sdc; the 53 new endpoints are the clock gates' SE pins,
+timed from ``scan_en``, and no path from ``scan_en`` is among the worst
+hold paths of either corner. The flat check at SS in ``shift`` timed
+``scan_en`` into the gates' SE pins with setup +4,105.8 ps.
+
+The final threshold swaps still judge hold with the flow's constraints
+alone. With the fix, a port path in ``shift`` counts from the same
+register, with the same minimum delay (0) and the same hold uncertainty
+(8 ps), as in ``func``, which those constraints time with the scan enable
+free, so the swap of clean-1 that broke ``shift`` would have read the same
+hold in both modes. No swap was judged in ``shift`` itself.
+
