@@ -1,23 +1,10 @@
 #!/usr/bin/env python3
-"""Checks the flow's guard band over sign-off's zero slack on the final timing
-reports of each level: one session a corner and a mode, as sign-off times them
-(make timing-reports, flow/reports/timing.tcl).
-
-Every path group's setup slack must be at least --setup ps and its hold slack
-at least --hold ps, in every report named, at every corner and in every mode.
-A report that is missing, a group that is missing, or a summary line that
-this script cannot read fails the check; a group with no path passes and is
-listed as such.
-
-    guard_band.py REPORTS_DIR [--designs ers_stop ers_top] [--corners SS FF]
-                  [--modes func shift] [--setup 10] [--hold 5]
-"""
 import argparse
 import re
 import sys
 from pathlib import Path
 
-# the groups that flow/reports/timing.tcl writes a summary line for
+# groups of flow/reports/timing.tcl
 GROUPS = ["reg2reg", "in2reg", "reg2out", "in2out", "gating", "async", "gated clock", "path delay"]
 
 SLACK = re.compile(r"^(setup|hold) ([-+][0-9]+\.[0-9]+) ps, ([0-9]+) endpoints failing, TNS ([-+]?[0-9]+\.[0-9]+) ps$")
@@ -26,7 +13,6 @@ LINE = re.compile(r"^summary ([a-z0-9_ ]+): (.*?) \(.*\)$")
 
 
 def read_report(path):
-    """The summary lines of one report: {group: {check: slack or None}}, and the lines not read."""
     groups = {}
     unread = []
     for line in path.read_text().splitlines():
@@ -61,7 +47,7 @@ def read_report(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="setup and hold guard band of each level's final timing reports")
     parser.add_argument("reports", type=Path)
     parser.add_argument("--designs", nargs="+", default=["ers_stop", "ers_top"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
@@ -85,7 +71,7 @@ def main():
                     print(f"FAIL {name}: summary line not read: {line}")
                     failures += 1
                 worst = {}
-                # the named groups, then any other (a clock's paths in no group above)
+                # a clock's own group as well
                 for group in GROUPS + sorted(set(groups) - set(GROUPS)):
                     if group not in groups:
                         print(f"FAIL {name}: no summary of group {group} in {path}")
