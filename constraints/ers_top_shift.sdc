@@ -21,7 +21,13 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 # port delays below count from (Rebuilds of the top, The shift
 # port reference). The port stays a timed input, like every other port of
 # this mode, into the clock gates' SE pins.
-set_case_analysis 1 [get_pins -quiet -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == SE"]
+set scan_enable_pins [get_pins -quiet -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == SE"]
+if {[llength $scan_enable_pins]} {
+  set_case_analysis 1 $scan_enable_pins
+} else {
+  # before scan insertion
+  set_case_analysis 1 [get_ports scan_en]
+}
 set_case_analysis 1 [get_ports test_mode]
 
 set_timing_derate -early 0.95
