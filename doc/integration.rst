@@ -21,7 +21,10 @@ and sign-off run ``ers_top`` on top-route-19, run on those databases with
 the testbench of commit 1a8cdb9. The timing and clock reports are those of
 run reports-4, the hand-off figures those of run handoff-4, and the figures
 of the project's own checks those of run clean-1, unless a figure names
-another run. Every figure of a build is read again on the release build.
+another run. The tile's M5 straps and pins moved with the centred straps
+of commit ca2a328, so the tile's M5 geometry in Pin placement is that of
+run stop-route-12 (run clean-2), whose drop is 0.40% per rail. Every
+figure of a build is read again on the release build.
 
 Hand-off files
 --------------
@@ -248,14 +251,14 @@ routes on M1 to M5 and its power pins are its M5 straps.
    * - south
      - M5
      - cluster port, inject, reply, ``cl_ring_up``, eject
-     - x 4.140 to 117.132
+     - x 4.284 to 116.748
      - 400
    * - north
      - M5
      - ``ring_clk`` at x 60.636, ``ring_rst_n``, ``scan_en``,
        ``stop_id[2:0]``, ``scan_in[k]`` and ``scan_out[k]`` over the k-th
        eighth of the tile
-     - x 3.804 to 117.516
+     - x 3.324 to 117.708
      - 22
    * - north and south
      - M5

@@ -424,3 +424,80 @@ register, with the same minimum delay (0) and the same hold uncertainty
 free, so the swap of clean-1 that broke ``shift`` would have read the same
 hold in both modes. No swap was judged in ``shift`` itself.
 
+
+A second whole make signoff (run clean-2)
+-----------------------------------------
+
+``make signoff JOBS=8`` ran in a clean clone of commit ca2a328 (the shift
+constraints of ca88c78, the guard band check and the centred tile straps)
+from 06:06 to 10:21, 255 minutes, with a scratch build of the tile and,
+from 08:14, the next clean build beside it. The tile came out as
+stop-route-12 of the scratch build (the same netlist, DEF, SPEF but for
+its date, LEF and timing views), and the top as top-route-20. The top's
+synthesized netlist is the same file as top-route-19's (29c5a3ac776b),
+since the new tile views did not change it.
+
+=====================  ========  ===============================================
+step                   time (s)  result
+=====================  ========  ===============================================
+stop-gds               2,714     pass
+stop-views             144       pass
+stop-signoff           834       SIGNOFF PASS, 27 checks (setup +13.7 ps, hold
+                                 +8.0 ps, drop 0.40% per rail)
+top-gds                7,007     pass; final report setup -4.8 ps at SS, hold
+                                 +14.6 ps at SS and +5.8 ps at FF
+top-signoff            2,151     SIGNOFF FAIL on slack, clocks and record
+stop-scan-shift        112       pass
+top-scan-shift         621       pass
+flat-timing-SS-func    279       fail, 15 of 16 (flat setup -10.3 ps)
+flat-timing-SS-shift   275       pass, 16 of 16
+flat-timing-FF-func    270       pass, 16 of 16 (flat hold +0.8 ps)
+flat-timing-FF-shift   262       pass, 16 of 16 (flat hold +0.8 ps)
+timing-reports         619       pass
+guard-band             0         fail, 4 items
+stop-layout            3         pass
+top-layout             4         pass
+reset-xcheck           2         pass
+=====================  ========  ===============================================
+
+The top's sign-off failed three checks::
+
+   fail setup/func/SS: -0.010469 ns (at least 0), mesh_in_valid to u_bridge.u_mesh_port.u_buffer.g_entry[1].entry_gate.gate/ENA; 1 of 20554 endpoints miss, by 0.01047 ns in all
+   fail port_skew/func/FF/ring_clk: 0.04778 ns (at most 0.04715), eb_in_flit[20]$_DFF_P_/CLK at 0.4181, mean 0.4659; 3 of 1242 port registers over
+   fail setup_slack_ns: -0.010469, recorded as 0.01189 (within 0.0189)
+
+Hold read +1.08 ps at FF in both modes (into the same mesh port entry's
+registers from ``mesh_in_flit[130]``), drop 1.51% on the worst rail and
+172.3 mW. The flat check failed on the same setup path, and the guard band
+check on it and on the FF hold. The ``shift`` sessions now read the same
+hold as ``func`` at FF (+1.1 ps in the timing reports and flat), so the
+shift reference of the fix above holds in the flow's flat stage too
+(``flat needs FF shift`` listed the same 3,774 pins as ``func``).
+
+The miss has one cause. The mesh port buffer's entry 1 clock gate has its
+enable from ``mesh_in_valid`` through four SLVT gates, and its clock pin
+at 513 ps at SS, 261 ps before the port reference register. The repair
+stage moves delay buffers from below a gate to ahead of it when its enable
+misses, but only within the gate's port skew room, since its registers are
+mesh port registers::
+
+   port skew: u_bridge.u_mesh_port.u_buffer.g_entry\[1\].entry_gate.gate room SS 23.1 ps, FF 19.1 ps, at most 0 delay buffers
+   repair: u_bridge.u_mesh_port.u_buffer.g_entry\[1\].entry_gate.gate enable at -2.1 ps, 0 delay buffers put ahead of it (1 wanted, capped by port skew)
+   closure: u_bridge.u_mesh_port.u_buffer.g_entry\[1\].entry_gate.gate enable at -2.7 ps, its hold at 102.4 ps, launch from its 153 registers at 537.9 ps, left for want of port skew room
+
+A delay buffer is one BUFx4 stage, 24 ps at SS (``TOP_BALANCE_STEPS``), and
+the room was 23.1 ps, so the closure ended at -2.7 ps where top-route-19's
+ended at +15.0 ps, and the flat stage's routing took it to -10.5 ps in
+sign-off. Four other gates of the same buffer took two buffers each in
+this build. A delay step finer than the room (a smaller buffer or a hold
+cell of about 10 to 15 ps), or moving a share of the gate's own branch
+buffers rather than whole stages, would have fitted; neither was built.
+The port skew miss at FF is a link register of the top (``eb_in_flit[20]``)
+0.6 ps over the limit, which the flow's margin of 6 ps against the limit
+did not keep after the final routing.
+
+The two clean builds (commit 6869213 on stop-route-11, and ca2a328 on
+stop-route-12 with the same top netlist) part by 22.4 ps of setup at SS in
+sign-off (+11.9 ps on top-route-19, -10.5 ps on top-route-20). The flow's
+guard band of 10 ps does not cover that spread where a clock gate sits at
+the end of its port skew room.

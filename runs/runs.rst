@@ -201,6 +201,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,951
+   * - stop-route-12
+     - ca2a328
+     - ers_stop
+     - synthesis to GDS with the M5 straps centred (offset 3.654 um), in a scratch folder and again in run clean-2 with the same files; sign-off SIGNOFF PASS, 27 checks, drop 0.40% per rail
+     - +18.0 (final; sign-off +13.7)
+     - 0
+     - +22.2 SS, +4.4 FF (sign-off +8.0)
+     - 0
+     - 0
+     - 5,948
    * - top-route-1
      - 84430bb
      - ers_top
@@ -391,6 +401,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,905
+   * - top-route-20
+     - ca2a328
+     - ers_top
+     - clean make signoff (run clean-2) at the pinned 14 threads on stop-route-12: synthesis to GDS, sign-off SIGNOFF FAIL on slack (-10.5 ps at mesh_in_valid into the mesh port's entry 1 clock gate), port skew at FF (47.78 ps) and record
+     - -4.8 (final; closure -2.7; sign-off -10.5)
+     - -4.8
+     - +14.6 SS, +5.8 FF (sign-off +19.5 SS, +1.08 FF; flat +13.7 SS, +0.8 FF)
+     - 0
+     - 0
+     - 5,804
 
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's

@@ -10,7 +10,7 @@ the top (`ers_top`). The kit is ASAP7, and the ring clock is 1.06 GHz at SS,
 
 ![ers_stop routed](doc/images/ers_stop_routed.png)
 
-The picture shows the routed tile (`make -C flow stop-picture`, M1 to M5):
+The picture shows the routed tile (`make -C flow stop-picture`, M1 to M5, run stop-route-12):
 the east-bound datapath in the north half, the west-bound one in the south
 half, and the combine table's M5 wiring between them.
 
@@ -22,72 +22,73 @@ channel with the link stages and the ring trunk between them, the vertical
 channels, the bridge and injector in the east end region, and the M6 and
 M7 straps over it all. `doc/images/ers_top_placed.png` shows an earlier
 placed top, `doc/images/ers_stop_ir_VDD.png` and `ers_stop_ir_VSS.png` the
-tile's static drop maps, and `doc/images/ers_top_ir_VDD.png` and
-`ers_top_ir_VSS.png` the top's, each from the sign-off run of the build
-named below.
+tile's static drop maps (stop-route-12, run clean-2), and
+`doc/images/ers_top_ir_VDD.png` and `ers_top_ir_VSS.png` the top's
+(top-route-19, run clean-1).
 
 ## Status
 
-Both levels give SIGNOFF PASS on the databases of the first `make signoff`
-that finished from a clean checkout (run clean-1, commit 6869213), with the
-power virus of commit 1a8cdb9. The design is not signed off: that run
-itself failed 2 of its 14 steps (the top's record check and flat timing at
-FF in `shift`, below), the guard band of the flow's final report is missed
-for hold at FF at both levels, no second clean build was made, and release
-1.0 has not been cut (Open, below).
+The design is not signed off, and release 1.0 has not been cut. No `make
+signoff` from a clean checkout has yet passed every step. The tile passes
+sign-off and every own check on the current commit. The top passed
+sign-off on the first clean build (top-route-19) and failed it on the
+second (top-route-20) by 10.5 ps of setup on one mesh input path, so the
+top's flow does not yet close with margin on every draw.
 
-Run clean-1 (`make signoff JOBS=8` in a clean clone on a new machine, 222
-minutes) rebuilt the tile as stop-route-11, with the same synthesis,
-clock tree, routing, LEF and sign-off figures, and built the top as run
-top-route-19 from synthesis in one run. Its steps (`runs/repro.rst`, A
-whole make signoff from a clean checkout):
+Run clean-2 (`make signoff JOBS=8` in a clean clone of commit ca2a328,
+255 minutes, `runs/repro.rst`, A second whole make signoff) passed 13 of
+its 16 steps:
 
 | step | result |
 |---|---|
-| tile to GDS and views, tile sign-off | pass, SIGNOFF PASS with 27 checks |
-| top to GDS | pass; flow's final report setup +10.0 ps at SS, hold +16.0 ps at SS and +4.4 ps at FF |
-| top sign-off | SIGNOFF FAIL on `record` alone (cell area 5,905.2 um2 against the 5,786 recorded for top-route-17); every check of the design passed |
-| scan shift, tile and top | pass (17 and 19 items) |
-| flat timing, SS `func` and `shift`, FF `func` | pass |
-| flat timing, FF `shift` | fail: hold -0.3 ps from `mesh_in_flit[104]` into the bridge's mesh port buffer (3 endpoints) |
+| tile to GDS and views, tile sign-off | pass, SIGNOFF PASS with 27 checks (stop-route-12: setup +13.7 ps, hold +8.0 ps, drop 0.40% per rail) |
+| top to GDS | pass; flow's final report setup -4.8 ps at SS, hold +14.6 ps at SS and +5.8 ps at FF |
+| top sign-off | SIGNOFF FAIL on slack (setup -10.5 ps at SS from `mesh_in_valid` into the mesh port buffer's entry 1 clock gate), clocks (port skew 47.78 ps at FF against 47.15 ps) and record; the other 26 checks passed |
+| scan shift, tile and top | pass |
+| flat timing | SS `func` fails on the same path (-10.3 ps); SS `shift`, FF `func` and FF `shift` pass (hold +0.8 ps at FF) |
+| timing reports, guard band | reports pass; the guard band check fails on the top (the setup miss, and hold +1.1 ps at FF); the tile meets it |
 | layout checks, four-state reset check | pass |
 
-Sign-off runs of both levels on those databases, in the project's build
-folder with `--record` and the testbench of commit 1a8cdb9, gave SIGNOFF
-PASS: the tile with 27 checks (setup +16.9 ps, hold +7.1 ps, 15.49 mW,
-drop 0.46% per rail) and the top with 29 checks (setup +11.9 ps at SS,
-hold +11.4 ps at SS and +7.05 ps at FF in both modes, 173.6 mW, drop
-1.53% on VDD and 1.44% on VSS). Their figures stand in `runs/signoff.csv`.
+The miss has one cause, read from the flow's logs: the gate's enable
+arrives through four SLVT gates from the port, and the repair stage could
+not delay the gate's clock, because one delay buffer (24 ps at SS) was
+larger than its port skew room (23.1 ps). On top-route-19 the same
+closure ended at +15.0 ps. A delay step that fits the room is the next
+change; it was not built.
 
-The testbench's `workload` run is the requirements' power virus. Its data
-now follow the ring slot (Eremurus-RS plan, Workload data), so the link
-stages' data bits toggle 0.937 times a cycle inside the virus window on the
-RTL and 0.894 times a cycle over the whole gate-level run of sign-off,
-against 0.467 before. Power and drop rose with it (`runs/reports.rst`, Run
-reports-4).
+Run clean-1 (commit 6869213) rebuilt stop-route-11 and built top-route-19,
+which passed every check of sign-off (setup +11.9 ps, hold +7.05 ps at FF)
+and failed its record and flat hold at FF in `shift` by 0.3 ps. Both of
+that run's misses are fixed at their cause on the current commit:
 
-The flat FF `shift` miss has two causes read from the run
-(`runs/repro.rst`): the final stage's threshold swaps judge hold with the
-functional port delays only, and swapped a hold cell on that path to SLVT,
-and the check's `shift` session counts the ring ports' delays from a
-register 9.3 ps earlier than its `func` session does, so it reads input
-hold harsher than sign-off (+7.05 ps there). The `shift` constraints hold
-`scan_en` at 1 before they choose the port reference, and OpenSTA then
-passes no clock through the clock gates, so the mean arrival leaves the
-gated registers out (`runs/repro.rst`, The shift port reference). Neither
-cause was fixed in this session. Holding the scan enable at the scan flops'
-SE pins instead of at its port made the flat check pass at FF in `shift`
-(+6.6 ps) on these files, and sign-off's timing checks then asked for an
-input delay on `scan_en` into 53 clock gate SE pins; that change waits for
-a full sign-off run.
+- The `shift` constraints hold the scan enable at the scan flops' SE pins
+  instead of at its port, and give `scan_en` the tester's input delay. With
+  the port held, OpenSTA passed no clock through the clock gates and the
+  port reference left the gated registers out, so the project's `shift`
+  sessions read input hold about 9 ps harsher than sign-off. On clean-1's
+  files the flat FF `shift` hold went from -0.3 to +6.6 ps; on clean-2 the
+  `shift` sessions read the same hold as `func`.
+- `make signoff` now runs the timing reports of both levels, one corner
+  and mode a session as sign-off times them, and `scripts/guard_band.py`,
+  which fails any path group under setup +10 ps or hold +5 ps
+  (`doc/checks.rst`, Guard band).
+- The tile's M5 straps are centred on its outline. The rails ran 4.9 um
+  past the last strap to the east edge, where the worst drop lay; the
+  tile's drop fell from 0.457% and 0.462% to 0.40% on both rails, under
+  the goal of 0.45% (`runs/stop_ir.rst`).
+
+The clock tree's cost on paths between the levels was measured on
+top-route-19 (`runs/clock_derate.rst`): the worst inter-level setup path
+shares only 58.7 ps of its clock with the other end and pays 67.5 ps of
+derate, against 7.5 to 25 ps on the top's own worst paths.
 
 `make test` runs its steps in three lanes side by side, at thread counts
 fixed in `scripts/ci_test.sh` that together take the 15 cores of the CI
 machine, with each step's log in `build/ci/` and a summary of every step
-with its time. A trial of `.ci/run` in a clean clone of commit b69fc11 with
-an empty HOME on an idle machine passed all 18 steps in 623 s of wall time
-(10.4 minutes); an earlier trial of commit 1a8cdb9, at the lowest priority
-beside the clean build, passed the same 18 steps in 1,123 s. A trial with the whole
+with its time. A trial of `.ci/run` in a clean clone of commit 3b277ca with
+an empty HOME, at the lowest priority beside a clean build, passed all 19
+steps in 1,066 s of wall time; a trial of commit b69fc11 on an idle machine
+passed the 18 steps of then in 623 s. A trial with the whole
 environment emptied fails the flow's steps, since the flow reads
 `FLOW_HOME` from the machine's environment.
 
@@ -115,39 +116,42 @@ Closed:
 - The power virus: the `workload` run with slot data, its trace check
   (`make virus-activity`, `scripts/virus_activity.py` with its failing
   cases) and its schedule (`make virus-schedule`, `tests/cases/virus.hex`).
-- A whole `make signoff` from a clean checkout has finished (run clean-1),
-  with the tile repeated file for file.
-- Both levels SIGNOFF PASS on the clean build's databases, with DRC, LVS
-  and both modes at SS, TT and FF.
-- Static drop of the top on the final grid under the virus: 1.53% and
-  1.44%, under the goal of 1.71%.
+- Two whole `make signoff` runs from a clean checkout have finished (runs
+  clean-1 and clean-2); the tile repeats file for file at its pinned thread
+  count.
+- The tile: SIGNOFF PASS on stop-route-12 in run clean-2, with DRC, LVS
+  and both modes at SS, TT and FF, the guard band met (setup +13.7 ps,
+  hold +8.0 ps), and drop 0.40% per rail under the virus, under its goal of
+  0.45%.
+- The top's static drop under the virus: 1.53% and 1.44% on top-route-19,
+  1.51% on the worst rail of top-route-20, under the goal of 1.71%.
+- Scan shift timing: the `shift` constraints time the gated registers and
+  count the ports from the functional reference, and the flow's flat hold
+  stage repairs `shift` with them.
 - Hand-off views of both levels (`make handoff`, run handoff-4), timing and
   clock reports with flat timing and the virus's activity
-  (`make timing-reports`, run reports-4), and the drop maps
-  (`make ir-maps`), all from the clean build.
+  (`make timing-reports`, run reports-4), and the top's drop maps
+  (`make ir-maps`), all from run clean-1's databases, which hold the tile
+  stop-route-11.
 
 Open:
 
 - A clean `make signoff` that passes every step, twice. Run clean-1 failed
-  the top's record (recorded again since) and flat hold at FF in `shift`
-  (-0.3 ps), and no second clean build was made. Release 1.0 waits for it.
-- The guard band of the flow's final report (setup at least +10 ps at SS,
-  hold at least +5 ps at every corner and mode): top-route-19 reads setup
-  +10.0 ps and hold +4.4 ps at FF, and the tile hold +2.1 ps at FF from
-  `stop_id[1]`, both with SS and FF in one session. One corner and mode a
-  session (run reports-4) the tile meets the band in both modes and the
-  top in `func`; the top reads hold +0.1 ps at FF in `shift`.
-- Scan shift in the flow: the flow does not time the `shift` constraints,
-  and the final threshold swaps judge hold in `func` only, which broke the
-  flat FF `shift` hold above. The project's `shift` sessions, the hand-off
-  read-back (-1.32 ps at FF) and the timing report (+0.1 ps) read the
-  top's input hold harsher than sign-off (+7.05 ps), because the `shift`
-  constraints choose the port reference with the clock gates closed to
-  OpenSTA.
-- The tile's drop under the virus is 0.457% on VDD and 0.462% on VSS,
-  under its limit of 0.5% and over the goal of 0.45%.
+  2 of 14 steps and run clean-2 3 of 16 (above). Release 1.0 waits for it.
+- The top's closure on every draw: top-route-20 missed setup by 10.5 ps at
+  the mesh port buffer's entry 1 clock gate, whose clock the repair stage
+  could not delay within its port skew room, and port skew at FF by
+  0.6 ps; top-route-19 passed. The guard band check of `make signoff`
+  fails on top-route-20 (setup -10.5 ps, hold +1.1 ps at FF).
+- The hand-off views, timing reports and integration figures come from
+  run clean-1's databases (tile stop-route-11); they are to be built again
+  from the release run.
+- The final threshold swaps judge hold with the flow's constraints only;
+  with the `shift` reference fixed, a port path counts from the same
+  register in both modes, and no swap was judged in `shift` itself.
 - The clock trunk (insertion delay about 744 ps at SS at the top's
-  registers), and the clock delay buffers where the fabric bands cross the
+  registers; the worst path between the levels pays 67.5 ps of derate,
+  `runs/clock_derate.rst`), and the clock delay buffers where the fabric bands cross the
   vertical channels (GR-02); the grid's currents are not judged for
   electromigration, since the kit gives no limits (GR-09).
 - The timing views' output arcs serve the early and the late path with one
@@ -187,37 +191,40 @@ Open:
 
 ## Targets and results
 
-Tile figures come from the sign-off run `ers_stop` on the clean build's
-tile (stop-route-11 rebuilt), top figures from the sign-off run `ers_top`
-on top-route-19, both with the testbench of commit 1a8cdb9, and the
-project's checks from run clean-1.
+Tile figures come from the sign-off run `ers_stop` on stop-route-12 in
+run clean-2 (commit ca2a328). Top figures come from the sign-off run
+`ers_top` on top-route-20 in run clean-2, the current flow's build, with
+those of top-route-19 (run clean-1, on stop-route-11, which passed) beside
+them. Both runs used the testbench of commit 1a8cdb9.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ring clock, tile | 0.943 ns at SS, every mode and corner | setup +16.9 ps at SS, hold +7.1 ps (func and shift) | stop-route-11, sign-off |
-| ring and fabric clocks, top | 0.943 and 0.833 ns at SS, hold at every corner | setup +11.9 ps at SS (+124.5 ps TT, +183.9 ps FF), hold +11.4 ps SS, +17.5 ps TT, +7.05 ps FF, in both modes | top-route-19, sign-off |
-| flat timing across both levels | as each level | setup +6.0 ps at SS (func); hold +13.0 ps SS, +6.6 ps FF func, -0.3 ps FF shift (fail; +1.9 ps across the levels); link skew at most 41.5 ps | `scripts/flat_timing.py` in run clean-1 |
-| instances, eight tiles and the top | about 240,000 | 307,346 placed cells without fillers and taps (table below) | `scripts/instance_count.py` on both final databases |
-| tile outline | 9,825 um2 at RTL freeze | 121.284 x 81.000 um (9,824 um2), 60.6% of the core in cells | stop-route-11, sign-off, layout check |
-| top outline | 106,320 um2 at RTL freeze | 572.346 x 185.76 um (106,320 um2) | top-route-19, sign-off |
-| channels | at most 12 um | 10.044 um vertical, 11.88 um horizontal | layout check in run clean-1 |
-| SLVT share | at most 32% of cells | tile 5.9% (1,970 of 33,391), top 0.6% (244 of 40,218) | layout check in run clean-1 |
-| tile port skew | 5% of the period (47.15 ps) | 33.8 ps at SS | stop-route-11, sign-off |
-| top port skew | 47.15 and 41.65 ps | ring 34.8 ps, fabric 22.7 ps (worst corner) | top-route-19, sign-off |
-| clock slew at TT | at most 60 ps | tile 41.6 ps, top 46.2 ps | sign-off |
+| ring clock, tile | 0.943 ns at SS, every mode and corner | setup +13.7 ps at SS, hold +8.0 ps at FF (func and shift) | stop-route-12, sign-off |
+| ring and fabric clocks, top | 0.943 and 0.833 ns at SS, hold at every corner | top-route-20: setup -10.5 ps at SS (fail; +104.2 ps TT, +170.3 ps FF), hold +19.5 ps SS, +13.7 ps TT, +1.08 ps FF in both modes. top-route-19: setup +11.9 ps, hold +7.05 ps at FF | top-route-20 and top-route-19, sign-off |
+| guard band of the final reports | setup +10 ps at SS, hold +5 ps at every corner and mode | tile setup +13.7 ps, hold +8.0 ps (pass); top-route-20 setup -10.5 ps, hold +1.1 ps (fail) | `scripts/guard_band.py` in run clean-2 |
+| flat timing across both levels | as each level | top-route-20: setup -10.3 ps at SS in func (fail), +4,150.5 ps in shift; hold +13.7 ps SS, +0.8 ps FF in both modes | `scripts/flat_timing.py` in run clean-2 |
+| instances, eight tiles and the top | about 240,000 | 307,346 placed cells without fillers and taps on stop-route-11 and top-route-19 (table below) | `scripts/instance_count.py` on both final databases |
+| tile outline | 9,825 um2 at RTL freeze | 121.284 x 81.000 um (9,824 um2), 60.6% of the core in cells | stop-route-12, layout check |
+| top outline | 106,320 um2 at RTL freeze | 572.346 x 185.76 um (106,319 um2) | top-route-20, sign-off |
+| channels | at most 12 um | 10.044 um vertical, 11.88 um horizontal | layout check in run clean-2 |
+| SLVT share | at most 32% of cells | tile 6.5% (2,178 of 33,286), top 0.4% (152 of 38,565) | layout check in run clean-2 |
+| tile port skew | 5% of the period (47.15 ps) | 37.6 ps | stop-route-12, sign-off |
+| top port skew | 47.15 and 41.65 ps | ring 47.78 ps at FF on top-route-20 (fail, `eb_in_flit[20]`); 34.8 ps on top-route-19 | sign-off |
+| clock slew at TT | at most 60 ps | tile 39.6 ps, top 48.0 ps | stop-route-12, top-route-20, sign-off |
 | data rate per stop direction | 135.6 Gb/s | 135.73 Gb/s (lowest of sixteen) | `workload` run, sign-off bench |
 | stop crossing | at most 3 cycles | 2 cycles by design (`stream` run) | bench |
 | fabric bus latency | exactly 3 fabric cycles | 3, checked every cycle | `fabric_reset` and `workload` runs |
-| power at TT on the virus | | tile 15.49 mW, top 173.6 mW with the eight tiles | sign-off |
-| static IR drop, tile | 0.5% per rail (goal 0.45%) | VDD 0.457% (3.20 mV at 121.0 x 48.6 um), VSS 0.462% (3.24 mV at 121.0 x 11.1 um) | stop-route-11, sign-off with the slot-data virus |
-| static IR drop, top | 1.9% per rail (goal 1.71%) | VDD 1.53% (10.7 mV at `u_stop5`, 335.2 x 139.3 um), VSS 1.44% (10.1 mV at `u_stop0`, 72.6 x 46.4 um) | top-route-19, sign-off |
+| power at TT on the virus | | tile 15.39 mW, top 172.3 mW with the eight tiles | stop-route-12, top-route-20, sign-off |
+| static IR drop, tile | 0.5% per rail (goal 0.45%) | VDD 0.40% (2.81 mV at 120.0 x 46.4 um), VSS 0.40% (2.78 mV at 0.1 x 30.5 um) | stop-route-12, sign-off |
+| static IR drop, top | 1.9% per rail (goal 1.71%) | VDD 1.51% (10.6 mV at `u_stop5`, 335.3 x 139.3 um), VSS 1.43% (10.0 mV at `u_stop0`, 72.7 x 46.4 um) | top-route-20, sign-off |
 | mutants | 85% (control 70%) | top 30 of 30, two proved equivalent (18 of 20); tile 29 of 30 (19 of 20) | sign-off |
-| sign-off | SIGNOFF PASS at both levels | tile PASS (27 checks), top PASS (29 checks) with `--record`; in run clean-1 the top failed `record`; `signoff/pending` lists the guard band, flat timing, the clean build and the tile's drop margin | stop-route-11, top-route-19 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (27 checks); top FAIL on top-route-20 (slack, clocks, record; 26 checks passed), PASS on top-route-19 (29 checks, with `--record`); `signoff/pending` lists the guard band, flat timing and the clean build | run clean-2, run clean-1 |
 
 ### Placed instances
 
 Counted by `scripts/instance_count.py` on the final databases of
-stop-route-11 and top-route-19, by the name or cell of each instance.
+stop-route-11 and top-route-19, by the name or cell of each instance. The
+count was not made again on the builds of run clean-2.
 
 | kind | tile | eight tiles | top's own | total |
 |---|---|---|---|---|
@@ -258,7 +265,7 @@ for the protocol models, with the ASAP7 platform of OpenROAD-flow-scripts in
 | command | what it does |
 |---|---|
 | `make test` | the CI test: lock, design, bench, coverage and mutants of both levels under `signoff`, the reference model's tests, the vectors' freshness, the four-state reset check, the tile flow through placement with `signoff --early`, the top's synthesis with `signoff --early`, the scan shift check on the placed tile, and the project's checks with their failing cases, in three lanes side by side at fixed thread counts, with each step's log in `build/ci/` |
-| `make signoff` | both levels from the checkout to GDS, `signoff` on each, scan shift, flat timing at SS and FF in both modes, the layout and reset checks, and a summary (hours, outside CI) |
+| `make signoff` | both levels from the checkout to GDS, `signoff` on each, scan shift, flat timing at SS and FF in both modes, the timing reports of both levels with the guard band check (`scripts/guard_band.py`), the layout and reset checks, and a summary (over four hours, outside CI) |
 | `make bench` | the testbench under `signoff`, both levels |
 | `make stop-place`, `make top-place` | the flow of a level through placement |
 | `make -C flow stop-gds stop-views` | the tile to GDS and the abstract and timing views that the top is built from |
