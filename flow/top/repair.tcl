@@ -63,7 +63,17 @@ foreach gate [failing_gate_enables] {
   }
   lappend edited {*}$nets
 }
+# A gate that misses only after the first moves takes its own buffers first:
+# moving them keeps its registers' arrival, so port skew does not cap it (a
+# mesh port gate missed by 10.5 ps at sign-off on top-route-20 for want of it).
 foreach gate [failing_gate_enables] {
+  if {$gate ni $hoisted} {
+    set nets [hoist_gate_delays $gate $::env(REPAIR_GATE_DELAYS) $delay_buffer ring_clk_repair_[incr serial]]
+    if {[llength $nets]} {
+      lappend hoisted $gate
+    }
+    lappend edited {*}$nets
+  }
   set nets [delay_gate $gate $::env(REPAIR_GATE_ADDED) $::env(BALANCE_STEPS) $::env(STATIC_INPUTS) \
     $::env(PORT_SKEW_LIMIT) $::env(PORT_SKEW_MARGIN) $delay_buffer \
     ring_clk_repair_[incr serial]]
