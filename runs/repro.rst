@@ -501,3 +501,36 @@ stop-route-12 with the same top netlist) part by 22.4 ps of setup at SS in
 sign-off (+11.9 ps on top-route-19, -10.5 ps on top-route-20). The flow's
 guard band of 10 ps does not cover that spread where a clock gate sits at
 the end of its port skew room.
+
+A third clean build, and the repair of a late-failing gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff JOBS=8`` of commit 3cf07ac (run clean-3, whose flow inputs
+differ from ca2a328's only in the ``shift`` constraints' branch for a
+netlist without scan flops) was started in another clean clone at 08:14,
+beside clean-2. Its tile was stop-route-12 again, and its top's databases
+from placement to the route stage were the same files as top-route-20's
+(``2_place.odb`` 4f9e08290770, ``4_cts.odb`` f97e8bfb7394,
+``5_route.odb`` 4105d4745c09). The ECO and repair databases differed as
+files, but their logs were the same line for line, the mesh port gate's
+cap included, so the run was stopped in its closure stage as a repeat of
+top-route-20. Two clean builds of one flow at the pinned thread counts
+therefore gave one layout here, with the mirroring's order left as it is.
+
+The repair stage judges the gates twice. The first pass moves delay
+buffers from under every gate whose enable misses to ahead of it; the
+second adds new buffers, within the port skew room, to the gates that
+still miss. Entry 1's gate began to miss only after the first pass had
+moved the other gates, so it reached the second pass with its own two
+buffers still below it, where the room capped new ones. Commit de880fb
+lets such a gate move its own buffers first, which keeps its registers'
+arrival. The top was then built again from clean-3's ECO database with
+that change (run top-route-21)::
+
+   repair: u_bridge.u_mesh_port.u_buffer.g_entry\[1\].entry_gate.gate has 2 delay buffers on each way down, 2 moved ahead of it
+   repair: u_bridge.u_mesh_port.u_buffer.g_entry\[1\].entry_gate.gate enable at 44.3 ps, -1 delay buffers put ahead of it
+
+The second line's count is the request for a gate that no longer misses,
+and nothing is added for it. The closure stage then ended at setup
++15.3 ps at SS and hold +4.8 ps at FF, against -2.7 and +5.0 ps on
+top-route-20.
