@@ -52,9 +52,15 @@ its 16 steps:
 The miss has one cause, read from the flow's logs: the gate's enable
 arrives through four SLVT gates from the port, and the repair stage could
 not delay the gate's clock, because one delay buffer (24 ps at SS) was
-larger than its port skew room (23.1 ps). On top-route-19 the same
-closure ended at +15.0 ps. A delay step that fits the room is the next
-change; it was not built.
+larger than its port skew room (23.1 ps), and the gate began to miss only
+after the first gates' moves, so its own buffers were never moved. Commit
+de880fb lets such a gate move its own buffers first, which keeps its
+registers' arrival. A third clean build (clean-3) repeated top-route-20
+file for file through the route stage and was stopped in its closure; the
+top was built again from its ECO database with the change (run
+top-route-21), whose closure ended at setup +15.3 ps at SS against
+-2.7 ps (`runs/repro.rst`, A third clean build). No clean build has been
+made with the change.
 
 Run clean-1 (commit 6869213) rebuilt stop-route-11 and built top-route-19,
 which passed every check of sign-off (setup +11.9 ps, hold +7.05 ps at FF)
