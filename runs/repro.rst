@@ -534,3 +534,10 @@ The second line's count is the request for a gate that no longer misses,
 and nothing is added for it. The closure stage then ended at setup
 +15.3 ps at SS and hold +4.8 ps at FF, against -2.7 and +5.0 ps on
 top-route-20.
+
+Sign-off of top-route-21 (in the clean-3 clone, on stop-route-12): SIGNOFF
+FAIL on ``clocks`` alone (28 checks passed, record included), with setup
++5.75 ps at SS and hold +0.24 ps at FF, 172.27 mW. Flat timing passed at SS
+and FF in ``func`` (16 of 16 each; setup +5.6 ps, hold +0.2 ps at FF from
+``mesh_in_flit[80]``), and the guard band check failed on the top (input
+setup +5.8 ps, hold +0.2 ps at FF); the ``shift`` flat checks were not run.
