@@ -536,7 +536,7 @@ and nothing is added for it. The closure stage then ended at setup
 top-route-20.
 
 Sign-off of top-route-21 (in the clean-3 clone, on stop-route-12): SIGNOFF
-FAIL on ``clocks`` alone (28 checks passed, record included), with setup
+FAIL on ``clocks`` alone (port skew 48.97 ps at FF at ``eb_in_flit[20]``, limit 47.15 ps; 28 checks passed, record included), with setup
 +5.75 ps at SS and hold +0.24 ps at FF, 172.27 mW. Flat timing passed at SS
 and FF in ``func`` (16 of 16 each; setup +5.6 ps, hold +0.2 ps at FF from
 ``mesh_in_flit[80]``), and the guard band check failed on the top (input
