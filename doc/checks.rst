@@ -9,7 +9,8 @@ utilization and aspect, channel widths) together with the clock skew between
 the levels. The limits are those of Eremurus-RS specification, Floorplan and
 clocking and Timing budgets. A fourth check reads the flow's guard band
 over sign-off's zero slack in the final timing reports of both levels
-(Guard band, below).
+(Guard band, below), and a fifth holds the placed and final databases to
+the floorplan and scan targets (Floorplan, below).
 
 Each check takes its inputs as arguments and prints one ``PASS`` or ``FAIL``
 line per item, then a count. It exits 1 when an item fails, when an input is
@@ -54,6 +55,16 @@ Commands
      - ``openroad -python scripts/check_layout.py ers_top
        build/ers_top/6_final.odb``
      - the final database, or a DEF with ``--lef``
+   * - floorplan, tile
+     - ``openroad -python scripts/check_floorplan.py ers_stop
+       build/ers_stop/2_place.odb``
+     - a placed or later database, or a DEF; ``--settings`` adds a
+       makefile fragment that replaces flow settings
+   * - floorplan, top
+     - ``openroad -python scripts/check_floorplan.py ers_top
+       build/ers_top/2_place.odb``
+     - as for the tile; the DEF of a top also needs the tile's LEF by
+       ``--lef``
 
 Each check has a script that runs it on its failing cases and exits 1 unless
 every case fails the item that it names:
@@ -64,6 +75,7 @@ command                                        cases
 ``scripts/scan_shift_bad.sh TILE_DATABASE``    ``tests/cases/scan_shift``
 ``scripts/flat_timing_bad.sh``                 ``tests/cases/flat_timing``
 ``scripts/check_layout_bad.sh TILE_DATABASE``  ``tests/cases/layout``
+``scripts/check_floorplan_bad.sh``             ``tests/cases/floorplan``
 =============================================  ==============================
 
 Scan shift
@@ -217,6 +229,54 @@ passes. In the case ``stale_view`` the view is written before six delay cells
 went into the tile's clock tree. Each level then passes alone, while flat
 hold fails by 492 ps at SS and 241 ps at FF and link skew fails at both
 tiles.
+
+Floorplan
+---------
+
+The floorplan check holds a database and the flow's settings, as make
+gives them, to the floorplan and scan targets of Eremurus-RS
+specification, Floorplan and clocking. CI runs it on the placed tile. The
+top's flow runs it on the placed top before the scan stage, which stops on
+a failure, and ``make signoff`` runs it on the placed and the final top
+(``make -C flow top-floorplan-check``, reports ``2_place_floorplan.txt`` and
+``6_final_floorplan.txt`` in the top's build folder).
+
+==============  =====  ==========================================================
+item            level  passes when
+==============  =====  ==========================================================
+outline         both   the outline is whole sites wide and an even number of
+                       rows high
+utilization     tile   the setting is 52% within 2 points, and the logic cells
+                       fill at most 66% of the core
+aspect          tile   the setting and the outline are 1.5:1 within 0.1
+pin sides       both   tile: ring ports west and east on M4 (east-bound in the
+                       north half), cluster ports south and the clock, reset,
+                       stop ID and scan pins north on M5, the clock at mid-edge;
+                       top: each cluster's ports on the edge beside its stop
+                       (stops 0 to 3 south, 4 to 7 north), mesh and
+                       configuration ports east, the fabric bus, clocks, resets
+                       and test ports at mid-height west (fabric out east)
+partner pins    both   each ring output faces its partner input at the same
+                       height, across the tile and across each vertical channel
+routing layers  both   the signal and clock layer settings, the pins and every
+                       routed net stay within M5 (tile) or M7 (top), and the
+                       tile has no strap above M5
+macros          top    stops 0 to 3 unmirrored west to east, 4 to 7 mirrored
+                       about the x axis east to west, fixed, on the site and
+                       even-row grid, each row level
+channels        top    the settings equal the plan's (186 sites between tiles,
+                       44 rows between the rows, 22-row strips, 223 and 834
+                       sites at the ends) and the layout equals the settings
+keep-outs       top    no row and no placed cell within the halo of a stop
+straps          top    M6 and M7 straps take at most 25% of the tracks over a
+                       stop and none lies in a fabric band
+regions         top    every member of a region lies inside it
+utilization     top    the top's own logic cells fill at most 40% of its rows
+scan chains     both   8 chains (tile) or 9 (top) run from ``scan_in`` to
+                       ``scan_out`` through scan flops, buffers, lockup latches
+                       and the stops, and every scan flop lies on one; chains
+                       not yet stitched pass on a placed database
+==============  =====  ==========================================================
 
 Layout
 ------

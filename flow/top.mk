@@ -105,7 +105,7 @@ TOP_ENV = FLOW_DIR=$(FLOW_DIR) RESULTS=$(TOP_DIR) DESIGN=$(TOP_DESIGN) SDC=$(TOP
 TOP_COMMON_TCL = $(FLOW_DIR)/common/platform.tcl $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/checks.tcl
 TOP_STAGE_TCL = $(TOP_COMMON_TCL) $(FLOW_DIR)/top/constraints.tcl $(FLOW_DIR)/top/regions.tcl $(FLOW_DIR)/top/reports.tcl
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-repair top-closure top-flat top-final top-gds top-picture top-ir-maps top-clean print-%
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-repair top-closure top-flat top-final top-gds top-floorplan-check top-picture top-ir-maps top-clean print-%
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
@@ -120,6 +120,7 @@ top-closure: $(TOP_DIR)/5_5_closure.odb
 top-flat: $(TOP_DIR)/5_6_flat.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
+top-floorplan-check: $(TOP_DIR)/2_place_floorplan.txt $(TOP_DIR)/6_final_floorplan.txt
 
 # a setting as make sees it, for the floorplan check
 print-%:
@@ -172,9 +173,15 @@ $(TOP_DIR)/2_place.odb: $(TOP_DIR)/2_place.inputs
 	$(call run,$(TOP_DIR)/2_place.log,env $(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_OPENROAD) $(FLOW_DIR)/top/place.tcl)
 	@grep -E "^(cells|port buffers|overflow|wns|tns)" $(TOP_DIR)/2_place.log
 
+# floorplan check of the placed top, ahead of the scan stage, and of the final one
+$(TOP_DIR)/%_floorplan.txt: $(TOP_DIR)/%.odb $(ROOT)/scripts/check_floorplan.py
+	@echo "$(notdir $@)"
+	@openroad -python $(ROOT)/scripts/check_floorplan.py ers_top $< > $@ 2>&1 < /dev/null || { cat $@; exit 1; }
+	@tail -n 1 $@
+
 # scan chains through the stops, with lockup latches, and the fabric chain
 TOP_SCAN_ENV = HALO_ROWS=$(TOP_HALO_ROWS)
-$(TOP_DIR)/3_scan.inputs: $(TOP_DIR)/2_place.odb FORCE
+$(TOP_DIR)/3_scan.inputs: $(TOP_DIR)/2_place.odb $(TOP_DIR)/2_place_floorplan.txt FORCE
 	$(call stamp,$@,$(TOP_DIR)/2_place.odb $(TOP_SDC) $(TOP_STOP_LIBS) $(FLOW_DIR)/top/scan.tcl $(FLOW_DIR)/top/chains.tcl $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) $(TOP_SCAN_ENV))
 
 $(TOP_DIR)/3_scan.odb: $(TOP_DIR)/3_scan.inputs

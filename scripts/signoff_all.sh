@@ -53,6 +53,7 @@ step top-gds make -C flow top-gds top-picture NUM_THREADS="$JOBS"
 step top-signoff signoff_level ers_top
 
 # the project's own checks
+step top-floorplan make -C flow top-floorplan-check
 step stop-scan-shift "$PYTHON" scripts/scan_shift.py ers_stop build/ers_stop/6_final.v --out build/checks/scan_stop
 step top-scan-shift "$PYTHON" scripts/scan_shift.py ers_top build/ers_top/6_final.v \
   --block build/ers_stop/6_final.v --out build/checks/scan_top
