@@ -67,6 +67,16 @@ lappend clock_edits {*}[buffer_clock_sinks [clock_slew_pins $::env(CLOSURE_CLOCK
 puts "closure: after the clock sinks"
 report_corner_slack
 
+# The gates' delay buffers move the clock's mean, and a port register near
+# the root can then fall more than the port skew limit before it (the west
+# link register eb_in_flit[20] read 49.0 ps early at FF in a sign-off, against
+# 47.15). Such a register gets a delay buffer of its own where the late side
+# leaves room for it.
+lappend clock_edits {*}[buffer_clock_sinks [early_port_pins $::env(STATIC_INPUTS) $::env(PORT_SKEW_LIMIT) \
+  $::env(PORT_SKEW_EARLY_MARGIN) $::env(BALANCE_STEPS)] [$delay_buffer getName] closure_early]
+puts "closure: after the early port registers"
+report_corner_slack
+
 # The repair put its hold cells in against a larger uncertainty under the
 # clock gates that it moved, and some of them are spare on the final wires.
 set spliced [remove_spare_hold_cells $::env(CLOSURE_NEAR_SETUP) $::env(ECO_HOLD_MARGIN)]

@@ -355,3 +355,34 @@ proc buffer_clock_sinks {pin_names master_name prefix} {
   }
   return $edited
 }
+
+# Clock pins of the port registers that read more than the port skew limit,
+# less the margin, before their clock's mean at some corner, and that one
+# delay step (steps: corner and ps) keeps within it at every corner.
+proc early_port_pins {static_inputs limit margin steps} {
+  set ports [port_register_names $static_inputs]
+  set pins {}
+  foreach clock [lmap clock [all_clocks] {get_full_name $clock}] {
+    lassign [::clock_arrival::measure $clock] - arrivals means
+    dict for {pin corners} $arrivals {
+      if {![dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} continue
+      set early {}
+      set fits 1
+      dict for {corner time} $corners {
+        set offset [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+        if {$offset < $margin - $limit} {
+          lappend early [format "%s %.1f ps" $corner $offset]
+        }
+        if {![dict exists $steps $corner] || $offset + [dict get $steps $corner] > $limit - $margin} {
+          set fits 0
+        }
+      }
+      if {![llength $early]} continue
+      puts "closure: port register clock [get_full_name $pin] at [join $early {, }] from the mean[expr {$fits ? {} : {, no room for a delay step}}]"
+      if {$fits} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return $pins
+}
