@@ -59,8 +59,12 @@ registers' arrival. A third clean build (clean-3) repeated top-route-20
 file for file through the route stage and was stopped in its closure; the
 top was built again from its ECO database with the change (run
 top-route-21), whose closure ended at setup +15.3 ps at SS against
--2.7 ps (`runs/repro.rst`, A third clean build). No clean build has been
-made with the change.
+-2.7 ps (`runs/repro.rst`, A third clean build). Its sign-off gave SIGNOFF
+FAIL on clocks alone: port skew 48.97 ps at FF at the west link register
+`eb_in_flit[20]`, against 47.15 ps, with setup +5.75 ps at SS and hold
++0.24 ps at FF. Flat timing passed in `func`, and the guard band check
+failed on the same input paths. No clean build has been made with the
+change.
 
 Run clean-1 (commit 6869213) rebuilt stop-route-11 and built top-route-19,
 which passed every check of sign-off (setup +11.9 ps, hold +7.05 ps at FF)
@@ -144,11 +148,11 @@ Open:
 
 - A clean `make signoff` that passes every step, twice. Run clean-1 failed
   2 of 14 steps and run clean-2 3 of 16 (above). Release 1.0 waits for it.
-- The top's closure on every draw: top-route-20 missed setup by 10.5 ps at
-  the mesh port buffer's entry 1 clock gate, whose clock the repair stage
-  could not delay within its port skew room, and port skew at FF by
-  0.6 ps; top-route-19 passed. The guard band check of `make signoff`
-  fails on top-route-20 (setup -10.5 ps, hold +1.1 ps at FF).
+- The top's closure on every draw: top-route-21 failed sign-off on port
+  skew at FF (48.97 ps at `eb_in_flit[20]`, against 47.15 ps), and the
+  guard band check fails on it (setup +5.75 ps at SS at a mesh input, hold
+  +0.24 ps at FF); top-route-20 missed setup by 10.5 ps at the mesh port
+  buffer's entry 1 clock gate, and top-route-19 passed.
 - The hand-off views, timing reports and integration figures come from
   run clean-1's databases (tile stop-route-11); they are to be built again
   from the release run.
