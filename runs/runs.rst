@@ -411,6 +411,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,804
+   * - top-route-21
+     - de880fb
+     - ers_top
+     - repair, closure, flat hold and final stages again from clean-3's ECO database (the same files as top-route-20's through routing) with a late-failing gate's own delay buffers moved first: sign-off SIGNOFF FAIL on clocks alone (port skew 48.97 ps at FF at eb_in_flit[20])
+     - +10.6 (final; closure +15.3; sign-off +5.75)
+     - 0
+     - +16.2 SS, +5.0 FF (sign-off +0.24 FF; flat +0.2 FF)
+     - 0
+     - 0
+     - --
 
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's
