@@ -1067,6 +1067,147 @@ module ers_stop_tb;
     expect_quiet("reply timing", 4);
   endtask
 
+  // A COMBINE held at a head for a full park buffer writes nothing. With overlapping ranges a SNOOP of
+  // its ID on the other port acts at once, and the held COMBINE then finds the entry POISONED.
+  task automatic held_test(int d);
+    flit_t snoop [3];
+    flit_t combine [3];
+    flit_t other_snoop;
+    flit_t expected;
+    reply_t reply [2];
+    logic [31:0] hold;
+    bit error;
+    longint acted;
+    longint at;
+    string side;
+    int other_port;
+    int first;
+
+    other_port = 1 - d;
+    side = port_of(1'b1) == d ? "clockwise" : "counterclockwise";
+    first = reset_first((stop + 4) % 8);
+    for (int i = 0; i < 3; i++) begin
+      snooped(d, first + i, $sformatf("SNOOP %0d ahead of a %s held COMBINE", i, side), snoop[i]);
+      combine[i] = combine_of(snoop[i]);
+    end
+    for (int i = 0; i < 3; i++) send_queue[d].push_back(combine[i]);
+    expect_quiet($sformatf("two COMBINEs parked and a third held at the %s head", side), 10);
+    config_access(other_port, 1'b0, A_HOLD, 32'(rand64()), hold, error);
+    check(!error && hold != 0, $sformatf("HOLD_CYCLES reads %0d with a %s COMBINE held", hold, side));
+
+    other_snoop = make_flit(T_SNOOP, other_stop(3), other_stop(3), first + 2, new_tag(), {rand64(), rand64()});
+    send_queue[other_port].push_back(other_snoop);
+    expect_out(other_port, other_snoop, $sformatf("SNOOP on the ID of a %s held COMBINE", side), acted, 40);
+    if (acted >= 0)
+      check(acted - sent_at[other_port] <= 3,
+            $sformatf("SNOOP on the ID of a %s held COMBINE crossed in %0d cycles, not 2 or 3", side,
+                      acted - sent_at[other_port]));
+    expect_eject(other_snoop, $sformatf("copy of the SNOOP on the ID of a %s held COMBINE", side));
+    expected = combine[2];
+    expected[50] = 1'b1;
+    expect_out(d, expected, $sformatf("%s held COMBINE of a poisoned entry", side), at, 40);
+    if (at >= 0 && acted >= 0)
+      check(at - acted <= 2, $sformatf("%s held COMBINE left %0d cycles after the SNOOP", side, at - acted));
+
+    expected = combine_of(other_snoop);
+    expected[50] = 1'b1;
+    send_queue[other_port].push_back(combine_of(other_snoop));
+    expect_out(other_port, expected, $sformatf("COMBINE of the SNOOP that met a %s held COMBINE", side), at);
+
+    for (int i = 0; i < 2; i++) begin
+      reply[i] = make_reply(first + i, i[0]);
+      reply_queue.push_back(reply[i]);
+    end
+    for (int i = 0; i < 2; i++)
+      expect_out(d, merged(combine[i], reply[i]), $sformatf("parked COMBINE %0d beside a %s held one", i, side), at);
+    check_read(d, A_ERROR, (32'h1 << E_CONFLICT) | (32'h1 << E_COMBINE));
+    check_write(other_port, A_ERROR, 32'h7F, 32'h0);
+    check_write(d, A_HOLD, 32'd0, 32'd0);
+    expect_quiet($sformatf("%s held COMBINE", side), 4);
+  endtask
+
+  // A held COMBINE does not keep back a parked COMBINE of its ID. The parked one is made ready by a
+  // SNOOP on the other port while no output credit is free, and its entry is snooped again before the
+  // credits return.
+  task automatic held_reentry_test(int d);
+    flit_t snoop [2];
+    flit_t combine [2];
+    flit_t passing;
+    flit_t other_snoop;
+    flit_t again;
+    flit_t held;
+    flit_t expected;
+    reply_t reply;
+    longint deadline;
+    longint released;
+    longint at;
+    string side;
+    int other_port;
+    int first;
+
+    other_port = 1 - d;
+    side = port_of(1'b1) == d ? "clockwise" : "counterclockwise";
+    first = reset_first((stop + 5) % 8);
+    for (int i = 0; i < 2; i++) begin
+      snooped(d, first + i, $sformatf("SNOOP %0d ahead of a %s parked COMBINE", i, side), snoop[i]);
+      combine[i] = combine_of(snoop[i]);
+      send_queue[d].push_back(combine[i]);
+    end
+    expect_quiet($sformatf("two %s COMBINEs parked", side), 8);
+
+    // spend every credit of the output
+    deadline = cycle + 20;
+    while (credit_due[d].size() > 0 && cycle < deadline) tick();
+    tick(2);
+    credit_auto[d] = 0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      passing = make_flit(T_REQ, other_stop(i), BRIDGE, 0, new_tag(), {rand64(), rand64()});
+      send_queue[d].push_back(passing);
+      expect_out(d, passing, "flit spending a credit beside parked COMBINEs", at);
+    end
+    check(credits_held[d] == ENTRIES, "output credits not all spent");
+
+    // poisoned, released and snooped again on the other port
+    other_snoop = make_flit(T_SNOOP, other_stop(2), other_stop(2), first, new_tag(), {rand64(), rand64()});
+    send_queue[other_port].push_back(other_snoop);
+    expect_out(other_port, other_snoop, "SNOOP poisoning a parked COMBINE's entry", at);
+    expect_eject(other_snoop, "copy of the SNOOP poisoning a parked COMBINE's entry");
+    expected = combine_of(other_snoop);
+    expected[50] = 1'b1;
+    send_queue[other_port].push_back(combine_of(other_snoop));
+    expect_out(other_port, expected, "COMBINE of the poisoned entry", at);
+    again = make_flit(T_SNOOP, other_stop(4), other_stop(4), first, new_tag(), {rand64(), rand64()});
+    send_queue[other_port].push_back(again);
+    expect_out(other_port, again, "SNOOP of the parked COMBINE's ID once more", at);
+    expect_eject(again, "copy of the SNOOP of the parked COMBINE's ID once more");
+
+    held = combine_of(again);
+    send_queue[d].push_back(held);
+    expect_quiet($sformatf("%s COMBINE held with no output credit", side), 6);
+
+    // the parked COMBINE leaves first, then the held one, both with the error bit
+    credit_auto[d] = 1;
+    release_credits(d, credits_held[d]);
+    released = cycle;
+    expected = combine[0];
+    expected[50] = 1'b1;
+    expect_out(d, expected, $sformatf("%s parked COMBINE beside a held one of its ID", side), at, 30);
+    if (at >= 0)
+      check(at - released <= 6, $sformatf("%s parked COMBINE left %0d cycles after the credits returned", side,
+                                          at - released));
+    expected = held;
+    expected[50] = 1'b1;
+    expect_out(d, expected, $sformatf("%s held COMBINE behind a parked one of its ID", side), at, 30);
+
+    reply = make_reply(first + 1, 1'b1);
+    reply_queue.push_back(reply);
+    expect_out(d, merged(combine[1], reply), $sformatf("second %s parked COMBINE", side), at);
+    check_read(other_port, A_ERROR, (32'h1 << E_CONFLICT) | (32'h1 << E_COMBINE));
+    check_write(d, A_ERROR, 32'h7F, 32'h0);
+    check_write(other_port, A_HOLD, 32'd0, 32'd0);
+    expect_quiet($sformatf("%s parked and held COMBINEs of one ID", side), 4);
+  endtask
+
   // a ring reset closes the reply and inject channels in its first cycle, while cl_ring_up is still high
   task automatic reset_test();
     longint replied;
@@ -1217,6 +1358,10 @@ module ers_stop_tb;
     combine_test();
     reply_test(EAST);
     reply_test(WEST);
+    held_test(EAST);
+    held_test(WEST);
+    held_reentry_test(EAST);
+    held_reentry_test(WEST);
     token_test(EAST);
     token_test(WEST);
     away_test(EAST);
