@@ -278,14 +278,18 @@ whenever both are replied.
 
 Where two updates meet on one entry in one cycle, a reply that is judged or
 written as the head COMBINE is parked is kept (the entry becomes REPLIED and
-the parked flit re-enters later). A clockwise and a counterclockwise head
-that both act on one entry in one cycle (possible only when ID ranges
-overlap) are taken in turn: the clockwise one acts and the counterclockwise
-one waits one cycle. A head and a parked flit of one ID cannot meet, since a
-parked ID is SNOOPED. A SNOOP that meets a SNOOPED entry in the cycle in
-which a reply for it is judged or written makes it POISONED, and the reply
-is lost. A parked COMBINE whose entry becomes POISONED re-enters with error
-set, the entry goes to IDLE and ERROR.combine is set.
+the parked flit re-enters later). A head acts on its entry when it is a
+SNOOP from another stop or a COMBINE from another stop that passes. A
+COMBINE that parks, or is held for a full park buffer, writes nothing and
+does not act. A clockwise and a counterclockwise head that both act on one
+entry in one cycle (possible only when ID ranges overlap) are taken in turn:
+the clockwise one acts and the counterclockwise one waits one cycle. A head
+and a parked flit of one ID meet only when ID ranges overlap, and the parked
+flit then does not re-enter in a cycle in which the head acts on its entry.
+A SNOOP that meets a SNOOPED entry in the cycle in which a reply for it is
+judged or written makes it POISONED, and the reply is lost. A parked COMBINE
+whose entry becomes POISONED re-enters with error set, the entry goes to
+IDLE and ERROR.combine is set.
 
 Injection arbitration
 ~~~~~~~~~~~~~~~~~~~~~

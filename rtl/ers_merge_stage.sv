@@ -157,7 +157,6 @@ module ers_merge_stage
   assign combine_own = !malformed && is_combine && from_me;
   assign config_for_me = !malformed && is_config_request && for_me;
 
-  assign head_table_act = head_valid && (snoop_other || combine_other);
   assign head_config_act = head_valid && config_for_me;
 
   // ejection slots, the last one kept for a flit lapped at least as often as the claim
@@ -203,6 +202,10 @@ module ers_merge_stage
   assign entry_replied = head_state == ENTRY_REPLIED;
   assign combine_park = combine_other && entry_snooped;
   assign combine_pass = combine_other && !entry_snooped;
+
+  // a COMBINE that parks or is held for a full park buffer writes nothing, so it does not count as
+  // working on its entry against the other head or a parked flit
+  assign head_table_act = head_valid && (snoop_other || combine_pass);
 
   assign pass_request = head_active && (forward_plain || unicast_lap || (snoop_copy && slot_fresh) || snoop_pass
                                         || snoop_own || combine_pass || config_for_me);
