@@ -803,7 +803,56 @@ module ers_top_tb;
     if (!any_fits) fail("unicast latencies on an idle ring do not follow the shorter path for any bridge crossing time");
   endtask
 
+  // Every stop streams unicasts to the node four positions one way (stop 0's or stop 7's to the
+  // mesh), so no inject edge register waits on the other direction. Outside the listed runs, as
+  // +test=stream +stream_load=cw or ccw, with +starve_limit=N.
+  task automatic run_stream_load(input string way);
+    bit cw;
+    int limit;
+    int direction;
+    real window_ns;
+    real rate;
+    real lowest;
+    cw = way == "cw";
+    direction = cw ? 0 : 1;
+    if (!$value$plusargs("starve_limit=%d", limit)) limit = STARVE_LIMIT_RESET;
+    watchdog_limit = cycle + 13000;
+    lap_allowed = 1;
+    for (int s = 0; s < 8; s++) cfg_write(s, A_STARVE, 32'(limit), 0, 1);
+
+    for (int s = 0; s < 8; s++) begin
+      gen_mode[s] = GEN_STREAM;
+      gen_stream_dest[s] = node_at(step(position(s), cw, 4));
+    end
+    cycles(1000);
+    for (int s = 0; s < 8; s++) passages[s] = '{0, 0};
+    window_lo = cycle + 200;
+    window_hi = window_lo + 8000;
+    account_on = 1;
+    cycles(8200);
+    drain(3000);
+    account_on = 0;
+
+    window_ns = real'(window_hi - window_lo) * ring_period;
+    lowest = 1.0e9;
+    for (int s = 0; s < 8; s++) begin
+      rate = 128.0 * real'(passages[s][direction]) / window_ns;
+      note($sformatf("stop %0d %s: %0d flits in %0d cycles, %0.3f Gb/s", s, way, passages[s][direction],
+                     window_hi - window_lo, rate));
+      lowest = rate < lowest ? rate : lowest;
+    end
+    if (account_missed > 0) fail($sformatf("%0d flits lapped 31 times and could not be counted", account_missed));
+    note($sformatf("STARVE_LIMIT %0d, lowest %0.3f Gb/s, largest lap count %0d", limit, lowest, largest_lap()));
+    for (int s = 0; s < 8; s++) cfg_write(s, A_STARVE, 32'(STARVE_LIMIT_RESET), 0, 1);
+  endtask
+
   task automatic run_stream();
+    string way;
+    if ($value$plusargs("stream_load=%s", way)) begin
+      if (way != "cw" && way != "ccw") fail($sformatf("stream_load %s is neither cw nor ccw", way));
+      else run_stream_load(way);
+      return;
+    end
     lap_allowed = 0;
     check_routes();
 
