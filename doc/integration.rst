@@ -1112,6 +1112,18 @@ ejection go on. Only a ring reset creates the tokens again. The design keeps
 the token safe by resetting every valid and token bit, by equal reset depth
 to every node and by the ring reset after scan shift.
 
+Absent clusters
+~~~~~~~~~~~~~~~
+
+A cluster whose cluster-present bit is cleared is no longer snooped, so any
+line that it still holds goes stale, and its dirty data and any reply that it
+still owes are lost. The ring cannot keep these, because replies carry only
+the ID, and an entry kept open for a cluster that has failed would stop the
+direction (Eremurus-RS design review, CR-04). Before software clears the bit,
+the chip must therefore bring the cluster to the state that the procedure in
+Eremurus-RS interface, Registers requires, or keep a cluster that has failed
+from replying after the clear.
+
 Sticky errors
 ~~~~~~~~~~~~~
 

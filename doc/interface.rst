@@ -441,13 +441,27 @@ entry that was not IDLE).
 Clearing the cluster-present bit answers every SNOOPED entry with an empty
 reply (the entry becomes REPLIED), and empties both ejection queues: the
 flits in them are lost, and the stop sets ERROR.absent_drop if any of them
-was a unicast. Setting the bit again needs no other step.
+was a unicast. A SNOOP at the merge stage in the cycle of the clearing write
+is copied, and its copy is emptied and its entry answered with the others.
 
 Procedure: to clear the cluster-present bit, software first disables snoop
-injection and waits until INFLIGHT reads zero. To change an ID range, it
-disables snoop injection on the stop, waits until INFLIGHT reads zero, and
-makes sure no other stop's range holds the new IDs. Ranges that overlap
-through misuse give the error bit in the affected COMBINE flits.
+injection and waits until INFLIGHT reads zero. INFLIGHT covers only the
+stop's own broadcasts up to the ejection of their COMBINE flits, and a
+cluster that is marked absent is no longer snooped, so before the bit is
+cleared the cluster must:
+
+* hold no line, having written back every dirty line and invalidated the
+  rest,
+* have taken the combined response of every request that it issued,
+* have answered every SNOOP copy that it received.
+
+A cluster that has failed must give no reply, after the clear, to a copy
+that it received before it. Setting the bit again then needs no other step.
+
+To change an ID range, software disables snoop injection on the stop, waits
+until INFLIGHT reads zero, and makes sure no other stop's range holds the
+new IDs. Ranges that overlap through misuse give the error bit in the
+affected COMBINE flits.
 
 Top ports
 ---------
