@@ -1130,9 +1130,10 @@ Sticky errors
 Each stop records its faults in the sticky bits of its ERROR register
 (address 0x10 of nodes 0 to 7) and the bridge in its status (address 0x10 of
 node 8). Software reads them through the configuration port and clears them
-by writing ones, and a bit set in the cycle of its clear stays set. The
-block takes no action beyond the drop or the error bit in the table below.
-It does not retry, and it does not tell the sender of a dropped flit.
+by writing ones. A sticky bit whose event falls in the cycle of a clearing
+write, or in the cycle before, stays set. The block takes no action beyond
+the drop or the error bit in the table below. It does not retry, and it does
+not tell the sender of a dropped flit.
 
 .. list-table::
    :header-rows: 1

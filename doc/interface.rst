@@ -431,7 +431,8 @@ holds the register's new contents. A write to HOLD_CYCLES is accepted
 whatever its data and clears the count, so its CFG_ACK holds 0, and no write
 to another address changes HOLD_CYCLES.
 
-A sticky bit that is set in the cycle that a write clears it stays set.
+A sticky bit whose event falls in the cycle of a clearing write, or in the
+cycle before, stays set.
 ERROR bits: [0] malformed (dropped at a head), [1] inject (dropped at the
 inject channel), [2] bad_reply (its event is the cycle after the reply was
 taken, see Combine table), [3] double_owner, [4] absent_drop, [5]
