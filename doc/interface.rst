@@ -523,8 +523,9 @@ node 8 goes to the mesh through a 2-entry ejection queue per direction
 (round robin between them), and laps like a stop's when its queue is full.
 While the mesh link is down, such flits are dropped and set the bridge's
 error bit 0. When the link goes down, the flits in both ejection queues
-toward the mesh are dropped as well (error bit 0), while flits already in
-the mesh buffer are still delivered to the ring. A CFG_ACK for node 8 goes to the configuration injector. Any
+toward the mesh are dropped as well (error bit 0). The mesh input buffer is
+held empty, so flits still in it are lost, while flits already moved from it
+into the bridge's injection queues go on to the ring. A CFG_ACK for node 8 goes to the configuration injector. Any
 other flit for node 8, and any invalid flit, is dropped with bridge error
 bit 2.
 
