@@ -407,8 +407,9 @@ address  name          access  contents
 0x0C     STARVE_LIMIT  RW      [7:0] cycles, reset 8, 0 reads as 1
 0x10     ERROR         RW1C    sticky error bits, see below
 0x14     INFLIGHT      RO      own IDs in flight, bit ``i`` for ID ``i``
-0x18     HOLD_CYCLES   RC      [15:0] cycles a COMBINE was held at a head,
-                               saturating; a write to it clears it
+0x18     HOLD_CYCLES   WC      [15:0] cycles in which a COMBINE was held
+                               at a head, counted once per head,
+                               saturating
 0x1C     SCRATCH       RW      32 bits, reset 0
 =======  ============  ======  ===============================================
 
@@ -424,12 +425,16 @@ own 3 IDs each from ``3s + 4``.
 
 A write to ID_RANGE is rejected, with the error bit set in its CFG_ACK and
 no change, when first plus count exceeds ``COMBINE_DEPTH``, when snoop
-injection is enabled, or when any own ID is in flight. A write or read to an
-unmapped or unaligned address, or a write to a read-only register, has the
-error bit set in its CFG_ACK and no effect. The CFG_ACK of an accepted write
-holds the register's new contents. A write to HOLD_CYCLES is accepted
-whatever its data and clears the count, so its CFG_ACK holds 0, and no write
-to another address changes HOLD_CYCLES.
+injection is enabled, or when any own ID is in flight. An own ID is freed at
+the end of the cycle in which its COMBINE is ejected, so a write in that
+cycle is rejected and one in the next cycle is accepted. A write or read to
+an unmapped or unaligned address, or a write to a read-only register, has
+the error bit set in its CFG_ACK and no effect. The CFG_ACK of an accepted
+write holds the register's new contents, and that of a rejected write its
+unchanged contents (zero at an unmapped or unaligned address). A write to
+HOLD_CYCLES is accepted whatever its data and clears the count, so its
+CFG_ACK holds 0. A read leaves the count unchanged, and no write to another
+address changes it.
 
 A sticky bit whose event falls in the cycle of a clearing write, or in the
 cycle before, stays set.
