@@ -61,9 +61,11 @@ unicast can lap.
 
 A SNOOP goes in the direction set by the CONTROL register: alternating
 (starting clockwise after reset), always clockwise or always
-counterclockwise. Broadcast order is free. Two SNOOPs, even from one stop,
-can reach a cluster in either order, and clusters resolve collisions on one
-line by the rule under Rules on the cluster.
+counterclockwise. The alternation advances only with SNOOPs sent while
+CONTROL [3:2] is 0 or 3, and keeps its place across writes to CONTROL.
+Broadcast order is free. Two SNOOPs, even from one stop, can reach a cluster
+in either order, and clusters resolve collisions on one line by the rule
+under Rules on the cluster.
 
 Tile ports
 ----------
@@ -193,12 +195,13 @@ CFG_ACK for this stop                      dropped, ERROR.malformed
 =========================================  ===================================
 
 A unicast for this stop that finds no ejection slot is forwarded with its
-lap count raised, and the stop records a claim holding the highest lap count
-so forwarded. While a claim stands, a flit for the cluster whose lap count is
-at least the claim's needs one free slot, and any other flit for the cluster
-(a unicast with a lower lap count, a SNOOP copy or a combined response)
-needs two. The claim ends when such a flit is ejected. Order by lap count is
-lost once more than 31 flits for one stop are in flight in one direction.
+lap count raised, and each direction records its own claim, holding the
+highest lap count that it so forwarded. While a claim stands, a flit for the
+cluster in that direction whose lap count is at least the claim's needs one
+free slot, and any other flit for the cluster (a unicast with a lower lap
+count, a SNOOP copy or a combined response) needs two. The claim ends when
+such a flit is ejected. Order by lap count is lost once more than 31 flits
+for one stop are in flight in one direction.
 
 Merging
 ~~~~~~~
@@ -312,11 +315,12 @@ direction ever freezing. It sends the token on in the cycle after that
 injection. Ejection never waits on the token.
 
 Each stop counts the cycles since the token last passed it; the count is
-cleared in every cycle in which ``*_in_token`` is high. While the count is
-20 or more (a free token passes every 16 cycles) another stop holds the
-token, and the stop starts no injection from its injection queue. Passing
-flits and parked COMBINEs go on as usual, because a parked COMBINE must be
-able to re-enter for a stop whose park buffer is full to pass its head.
+cleared in every cycle in which ``*_in_token`` is high or the stop holds the
+token. While the count is 20 or more (a free token passes every 16 cycles)
+another stop holds the token, and the stop starts no injection from its
+injection queue. Passing flits and parked COMBINEs go on as usual, because a
+parked COMBINE must be able to re-enter for a stop whose park buffer is full
+to pass its head.
 
 The wait bound: with every cluster obeying the rules below and the mesh
 partner returning credits, a starved candidate is served within

@@ -299,11 +299,12 @@ and one destination can arrive out of order. The bridge treats REQ and RSP for
 node 8 the same way, with its 2-entry ejection queues and the mesh partner
 in the cluster's place.
 
-When a unicast is forwarded for lack of a slot, the stop records a claim
-holding the highest lap count so forwarded. While the claim stands, a flit
-whose lap count is at least the claim's needs one free slot, and every other
-flit for the cluster (a unicast with a lower lap count, a SNOOP copy or a
-combined response) needs two. The claim ends when such a flit is ejected. A
+When a unicast is forwarded for lack of a slot, each direction records its
+own claim, holding the highest lap count that it so forwarded. While a claim
+stands, a flit of that direction whose lap count is at least the claim's
+needs one free slot, and every other flit for the cluster in that direction
+(a unicast with a lower lap count, a SNOOP copy or a combined response) needs
+two. The claim ends when such a flit is ejected. A
 combined response that finds no slot waits at the head and never laps. The
 message model showed that a claim open to any lapped flit lets the most
 lapped flit be overtaken without limit.
