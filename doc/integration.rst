@@ -1263,12 +1263,24 @@ holds only for those builds.
   testbench alone catches was not read out for this testbench.
 - Progress between colliding ownership requests rests on the clusters'
   back-off, and a lost token is not detected (CR-03, CR-11).
-- Traffic that frees unequal numbers of slots in the two directions cannot
-  keep the ring full, because the cluster port's one inject edge register
-  serves both directions. The 135.73 Gb/s per stop direction measured in
-  sign-off run ``ers_top`` on top-route-19 comes from a workload that fixes
-  each stop's SNOOP direction to balance them
-  (Eremurus-RS specification, Verification).
+- The 135.73 Gb/s per stop direction measured in sign-off run ``ers_top``
+  on top-route-19 is the rate of the specification's workload, which fixes
+  each stop's SNOOP direction so that both directions free equal numbers of
+  slots (Eremurus-RS specification, Verification). Traffic that frees
+  unequal numbers of slots in the two directions cannot keep the ring full,
+  because the cluster port's one inject edge register serves both
+  directions. Traffic in one direction alone falls short as well, because a
+  stop whose injection starves takes the token, and while it holds it the
+  other stops start no injection from their queues. With every stop
+  offering in every cycle a unicast for the node four positions clockwise
+  (stop 0's for a mesh partner that takes them at once), no SNOOP and
+  nothing from the mesh, six of the eight clockwise stop directions carried
+  0.952 flits a cycle (129.2 Gb/s) at STARVE_LIMIT 8, and the lowest
+  direction carried 135.21 Gb/s at STARVE_LIMIT 255. The mirror load
+  counterclockwise gave the same figures. They come from the top
+  testbench's run ``+test=stream +stream_load=cw`` (or ``ccw``), with
+  ``+starve_limit=255`` for the second, built by Verilator 5.046 at commit
+  5ac2c06 and counted over 8,000 cycles.
 - The top's Liberty views are written in ``func`` alone, and no capture mode
   is timed.
 

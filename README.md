@@ -188,10 +188,21 @@ Open:
   shows when it is stale, but does not fail the run. The header, valid and
   credit bits of the links still toggle rarely, and the seam of the
   25-slot loop leaves every link without a toggle in 1 cycle of 25.
-- The workload balances its directions by a fixed SNOOP direction per
-  stop; traffic that frees unequal numbers of slots per direction cannot
-  keep the ring full, because the cluster port's one edge register serves
-  both directions (Eremurus-RS plan, Test plan).
+- The data rate of 135.73 Gb/s is that of the specification's workload,
+  which balances its directions by a fixed SNOOP direction per stop
+  (Eremurus-RS specification, Verification). Traffic that frees unequal
+  numbers of slots per direction cannot keep the ring full, because the
+  cluster port's one edge register serves both directions. Traffic in one
+  direction falls short as well, because a stop whose injection starves
+  takes the token, and while it holds it the other stops start no injection
+  from their queues. With every stop offering a unicast in every cycle for
+  the node four positions clockwise (stop 0's for the mesh partner, which
+  takes them at once), no SNOOP and nothing from the mesh, six of the eight
+  clockwise stop directions carried 0.952 flits a cycle (129.2 Gb/s) at
+  STARVE_LIMIT 8, and the lowest carried 135.21 Gb/s at STARVE_LIMIT 255.
+  The mirror load counterclockwise gave the same (testbench run
+  `+test=stream +stream_load=cw`, or `ccw`, with `+starve_limit=255` for
+  the second figure, in Verilator 5.046 at commit 5ac2c06).
 - The clusters' collision rules leave progress between two colliding
   ownership requests to the clusters' back-off, and a lost token is not
   detected (Eremurus-RS design review, CR-03 and CR-11).
@@ -221,7 +232,7 @@ them. Both runs used the testbench of commit 1a8cdb9.
 | tile port skew | 5% of the period (47.15 ps) | 37.6 ps | stop-route-12, sign-off |
 | top port skew | 47.15 and 41.65 ps | ring 47.78 ps at FF on top-route-20 (fail, `eb_in_flit[20]`); 34.8 ps on top-route-19 | sign-off |
 | clock slew at TT | at most 60 ps | tile 39.6 ps, top 48.0 ps | stop-route-12, top-route-20, sign-off |
-| data rate per stop direction | 135.6 Gb/s | 135.73 Gb/s (lowest of sixteen) | `workload` run, sign-off bench |
+| data rate per stop direction | 135.6 Gb/s | 135.73 Gb/s on the specification's workload (lowest of sixteen) | `workload` run, sign-off bench |
 | stop crossing | at most 3 cycles | 2 cycles by design (`stream` run) | bench |
 | fabric bus latency | exactly 3 fabric cycles | 3, checked every cycle | `fabric_reset` and `workload` runs |
 | power at TT on the virus | | tile 15.39 mW, top 172.3 mW with the eight tiles | stop-route-12, top-route-20, sign-off |
