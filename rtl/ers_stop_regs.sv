@@ -256,8 +256,8 @@ module ers_stop_regs
 
   // sticky errors
   // events are registered once before they set their bits, to keep the ack data and the gate enable
-  // off the grant paths. Reads include the pending events, and a bit set in the cycle of a clearing
-  // write stays set.
+  // off the grant paths. Reads include the pending events, and a bit whose event falls in the cycle
+  // of a clearing write, or in the cycle before, stays set.
   logic error_clock;
 
   always_ff @(posedge clock) begin
