@@ -1784,6 +1784,49 @@ module ers_top_tb;
     for (int s = 0; s < 8; s++) set_control(s, 4'b0011);
   endtask
 
+  // A SNOOP taken while every owned ID of its stop is in flight waits in the edge register. Disabling
+  // snoop injection then, as the first step of the range and present-clear procedures, must not drop it.
+  task automatic snoop_waits_through_disable(input int s);
+    flit_t f;
+    flit_t waiting;
+    snoop_plan_t plan;
+    int id;
+    int waited;
+    logic [31:0] rdata;
+
+    // every copy is answered 120 cycles late, so the owned IDs stay in flight
+    for (int j = 0; j <= reset_count(s); j++) begin
+      f = snoop_from(s, rand128());
+      plan = prompt_plan();
+      for (int k = 0; k < 8; k++) plan.delay[k] = 16'd120;
+      plans[key_of(s, f_tag(f))] = plan;
+      offer(s, f);
+      waiting = f;
+    end
+    waited = 0;
+    while (!snoops.exists(key_of(s, f_tag(waiting))) && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited == 100) fail($sformatf("cl%0d_inj_ready stayed low for the SNOOP beyond the owned IDs", s));
+    cycles(4);
+    if (cl_inj_ready[s]) fail($sformatf("cl%0d_inj_ready high while a SNOOP waits for a free ID", s));
+
+    set_control(s, {reg_control[s][3:2], 2'b01});
+    if (cl_inj_ready[s]) fail($sformatf("stop %0d let go of its waiting SNOOP when snoop injection was disabled", s));
+    wait_snoop_id(s, f_tag(waiting), id);
+    if (id < 0) begin
+      fail($sformatf("waiting SNOOP of stop %0d never went on with a freed ID", s));
+    end else begin
+      cfg_read(s, A_INFLIGHT, rdata);
+      if (!rdata[id]) fail($sformatf("INFLIGHT of stop %0d reads %08x without ID %0d of the waiting SNOOP", s, rdata, id));
+    end
+    wait_inflight_zero(s);
+    set_control(s, {reg_control[s][3:2], 2'b11});
+    wait_snoops_done(600);
+    cfg_expect(s, A_ERROR, 32'(error_expected[s]), $sformatf("ERROR of stop %0d after its waiting SNOOP", s));
+  endtask
+
   // ID stamping
   task automatic run_ids();
     flit_t sweep [DEPTH];
@@ -1809,6 +1852,7 @@ module ers_top_tb;
                          snoop_ids_seen[key_of(s, f_tag(owned[s][j]))], reset_first(s) + j));
       end
     end
+    snoop_waits_through_disable(2);
 
     // Each stop in turn owns the whole ID space and stamps every ID, lowest first. The other stops keep
     // their ranges, which is safe only because none of them injects a SNOOP meanwhile.
