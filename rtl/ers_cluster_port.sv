@@ -95,6 +95,7 @@ module ers_cluster_port
   // inject edge register
   logic         held_valid;
   logic [159:0] held_flit;
+  logic         held_snoop_enable;
   logic         held_leave;
   logic         inject_accept;
   logic         held_clock;
@@ -108,8 +109,11 @@ module ers_cluster_port
     .gated_clock(held_clock)
   );
 
+  // A SNOOP keeps the snoop-injection enable of the cycle in which it was taken, so that a later
+  // CONTROL write cannot drop a request that the cluster saw accepted.
   always_ff @(posedge held_clock) begin
     held_flit <= cl_inj_flit;
+    held_snoop_enable <= snoop_enable;
   end
 
   always_ff @(posedge clock) begin
@@ -153,7 +157,7 @@ module ers_cluster_port
   assign held_unicast_type = (held_type == TYPE_REQ) || (held_type == TYPE_RSP);
   assign held_unicast = held_unicast_type && unicast_target[held_dest];
   assign held_snoop = held_type == TYPE_SNOOP;
-  assign held_drop = !(held_unicast || (held_snoop && snoop_enable));
+  assign held_drop = !(held_unicast || (held_snoop && held_snoop_enable));
 
   // snoops alternate from clockwise unless CONTROL fixes the direction
   always_comb begin
@@ -211,7 +215,7 @@ module ers_cluster_port
     end
   end
 
-  assign snoop_leave = !snoop_enable || (!(snoop_east ? inject_full_east : inject_full_west) && id_available);
+  assign snoop_leave = !held_snoop_enable || (!(snoop_east ? inject_full_east : inject_full_west) && id_available);
   assign held_leave = held_valid && (held_unicast_type ? unicast_leave[held_dest] : (!held_snoop || snoop_leave));
   assign cl_inj_ready = port_open && (!held_valid || held_leave);
 
