@@ -804,6 +804,90 @@ module ers_stop_tb;
     expect_quiet("own broadcasts", 4);
   endtask
 
+  // A SNOOP taken while snoop injection is enabled can still wait for a full injection queue when
+  // software disables injection, reads INFLIGHT as zero and writes an empty range. The queue frees an
+  // entry in a different cycle about the range write at each offset. A write that is accepted must
+  // leave the SNOOP waiting until a range is written again, and a SNOOP that leaves first must have
+  // its write rejected. The offsets must give both outcomes, so that the cycles on either side of the
+  // write are met.
+  task automatic range_under_snoop_test();
+    flit_t passing [ENTRIES];
+    flit_t unicast [4];
+    flit_t waiting;
+    flit_t snoop;
+    logic [31:0] own_range;
+    logic [31:0] empty_range;
+    logic [31:0] rdata;
+    bit rejected;
+    int accepted_count;
+    longint at;
+    longint base;
+    longint deadline;
+    int d;
+    int other;
+
+    d = port_of(1'b1);
+    other = 1 - d;
+    own_range = range_value(reset_first(stop), reset_count(stop));
+    empty_range = range_value(reset_first(stop), 0);
+    accepted_count = 0;
+    for (int offset = -3; offset <= 3; offset++) begin
+      check_write(other, A_CONTROL, 32'h7, 32'h7);
+      deadline = cycle + 20;
+      while (credit_due[d].size() > 0 && cycle < deadline) tick();
+      tick(2);
+
+      // spend every credit of the output, then fill its injection queue
+      credit_auto[d] = 0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        passing[i] = make_flit(T_REQ, other_stop(i), BRIDGE, 0, new_tag(), {rand64(), rand64()});
+        send_queue[d].push_back(passing[i]);
+      end
+      for (int i = 0; i < ENTRIES; i++) expect_out(d, passing[i], "flit spending a credit", at);
+      for (int i = 0; i < 4; i++) begin
+        unicast[i] = make_flit(T_REQ, dest_on(d), 0, 0, new_tag(), {rand64(), rand64()});
+        inject(unicast[i], "unicast filling the injection queue");
+      end
+      waiting = random_snoop();
+      inject(waiting, "SNOOP behind a full injection queue");
+      check_write(other, A_CONTROL, 32'h5, 32'h5);
+      check_read(other, A_INFLIGHT, 32'd0);
+
+      // two credits let one queued flit go
+      base = cycle + 6;
+      credit_due[d].push_back(base + offset);
+      credit_due[d].push_back(base + offset + 1);
+      credits_held[d] -= 2;
+      wait_until(base - 1);
+      config_access(other, 1'b1, A_ID_RANGE, empty_range, rdata, rejected);
+      expect_out(d, with_src_tid(unicast[0], stop, 0), "unicast ahead of the waiting SNOOP", at);
+      tick(8);
+      check(out_log[d].size() == 0, $sformatf("flit sent with one credit, offset %0d", offset));
+      if (rejected) begin
+        check(rdata == own_range, $sformatf("rejected range write acknowledged with %08x", rdata));
+        check_read(other, A_INFLIGHT, 32'h1 << reset_first(stop));
+      end else begin
+        accepted_count++;
+        check(rdata == empty_range, $sformatf("empty range write acknowledged with %08x", rdata));
+        check_read(other, A_INFLIGHT, 32'd0);
+        check_write(other, A_ID_RANGE, own_range, own_range);
+      end
+
+      // the SNOOP goes on with the first ID of the range
+      credit_auto[d] = 1;
+      release_credits(d, credits_held[d]);
+      for (int i = 1; i < 4; i++) expect_out(d, with_src_tid(unicast[i], stop, 0), "queued unicast", at);
+      snoop = stamped_snoop(waiting, reset_first(stop));
+      expect_out(d, snoop, $sformatf("SNOOP waiting through a range write, offset %0d", offset), at);
+      return_snoop(snoop, 1'b1, "SNOOP waiting through a range write");
+      check_read(other, A_INFLIGHT, 32'd0);
+    end
+    check(accepted_count > 0 && accepted_count < 7,
+          $sformatf("%0d of 7 range writes accepted, so the queue never freed in the write's cycle", accepted_count));
+    check_write(other, A_CONTROL, 32'h3, 32'h3);
+    expect_quiet("range write under a waiting SNOOP", 4);
+  endtask
+
   // broadcasts of other stops
   task automatic combine_test();
     flit_t snoop;
@@ -1355,6 +1439,7 @@ module ers_stop_tb;
     error_test();
     route_test();
     snoop_test();
+    range_under_snoop_test();
     combine_test();
     reply_test(EAST);
     reply_test(WEST);
