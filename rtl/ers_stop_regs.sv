@@ -103,7 +103,8 @@ module ers_stop_regs
     logic [ERR_COUNT-1:0] error_written;
 
     assign range_end = {1'b0, config_write_data[d][4:0]} + {1'b0, config_write_data[d][12:8]};
-    assign range_reject = (32'(range_end) > COMBINE_DEPTH) || snoop_enable || (inflight != '0);
+    // an ID stamped in this cycle is in flight
+    assign range_reject = (32'(range_end) > COMBINE_DEPTH) || snoop_enable || (inflight != '0) || inflight_set;
 
     assign address = config_address[d];
     assign wdata = config_write_data[d];
@@ -342,13 +343,14 @@ module ers_stop_regs
   end
 
   // free owned ID
-  // The flag is registered for the cluster port's ready. It follows a range write one cycle late, which
-  // is never seen, since the write needs snoop injection disabled and enabling it takes another write.
+  // The flag is registered for the cluster port's ready, so it is held low in the cycle after a range
+  // write, whose flag came from the old range. A SNOOP taken before injection was disabled can still
+  // be waiting then.
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       id_available <= reset_count != '0;
     end else begin
-      id_available <= (owned_ids & ~inflight_next) != '0;
+      id_available <= (write_range == 2'b00) && ((owned_ids & ~inflight_next) != '0);
     end
   end
 
