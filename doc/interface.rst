@@ -340,7 +340,7 @@ flit moves on in this cycle, so a flit is taken without regard to its type,
 destination or direction, and a cluster can inject one flit per cycle. A
 flit that is taken is checked and routed from the edge register. REQ and RSP
 with dest 0 to 8 other than the stop itself, and SNOOP, move on into the
-injection queue of their direction. Anything else, and a SNOOP while snoop
+injection queue of their direction. Anything else, and a SNOOP taken while snoop
 injection is disabled, is dropped with ERROR.inject. A SNOOP is stamped with
 a free owned ID (the lowest) as it moves on, with src and dest set to the
 stop's ID, and that ID is in flight until its COMBINE returns. While no
@@ -348,6 +348,15 @@ owned ID is free a SNOOP waits in the edge register, and while the chosen
 direction's injection queue is full any flit waits there, so
 ``cl_inj_ready`` stays low until it has moved on. The stop writes its own ID
 into src of every injected flit, and zero into the tid field of a unicast.
+
+A SNOOP is judged by the snoop-injection enable of the cycle in which it is
+taken, and takes its ID and direction as it moves on. One that waits while
+CONTROL is written therefore goes on if it was taken while injection was
+enabled, in the direction that CONTROL[3:2] gives in the cycle in which it
+moves on. Its ID comes from the range that stands in that cycle and is in
+flight from that cycle. A waiting SNOOP holds no ID, so INFLIGHT does not
+show it, and it does not move on in the cycle after an accepted ID_RANGE
+write.
 
 The two ejection queues share the eject channel round robin. A flit that the
 merge stage puts into an empty ejection queue in cycle ``M`` is offered on
