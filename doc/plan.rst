@@ -352,8 +352,9 @@ ID                 none, it reports the straps and the built-in
 CONTROL [0]        while clear, SNOOPs pass without a copy and unicasts for
                    the stop are dropped. Clearing it answers the entries that
                    wait for a reply and empties the ejection queues.
-CONTROL [1]        while clear, SNOOPs from the cluster are dropped. It must
-                   be clear for an ID_RANGE write to be accepted.
+CONTROL [1]        while clear, SNOOPs that the cluster offers are taken and
+                   dropped. It must be clear for an ID_RANGE write to be
+                   accepted.
 CONTROL [3:2]      the direction of the stop's SNOOPs, with unicast routing
                    unaffected
 ID_RANGE           the IDs that the stop stamps into SNOOPs. While all of
