@@ -69,12 +69,20 @@ module ers_cfg_model (
         outstanding = 1;
         accepted_at = cycle;
         current = request.id;
-        req_valid <= 1'b0;
-        noise = rand64();
-        req_write <= noise[0];
-        req_node <= noise[4:1];
-        req_addr <= noise[12:5];
-        req_wdata <= noise[63:32];
+        if (cfg_back_to_back && cfg_q.size() > 0) begin
+          request = cfg_q.pop_front();
+          req_write <= request.write;
+          req_node <= request.node;
+          req_addr <= request.addr;
+          req_wdata <= request.wdata;
+        end else begin
+          req_valid <= 1'b0;
+          noise = rand64();
+          req_write <= noise[0];
+          req_node <= noise[4:1];
+          req_addr <= noise[12:5];
+          req_wdata <= noise[63:32];
+        end
       end else if (!req_valid && !outstanding && cfg_q.size() > 0) begin
         request = cfg_q.pop_front();
         req_valid <= 1'b1;

@@ -18,7 +18,6 @@ module ers_mesh_model (
   int credits = 0;
   int occupancy = 0;
   int unreturned = 0;
-  int down_cycles = 0;
   bit link_ok;
   flit_t offer;
   flit_t eager_offer;
@@ -46,12 +45,10 @@ module ers_mesh_model (
       if (!link_ok) begin
 
         // link down, both ends held in reset
-        down_cycles++;
-        if (down_cycles > 2 && in_credit)
-          fail("mesh: bridge returned a credit while the mesh link was down");
-        if (down_cycles > 2 && out_valid)
-          fail($sformatf("mesh: bridge sent %s while the mesh link was down", flit_text(out_flit)));
-        if (out_valid && down_cycles <= 2) mark_may_lose(-1, BRIDGE, 0);
+        if (in_credit)
+          fail($sformatf("mesh: bridge returned a credit with mesh_link_up %0b mesh_peer_up %0b", link_up, peer_up));
+        if (out_valid)
+          fail($sformatf("mesh: bridge sent %s with mesh_link_up %0b mesh_peer_up %0b", flit_text(out_flit), link_up, peer_up));
         credits = 0;
         mesh_credit_level = 0;
         occupancy = 0;
@@ -60,7 +57,6 @@ module ers_mesh_model (
         out_credit <= mesh_peer_cmd && unreturned > 0;
 
       end else begin
-        down_cycles = 0;
 
         // credits for the bridge's mesh buffer
         if (in_credit) begin
@@ -98,13 +94,18 @@ module ers_mesh_model (
           sent_flit <= offer;
           credits--;
           on_mesh_send(offer);
+          if (mesh_down_after_send > 0) begin
+            mesh_down_from = cycle + 1 + mesh_down_after_send;
+            mesh_down_until = mesh_down_from + 20;
+            mesh_down_after_send = 0;
+          end
         end else begin
           sent_valid <= 1'b0;
           sent_flit <= {rand64(), rand64(), rand64()};
         end
 
       end
-      peer_up <= mesh_peer_cmd;
+      peer_up <= mesh_peer_cmd && !(cycle + 1 >= mesh_down_from && cycle + 1 < mesh_down_until);
     end
   end
 

@@ -874,6 +874,7 @@ package ers_tb_pkg;
   cfg_rsp_t cfg_done [int];
   int cfg_next_id = 1;
   bit cfg_rsp_stall = 0;
+  bit cfg_back_to_back = 0;
 
   // mesh partner settings
   bit mesh_peer_cmd = 1;
@@ -882,6 +883,12 @@ package ers_tb_pkg;
   int mesh_drain_credits = 0;
   bit mesh_tight = 0;
   bit mesh_eager = 0;
+
+  // mesh_peer_up is low in the cycles from mesh_down_from to before mesh_down_until; a count above
+  // zero in mesh_down_after_send sets them that many cycles after the partner's next flit
+  longint mesh_down_from = 0;
+  longint mesh_down_until = 0;
+  int mesh_down_after_send = 0;
 
   // ejection back-pressure
   logic [7:0] ej_stall = '0;

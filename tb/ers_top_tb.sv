@@ -211,6 +211,8 @@ module ers_top_tb;
   logic [7:0] up_last = '0;
   logic [7:0] rep_ready_last = '0;
   logic [7:0] inj_ready_last = '0;
+  logic [3:0] pin_history = '0;
+  bit leaf_reset;
 
   always @(posedge ring_clk) begin
     if (active) begin
@@ -231,6 +233,17 @@ module ers_top_tb;
       inj_ready_last = cl_inj_ready;
       if (!cfg_ring_up && (cfg_req_ready || cfg_rsp_valid)) fail("configuration port active while cfg_ring_up is low");
       if (!mesh_link_up && (mesh_out_valid || mesh_in_credit)) fail("mesh port active while mesh_link_up is low");
+
+      // The leaf reset registers feed the stops, the bridge and the injector. They follow the pin
+      // sampled four edges before (two in test_mode), and no port may take a transfer while they are low.
+      leaf_reset = test_mode ? !pin_history[1] : !pin_history[3];
+      if (leaf_reset) begin
+        if ((cl_inj_valid & cl_inj_ready) != '0 || (cl_rep_valid & cl_rep_ready) != '0)
+          fail($sformatf("cluster transfer taken while the tiles' reset inputs are low (inject %02x, reply %02x)",
+                         cl_inj_valid & cl_inj_ready, cl_rep_valid & cl_rep_ready));
+        if (cfg_req_ready) fail("cfg_req_ready high while the injector's reset input is low");
+        if (mesh_link_up) fail("mesh_link_up high while the bridge's reset input is low");
+      end
 
       if (ring_up) begin
         up_run++;
@@ -268,6 +281,7 @@ module ers_top_tb;
       else release_run = 0;
       if (release_run > 12) fail("ring still in reset 12 cycles after ring_rst_n rose");
     end
+    pin_history = {pin_history[2:0], ring_rst_n};
 
     if (cycle > watchdog_limit) begin
       fail($sformatf("watchdog: run %s passed %0d cycles", test, watchdog_limit));
@@ -1445,6 +1459,10 @@ module ers_top_tb;
     flit_t fresh;
     longint mesh_before;
     logic [31:0] rdata;
+    flit_t f;
+    int key;
+    longint latency;
+    string outcome;
     lap_allowed = 1;
     gen_prompt_max = 4;
     random_traffic(150, 40);
@@ -1538,6 +1556,44 @@ module ers_top_tb;
     if (!unicast_done_at.exists(key_of(5, f_tag(lapped))) || !unicast_done_at.exists(key_of(4, f_tag(fresh)))
         || unicast_done_at[key_of(5, f_tag(lapped))] > unicast_done_at[key_of(4, f_tag(fresh))])
       fail("a fresh mesh-bound flit took the slot that a lapped flit had claimed");
+
+    // On an idle ring, mesh_peer_up falls around the cycle in which a flit for the mesh leaves. The
+    // flit either reaches the partner with the link up or is dropped with bridge status bit 0.
+    record_delivery = 1;
+    f = unicast_to(1, BRIDGE);
+    key = key_of(1, f_tag(f));
+    offer(1, f);
+    for (int w = 0; w < 200 && !unicast_done_at.exists(key); w++) cycles(1);
+    if (!unicast_done_at.exists(key)) fail("a flit for the mesh on the idle ring was not delivered");
+    latency = unicast_done_at[key] - unicast_accepted_at[key];
+    for (int offset = -2; offset <= 2; offset++) begin
+      f = unicast_to(1, BRIDGE);
+      key = key_of(1, f_tag(f));
+      offer(1, f);
+      for (int w = 0; w < 50 && !unicasts.exists(key); w++) cycles(1);
+      mesh_down_from = unicasts[key].accepted + latency + longint'(offset);
+      mesh_down_until = mesh_down_from + 20;
+      while (cycle < mesh_down_until + 20) cycles(1);
+      cfg_read(BRIDGE, A_ERROR, rdata);
+      outcome = unicasts.exists(key) ? "lost" : "delivered";
+      if (rdata != 32'(unicasts.exists(key)))
+        fail($sformatf("bridge status %08x with the flit for the mesh %s, mesh_peer_up low %0d cycles from its usual exit",
+                       rdata, outcome, offset));
+      unicasts.delete(key);
+      cfg_write(BRIDGE, A_ERROR, 32'h1, 0, 0);
+    end
+    record_delivery = 0;
+
+    // mesh_peer_up falls one to four cycles after the partner sends a flit, and so in the cycle in which
+    // its credit would return
+    for (int delay = 1; delay <= 4; delay++) begin
+      mesh_down_after_send = delay;
+      offer(BRIDGE, unicast_to(BRIDGE, 2));
+      for (int w = 0; w < 50 && mesh_down_after_send != 0; w++) cycles(1);
+      mark_may_lose(BRIDGE, -1, 0);
+      while (cycle < mesh_down_until + 20) cycles(1);
+    end
+    drain(1000);
   endtask
 
   task automatic run_cluster();
@@ -1640,6 +1696,7 @@ module ers_top_tb;
     logic [31:0] rdata;
     bit error;
     longint latency;
+    int first_read;
     lap_allowed = 1;
     gen_late_rate = 150;
     gen_prompt_max = 4;
@@ -1696,6 +1753,43 @@ module ers_top_tb;
     bridge_error_expected = 3'(rdata[0]);
     cfg_access(1, BRIDGE, A_ERROR, 32'h7, rdata, error, latency);
     bridge_error_expected = '0;
+
+    // Ring resets under back-to-back status reads of node 8 and a mesh partner that sends whenever it
+    // holds a credit, in both reset modes and at both phases of the reads. Every read taken gets its
+    // response, and the leaf reset check above sees the ports close.
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      for (int phase = 0; phase < 2; phase++) begin
+        first_read = cfg_next_id;
+        for (int j = 0; j < 24; j++) begin
+          cfg_q.push_back('{id: cfg_next_id, write: 1'b0, node: 4'(BRIDGE), addr: A_ERROR, wdata: '0});
+          cfg_next_id++;
+        end
+        for (int j = 0; j < 40; j++) offer(BRIDGE, unicast_to(BRIDGE, j % 8));
+        cfg_back_to_back = 1;
+        cycles(10);
+        while (!(cfg_req_valid && cfg_req_ready)) cycles(1);
+        cycles(phase);
+        ring_rst_n <= 1'b0;
+        cycles(6);
+        ring_rst_n <= 1'b1;
+        for (int w = 0; w < 16 && cl_ring_up != 8'hff; w++) cycles(1);
+        for (int w = 0; w < 200 && !cfg_done.exists(cfg_next_id - 1); w++) cycles(1);
+        cfg_back_to_back = 0;
+        for (int id = first_read; id < cfg_next_id; id++) begin
+          if (!cfg_done.exists(id)) begin
+            fail($sformatf("status read %0d of %0d across a ring reset (test_mode %0d) got no response", id - first_read, cfg_next_id - first_read, mode));
+          end else begin
+            if (cfg_done[id].lost || cfg_done[id].error)
+              fail($sformatf("status read %0d across a ring reset (test_mode %0d) %s", id - first_read, mode,
+                             cfg_done[id].lost ? "was taken and lost" : "returned an error"));
+            cfg_done.delete(id);
+          end
+        end
+        drain(1500);
+      end
+    end
+    test_mode = 1'b0;
 
     // one-cycle ring resets under heavy traffic
     random_traffic(400, 60);
