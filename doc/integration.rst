@@ -643,10 +643,11 @@ of ``mesh_in_valid`` (``BUFx4f``) and ``mesh_peer_up`` (``BUFx12f``).
    * - ``mesh_out_credit``
      - the bridge's credit counter, which takes the pin directly
    * - ``mesh_peer_up``
-     - the bridge's send decision and its mesh buffer's reset in the same cycle,
-       and a register for the ring side
+     - the bridge's send decision, its mesh buffer's reset and its status in
+       the same cycle, and a register for the ring side
    * - ``mesh_out_*``, ``mesh_in_credit``, ``mesh_link_up``
-     - registers of the bridge
+     - registers of the bridge, the first two and the last gated by the
+       bridge's reset input
    * - ``cfg_req_*``
      - the injector's request logic, not registered at the pins
    * - ``fbus_in``, ``fbus_out``
@@ -712,18 +713,27 @@ Mesh link
 The mesh link is credit-based in both directions, with the bridge's 6-entry
 mesh input buffer on the block's side and the partner's buffer on the other.
 
-1. ``mesh_link_up`` is driven from a register and is high while the bridge is
-   out of reset. It falls and rises with ``clN_ring_up`` and ``cfg_ring_up``.
+1. ``mesh_link_up`` is a register gated by the bridge's reset input, and is
+   high while the bridge is out of reset. It falls in the first cycle in
+   which that input is low, one cycle before ``clN_ring_up`` and
+   ``cfg_ring_up``, and rises with them.
 2. The link is up while ``mesh_link_up`` and ``mesh_peer_up`` are both high.
-   The bridge reads ``mesh_peer_up`` directly, so it stops sending and stops
-   taking flits in the cycle in which ``mesh_peer_up`` falls.
+   The bridge reads ``mesh_peer_up`` directly, so it stops taking flits and
+   decides to send nothing in the cycle in which ``mesh_peer_up`` falls.
+   ``mesh_out_valid`` and ``mesh_in_credit`` are registers gated by
+   ``mesh_link_up``, and in that first cycle they still carry the previous
+   cycle's flit or credit: the port budgets (500 ps in, 470 ps out) leave no
+   time for ``mesh_peer_up`` to reach an output pin within its own cycle. A
+   partner in reset ignores both, and such a flit is counted as dropped
+   (item 3).
 3. While the link is down the bridge sends nothing, ignores
    ``mesh_in_valid``, returns no credit and keeps its counter of the
    partner's credits at zero. Its mesh input buffer is held empty, so flits
    still in it are lost, while flits already moved from it into the bridge's
-   injection queues go on to the ring. REQ and RSP for node 8, and the flits
-   in the bridge's two ejection queues toward the mesh, are dropped and set
-   bit 0 of the bridge status.
+   injection queues go on to the ring. REQ and RSP for node 8, the flits in
+   the bridge's two ejection queues toward the mesh, and a flit that is on
+   ``mesh_out`` in the first cycle of ``mesh_peer_up`` low, are dropped and
+   set bit 0 of the bridge status.
 4. When the link comes up the bridge holds ``mesh_in_credit`` high for six
    cycles, one credit a cycle, one for each free entry. The partner must
    return one credit for each free entry of its own buffer in the same way,
@@ -922,6 +932,9 @@ low after edge 4 and every ring register that has a reset takes its reset
 value at edge 5. ``clN_inj_ready`` and ``clN_rep_ready`` are gated by the
 tile's reset input, so they are low from edge 4, one cycle before
 ``clN_ring_up`` falls at edge 5, and no transfer is taken in that cycle.
+``cfg_req_ready`` and ``mesh_link_up`` are gated in the same way by the
+reset input of the injector and the bridge, so they too are low from edge
+4, and the mesh link is down from then on.
 Release takes the same count, so ``clN_ring_up``, ``mesh_link_up`` and
 ``cfg_ring_up`` rise at edge 5 after the pin is first sampled high. In
 ``test_mode`` the synchronizer is bypassed, and the count is 3 in both
@@ -943,10 +956,12 @@ cluster            ``clN_inj_ready`` and ``clN_rep_ready`` fall in the first
                    snoops and replies when ``clN_ring_up`` falls.
                    ``clN_ej_flit`` has no reset and is not meaningful while
                    ``clN_ej_valid`` is low.
-mesh               ``mesh_link_up`` is low, so the link is down as under Mesh
-                   link. ``mesh_out_valid`` and ``mesh_in_credit`` are low.
-configuration      ``cfg_ring_up``, ``cfg_req_ready`` and ``cfg_rsp_valid`` are
-                   low. An outstanding request gets no response.
+mesh               ``mesh_link_up`` is low from edge 4, so the link is down as
+                   under Mesh link. ``mesh_out_valid`` and ``mesh_in_credit``
+                   are low.
+configuration      ``cfg_req_ready`` is low from edge 4, and ``cfg_ring_up``
+                   and ``cfg_rsp_valid`` from edge 5. An outstanding request
+                   gets no response.
 fabric bus         unaffected
 =================  ===============================================================
 
@@ -956,9 +971,9 @@ ID ranges and CONTROL return to their reset values, so software must write
 any other setting again. An injected flit enters the ring as soon as the
 returned credits allow, and the bridge creates the tokens in the first cycle
 after the reset. The mesh link comes up when ``mesh_peer_up`` is high too.
-The ``ring_reset`` run checks the closed ports during a reset in mid-traffic
-and an access on each port in the first cycle after it, with one-cycle
-resets among them.
+The ``ring_reset`` run checks the closed ports during a reset in mid-traffic,
+in both reset modes, and an access on each port in the first cycle after
+it, with one-cycle resets among them.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~

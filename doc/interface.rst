@@ -527,7 +527,12 @@ Mesh link
 ``mesh_link_up`` is high while the ring is out of reset. While either
 ``mesh_link_up`` or ``mesh_peer_up`` is low the link is down: the bridge
 sends nothing, drops what arrives, returns no credits and keeps its counter
-at zero. When both are high, the bridge returns one credit for each free
+at zero. ``mesh_out_valid`` and ``mesh_in_credit`` are low in every cycle in
+which ``mesh_link_up`` is low, and from the second cycle in which
+``mesh_peer_up`` is low. In its first cycle they still show the previous
+cycle's decision, since the mesh port budgets (500 ps in, 470 ps out) leave
+``mesh_peer_up`` no time to reach an output in its own cycle.
+When both are high, the bridge returns one credit for each free
 entry of its 6-entry mesh buffer, one per cycle, and counts the partner's
 credits from zero. The mesh partner must return credits without waiting on
 flits from the block, and may hold at most 15 credits.
@@ -541,9 +546,12 @@ node 8 goes to the mesh through a 2-entry ejection queue per direction
 (round robin between them), and laps like a stop's when its queue is full.
 While the mesh link is down, such flits are dropped and set the bridge's
 error bit 0. When the link goes down, the flits in both ejection queues
-toward the mesh are dropped as well (error bit 0). The mesh input buffer is
-held empty, so flits still in it are lost, while flits already moved from it
-into the bridge's injection queues go on to the ring. A CFG_ACK for node 8 goes to the configuration injector. Any
+toward the mesh are dropped as well (error bit 0), and so is a flit that is
+on ``mesh_out`` in the first cycle of ``mesh_peer_up`` low, which the
+partner, then in reset, does not take. The mesh input buffer is held empty,
+so flits still in it are lost, while flits already moved from it into the
+bridge's injection queues go on to the ring. A CFG_ACK for node 8 goes to
+the configuration injector. Any
 other flit for node 8, and any invalid flit, is dropped with bridge error
 bit 2.
 
@@ -580,8 +588,11 @@ transfer, ``cl_ring_up``, ``mesh_link_up`` and ``cfg_ring_up`` are low, and
 the fabric bus runs on. A stop's ``cl_inj_ready`` and ``cl_rep_ready`` fall
 in the first cycle in which its ``ring_rst_n`` is low, one cycle before
 ``cl_ring_up`` falls, so at the top ``clN_inj_ready`` and ``clN_rep_ready``
-are low in the last cycle in which ``clN_ring_up`` is high. Transactions in
-flight are lost. The first transfer is accepted in the first cycle in which
+are low in the last cycle in which ``clN_ring_up`` is high. ``cfg_req_ready``
+and ``mesh_link_up`` fall in that same cycle, one cycle before
+``cfg_ring_up``, so the configuration port takes no request and the mesh
+link is down from then on. Transactions in flight are lost.
+The first transfer is accepted in the first cycle in which
 ``cl_ring_up`` (or ``cfg_ring_up``) reads high.
 
 A fabric reset clears the fabric pipeline alone, and the ring runs on.

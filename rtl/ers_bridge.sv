@@ -75,6 +75,7 @@ module ers_bridge
   logic [FLIT_W-1:0] ccw_eject_flit;
   logic              ccw_eject_empty;
 
+  logic mesh_out_drop;
   logic cw_drop_link_down;
   logic cw_drop_other;
   logic ccw_drop_link_down;
@@ -162,7 +163,8 @@ module ers_bridge
     .cw_pop            (cw_eject_pop),
     .ccw_flit          (ccw_eject_flit),
     .ccw_empty         (ccw_eject_empty),
-    .ccw_pop           (ccw_eject_pop)
+    .ccw_pop           (ccw_eject_pop),
+    .out_drop          (mesh_out_drop)
   );
 
   // injection queue writes, configuration requests first
@@ -188,7 +190,7 @@ module ers_bridge
   // entry check, [2] other flit for node 8, invalid flit or unmatched CFG_ACK
   logic [2:0] status_set;
 
-  assign status_set[0] = cw_drop_link_down || ccw_drop_link_down;
+  assign status_set[0] = cw_drop_link_down || ccw_drop_link_down || mesh_out_drop;
   assign status_set[1] = inbound_drop;
   assign status_set[2] = cw_drop_other || ccw_drop_other || ack_unmatched;
 

@@ -141,15 +141,20 @@ module ers_cfg_injector
     end
   end
 
+  // ready closes in the first cycle of a reset, before the registers behind it take their reset values
+  logic ready_q;
+
   always_ff @(posedge clock) begin
     if (!rst_n) begin
-      cfg_req_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else if (accept) begin
-      cfg_req_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else if (response_taken || !(send_valid || waiting_q || cfg_rsp_valid)) begin
-      cfg_req_ready <= 1'b1;
+      ready_q <= 1'b1;
     end
   end
+
+  assign cfg_req_ready = ready_q && rst_n;
 
   // response register
   logic        response_load;

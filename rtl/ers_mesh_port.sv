@@ -33,20 +33,26 @@ module ers_mesh_port
   output logic              cw_pop,
   input  logic [FLIT_W-1:0] ccw_flit,
   input  logic              ccw_empty,
-  output logic              ccw_pop
+  output logic              ccw_pop,
+  output logic              out_drop
 );
 
   // link state
+  // mesh_link_up is gated by the reset input, so that the partner sends nothing in the cycle
+  // at whose end the bridge takes its reset values
+  logic bridge_up_q;
+
   always_ff @(posedge clock) begin
     if (!rst_n) begin
-      mesh_link_up <= 1'b0;
+      bridge_up_q <= 1'b0;
     end else begin
-      mesh_link_up <= 1'b1;
+      bridge_up_q <= 1'b1;
     end
   end
 
+  assign mesh_link_up = bridge_up_q && rst_n;
   assign link_up = mesh_link_up && mesh_peer_up;
-  assign link_rst_n = rst_n && link_up;
+  assign link_rst_n = link_up;
 
   // the ring side reads a registered copy, which keeps the mesh_peer_up input
   // delay off the merge paths
@@ -62,13 +68,15 @@ module ers_mesh_port
   logic              head_valid;
   logic [FLIT_W-1:0] head_flit;
 
+  logic buffer_credit;
+
   ers_link_buffer #(.DEPTH(6)) u_buffer (
     .clock      (clock),
     .rst_n      (link_rst_n),
     .scan_en    (scan_en),
     .in_flit    (mesh_in_flit),
     .in_valid   (mesh_in_valid && link_up),
-    .credit_out (mesh_in_credit),
+    .credit_out (buffer_credit),
     .head_valid (head_valid),
     .head_flit  (head_flit),
     .pop        (inbound_take || inbound_drop),
@@ -100,6 +108,7 @@ module ers_mesh_port
   logic pick_cw;
   logic pick_ccw;
   logic send;
+  logic sent_q;
   logic out_clock;
 
   ers_credit_counter #(.MAX(15)) u_credit (
@@ -138,10 +147,17 @@ module ers_mesh_port
 
   always_ff @(posedge clock) begin
     if (!link_rst_n) begin
-      mesh_out_valid <= 1'b0;
+      sent_q <= 1'b0;
     end else begin
-      mesh_out_valid <= send;
+      sent_q <= send;
     end
   end
+
+  // The outputs are gated by the bridge's own reset alone: mesh_peer_up arrives too late in its
+  // cycle to reach an output pin within the mesh port budgets. A flit on the pins in the first
+  // cycle of mesh_peer_up low meets a partner in reset, so it counts as dropped.
+  assign mesh_out_valid = sent_q && mesh_link_up;
+  assign mesh_in_credit = buffer_credit && mesh_link_up;
+  assign out_drop = sent_q && mesh_link_up && !mesh_peer_up;
 
 endmodule

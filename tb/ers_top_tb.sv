@@ -252,7 +252,7 @@ module ers_top_tb;
         down_run++;
         up_run = 0;
       end
-      if (up_run > 3 && (!cfg_ring_up || !mesh_link_up))
+      if (up_run > 3 && (!cfg_ring_up || (!mesh_link_up && !leaf_reset)))
         fail($sformatf("cfg_ring_up %0b mesh_link_up %0b with the ring out of reset", cfg_ring_up, mesh_link_up));
       if (down_run > 3 && (cfg_ring_up || mesh_link_up))
         fail($sformatf("cfg_ring_up %0b mesh_link_up %0b with the ring in reset", cfg_ring_up, mesh_link_up));
