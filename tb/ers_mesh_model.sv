@@ -18,6 +18,7 @@ module ers_mesh_model (
   int credits = 0;
   int occupancy = 0;
   int unreturned = 0;
+  int peer_down_cycles = 0;
   bit link_ok;
   flit_t offer;
   flit_t eager_offer;
@@ -44,11 +45,17 @@ module ers_mesh_model (
 
       if (!link_ok) begin
 
-        // link down, both ends held in reset
-        if (in_credit)
-          fail($sformatf("mesh: bridge returned a credit with mesh_link_up %0b mesh_peer_up %0b", link_up, peer_up));
-        if (out_valid)
-          fail($sformatf("mesh: bridge sent %s with mesh_link_up %0b mesh_peer_up %0b", flit_text(out_flit), link_up, peer_up));
+        // link down, both ends held in reset; in the first cycle of mesh_peer_up low the bridge's
+        // registered outputs may still show its previous decision, and such a flit is lost
+        peer_down_cycles = peer_up ? 0 : peer_down_cycles + 1;
+        if (!link_up || peer_down_cycles > 1) begin
+          if (in_credit)
+            fail($sformatf("mesh: bridge returned a credit with mesh_link_up %0b mesh_peer_up %0b", link_up, peer_up));
+          if (out_valid)
+            fail($sformatf("mesh: bridge sent %s with mesh_link_up %0b mesh_peer_up %0b", flit_text(out_flit), link_up, peer_up));
+        end else if (out_valid) begin
+          mark_may_lose(-1, BRIDGE, 0);
+        end
         credits = 0;
         mesh_credit_level = 0;
         occupancy = 0;
@@ -57,6 +64,7 @@ module ers_mesh_model (
         out_credit <= mesh_peer_cmd && unreturned > 0;
 
       end else begin
+        peer_down_cycles = 0;
 
         // credits for the bridge's mesh buffer
         if (in_credit) begin
