@@ -133,7 +133,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "closure: [llength [lsort -unique $edited]] nets edited"
-route_edits [lsort -unique $edited] {^closure_(gate|clock|slew|cap|slow|hold)_} $::env(RESULTS)/5_5_closure_drc.rpt
+route_edits [lsort -unique $edited] {^closure_(gate|clock|early|slew|cap|slow|hold)_} $::env(RESULTS)/5_5_closure_drc.rpt
 check_placement -verbose
 global_connect
 check_supply_pins
