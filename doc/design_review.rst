@@ -571,3 +571,87 @@ as replied, which restores the earlier outcome (Eremurus-RS interface,
 Cluster port). The tile's testbench, the top's ``late_reply`` run and the
 reference model check it. No reviewer saw this fix, which brings back the
 behaviour of the reviewed plan.
+
+Review of the repairs of the SNOOP enable, reset gating, mesh outputs and head clash
+------------------------------------------------------------------------------------
+
+Four repairs changed the RTL after both levels had been laid out. A waiting
+SNOOP keeps the snoop-injection enable of the cycle in which it was taken,
+and ID_RANGE writes allow for a SNOOP that takes an ID in the write's cycle
+or the next. ``cfg_req_ready`` and ``mesh_link_up`` are gated by the reset
+input of their block. ``mesh_out_valid`` and ``mesh_in_credit`` stay
+registers, and a flit on the pins in the first cycle of ``mesh_peer_up`` low
+counts as dropped. A COMBINE that parks or is held for a full park buffer no
+longer acts on its table entry. A reviewer given only the requirements and
+the RTL and document changes found the faults below, read the RTL and ran
+three small simulations of the cluster port with the stop's registers
+(RV-1 and RV-2 were reproduced in them). The fixes of RV-1 to RV-5 are
+changes to the documents, made after the review and not reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 35 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RV-1
+     - medium
+     - A SNOOP taken while injection was enabled and waiting on a full
+       injection queue holds no ID, so INFLIGHT reads zero while it waits.
+       An ID_RANGE write in the cycle in which it is stamped, or in the cycle
+       after the last own ID is freed while it waits, is rejected, where the
+       interface manual said the next cycle's write is accepted.
+     - The interface manual states both rejections and that a rejected
+       write is repeated once INFLIGHT reads zero again. Before the present
+       bit is cleared, the cluster must have taken the combined response of
+       every request that it issued, which includes a waiting SNOOP. No bit
+       of INFLIGHT was added for the waiting SNOOP, since that would add a
+       register field.
+     - Tile testbench (range write against a waiting SNOOP)
+   * - RV-2
+     - low
+     - With an empty ID range, a SNOOP taken while injection is enabled
+       waits, and ``cl_inj_ready`` stays low, until a range write gives the
+       stop an ID or the ring is reset. Before the repair, disabling
+       injection dropped it.
+     - Stated in Eremurus-RS interface, Cluster port.
+     - Not checked by a test
+   * - RV-3
+     - low
+     - The bridge status has no pending stage, so a status event in the
+       cycle before a clearing write is cleared, while the integration notes
+       gave the stops' rule for both.
+     - The interface manual and the integration notes give the bridge its
+       own rule.
+     - Not checked by a test
+   * - RV-4
+     - low
+     - Counting a flit in bridge status bit 0 assumes that the partner
+       ignores the bridge's outputs in the first cycle in which it drives
+       ``mesh_peer_up`` low, which the documents gave as a fact.
+     - Stated as a rule on the partner in Eremurus-RS interface, Mesh link,
+       and the integration notes, Mesh link.
+     - Top testbench's mesh partner
+   * - RV-5
+     - low
+     - The integration notes' port table called ``mesh_out_flit`` a gated
+       output and missed the AND after the registers.
+     - Table corrected.
+     - Not applicable
+   * - R-1
+     - risk
+     - The head clash now follows the combine table's read, which lengthens
+       the combine loop that the requirements hold to one cycle.
+     - Judged by the tile's layout and sign-off.
+     - Tile sign-off
+   * - RV-6
+     - low
+     - A load in one direction carries 0.952 flits a cycle (129.2 Gb/s) at
+       six of the eight stop outputs at the reset ``STARVE_LIMIT``, below
+       one flit a cycle.
+     - Listed in ``signoff/pending`` and the integration notes, Status of
+       the sign-off.
+     - Top testbench, ``stream`` run with a one-way load

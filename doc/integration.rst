@@ -645,9 +645,11 @@ of ``mesh_in_valid`` (``BUFx4f``) and ``mesh_peer_up`` (``BUFx12f``).
    * - ``mesh_peer_up``
      - the bridge's send decision, its mesh buffer's reset and its status in
        the same cycle, and a register for the ring side
-   * - ``mesh_out_*``, ``mesh_in_credit``, ``mesh_link_up``
-     - registers of the bridge, the first two and the last gated by the
-       bridge's reset input
+   * - ``mesh_out_flit``
+     - a register of the bridge
+   * - ``mesh_out_valid``, ``mesh_in_credit``, ``mesh_link_up``
+     - registers of the bridge through an AND with its reset input (the first
+       two also with ``mesh_link_up``)
    * - ``cfg_req_*``
      - the injector's request logic, not registered at the pins
    * - ``fbus_in``, ``fbus_out``
@@ -723,9 +725,9 @@ mesh input buffer on the block's side and the partner's buffer on the other.
    ``mesh_out_valid`` and ``mesh_in_credit`` are registers gated by
    ``mesh_link_up``, and in that first cycle they still carry the previous
    cycle's flit or credit: the port budgets (500 ps in, 470 ps out) leave no
-   time for ``mesh_peer_up`` to reach an output pin within its own cycle. A
-   partner in reset ignores both, and such a flit is counted as dropped
-   (item 3).
+   time for ``mesh_peer_up`` to reach an output pin within its own cycle.
+   The partner must ignore both in every cycle in which it drives
+   ``mesh_peer_up`` low, and such a flit is counted as dropped (item 3).
 3. While the link is down the bridge sends nothing, ignores
    ``mesh_in_valid``, returns no credit and keeps its counter of the
    partner's credits at zero. Its mesh input buffer is held empty, so flits
@@ -1145,8 +1147,10 @@ Sticky errors
 Each stop records its faults in the sticky bits of its ERROR register
 (address 0x10 of nodes 0 to 7) and the bridge in its status (address 0x10 of
 node 8). Software reads them through the configuration port and clears them
-by writing ones. A sticky bit whose event falls in the cycle of a clearing
-write, or in the cycle before, stays set. The block takes no action beyond
+by writing ones. A stop's sticky bit whose event falls in the cycle of a
+clearing write, or in the cycle before, stays set. A bridge status bit
+whose event falls in the cycle of its clear stays set, and one from the
+cycle before is cleared. The block takes no action beyond
 the drop or the error bit in the table below. It does not retry, and it does
 not tell the sender of a dropped flit.
 

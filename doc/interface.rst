@@ -356,7 +356,9 @@ enabled, in the direction that CONTROL[3:2] gives in the cycle in which it
 moves on. Its ID comes from the range that stands in that cycle and is in
 flight from that cycle. A waiting SNOOP holds no ID, so INFLIGHT does not
 show it, and it does not move on in the cycle after an accepted ID_RANGE
-write.
+write. While the stop owns no ID, a SNOOP taken with injection enabled
+waits, and keeps ``cl_inj_ready`` low, until an ID_RANGE write gives the
+stop an ID.
 
 The two ejection queues share the eject channel round robin. A flit that the
 merge stage puts into an empty ejection queue in cycle ``M`` is offered on
@@ -440,7 +442,9 @@ A write to ID_RANGE is rejected, with the error bit set in its CFG_ACK and
 no change, when first plus count exceeds ``COMBINE_DEPTH``, when snoop
 injection is enabled, or when any own ID is in flight. An own ID is freed at
 the end of the cycle in which its COMBINE is ejected, so a write in that
-cycle is rejected and one in the next cycle is accepted. A write or read to
+cycle is rejected. A write in the cycle in which a waiting SNOOP takes an
+ID is rejected too, so a write in the cycle after the last ID is freed can
+still be rejected while a SNOOP taken before injection was disabled waits. A write or read to
 an unmapped or unaligned address, or a write to a read-only register, has
 the error bit set in its CFG_ACK and no effect. The CFG_ACK of an accepted
 write holds the register's new contents, and that of a rejected write its
@@ -479,7 +483,8 @@ that it received before it. Setting the bit again then needs no other step.
 
 To change an ID range, software disables snoop injection on the stop, waits
 until INFLIGHT reads zero, and makes sure no other stop's range holds the
-new IDs. Ranges that overlap through misuse give the error bit in the
+new IDs. A write that is rejected is repeated once INFLIGHT reads zero
+again. Ranges that overlap through misuse give the error bit in the
 affected COMBINE flits.
 
 Top ports
@@ -531,7 +536,10 @@ at zero. ``mesh_out_valid`` and ``mesh_in_credit`` are low in every cycle in
 which ``mesh_link_up`` is low, and from the second cycle in which
 ``mesh_peer_up`` is low. In its first cycle they still show the previous
 cycle's decision, since the mesh port budgets (500 ps in, 470 ps out) leave
-``mesh_peer_up`` no time to reach an output in its own cycle.
+``mesh_peer_up`` no time to reach an output in its own cycle. The partner
+must therefore ignore ``mesh_out_valid`` and ``mesh_in_credit`` in every
+cycle in which it drives ``mesh_peer_up`` low, and hold its buffer empty and
+its credit counter at zero then.
 When both are high, the bridge returns one credit for each free
 entry of its 6-entry mesh buffer, one per cycle, and counts the partner's
 credits from zero. The mesh partner must return credits without waiting on
@@ -563,7 +571,9 @@ ring is out of reset and no request is outstanding. A request for node 0 to
 7 is sent as a CFG_WR or CFG_RD with a new tag, and its response returns on
 ``cfg_rsp_*`` once the matching CFG_ACK (source and tag) arrives. A request
 for node 8 reads or clears the bridge's own status at address 0x10 (bits
-[2:0] as above, RW1C) without using the ring; any other address there, and
+[2:0] as above, RW1C) without using the ring. A status bit whose event falls
+in the cycle of a clearing write stays set, and one from the cycle before is
+cleared; any other address there, and
 any node above 8, returns an error at once. A CFG_ACK that matches no
 outstanding request is dropped and sets bridge error bit 2. A response waits
 on ``cfg_rsp_ready``.
