@@ -282,13 +282,16 @@ whenever both are replied.
 Where two updates meet on one entry in one cycle, a reply that is judged or
 written as the head COMBINE is parked is kept (the entry becomes REPLIED and
 the parked flit re-enters later). A head acts on its entry when it is a
-SNOOP from another stop or a COMBINE from another stop that passes. A
-COMBINE that parks, or is held for a full park buffer, writes nothing and
-does not act. A clockwise and a counterclockwise head that both act on one
-entry in one cycle (possible only when ID ranges overlap) are taken in turn:
-the clockwise one acts and the counterclockwise one waits one cycle. A head
-and a parked flit of one ID meet only when ID ranges overlap, and the parked
-flit then does not re-enter in a cycle in which the head acts on its entry.
+SNOOP or a COMBINE from another stop. A clockwise and a counterclockwise
+head that both act on one entry in one cycle (possible only when ID ranges
+overlap) are taken in turn: the clockwise one acts and the counterclockwise
+one waits one cycle. A COMBINE held for a full park buffer writes nothing,
+so from its second cycle at the head it yields instead: the other head of
+its ID acts and the held COMBINE waits that cycle. A head and a parked flit
+of one ID meet only when ID ranges overlap. The parked flit then does not
+re-enter in a cycle in which the head acts on its entry, except that a held
+COMBINE from its second cycle waits for a parked flit of its ID that may
+re-enter.
 A SNOOP that meets a SNOOPED entry in the cycle in which a reply for it is
 judged or written makes it POISONED, and the reply is lost. A parked COMBINE
 whose entry becomes POISONED re-enters with error set, the entry goes to

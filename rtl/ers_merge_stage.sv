@@ -17,6 +17,7 @@ module ers_merge_stage
   input  logic                               buffer_full,
   output logic                               head_pop,
   output logic                               head_table_act,
+  output logic                               head_held,
   output logic                               head_config_act,
   input  logic                               head_block,
 
@@ -203,9 +204,18 @@ module ers_merge_stage
   assign combine_park = combine_other && entry_snooped;
   assign combine_pass = combine_other && !entry_snooped;
 
-  // a COMBINE that parks or is held for a full park buffer writes nothing, so it does not count as
-  // working on its entry against the other head or a parked flit
-  assign head_table_act = head_valid && (snoop_other || combine_pass);
+  assign head_table_act = head_valid && (snoop_other || combine_other);
+
+  // A COMBINE held for a full park buffer writes nothing. From its second cycle at the head it
+  // yields its entry to the other head and to parked flits; the flag is registered to keep the
+  // table read off the heads' arbitration.
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      head_held <= 1'b0;
+    end else begin
+      head_held <= head_valid && combine_park && park_full;
+    end
+  end
 
   assign pass_request = head_active && (forward_plain || unicast_lap || (snoop_copy && slot_fresh) || snoop_pass
                                         || snoop_own || combine_pass || config_for_me);

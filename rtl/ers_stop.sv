@@ -119,6 +119,7 @@ module ers_stop
   logic [1:0]                     head_pop;
   logic [1:0]                     buffer_full;
   logic [1:0]                     head_table_act;
+  logic [1:0]                     head_held;
   logic [1:0]                     head_config_act;
   logic [1:0]                     head_block;
   logic [1:0][4:0]                head_tid;
@@ -176,18 +177,28 @@ module ers_stop
   logic [63:0]                    reply_data;
   logic                           bad_reply;
 
-  // the counterclockwise head waits a cycle when both heads work on one entry
+  // the counterclockwise head waits a cycle when both heads work on one entry, unless the clockwise
+  // one is a COMBINE held since the last cycle, which then waits instead
   logic head_table_clash;
   logic head_config_clash;
+  logic clockwise_held;
 
   assign head_table_clash = head_table_act[EAST] && head_table_act[WEST] && (head_tid[EAST] == head_tid[WEST]);
   assign head_config_clash = head_config_act[EAST] && head_config_act[WEST];
+  assign clockwise_held = |(head_held & ~counterclockwise);
 
   for (genvar d = 0; d < 2; d++) begin : g_direction
     logic [1:0] slot_match;
 
+    logic parked_same;
+
     assign head_tid[d] = head_flit[d][TID_HI:TID_LO];
-    assign head_block[d] = counterclockwise[d] && (head_table_clash || head_config_clash);
+    assign parked_same = (slot_eligible[EAST][0] && (slot_tid[EAST][0] == head_tid[d]))
+                      || (slot_eligible[EAST][1] && (slot_tid[EAST][1] == head_tid[d]))
+                      || (slot_eligible[WEST][0] && (slot_tid[WEST][0] == head_tid[d]))
+                      || (slot_eligible[WEST][1] && (slot_tid[WEST][1] == head_tid[d]));
+    assign head_block[d] = (counterclockwise[d] && ((head_table_clash && !clockwise_held) || head_config_clash))
+                        || (head_held[d] && ((!counterclockwise[d] && head_table_clash) || parked_same));
 
     // a parked flit leaves only when no head and no clockwise candidate works on its entry. Both slots
     // are compared at once and the candidate slot picks the result, to keep the tid mux off the path.
@@ -195,8 +206,8 @@ module ers_stop
       logic head_match;
       logic candidate_match;
 
-      assign head_match = (head_table_act[EAST] && (head_tid[EAST] == slot_tid[d][k]))
-                       || (head_table_act[WEST] && (head_tid[WEST] == slot_tid[d][k]));
+      assign head_match = (head_table_act[EAST] && !head_held[EAST] && (head_tid[EAST] == slot_tid[d][k]))
+                       || (head_table_act[WEST] && !head_held[WEST] && (head_tid[WEST] == slot_tid[d][k]));
       assign candidate_match = counterclockwise[d]
                             && ((slot_eligible[1-d][0] && !candidate_slot[1-d] && (slot_tid[1-d][0] == slot_tid[d][k]))
                                 || (slot_eligible[1-d][1] && candidate_slot[1-d] && (slot_tid[1-d][1] == slot_tid[d][k])));
@@ -253,6 +264,7 @@ module ers_stop
       .buffer_full         (buffer_full[d]),
       .head_pop            (head_pop[d]),
       .head_table_act      (head_table_act[d]),
+      .head_held           (head_held[d]),
       .head_config_act     (head_config_act[d]),
       .head_block          (head_block[d]),
       .head_state          (read_state[d]),

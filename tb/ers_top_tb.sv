@@ -1770,9 +1770,13 @@ module ers_top_tb;
         cycles(10);
         while (!(cfg_req_valid && cfg_req_ready)) cycles(1);
         cycles(phase);
-        ring_rst_n <= 1'b0;
+
+        // The pin changes at the falling edge here. In test_mode it reaches the root reset register
+        // through logic, and a change at the rising edge can be seen there one edge later than by the
+        // checks above.
+        @(negedge ring_clk) ring_rst_n = 1'b0;
         cycles(6);
-        ring_rst_n <= 1'b1;
+        @(negedge ring_clk) ring_rst_n = 1'b1;
         for (int w = 0; w < 16 && cl_ring_up != 8'hff; w++) cycles(1);
         for (int w = 0; w < 200 && !cfg_done.exists(cfg_next_id - 1); w++) cycles(1);
         cfg_back_to_back = 0;
