@@ -541,3 +541,54 @@ FAIL on ``clocks`` alone (port skew 48.97 ps at FF at ``eb_in_flit[20]``, limit 
 and FF in ``func`` (16 of 16 each; setup +5.6 ps, hold +0.2 ps at FF from
 ``mesh_in_flit[80]``), and the guard band check failed on the top (input
 setup +5.8 ps, hold +0.2 ps at FF); the ``shift`` flat checks were not run.
+
+
+The four RTL repairs and the top's port fixes
+---------------------------------------------
+
+Four RTL repairs (the SNOOP enable of the cycle in which it is taken, the
+configuration and mesh readies in the first cycle of a ring reset, the mesh
+outputs as ``mesh_peer_up`` falls, and a held COMBINE's clash with the other
+head) were made on a new machine with an empty build folder, with the
+floorplan check on the top, the closure's early port registers and the
+flow's port delay shift beside them.
+
+The first tile build with the repairs (commit c8b64ab's RTL, stopped in its
+route stage) read setup at SS of +2.9 ps worse at placement, then::
+
+   3_cts.log:  SS: setup wns -19.5 tns -268.4, hold wns 21.2 tns 0.0 ps
+   5_route.log: SS: setup wns -95.9 tns -7366.0, hold wns -21.0 tns -59.3 ps
+   5_route.log: repair round 1: setup -133.4 ps, hold 9.9 ps
+
+on a path from the cluster port's inject flit through the head clash to a
+link buffer's entry gate. The first form of the held COMBINE's repair made
+the clash follow the combine table's read, which the design review had
+named as a risk (R-1). The second form (commit 7f6db2c) keeps the clash on
+the heads' decode and lets a held COMBINE yield from its second cycle by a
+registered flag. The tile built again from it read:
+
+=================  ============  ============
+stage (SS setup)   first form    second form
+=================  ============  ============
+placement          -2.9 ps       +0.1 ps
+clock tree         -19.5 ps      +9.7 ps
+=================  ============  ============
+
+A trial top, built from the tile's placed views of the RTL before the
+repairs (for the flow's scripts only, not for sign-off), passed the
+floorplan check's 11 items on its placed database (18.8% of the free rows,
+4,209 pins on their sides). With the port delay shift, its clock tree
+stage reported::
+
+   port delays of ring_clk from cfg_rsp_rdata[9]$_DFF_P_/CLK: reference up to 3.9 ps later and 3.0 ps earlier than sign-off's
+   port delays of fabric_clk from u_fabric_pipe.stage_q[0][469]$_SDFF_PN0_/CLK: reference up to 2.1 ps later and 0.0 ps earlier than sign-off's
+
+Its closure stage listed four early port registers, two link registers
+and two reset leaves, and buffered them::
+
+   closure: port register clock eb_in_flit[1123]$_DFF_P_/CLK at FF -38.3 ps from the mean
+   closure: port register clock u_ring_reset_pipe.g_stop[1].leaf_rst_n$_DFF_P_/CLK at FF -39.7 ps from the mean
+   closure: ring_clk_balance_515_0_clock gives 2 sinks a buffer of their own, closure_early_1
+
+and then stopped on DPL-0033, since the new buffers were not among the
+cells that the closure legalizes. Commit c8b64ab adds them.
