@@ -554,7 +554,8 @@ floorplan check on the top, the closure's early port registers and the
 flow's port delay shift beside them.
 
 The first tile build with the repairs (commit c8b64ab's RTL, stopped in its
-route stage) read setup at SS of +2.9 ps worse at placement, then::
+route stage) read setup at SS of -2.9 ps at placement, against +2.6 ps
+for the RTL before the repairs, and then::
 
    3_cts.log:  SS: setup wns -19.5 tns -268.4, hold wns 21.2 tns 0.0 ps
    5_route.log: SS: setup wns -95.9 tns -7366.0, hold wns -21.0 tns -59.3 ps
