@@ -427,7 +427,8 @@ address  name          access  contents
 0x14     INFLIGHT      RO      own IDs in flight, bit ``i`` for ID ``i``
 0x18     HOLD_CYCLES   WC      [15:0] cycles in which a COMBINE was held
                                at a head, counted once per head,
-                               saturating
+                               saturating; a cycle in which the head waits
+                               for a clash or yields is not counted
 0x1C     SCRATCH       RW      32 bits, reset 0
 =======  ============  ======  ===============================================
 
