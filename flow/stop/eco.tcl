@@ -178,8 +178,8 @@ for {set round 1} {$round <= 20} {incr round} {
 puts "eco: $hold_swaps cells swapped to a slower Vt for hold"
 
 # A hold cell that drives a long net can break the slew limit on the extracted wires (416 ps against
-# 320 in run stop-route-7). Its SLVT flavour has a faster edge, so it swaps where hold keeps the
-# margin through it.
+# 320 in run stop-route-7), and so can a scan enable tree buffer (331 ps in run stop-route-13). The
+# driver's SLVT flavour has a faster edge, so it swaps where hold keeps the margin through it.
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
@@ -189,7 +189,7 @@ foreach line [split $slew_report "\n"] {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
-    if {![regexp {^HB[1-4]xp67_ASAP7_75t_(L|R)$} $master]} continue
+    if {![regexp {^(HB[1-4]xp67|BUFx[0-9]+f?)_ASAP7_75t_(L|R)$} $master]} continue
     set faster [flavour $master SL]
     if {![llength $faster]} continue
     replace_cell $cell $faster
@@ -200,13 +200,13 @@ foreach line [split $slew_report "\n"] {
     }]]
     if {$hold_slack < $::env(ECO_HOLD_MARGIN)} {
       replace_cell $cell [lindex [get_lib_cells */$master] 0]
-      puts "eco: hold cell [get_full_name $cell] drives a slew violation, and its SLVT swap would leave hold at [format %.1f $hold_slack] ps"
+      puts "eco: [get_full_name $cell] drives a slew violation, and its SLVT swap would leave hold at [format %.1f $hold_slack] ps"
       continue
     }
     incr slew_swaps
   }
 }
-puts "eco: $slew_swaps hold cells swapped to SLVT for slew"
+puts "eco: $slew_swaps drivers swapped to SLVT for slew"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_corner_slack
 report_port_slack_against_signoff $offsets
