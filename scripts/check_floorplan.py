@@ -184,14 +184,15 @@ def check_routing_layers(block, flow, top_layer, signal_setting, clock_setting):
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
         routed += 1
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(net.getWire())
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            layer = shape.getTechLayer()
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        opcode = decoder.next()
+        while opcode != odb.dbWireDecoder.END_DECODE:
+            layer = decoder.getLayer()
             if layer is not None and layer.getType() == "ROUTING" and layer_number(layer.getName()) > top_layer:
                 problems.append(f"net {net.getName()} routed on {layer.getName()}")
                 break
+            opcode = decoder.next()
     detail = "; ".join(problems[:5]) or f"{signal_setting} = {flow[signal_setting]}, pins within M1-M{top_layer}, " + \
         (f"{routed} routed nets within it" if routed else "not routed yet")
     report("routing layers", not problems, detail)
