@@ -1212,6 +1212,14 @@ entry checks or addressed an absent cluster.
 Status of the sign-off
 ----------------------
 
+The RTL of commit 7f6db2c repairs the SNOOP enable of a waiting SNOOP, the
+reset gating of ``cfg_req_ready`` and ``mesh_link_up``, the mesh outputs in
+the first cycle of ``mesh_peer_up`` low and a held COMBINE's clash. The
+tile was laid out again with it (stop-route-13, Rebuilds of the top, The
+four RTL repairs and the top's port fixes). The top has not been, so no
+top layout holds these repairs, and the figures below are of the builds
+before them.
+
 The last builds are the tile of run stop-route-11, at commit ddbc4b0, and
 the top of run top-route-19, both from run clean-1, a ``make signoff`` of
 commit 6869213 from a clean clone, in which 12 of 14 steps passed

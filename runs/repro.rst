@@ -593,3 +593,33 @@ and two reset leaves, and buffered them::
 
 and then stopped on DPL-0033, since the new buffers were not among the
 cells that the closure legalizes. Commit c8b64ab adds them.
+
+The second form's tile (stop-route-13) reached GDS with setup +15.8 ps at
+SS and hold +6.6 ps at FF in the flow's final report. Its first sign-off
+failed ``electrical`` alone::
+
+   fail slew/func/SS: 2 pins over; worst scan_en_tree_1_542/A 0.3307 ns (at most 0.32), scan_en_tree_1_539/A 0.3268 ns (at most 0.32)
+
+Both pins are loads of one BUFx4 that drives 16 scan enable tree buffers,
+and the ECO swapped only hold cells for slew. Commit 3fd20c2 lets any
+buffer driving a slew violation swap to SLVT where hold keeps its margin
+(``eco: 1 drivers swapped to SLVT for slew``), and the stages from the ECO
+on ran again. Sign-off then gave SIGNOFF PASS with 28 checks:
+
+=================  ==============
+figure             stop-route-13
+=================  ==============
+setup at SS        +15.8 ps
+hold at FF         +6.6 ps
+port skew          27.3 ps
+power (virus, TT)  15.24 mW
+drop VDD, VSS      0.48%, 0.42%
+=================  ==============
+
+The drop on VDD is over the goal of 0.45% (3.34 mV at 0.4 x 29.2 um, on
+the west edge), where stop-route-12 read 0.40%; the cause was not traced.
+The timing reports of the tile read setup +15.8 ps and hold +6.6 ps at FF
+in ``func`` and +13.3 ps in ``shift``, so the tile meets the guard band.
+Scan shift passed (8 chains, 8,902 flops), and the layout and floorplan
+checks passed on the final database; the floorplan check had first
+stopped there on a missing odb iterator (commit 326bda2).

@@ -211,6 +211,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,948
+   * - stop-route-13
+     - 3fd20c2
+     - ers_stop
+     - synthesis to GDS with the four RTL repairs (commit 7f6db2c) in a build folder that started empty, the ECO and later stages again with the slew swap of a scan enable tree buffer; sign-off SIGNOFF PASS, 28 checks (the first ECO failed electrical on two scan enable pins, 331 and 327 ps against 320); drop 0.48% VDD, 0.42% VSS
+     - +15.8 (final; sign-off +15.8)
+     - 0
+     - +18.3 SS, +6.6 FF (sign-off +6.6 FF)
+     - 0
+     - 0
+     - 5,899
    * - top-route-1
      - 84430bb
      - ers_top

@@ -10,7 +10,7 @@ the top (`ers_top`). The kit is ASAP7, and the ring clock is 1.06 GHz at SS,
 
 ![ers_stop routed](doc/images/ers_stop_routed.png)
 
-The picture shows the routed tile (`make -C flow stop-picture`, M1 to M5, run stop-route-12):
+The picture shows the routed tile (`make -C flow stop-picture`, M1 to M5, run stop-route-13):
 the east-bound datapath in the north half, the west-bound one in the south
 half, and the combine table's M5 wiring between them.
 
@@ -22,18 +22,56 @@ channel with the link stages and the ring trunk between them, the vertical
 channels, the bridge and injector in the east end region, and the M6 and
 M7 straps over it all. `doc/images/ers_top_placed.png` shows an earlier
 placed top, `doc/images/ers_stop_ir_VDD.png` and `ers_stop_ir_VSS.png` the
-tile's static drop maps (stop-route-12, run clean-2), and
+tile's static drop maps (stop-route-13), and
 `doc/images/ers_top_ir_VDD.png` and `ers_top_ir_VSS.png` the top's
 (top-route-19, run clean-1).
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been cut. No `make
-signoff` from a clean checkout has yet passed every step. The tile passes
-sign-off and every own check on the current commit. The top passed
-sign-off on the first clean build (top-route-19) and failed it on the
-second (top-route-20) by 10.5 ps of setup on one mesh input path, so the
-top's flow does not yet close with margin on every draw.
+The design is not signed off, and release 1.0 has not been cut. Four RTL
+repairs changed both levels after their last clean builds (commits 2244336
+to 7f6db2c, reviewed in `doc/design_review.rst`, Review of the repairs of
+the SNOOP enable, reset gating, mesh outputs and head clash):
+
+- A SNOOP taken in the cluster port's edge register keeps the
+  snoop-injection enable of the cycle in which it was taken, so disabling
+  injection no longer drops a request that the cluster saw accepted, and
+  ID_RANGE writes allow for a SNOOP that takes an ID in their cycle.
+- `cfg_req_ready` and `mesh_link_up` are gated by their block's reset input,
+  so neither port accepts a transfer in the first cycle of a ring reset.
+- A flit on the mesh pins in the first cycle of `mesh_peer_up` low counts as
+  dropped (bridge status bit 0). The outputs cannot follow `mesh_peer_up`
+  within its own cycle, since the requirements' mesh budgets of 500 ps in
+  and 470 ps out exceed the 943 ps period on such a path, so in that one
+  cycle they still show the previous cycle's flit or credit, which the
+  partner must ignore (interface manual, Mesh link).
+- A COMBINE held for a full park buffer yields its entry from its second
+  cycle at the head, so a held COMBINE no longer blocks the other direction
+  when ID ranges overlap.
+
+Each repair has a test that failed on the RTL before it and passes now.
+The tile was laid out again with them (stop-route-13, `make -C flow
+stop-gds stop-picture stop-views` from commit 7f6db2c in a build folder
+that started empty, its ECO and later stages again at commit 3fd20c2,
+whose tile flow is the current one) and signs off: SIGNOFF PASS with 28 checks, setup +15.8 ps
+at SS, hold +6.6 ps at FF, port skew 27.3 ps, 15.24 mW, and the guard band
+met in the timing reports. Its static drop, 0.48% on VDD and 0.42% on VSS,
+passes the 0.5% limit but misses the goal of 0.45% on VDD
+(`signoff/pending`, `ir_margin`). Its first ECO left two scan enable tree
+pins over the slew limit (331 ps against 320 ps), which the ECO now
+repairs by swapping their driver to SLVT.
+The top has not been laid out with the repairs, nor with this session's
+top flow changes (the closure's delay buffers for early port registers,
+the port delay shift of the flow's multi-corner sessions, and the floorplan
+check of the placed and final top), which ran on a trial top only
+(`runs/repro.rst`, The four RTL repairs and the top's port fixes). Its last
+build, top-route-21, is of the RTL before the repairs. The figures below
+for clean builds and the top are from those earlier layouts.
+
+Before the repairs, the top passed sign-off on the first clean build
+(top-route-19) and failed it on the second (top-route-20) by 10.5 ps of
+setup on one mesh input path, so the top's flow did not yet close with
+margin on every draw.
 
 Run clean-2 (`make signoff JOBS=8` in a clean clone of commit ca2a328,
 255 minutes, `runs/repro.rst`, A second whole make signoff) passed 13 of
@@ -118,21 +156,23 @@ Closed:
 - Python reference model with 66 passing tests, and the vectors it writes.
 - RTL of both levels at full size, `COMBINE_DEPTH` 28, with the cluster
   reply registered at the tile's pins.
-- Testbench: every run passes on the RTL of both levels under `signoff`.
-  Mutants: 30 of 30 at the top, two of them proved equivalent by the
-  command (control draw 18 of 20), and 29 of 30 at the tile
-  (control 19 of 20; 90.0% by the tile's own testbench alone); line
-  coverage 100% and branch coverage 98.6%; `FIGURE stop_gbps` 135.73 Gb/s.
+- Testbench: every run passes on the RTL of both levels under `signoff`
+  (commit 7f6db2c, runs `--only lock,design,bench,mutants,coverage` at
+  `-j 3`). Mutants: 28 of 30 at the top, one more proved equivalent by the
+  command (control draw 18 of 20), and 30 of 30 at the tile, two more
+  proved equivalent (control 19 of 20, one more equivalent; 93.3% and
+  90.0% by the tile's own testbench alone); line coverage 100% and branch
+  coverage 98.6% at both; `FIGURE stop_gbps` 135.73 Gb/s.
 - The power virus: the `workload` run with slot data, its trace check
   (`make virus-activity`, `scripts/virus_activity.py` with its failing
   cases) and its schedule (`make virus-schedule`, `tests/cases/virus.hex`).
 - Two whole `make signoff` runs from a clean checkout have finished (runs
   clean-1 and clean-2); the tile repeats file for file at its pinned thread
   count.
-- The tile: SIGNOFF PASS on stop-route-12 in run clean-2, with DRC, LVS
-  and both modes at SS, TT and FF, the guard band met (setup +13.7 ps,
-  hold +8.0 ps), and drop 0.40% per rail under the virus, under its goal of
-  0.45%.
+- The tile: SIGNOFF PASS on stop-route-13 with the RTL repairs, with DRC,
+  LVS and both modes at SS, TT and FF, the guard band met (setup +15.8 ps,
+  hold +6.6 ps), scan shift through its 8 chains, and the layout and
+  floorplan checks on its final database.
 - The top's static drop under the virus: 1.53% and 1.44% on top-route-19,
   1.51% on the worst rail of top-route-20, under the goal of 1.71%.
 - Scan shift timing: the `shift` constraints time the gated registers and
@@ -146,6 +186,20 @@ Closed:
 
 Open:
 
+- The top laid out and signed off with the RTL repairs (`signoff/pending`,
+  `top_layout`).
+- The top's mutants 0 and 23 survive: both sit in the held COMBINE's yield
+  to a parked flit of its ID (`rtl/ers_stop.sv`, `parked_same`), which only
+  overlapping ID ranges reach, and no case of the top's testbench reaches
+  it. A directed case was drafted and did not reach it. The tile's own
+  testbench drives the held COMBINE beside a SNOOP and a parked COMBINE of
+  its ID in both directions, but the tile's draw holds no mutant there, so
+  it is not shown to catch these two.
+- A SNOOP that waits in the edge register holds no ID and so does not show
+  in INFLIGHT; an ID_RANGE write can then be rejected after INFLIGHT reads
+  zero, and is repeated (design review, RV-1). Clearing the present bit
+  relies on the cluster's precondition that it has taken the combined
+  response of every request that it issued.
 - A clean `make signoff` that passes every step, twice. Run clean-1 failed
   2 of 14 steps and run clean-2 3 of 16 (above). Release 1.0 waits for it.
 - The top's closure on every draw: top-route-21 failed sign-off on port
@@ -212,34 +266,35 @@ Open:
 
 ## Targets and results
 
-Tile figures come from the sign-off run `ers_stop` on stop-route-12 in
-run clean-2 (commit ca2a328). Top figures come from the sign-off run
-`ers_top` on top-route-20 in run clean-2, the current flow's build, with
-those of top-route-19 (run clean-1, on stop-route-11, which passed) beside
-them. Both runs used the testbench of commit 1a8cdb9.
+Tile figures come from the sign-off run `ers_stop` on stop-route-13
+(commit 3fd20c2, the RTL and testbench of the repairs). Top figures come
+from the sign-off run `ers_top` on top-route-20 in run clean-2, with those
+of top-route-19 (run clean-1, on stop-route-11, which passed) beside them;
+both tops are of the RTL before the repairs, with the testbench of commit
+1a8cdb9.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ring clock, tile | 0.943 ns at SS, every mode and corner | setup +13.7 ps at SS, hold +8.0 ps at FF (func and shift) | stop-route-12, sign-off |
+| ring clock, tile | 0.943 ns at SS, every mode and corner | setup +15.8 ps at SS, hold +6.6 ps at FF (func and shift) | stop-route-13, sign-off |
 | ring and fabric clocks, top | 0.943 and 0.833 ns at SS, hold at every corner | top-route-20: setup -10.5 ps at SS (fail; +104.2 ps TT, +170.3 ps FF), hold +19.5 ps SS, +13.7 ps TT, +1.08 ps FF in both modes. top-route-19: setup +11.9 ps, hold +7.05 ps at FF | top-route-20 and top-route-19, sign-off |
-| guard band of the final reports | setup +10 ps at SS, hold +5 ps at every corner and mode | tile setup +13.7 ps, hold +8.0 ps (pass); top-route-20 setup -10.5 ps, hold +1.1 ps (fail) | `scripts/guard_band.py` in run clean-2 |
+| guard band of the final reports | setup +10 ps at SS, hold +5 ps at every corner and mode | tile setup +15.8 ps, hold +6.6 ps (stop-route-13, pass); top-route-20 setup -10.5 ps, hold +1.1 ps (fail, run clean-2) | `scripts/guard_band.py` |
 | flat timing across both levels | as each level | top-route-20: setup -10.3 ps at SS in func (fail), +4,150.5 ps in shift; hold +13.7 ps SS, +0.8 ps FF in both modes | `scripts/flat_timing.py` in run clean-2 |
 | instances, eight tiles and the top | about 240,000 | 307,346 placed cells without fillers and taps on stop-route-11 and top-route-19 (table below) | `scripts/instance_count.py` on both final databases |
-| tile outline | 9,825 um2 at RTL freeze | 121.284 x 81.000 um (9,824 um2), 60.6% of the core in cells | stop-route-12, layout check |
+| tile outline | 9,825 um2 at RTL freeze | 121.284 x 81.000 um (9,824 um2), 60.5% of the core in cells | stop-route-13, layout check |
 | top outline | 106,320 um2 at RTL freeze | 572.346 x 185.76 um (106,319 um2) | top-route-20, sign-off |
 | channels | at most 12 um | 10.044 um vertical, 11.88 um horizontal | layout check in run clean-2 |
-| SLVT share | at most 32% of cells | tile 6.5% (2,178 of 33,286), top 0.4% (152 of 38,565) | layout check in run clean-2 |
-| tile port skew | 5% of the period (47.15 ps) | 37.6 ps | stop-route-12, sign-off |
+| SLVT share | at most 32% of cells | tile 7.2% (2,382 of 33,086, stop-route-13), top 0.4% (152 of 38,565, top-route-20) | layout check |
+| tile port skew | 5% of the period (47.15 ps) | 27.3 ps | stop-route-13, sign-off |
 | top port skew | 47.15 and 41.65 ps | ring 47.78 ps at FF on top-route-20 (fail, `eb_in_flit[20]`); 34.8 ps on top-route-19 | sign-off |
-| clock slew at TT | at most 60 ps | tile 39.6 ps, top 48.0 ps | stop-route-12, top-route-20, sign-off |
+| clock slew at TT | at most 60 ps | tile 39.0 ps, top 48.0 ps | stop-route-13, top-route-20, sign-off |
 | data rate per stop direction | 135.6 Gb/s | 135.73 Gb/s on the specification's workload (lowest of sixteen) | `workload` run, sign-off bench |
 | stop crossing | at most 3 cycles | 2 cycles by design (`stream` run) | bench |
 | fabric bus latency | exactly 3 fabric cycles | 3, checked every cycle | `fabric_reset` and `workload` runs |
-| power at TT on the virus | | tile 15.39 mW, top 172.3 mW with the eight tiles | stop-route-12, top-route-20, sign-off |
-| static IR drop, tile | 0.5% per rail (goal 0.45%) | VDD 0.40% (2.81 mV at 120.0 x 46.4 um), VSS 0.40% (2.78 mV at 0.1 x 30.5 um) | stop-route-12, sign-off |
+| power at TT on the virus | | tile 15.24 mW (stop-route-13), top 172.3 mW with the eight tiles of stop-route-12 (top-route-20) | sign-off |
+| static IR drop, tile | 0.5% per rail (goal 0.45%) | VDD 0.48% (3.34 mV at 0.4 x 29.2 um, over the goal), VSS 0.42% (2.96 mV at 0.4 x 28.9 um) | stop-route-13, sign-off |
 | static IR drop, top | 1.9% per rail (goal 1.71%) | VDD 1.51% (10.6 mV at `u_stop5`, 335.3 x 139.3 um), VSS 1.43% (10.0 mV at `u_stop0`, 72.7 x 46.4 um) | top-route-20, sign-off |
-| mutants | 85% (control 70%) | top 30 of 30, two proved equivalent (18 of 20); tile 29 of 30 (19 of 20) | sign-off |
-| sign-off | SIGNOFF PASS at both levels | tile PASS (27 checks); top FAIL on top-route-20 (slack, clocks, record; 26 checks passed), PASS on top-route-19 (29 checks, with `--record`); `signoff/pending` lists the guard band, flat timing and the clean build | run clean-2, run clean-1 |
+| mutants | 85% (control 70%) | top 28 of 30, one proved equivalent (18 of 20), at commit 7f6db2c; tile 30 of 30, two proved equivalent (19 of 20) | `--only` mutants runs at 7f6db2c; tile sign-off on stop-route-13 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks, stop-route-13); top FAIL on top-route-20 (slack, clocks, record; 26 checks passed), PASS on top-route-19 (29 checks, with `--record`); `signoff/pending` lists the guard band, flat timing, the clean build, the one-way rate, the top's layout with the repairs and the tile's drop margin | sign-off |
 
 ### Placed instances
 
