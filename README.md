@@ -60,11 +60,14 @@ passes the 0.5% limit but misses the goal of 0.45% on VDD
 (`signoff/pending`, `ir_margin`). Its first ECO left two scan enable tree
 pins over the slew limit (331 ps against 320 ps), which the ECO now
 repairs by swapping their driver to SLVT.
-The top has not been laid out with the repairs, nor with this session's
-top flow changes (the closure's delay buffers for early port registers,
-the port delay shift of the flow's multi-corner sessions, and the floorplan
-check of the placed and final top), which ran on a trial top only
-(`runs/repro.rst`, The four RTL repairs and the top's port fixes). Its last
+
+The top has not been laid out with the repairs, nor with the top flow's
+changes since top-route-21: the closure's delay buffers for early port
+registers, the port delay shift of the flow's multi-corner sessions, and
+the floorplan check of the placed and final top. The first two and the
+placed check ran on a trial top only, and the check of a final top has run
+on no top (`runs/repro.rst`, The four RTL repairs and the top's port
+fixes). Its last
 build, top-route-21, is of the RTL before the repairs. The figures below
 for clean builds and the top are from those earlier layouts.
 
