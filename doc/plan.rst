@@ -856,10 +856,17 @@ together.
        ports
      - the sticky error bit, and no delivery
    * - combine
-     - the cases of ``tests/cases/combine.hex`` in both directions
+     - the cases of ``tests/cases/combine.hex`` in both directions; stops 0
+       and 6 given ID 22 both through misuse, with a COMBINE of that ID
+       parked and another held at stop 7 when stop 7's one reply arrives; a
+       counterclockwise COMBINE held at stop 3 while a replied clockwise one
+       of another ID waits in the second park slot behind a stream
      - the combined response of each case, dirty data over clean in either
        direction, retry, late and absent replies, and each double owner's
-       ERROR bit at its own stop, also when the second owner replies late
+       ERROR bit at its own stop, also when the second owner replies late;
+       that the parked COMBINE takes the reply and the held one, which
+       yields in that cycle, leaves with the error bit; that HOLD_CYCLES of
+       stop 3 counts every cycle of the hold
    * - ids
      - every stop's reset IDs all in flight at once, then each stop in turn
        owning the whole ID space

@@ -2292,6 +2292,182 @@ module ers_top_tb;
     drain(1500);
   endtask
 
+  // Stops 0 and 6 both own ID 22 through misuse, and stop 7 is the last stop of both their paths, so
+  // no other stop sees the two broadcasts overlap. Stop 6's SNOOP poisons the entry under stop 0's
+  // parked first COMBINE, which leaves with the error bit. Stop 0's second broadcast then parks at
+  // stop 7 clockwise, and stop 6's COMBINE, held at stop 0 until then, is held at stop 7's
+  // counterclockwise head behind two parked ones of stop 6. Stop 7's one reply makes both ready in
+  // one cycle: the parked COMBINE re-enters with it, and the held one yields that cycle, then finds
+  // the entry IDLE and leaves with the error bit.
+  task automatic held_yields_to_parked();
+    flit_t first;
+    flit_t second;
+    flit_t held;
+    flit_t parked [2];
+    snoop_plan_t plan;
+    reply_t late;
+    logic [7:0] unused;
+    int shared_id;
+    int id;
+
+    shared_id = reset_first(6);
+    set_control(0, 4'b0001);
+    wait_inflight_zero(0);
+    set_range(0, shared_id, 1, 0);
+    set_control(0, 4'b0111);
+    set_control(6, 4'b1011);
+    late = '{present: 1'b1, shared: 1'b1, dirty: 1'b0, data_valid: 1'b1, retry: 1'b0, data: rand64()};
+
+    // first broadcast of stop 0, parked at stop 7
+    first = snoop_from(0, rand128());
+    plan = prompt_plan();
+    plan.reply[7] = late;
+    plan.delay[7] = HOLD_REPLY;
+    plan.expected_given = 1'b1;
+    plan.irregular = 1'b1;
+    plan.reply[7].present = 1'b0;
+    plan.expected_data = merge_expect(0, 1'b1, first[48:0], plan.reply, unused) | (128'b1 << 50);
+    plan.reply[7].present = 1'b1;
+    plans[key_of(0, f_tag(first))] = plan;
+    offer(0, first);
+    wait_copies(7, 1, 300);
+    cycles(80);
+
+    // stop 6's SNOOP poisons the entry, and its COMBINE parks at stop 0
+    held = snoop_from(6, rand128());
+    plan = prompt_plan();
+    plan.delay[0] = HOLD_REPLY;
+    plan.expected_given = 1'b1;
+    plan.irregular = 1'b1;
+    plan.reply[7].present = 1'b0;
+    plan.expected_data = merge_expect(6, 1'b0, held[48:0], plan.reply, unused) | (128'b1 << 50);
+    plan.reply[7].present = 1'b1;
+    plans[key_of(6, f_tag(held))] = plan;
+    offer(6, held);
+    for (int w = 0; w < 300 && snoops.exists(key_of(0, f_tag(first))); w++) cycles(1);
+    if (snoops.exists(key_of(0, f_tag(first))))
+      fail("first COMBINE of stop 0 stayed parked at stop 7 after stop 6's SNOOP poisoned its entry");
+    cycles(60);
+    id = snoop_id(6, f_tag(held));
+    if (id != shared_id) fail($sformatf("broadcast of stop 6 had ID %0d, not %0d", id, shared_id));
+
+    // two COMBINEs of stop 6 fill stop 7's counterclockwise park buffer
+    for (int i = 0; i < 2; i++) begin
+      parked[i] = snoop_from(6, rand128());
+      plan = prompt_plan();
+      plan.delay[7] = HOLD_REPLY;
+      plans[key_of(6, f_tag(parked[i]))] = plan;
+      offer(6, parked[i]);
+    end
+    wait_copies(7, 3, 300);
+    cycles(80);
+
+    // second broadcast of stop 0, whose reply at stop 7 is the same as the first's
+    second = snoop_from(0, rand128());
+    plan = prompt_plan();
+    plan.reply[7] = late;
+    plan.delay[7] = HOLD_REPLY;
+    plans[key_of(0, f_tag(second))] = plan;
+    offer(0, second);
+    wait_copies(7, 4, 300);
+    cycles(80);
+    release_reply(0, shared_id);
+    cycles(40);
+    if (!snoops.exists(key_of(6, f_tag(held))) || !snoops.exists(key_of(0, f_tag(second))))
+      fail("COMBINE of ID 22 left stop 7 before its reply");
+
+    // Both held replies of ID 22 are released, and the first one taken is merged. Either carries the
+    // same word, and the second is dropped.
+    release_reply(7, shared_id);
+    for (int w = 0; w < 200 && (snoops.exists(key_of(6, f_tag(held))) || snoops.exists(key_of(0, f_tag(second)))); w++)
+      cycles(1);
+    release_reply(7, -1);
+    wait_snoops_done(600);
+
+    error_expected[7] = 7'((1 << E_CONFLICT) | (1 << E_COMBINE) | (1 << E_BAD_REPLY));
+    cfg_expect(7, A_ERROR, 32'(error_expected[7]), "ERROR of stop 7 after a held COMBINE yielded to a parked one");
+    cfg_write(7, A_ERROR, 32'h7f, 0, 0);
+    error_expected[7] = '0;
+    set_control(0, 4'b0001);
+    wait_inflight_zero(0);
+    set_range(0, reset_first(0), reset_count(0), 0);
+    set_control(0, 4'b0011);
+    set_control(6, 4'b0011);
+  endtask
+
+  // Stop 3 holds a counterclockwise COMBINE for a full park buffer while the second slot of its
+  // clockwise park buffer has a replied COMBINE of another ID, kept there by a clockwise stream and a
+  // STARVE_LIMIT of 255. The held COMBINE has nothing to yield to, so every cycle it waits counts in
+  // HOLD_CYCLES. Stop 3 cannot be read while the COMBINE is held at its counterclockwise head, so the
+  // count is read once it has gone.
+  localparam int HELD_WINDOW = 100;
+
+  task automatic held_beside_other_park();
+    flit_t clockwise [2];
+    flit_t counterclockwise [3];
+    snoop_plan_t plan;
+    logic [31:0] hold;
+    int ready_id;
+    int key;
+
+    cfg_write(3, A_STARVE, 32'd255, 0, 1);
+    set_control(2, 4'b0111);
+    set_control(4, 4'b1011);
+
+    // two clockwise and two counterclockwise COMBINEs parked at stop 3
+    for (int i = 0; i < 2; i++) begin
+      clockwise[i] = snoop_from(2, rand128());
+      plan = prompt_plan();
+      plan.delay[3] = HOLD_REPLY;
+      plans[key_of(2, f_tag(clockwise[i]))] = plan;
+      offer(2, clockwise[i]);
+      counterclockwise[i] = snoop_from(4, rand128());
+      plan = prompt_plan();
+      plan.delay[3] = HOLD_REPLY;
+      plans[key_of(4, f_tag(counterclockwise[i]))] = plan;
+      offer(4, counterclockwise[i]);
+    end
+    wait_copies(3, 4, 300);
+    cycles(80);
+    cfg_write(3, A_HOLD, 32'h0000_ffff, 0, 0);
+    cfg_expect(3, A_HOLD, 32'h0, "HOLD_CYCLES of stop 3 with parked COMBINEs only");
+
+    // the younger clockwise one is replied behind a stream
+    gen_stream_dest[2] = 4;
+    gen_mode[2] = GEN_STREAM;
+    cycles(30);
+    ready_id = snoop_id(2, f_tag(clockwise[1]));
+    release_reply(3, ready_id);
+
+    // a third counterclockwise COMBINE is held at stop 3
+    counterclockwise[2] = snoop_from(4, rand128());
+    plan = prompt_plan();
+    plan.delay[3] = HOLD_REPLY;
+    plans[key_of(4, f_tag(counterclockwise[2]))] = plan;
+    offer(4, counterclockwise[2]);
+    key = key_of(4, f_tag(counterclockwise[2]));
+    for (int w = 0; w < 300; w++) begin
+      if (snoops.exists(key)) begin
+        if (snoops[key].copied[5]) break;
+      end
+      cycles(1);
+    end
+    cycles(30 + HELD_WINDOW);
+    if (!snoops.exists(key_of(2, f_tag(clockwise[1]))))
+      fail("clockwise COMBINE at stop 3 re-entered ahead of a stream with STARVE_LIMIT 255");
+    gen_mode[2] = GEN_OFF;
+    release_reply(3, -1);
+    wait_snoops_done(1000);
+    cfg_read(3, A_HOLD, hold);
+    note($sformatf("HOLD_CYCLES of stop 3 with a COMBINE held beside another direction's ready one: %0d", hold));
+    if (hold < HELD_WINDOW)
+      fail($sformatf("HOLD_CYCLES of stop 3 reads %0d for a COMBINE held at least %0d cycles", hold, HELD_WINDOW));
+    cfg_write(3, A_HOLD, 32'h0000_ffff, 0, 0);
+    cfg_write(3, A_STARVE, 32'd8, 0, 1);
+    set_control(2, 4'b0011);
+    set_control(4, 4'b0011);
+  endtask
+
   logic [255:0] combine_vectors [0:9 * 64 - 1];
 
   task automatic run_combine();
@@ -2360,6 +2536,9 @@ module ers_top_tb;
     for (int k = 0; k < 8; k++) begin
       if (reg_control[k] != 4'b0011) set_control(k, 4'b0011);
     end
+
+    held_yields_to_parked();
+    held_beside_other_park();
   endtask
 
   // run sequence
