@@ -857,8 +857,9 @@ together.
      - the sticky error bit, and no delivery
    * - combine
      - the cases of ``tests/cases/combine.hex`` in both directions; stops 0
-       and 6 given ID 22 both through misuse, with a COMBINE of that ID
-       parked and another held at stop 7 when stop 7's one reply arrives; a
+       and 6, then stops 5 and 6, given ID 22 through misuse, with a
+       COMBINE of that ID parked and another held at stop 7 when stop 7's
+       one reply arrives, the parked one clockwise and then in line; a
        counterclockwise COMBINE held at stop 3 while a replied clockwise one
        of another ID waits in the second park slot behind a stream
      - the combined response of each case, dirty data over clean in either

@@ -2395,6 +2395,117 @@ module ers_top_tb;
     set_control(6, 4'b0011);
   endtask
 
+  // The same with both COMBINEs counterclockwise at stop 7, one parked and one held in one park buffer's
+  // direction. Stops 5 and 6 both take ID 22, so stops 0 to 4 see their broadcasts overlap: stop 5's
+  // SNOOP finds stop 6's entry replied there, and both COMBINEs leave each of them with the error bit
+  // and nothing merged. Stop 0's broadcast, parked at stop 7 clockwise, is poisoned by stop 6's SNOOP
+  // first, so that stop 7's entry is IDLE for stop 5's SNOOP. Stop 6's COMBINE waits parked at stop 5
+  // until stop 5's has parked at stop 7 beside one more of stop 6.
+  task automatic held_yields_to_parked_in_line();
+    flit_t clockwise;
+    flit_t held;
+    flit_t parked;
+    flit_t other;
+    snoop_plan_t plan;
+    reply_t late;
+    logic [7:0] unused;
+    int shared_id;
+    int id;
+
+    shared_id = reset_first(6);
+    set_control(0, 4'b0001);
+    set_control(5, 4'b0001);
+    wait_inflight_zero(0);
+    wait_inflight_zero(5);
+    set_range(0, shared_id, 1, 0);
+    set_range(5, shared_id, 1, 0);
+    set_control(0, 4'b0111);
+    set_control(5, 4'b1011);
+    set_control(6, 4'b1011);
+    late = '{present: 1'b1, shared: 1'b1, dirty: 1'b0, data_valid: 1'b1, retry: 1'b0, data: rand64()};
+
+    // stop 0's broadcast parks at stop 7 clockwise
+    clockwise = snoop_from(0, rand128());
+    plan = prompt_plan();
+    plan.delay[7] = HOLD_REPLY;
+    plan.expected_given = 1'b1;
+    plan.irregular = 1'b1;
+    plan.reply[7].present = 1'b0;
+    plan.expected_data = merge_expect(0, 1'b1, clockwise[48:0], plan.reply, unused) | (128'b1 << 50);
+    plan.reply[7].present = 1'b1;
+    plans[key_of(0, f_tag(clockwise))] = plan;
+    offer(0, clockwise);
+    wait_copies(7, 1, 300);
+    cycles(80);
+
+    // stop 6's SNOOP poisons stop 7's entry, and its COMBINE parks at stop 5
+    held = snoop_from(6, rand128());
+    plan = prompt_plan();
+    plan.delay[5] = HOLD_REPLY;
+    plan.expected_given = 1'b1;
+    plan.irregular = 1'b1;
+    for (int k = 0; k < 8; k++) plan.reply[k].present = k == 5;
+    plan.expected_data = merge_expect(6, 1'b0, held[48:0], plan.reply, unused) | (128'b1 << 50);
+    for (int k = 0; k < 8; k++) plan.reply[k].present = 1'b1;
+    plans[key_of(6, f_tag(held))] = plan;
+    offer(6, held);
+    for (int w = 0; w < 300 && snoops.exists(key_of(0, f_tag(clockwise))); w++) cycles(1);
+    if (snoops.exists(key_of(0, f_tag(clockwise))))
+      fail("COMBINE of stop 0 stayed parked at stop 7 after stop 6's SNOOP poisoned its entry");
+    release_reply(7, shared_id);
+    cycles(60);
+    id = snoop_id(6, f_tag(held));
+    if (id != shared_id) fail($sformatf("broadcast of stop 6 had ID %0d, not %0d", id, shared_id));
+
+    // one more COMBINE of stop 6 parks at stop 7 counterclockwise
+    other = snoop_from(6, rand128());
+    plan = prompt_plan();
+    plan.delay[7] = HOLD_REPLY;
+    plans[key_of(6, f_tag(other))] = plan;
+    offer(6, other);
+    wait_copies(7, 1, 300);
+    cycles(80);
+
+    // stop 5's broadcast parks beside it, with the only reply at stop 7
+    parked = snoop_from(5, rand128());
+    plan = prompt_plan();
+    plan.reply[7] = late;
+    plan.delay[7] = HOLD_REPLY;
+    plan.expected_given = 1'b1;
+    plan.irregular = 1'b1;
+    for (int k = 0; k < 8; k++) plan.reply[k].present = k == 6 || k == 7;
+    plan.expected_data = merge_expect(5, 1'b0, parked[48:0], plan.reply, unused) | (128'b1 << 50);
+    for (int k = 0; k < 8; k++) plan.reply[k].present = 1'b1;
+    plans[key_of(5, f_tag(parked))] = plan;
+    offer(5, parked);
+    wait_copies(7, 2, 300);
+    cycles(80);
+
+    // stop 6's COMBINE goes on and is held at stop 7
+    release_reply(5, shared_id);
+    cycles(40);
+    if (!snoops.exists(key_of(6, f_tag(held))) || !snoops.exists(key_of(5, f_tag(parked))))
+      fail("COMBINE of ID 22 left stop 7 before its reply");
+    release_reply(7, shared_id);
+    for (int w = 0; w < 200 && (snoops.exists(key_of(6, f_tag(held))) || snoops.exists(key_of(5, f_tag(parked)))); w++)
+      cycles(1);
+    release_reply(7, -1);
+    wait_snoops_done(600);
+
+    for (int s = 0; s < 8; s++) begin
+      if (s < 5 || s == 7) error_expected[s] = 7'((1 << E_CONFLICT) | (1 << E_COMBINE) | (1 << E_BAD_REPLY));
+    end
+    check_error_registers();
+    clear_errors();
+    for (int s = 0; s < 6; s += 5) begin
+      set_control(s, 4'b0001);
+      wait_inflight_zero(s);
+      set_range(s, reset_first(s), reset_count(s), 0);
+      set_control(s, 4'b0011);
+    end
+    set_control(6, 4'b0011);
+  endtask
+
   // Stop 3 holds a counterclockwise COMBINE for a full park buffer while the second slot of its
   // clockwise park buffer has a replied COMBINE of another ID, kept there by a clockwise stream and a
   // STARVE_LIMIT of 255. The held COMBINE has nothing to yield to, so every cycle it waits counts in
@@ -2538,6 +2649,7 @@ module ers_top_tb;
     end
 
     held_yields_to_parked();
+    held_yields_to_parked_in_line();
     held_beside_other_park();
   endtask
 
