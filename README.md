@@ -161,12 +161,13 @@ Closed:
 - RTL of both levels at full size, `COMBINE_DEPTH` 28, with the cluster
   reply registered at the tile's pins.
 - Testbench: every run passes on the RTL of both levels under `signoff`
-  (commit 7f6db2c, runs `--only lock,design,bench,mutants,coverage` at
-  `-j 3`). Mutants: 28 of 30 at the top, one more proved equivalent by the
-  command (control draw 18 of 20), and 30 of 30 at the tile, two more
-  proved equivalent (control 19 of 20, one more equivalent; 93.3% and
-  90.0% by the tile's own testbench alone); line coverage 100% and branch
-  coverage 98.6% at both; `FIGURE stop_gbps` 135.73 Gb/s.
+  (runs `--only lock,design,bench,mutants,coverage` at `-j 3`, the top at
+  commit 12e1b09 and the tile at commit 7f6db2c). Mutants: 30 of 30 at the
+  top, one more proved equivalent by the command (control draw 18 of 20),
+  and 30 of 30 at the tile, two more proved equivalent (control 19 of 20,
+  one more equivalent; 93.3% and 90.0% by the tile's own testbench alone);
+  line coverage 100% at both, branch coverage 99.0% at the top and 98.6%
+  at the tile; `FIGURE stop_gbps` 135.73 Gb/s.
 - The power virus: the `workload` run with slot data, its trace check
   (`make virus-activity`, `scripts/virus_activity.py` with its failing
   cases) and its schedule (`make virus-schedule`, `tests/cases/virus.hex`).
@@ -192,13 +193,6 @@ Open:
 
 - The top laid out and signed off with the RTL repairs (`signoff/pending`,
   `top_layout`).
-- The top's mutants 0 and 23 survive: both sit in the held COMBINE's yield
-  to a parked flit of its ID (`rtl/ers_stop.sv`, `parked_same`), which only
-  overlapping ID ranges reach, and no case of the top's testbench reaches
-  it. A directed case was drafted and did not reach it. The tile's own
-  testbench drives the held COMBINE beside a SNOOP and a parked COMBINE of
-  its ID in both directions, but the tile's draw holds no mutant there, so
-  it is not shown to catch these two.
 - A SNOOP that waits in the edge register holds no ID and so does not show
   in INFLIGHT; an ID_RANGE write can then be rejected after INFLIGHT reads
   zero, and is repeated (design review, RV-1). Clearing the present bit
@@ -297,7 +291,7 @@ both tops are of the RTL before the repairs, with the testbench of commit
 | power at TT on the virus | | tile 15.24 mW (stop-route-13), top 172.3 mW with the eight tiles of stop-route-12 (top-route-20) | sign-off |
 | static IR drop, tile | 0.5% per rail (goal 0.45%) | VDD 0.48% (3.34 mV at 0.4 x 29.2 um, over the goal), VSS 0.42% (2.96 mV at 0.4 x 28.9 um) | stop-route-13, sign-off |
 | static IR drop, top | 1.9% per rail (goal 1.71%) | VDD 1.51% (10.6 mV at `u_stop5`, 335.3 x 139.3 um), VSS 1.43% (10.0 mV at `u_stop0`, 72.7 x 46.4 um) | top-route-20, sign-off |
-| mutants | 85% (control 70%) | top 28 of 30, one proved equivalent (18 of 20), at commit 7f6db2c; tile 30 of 30, two proved equivalent (19 of 20) | `--only` mutants runs at 7f6db2c; tile sign-off on stop-route-13 |
+| mutants | 85% (control 70%) | top 30 of 30, one proved equivalent (18 of 20), at commit 12e1b09; tile 30 of 30, two proved equivalent (19 of 20) at commit 7f6db2c | `--only` mutants runs at 12e1b09 (top) and 7f6db2c (tile); tile sign-off on stop-route-13 |
 | sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks, stop-route-13); top FAIL on top-route-20 (slack, clocks, record; 26 checks passed), PASS on top-route-19 (29 checks, with `--record`); `signoff/pending` lists the guard band, flat timing, the clean build, the one-way rate, the top's layout with the repairs and the tile's drop margin | sign-off |
 
 ### Placed instances
