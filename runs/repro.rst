@@ -617,9 +617,65 @@ drop VDD, VSS      0.48%, 0.42%
 =================  ==============
 
 The drop on VDD is over the goal of 0.45% (3.34 mV at 0.4 x 29.2 um, on
-the west edge), where stop-route-12 read 0.40%; the cause was not traced.
+the west edge), where stop-route-12 read 0.40%. The peak lies west of the
+first M5 strap (offset 3.654 um), where the rails alone feed the cells. That
+strip is the tile's densest, 217 um2 of cells in 3.6 x 81 um against 178 to
+194 um2 in the strips east of it, and holds the west ring input's registers,
+input buffers and hold buffers (359 scan flops, 345 BUFx4, 232 HB2xp67).
 The timing reports of the tile read setup +15.8 ps and hold +6.6 ps at FF
 in ``func`` and +13.3 ps in ``shift``, so the tile meets the guard band.
 Scan shift passed (8 chains, 8,902 flops), and the layout and floorplan
 checks passed on the final database; the floorplan check had first
 stopped there on a missing odb iterator (commit 326bda2).
+
+
+The top with the repairs
+------------------------
+
+Run top-route-22 built the top from synthesis on stop-route-13, with the
+closure's early port registers and the port delay shift. Port skew, which
+top-route-21 had failed, passed at 37.3 ps against 47.15 ps, and the final
+floorplan check passed its 11 items. Sign-off failed three checks::
+
+   fail hold/func/FF: -0.00957 ns (at least 0), cl4_inj_valid to u_stop4/cl_inj_valid; 5 of 20549 endpoints miss, by 0.02116 ns in all
+   fail capacitance/func/SS: 1 pins over; worst _19169_/Y 23.52 fF (at most 23.04)
+   fail cell_area_um2: 5771.3, recorded as 5905.2 (within 118)
+
+The five hold misses are ``cl3_inj_valid`` and ``cl4_inj_valid`` (-9.6 ps),
+``mesh_in_valid`` into the mesh port's head register (-1.4 ps), and
+``cl2_inj_valid`` and ``cl5_inj_valid`` (-0.4 ps), where the top had already
+put a hold cell. The same inputs of stops 1, 2, 5 and 6 read setup of only
++3.2 to +3.8 ps at SS, and flat timing reads both sides short::
+
+   FAIL flat setup SS func: worst -3.7 ps (cl1_inj_valid to u_stop1/cluster_port.held_gate.gate/ENA)
+   FAIL flat hold FF func: worst -5.9 ps (cl4_inj_valid to u_stop4/cluster_port.held_valid$_SDFFE_PN0P_/D)
+
+Inside the tile, ``cl_inj_valid`` reaches two endpoints: the enable of the
+edge register's clock gate, whose clock arrives about 142 ps before the
+registers', and ``held_valid``. Alone, the tile met both with room
+(setup +52.8 ps at SS, hold +12.6 ps at FF). At the top, the input counts
+from the top's reference register with no pessimism removal, so the 5%
+derates act on the whole top tree (about 720 ps at SS) as well as the
+tile's. Against the tile's own reading this cost 46 ps of setup at SS and
+34 ps of hold at FF, which closed the window. No cell at the top can open
+it, since a delay on the pin moves both ends.
+
+The tile's constraints now carry the top's derate on every cluster input
+(commit following this record), and the tile and the top are to be built
+again from them:
+
+===================================  ===========  ===========
+tile pins                            before       after
+===================================  ===========  ===========
+``cl_inj_*``, ``cl_ej_*`` input max  420 ps       470 ps
+cluster inputs, min                  0 ps         -35 ps
+===================================  ===========  ===========
+
+The capacitance miss is an AOI21x1 driving the bridge's clockwise output
+register ``cw_out_flit[92]`` over a long wire; the closure repairs
+capacitance inside the limit on its own session's parasitics, and the
+extracted wire came out 2% over the limit. The recorded cell area is of
+top-route-19 and is to be recorded again with a passing top. Scan shift
+passed (8 chains, 79,189 flops), and so did the layout check. The guard
+band fails on the same inputs (setup +1.8 ps at SS, hold -9.6 ps at FF).
+

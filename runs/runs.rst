@@ -431,6 +431,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - --
+   * - top-route-22
+     - 127c116 (sign-off at f6959d7, which changes the testbench alone)
+     - ers_top
+     - synthesis to GDS at the pinned 14 threads on stop-route-13, the first top with the four RTL repairs, the closure's early port registers and the port delay shift; sign-off SIGNOFF FAIL on slack (hold -9.57 ps at FF from cl4_inj_valid into u_stop4, 5 endpoints), electrical (one pin 0.48 fF over 23.04 fF) and record (cell area); port skew 37.3 ps at SS; drop 1.50% VDD, 1.41% VSS; 170.6 mW
+     - -1.1 (final; sign-off +1.78; flat -3.7)
+     - -1.1
+     - +11.7 SS, -12.2 FF (sign-off -9.57 FF; flat -5.9 FF)
+     - 0
+     - 0
+     - 5,771
 
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's

@@ -61,15 +61,35 @@ passes the 0.5% limit but misses the goal of 0.45% on VDD
 pins over the slew limit (331 ps against 320 ps), which the ECO now
 repairs by swapping their driver to SLVT.
 
-The top has not been laid out with the repairs, nor with the top flow's
-changes since top-route-21: the closure's delay buffers for early port
-registers, the port delay shift of the flow's multi-corner sessions, and
-the floorplan check of the placed and final top. The first two and the
-placed check ran on a trial top only, and the check of a final top has run
-on no top (`runs/repro.rst`, The four RTL repairs and the top's port
-fixes). Its last
-build, top-route-21, is of the RTL before the repairs. The figures below
-for clean builds and the top are from those earlier layouts.
+The top was laid out with the repairs and the top flow's changes since
+top-route-21 (top-route-22, `make -C flow top-gds top-picture` at the
+pinned 14 threads from commit 127c116 on stop-route-13; sign-off at commit
+f6959d7, whose changes are in the testbench alone). The early port
+registers' buffers cured the port skew miss (37.3 ps at SS, limit
+47.15 ps), and the floorplan check passed on the placed and the final top
+(11 items each). Sign-off gave SIGNOFF FAIL on three checks, with 27
+passed:
+
+| check | result on top-route-22 |
+|---|---|
+| slack | hold -9.57 ps at FF from `cl4_inj_valid` into `u_stop4`; 5 endpoints miss (`cl3_inj_valid`, `cl4_inj_valid`, `mesh_in_valid`, `cl2_inj_valid`, `cl5_inj_valid`); setup +1.78 ps at SS |
+| electrical | one AOI21x1 output at 23.52 fF, limit 23.04 fF |
+| record | cell area 5771.3 um2 against the 5905.2 recorded on top-route-19 |
+| ir, power | drop 1.50% on VDD and 1.41% on VSS; 170.6 mW |
+| flat timing | setup -3.7 ps at SS in `func` (`cl1_inj_valid` into the cluster port's edge register clock gate), hold -5.9 ps at FF in `func` and `shift`; SS `shift` passes |
+| guard band | fails on the top (setup +1.8 ps, hold -9.6 ps); scan shift and layout checks pass |
+
+The cluster inputs' valid pins miss on both sides. Inside the tile,
+`cl_inj_valid` reaches the edge register's clock gate, clocked about
+142 ps before the registers, and `held_valid`. The tile's constraints gave
+that input the window that the tile sees alone, but the top times a port
+path from its own reference register with no pessimism removal, so the
+derates act on its whole clock tree: 46 ps of setup at SS and 34 ps of hold
+at FF more than the tile's reading. No cell at the top opens the window.
+The tile's constraints now give every cluster input 470 ps (from 420 ps)
+and a minimum of -35 ps (from 0), and both levels are to be built again
+from them (`runs/repro.rst`, The top with the repairs). The figures below
+for clean builds are from the earlier layouts.
 
 Before the repairs, the top passed sign-off on the first clean build
 (top-route-19) and failed it on the second (top-route-20) by 10.5 ps of
@@ -179,7 +199,8 @@ Closed:
   hold +6.6 ps), scan shift through its 8 chains, and the layout and
   floorplan checks on its final database.
 - The top's static drop under the virus: 1.53% and 1.44% on top-route-19,
-  1.51% on the worst rail of top-route-20, under the goal of 1.71%.
+  1.51% on the worst rail of top-route-20 and 1.50% on top-route-22, under
+  the goal of 1.71%.
 - Scan shift timing: the `shift` constraints time the gated registers and
   count the ports from the functional reference, and the flow's flat hold
   stage repairs `shift` with them.
@@ -191,8 +212,10 @@ Closed:
 
 Open:
 
-- The top laid out and signed off with the RTL repairs (`signoff/pending`,
-  `top_layout`).
+- The top signed off with the RTL repairs: top-route-22 fails on hold at
+  the stops' `cl_inj_valid` and the mesh input, and on one capacitance pin
+  (`signoff/pending`, `top_layout`). The tile with the new cluster input
+  budgets and a top on it are to be built.
 - A SNOOP that waits in the edge register holds no ID and so does not show
   in INFLIGHT; an ID_RANGE write can then be rejected after INFLIGHT reads
   zero, and is repeated (design review, RV-1). Clearing the present bit
@@ -200,7 +223,10 @@ Open:
   response of every request that it issued.
 - A clean `make signoff` that passes every step, twice. Run clean-1 failed
   2 of 14 steps and run clean-2 3 of 16 (above). Release 1.0 waits for it.
-- The top's closure on every draw: top-route-21 failed sign-off on port
+- The top's closure on every draw: top-route-22 failed on hold at the
+  cluster inputs (above) and on one capacitance pin, whose extracted load
+  came out 2% over the limit that the closure had repaired to on its own
+  parasitics; top-route-21 failed sign-off on port
   skew at FF (48.97 ps at `eb_in_flit[20]`, against 47.15 ps), and the
   guard band check fails on it (setup +5.75 ps at SS at a mesh input, hold
   +0.24 ps at FF); top-route-20 missed setup by 10.5 ps at the mesh port
@@ -266,33 +292,33 @@ Open:
 
 Tile figures come from the sign-off run `ers_stop` on stop-route-13
 (commit 3fd20c2, the RTL and testbench of the repairs). Top figures come
-from the sign-off run `ers_top` on top-route-20 in run clean-2, with those
-of top-route-19 (run clean-1, on stop-route-11, which passed) beside them;
-both tops are of the RTL before the repairs, with the testbench of commit
-1a8cdb9.
+from the sign-off run `ers_top` on top-route-22 (commit 127c116 on
+stop-route-13, signed off at commit f6959d7), with those of top-route-19
+(run clean-1, on stop-route-11, RTL before the repairs, which passed)
+beside them.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | ring clock, tile | 0.943 ns at SS, every mode and corner | setup +15.8 ps at SS, hold +6.6 ps at FF (func and shift) | stop-route-13, sign-off |
-| ring and fabric clocks, top | 0.943 and 0.833 ns at SS, hold at every corner | top-route-20: setup -10.5 ps at SS (fail; +104.2 ps TT, +170.3 ps FF), hold +19.5 ps SS, +13.7 ps TT, +1.08 ps FF in both modes. top-route-19: setup +11.9 ps, hold +7.05 ps at FF | top-route-20 and top-route-19, sign-off |
-| guard band of the final reports | setup +10 ps at SS, hold +5 ps at every corner and mode | tile setup +15.8 ps, hold +6.6 ps (stop-route-13, pass); top-route-20 setup -10.5 ps, hold +1.1 ps (fail, run clean-2) | `scripts/guard_band.py` |
-| flat timing across both levels | as each level | top-route-20: setup -10.3 ps at SS in func (fail), +4,150.5 ps in shift; hold +13.7 ps SS, +0.8 ps FF in both modes | `scripts/flat_timing.py` in run clean-2 |
+| ring and fabric clocks, top | 0.943 and 0.833 ns at SS, hold at every corner | top-route-22: setup +1.78 ps at SS (+118.2 ps TT, +180.6 ps FF), hold +12.0 ps SS, +10.8 ps TT, -9.57 ps FF in both modes (fail, 5 endpoints). top-route-19: setup +11.9 ps, hold +7.05 ps at FF | top-route-22 and top-route-19, sign-off |
+| guard band of the final reports | setup +10 ps at SS, hold +5 ps at every corner and mode | tile setup +15.8 ps, hold +6.6 ps (stop-route-13, pass); top-route-22 setup +1.8 ps, hold -9.6 ps (fail) | `scripts/guard_band.py` |
+| flat timing across both levels | as each level | top-route-22: setup -3.7 ps at SS in func (fail), +4,160.9 ps in shift; hold +17.3 ps SS, -5.9 ps FF in both modes (fail) | `scripts/flat_timing.py` |
 | instances, eight tiles and the top | about 240,000 | 307,346 placed cells without fillers and taps on stop-route-11 and top-route-19 (table below) | `scripts/instance_count.py` on both final databases |
 | tile outline | 9,825 um2 at RTL freeze | 121.284 x 81.000 um (9,824 um2), 60.5% of the core in cells | stop-route-13, layout check |
-| top outline | 106,320 um2 at RTL freeze | 572.346 x 185.76 um (106,319 um2) | top-route-20, sign-off |
-| channels | at most 12 um | 10.044 um vertical, 11.88 um horizontal | layout check in run clean-2 |
-| SLVT share | at most 32% of cells | tile 7.2% (2,382 of 33,086, stop-route-13), top 0.4% (152 of 38,565, top-route-20) | layout check |
+| top outline | 106,320 um2 at RTL freeze | 572.346 x 185.76 um (106,319 um2) | top-route-22, sign-off |
+| channels | at most 12 um | 10.044 um vertical, 11.88 um horizontal | layout check on top-route-22 |
+| SLVT share | at most 32% of cells | tile 7.2% (2,382 of 33,086, stop-route-13), top 0.5% (198 of 38,087, top-route-22) | layout check |
 | tile port skew | 5% of the period (47.15 ps) | 27.3 ps | stop-route-13, sign-off |
-| top port skew | 47.15 and 41.65 ps | ring 47.78 ps at FF on top-route-20 (fail, `eb_in_flit[20]`); 34.8 ps on top-route-19 | sign-off |
-| clock slew at TT | at most 60 ps | tile 39.0 ps, top 48.0 ps | stop-route-13, top-route-20, sign-off |
+| top port skew | 47.15 and 41.65 ps | ring 37.3 ps at SS, fabric 21.3 ps at FF on top-route-22; 34.8 ps on top-route-19 | sign-off |
+| clock slew at TT | at most 60 ps | tile 39.0 ps, top 47.9 ps | stop-route-13, top-route-22, sign-off |
 | data rate per stop direction | 135.6 Gb/s | 135.73 Gb/s on the specification's workload (lowest of sixteen) | `workload` run, sign-off bench |
 | stop crossing | at most 3 cycles | 2 cycles by design (`stream` run) | bench |
 | fabric bus latency | exactly 3 fabric cycles | 3, checked every cycle | `fabric_reset` and `workload` runs |
-| power at TT on the virus | | tile 15.24 mW (stop-route-13), top 172.3 mW with the eight tiles of stop-route-12 (top-route-20) | sign-off |
+| power at TT on the virus | | tile 15.24 mW (stop-route-13), top 170.6 mW with the eight tiles of stop-route-13 (top-route-22) | sign-off |
 | static IR drop, tile | 0.5% per rail (goal 0.45%) | VDD 0.48% (3.34 mV at 0.4 x 29.2 um, over the goal), VSS 0.42% (2.96 mV at 0.4 x 28.9 um) | stop-route-13, sign-off |
-| static IR drop, top | 1.9% per rail (goal 1.71%) | VDD 1.51% (10.6 mV at `u_stop5`, 335.3 x 139.3 um), VSS 1.43% (10.0 mV at `u_stop0`, 72.7 x 46.4 um) | top-route-20, sign-off |
+| static IR drop, top | 1.9% per rail (goal 1.71%) | VDD 1.50% (10.5 mV at `u_stop5`, 335.3 x 139.3 um), VSS 1.41% (9.9 mV at `u_stop2`, 335.3 x 46.4 um) | top-route-22, sign-off |
 | mutants | 85% (control 70%) | top 30 of 30, one proved equivalent (18 of 20), at commit 12e1b09; tile 30 of 30, two proved equivalent (19 of 20) at commit 7f6db2c | `--only` mutants runs at 12e1b09 (top) and 7f6db2c (tile); tile sign-off on stop-route-13 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks, stop-route-13); top FAIL on top-route-20 (slack, clocks, record; 26 checks passed), PASS on top-route-19 (29 checks, with `--record`); `signoff/pending` lists the guard band, flat timing, the clean build, the one-way rate, the top's layout with the repairs and the tile's drop margin | sign-off |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks, stop-route-13); top FAIL on top-route-22 (slack, electrical, record; 27 checks passed), PASS on top-route-19 (29 checks, with `--record`); `signoff/pending` lists the guard band, flat timing, the clean build, the one-way rate, the top's layout with the repairs and the tile's drop margin | sign-off |
 
 ### Placed instances
 
