@@ -65,8 +65,12 @@ set_output_delay {*}$outside -min 0 $ring_outputs
 # the cluster's 380 ps, the top's port buffer (about 25 ps) and up to 6 um of strip wire, rounded up
 set cluster_inputs [get_ports -filter "direction == input" {cl_inj_* cl_ej_*}]
 set cluster_outputs [get_ports -filter "direction == output" cl_*]
-set_input_delay {*}$outside -max 420 $cluster_inputs
-set_input_delay {*}$outside -min 0 $cluster_inputs
+# The top times a cluster input from its own mean register with no pessimism removal, so the derates
+# act on the whole top tree and not only the tile's. On run top-route-22 this cost 46 ps of setup at SS
+# and 34 ps of hold at FF beyond the tile's own reading, which the inputs carry on top (the reply
+# inputs' hold too).
+set_input_delay {*}$outside -max 470 $cluster_inputs
+set_input_delay {*}$outside -min -35 $cluster_inputs
 set_output_delay {*}$outside -max 420 $cluster_outputs
 set_output_delay {*}$outside -min 0 $cluster_outputs
 # The reply inputs reach only flops: the payload register and, through the decode against the entries'
@@ -75,7 +79,7 @@ set_output_delay {*}$outside -min 0 $cluster_outputs
 # its clock's spread about the mean.
 set reply_inputs [get_ports -filter "direction == input" cl_rep_*]
 set_input_delay {*}$outside -max 600 $reply_inputs
-set_input_delay {*}$outside -min 0 $reply_inputs
+set_input_delay {*}$outside -min -35 $reply_inputs
 
 # reset and straps
 # ring_rst_n comes from the last register of the top's reset pipeline, which the top places near the tile

@@ -693,12 +693,15 @@ tile's constraints give the reply inputs 600 ps at the tile pins, which
 leaves the top 195 ps past the cluster's 380 ps and its port buffer for
 strip wire and hold cells, and the tile 313 ps for the decode, the
 register's setup and its clock's spread about the tile's mean. The tile's
-other cluster pins keep 420 ps each way.
+other cluster inputs take 470 ps and its cluster outputs 420 ps. Every
+cluster input is held to -35 ps at the tile's pins, and the extra 50 ps of
+setup and 35 ps of hold cover the derate that the top's timing puts on its
+whole clock tree for a port path.
 
 ==============================================  ====================  ====================
 cluster pins                                    at the block's pins   at the tile's pins
 ==============================================  ====================  ====================
-``inj_valid``, ``inj_flit``, ``ej_ready``       380 ps input          420 ps input
+``inj_valid``, ``inj_flit``, ``ej_ready``       380 ps input          470 ps input
 reply inputs, ``rep_valid`` to ``rep_data``     380 ps input          600 ps input
 ``inj_ready``, ``rep_ready``, ``ej_valid``,     380 ps output         420 ps output
 ``ej_flit``, ``ring_up``

@@ -647,8 +647,9 @@ detours, and the tile about 660 ps for its pin paths.
 tile port           input     output    reason
 ==================  ========  ========  ===============================================
 ``eb_*``, ``wb_*``  250 ps    250 ps    link stage register and 10 um of channel
-``cl_*``            420 ps    420 ps    the cluster's 380 ps, the top's port buffer and
-                                        up to 6 um of strip wire
+``cl_*``            470 ps    420 ps    the cluster's 380 ps, the top's port buffer, up
+                                        to 6 um of strip wire and, for inputs, the top's
+                                        derate (below)
 ``cl_rep_*``        600 ps              the reply inputs, which reach only flops
 ``ring_rst_n``      300 ps              the last register of the top's reset pipeline
 ``stop_id``         100 ps              a tie, given a register's clock-to-output
@@ -664,7 +665,16 @@ entries' states, the table's registered reply hits. 600 ps leaves the top
 195 ps past the cluster's 380 ps and its port buffer for strip wire and hold
 cells, and the tile 313 ps (943 ps less 30 ps of uncertainty and the 600 ps)
 for the decode, the register's setup and its clock's spread about the mean.
-The other cluster pins keep 420 ps, ``cl_rep_ready`` among them.
+The other cluster outputs keep 420 ps, ``cl_rep_ready`` among them.
+
+The top times a cluster input from its own reference register with no
+pessimism removal, so its 5% derates act on the whole top clock tree, while
+the tile alone sees them only on its own. On run top-route-22 that cost 46 ps
+of setup at SS (from the input into the edge register's clock gate enable)
+and 34 ps of hold at FF beyond the tile's reading. The cluster inputs
+therefore take 470 ps at the tile's pins against 420 ps for the outputs, and
+every cluster input, the reply inputs too, is held to a minimum input delay of
+-35 ps in place of zero.
 
 Sizes
 -----
