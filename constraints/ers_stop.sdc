@@ -67,8 +67,9 @@ set cluster_inputs [get_ports -filter "direction == input" {cl_inj_* cl_ej_*}]
 set cluster_outputs [get_ports -filter "direction == output" cl_*]
 # The top times a cluster input from its own mean register with no pessimism removal, so the derates
 # act on the whole top tree and not only the tile's. On run top-route-22 this cost 46 ps of setup at SS
-# and 34 ps of hold at FF beyond the tile's own reading, which the inputs carry on top (the reply
-# inputs' hold too).
+# and 34 ps of hold at FF beyond the tile's own reading, which these inputs carry on top. The reply
+# inputs below keep a minimum of zero, since 35 ps more of hold at FF took their decode 23 ps past
+# setup at SS in a trial tile, and the top read their hold at +10.3 ps at FF.
 set_input_delay {*}$outside -max 470 $cluster_inputs
 set_input_delay {*}$outside -min -35 $cluster_inputs
 set_output_delay {*}$outside -max 420 $cluster_outputs
@@ -79,7 +80,7 @@ set_output_delay {*}$outside -min 0 $cluster_outputs
 # its clock's spread about the mean.
 set reply_inputs [get_ports -filter "direction == input" cl_rep_*]
 set_input_delay {*}$outside -max 600 $reply_inputs
-set_input_delay {*}$outside -min -35 $reply_inputs
+set_input_delay {*}$outside -min 0 $reply_inputs
 
 # reset and straps
 # ring_rst_n comes from the last register of the top's reset pipeline, which the top places near the tile

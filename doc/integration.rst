@@ -693,10 +693,9 @@ tile's constraints give the reply inputs 600 ps at the tile pins, which
 leaves the top 195 ps past the cluster's 380 ps and its port buffer for
 strip wire and hold cells, and the tile 313 ps for the decode, the
 register's setup and its clock's spread about the tile's mean. The tile's
-other cluster inputs take 470 ps and its cluster outputs 420 ps. Every
-cluster input is held to -35 ps at the tile's pins, and the extra 50 ps of
-setup and 35 ps of hold cover the derate that the top's timing puts on its
-whole clock tree for a port path.
+other cluster inputs take 470 ps, with a minimum of -35 ps, and its cluster
+outputs 420 ps. The extra 50 ps of setup and 35 ps of hold cover the derate
+that the top's timing puts on its whole clock tree for a port path.
 
 ==============================================  ====================  ====================
 cluster pins                                    at the block's pins   at the tile's pins

@@ -672,9 +672,11 @@ pessimism removal, so its 5% derates act on the whole top clock tree, while
 the tile alone sees them only on its own. On run top-route-22 that cost 46 ps
 of setup at SS (from the input into the edge register's clock gate enable)
 and 34 ps of hold at FF beyond the tile's reading. The cluster inputs
-therefore take 470 ps at the tile's pins against 420 ps for the outputs, and
-every cluster input, the reply inputs too, is held to a minimum input delay of
--35 ps in place of zero.
+therefore take 470 ps at the tile's pins against 420 ps for the outputs, with
+a minimum input delay of -35 ps in place of zero. The reply inputs keep a
+minimum of zero, since their window is the narrower one (35 ps more of hold
+at FF took their decode 23 ps past setup at SS in a trial tile) and the top
+read their hold at +10.3 ps at FF.
 
 Sizes
 -----

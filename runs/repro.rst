@@ -660,16 +660,23 @@ tile's. Against the tile's own reading this cost 46 ps of setup at SS and
 34 ps of hold at FF, which closed the window. No cell at the top can open
 it, since a delay on the pin moves both ends.
 
-The tile's constraints now carry the top's derate on every cluster input
-(commit following this record), and the tile and the top are to be built
-again from them:
+The tile's constraints now carry the top's derate on the cluster inputs
+other than the reply, and the tile and the top are to be built again from
+them:
 
 ===================================  ===========  ===========
 tile pins                            before       after
 ===================================  ===========  ===========
 ``cl_inj_*``, ``cl_ej_*`` input max  420 ps       470 ps
-cluster inputs, min                  0 ps         -35 ps
+``cl_inj_*``, ``cl_ej_*`` input min  0 ps         -35 ps
 ===================================  ===========  ===========
+
+A first trial tile gave the reply inputs the same minimum. Its clock tree
+stage read setup -17.3 ps at SS from ``cl_rep_data[11]`` and -23.5 ps from
+``cl_rep_tid[1]`` into the table's reply hits, and routing's repair rounds
+ended near -125 ps, so it was stopped. The reply inputs keep a minimum of
+zero: their 600 ps budget leaves the tile the narrower window, and the top
+read their hold at +10.3 ps at FF.
 
 The capacitance miss is an AOI21x1 driving the bridge's clockwise output
 register ``cw_out_flit[92]`` over a long wire; the closure repairs

@@ -86,8 +86,8 @@ that input the window that the tile sees alone, but the top times a port
 path from its own reference register with no pessimism removal, so the
 derates act on its whole clock tree: 46 ps of setup at SS and 34 ps of hold
 at FF more than the tile's reading. No cell at the top opens the window.
-The tile's constraints now give every cluster input 470 ps (from 420 ps)
-and a minimum of -35 ps (from 0), and both levels are to be built again
+The tile's constraints now give the cluster inputs other than the reply
+470 ps (from 420 ps) and a minimum of -35 ps (from 0), and both levels are to be built again
 from them (`runs/repro.rst`, The top with the repairs). The figures below
 for clean builds are from the earlier layouts.
 
