@@ -672,8 +672,8 @@ tile pins                            before       after
 ===================================  ===========  ===========
 
 A first trial tile gave the reply inputs the same minimum. Its clock tree
-stage read setup -17.3 ps at SS from ``cl_rep_data[11]`` and -23.5 ps from
-``cl_rep_tid[1]`` into the table's reply hits, and routing's repair rounds
+stage read setup -17.3 ps at SS from ``cl_rep_data[11]`` into the payload
+register and -23.5 ps from ``cl_rep_tid[1]`` into the table's reply hits, and routing's repair rounds
 ended near -125 ps, so it was stopped. The reply inputs keep a minimum of
 zero: their 600 ps budget leaves the tile the narrower window, and the top
 read their hold at +10.3 ps at FF.
