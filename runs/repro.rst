@@ -686,3 +686,30 @@ top-route-19 and is to be recorded again with a passing top. Scan shift
 passed (8 chains, 79,189 flops), and so did the layout check. The guard
 band fails on the same inputs (setup +1.8 ps at SS, hold -9.6 ps at FF).
 
+A tile with the new budgets (stop-route-14, commit e26b580, in a separate
+build folder) reached GDS with setup +11.4 ps at SS and hold +4.0 ps at FF
+in the flow's final report. Its timing views open the window at
+``cl_inj_valid``:
+
+===========================  ==============  ==============
+``cl_inj_valid`` view arc    stop-route-13   stop-route-14
+===========================  ==============  ==============
+setup at SS                  143.1 ps        115.3 ps
+hold at FF                   127.1 ps        86.7 ps
+===========================  ==============  ==============
+
+Against top-route-22's own paths to those pins, that is about 28 ps more
+setup at SS and 40 ps more hold at FF, so a top built on it would clear the
+five misses; no top has been built on it. Its sign-off read setup +22.2 ps
+at SS, a drop of 0.43% on VDD and 0.42% on VSS (under the goal, on the same
+grid as stop-route-13) and 15.29 mW, and failed two of its checks::
+
+   fail hold/func/FF: -0.000471 ns (at least 0), stop_id[1] to cluster_port.inject_flit[150]$_DFF_P_/D; 1 of 17903 endpoints miss, by 0.000471 ns in all
+   fail port_skew/func/SS/ring_clk: 0.049383 ns (at most 0.04715), g_direction[0].inject_queue.write_pointer[0]$_SDFFE_PN0P_/CLK at 0.323, mean 0.2736; 30 of 3700 port registers over
+
+The flow's final report had shown both (input hold -0.8 ps at FF against
+sign-off's reference, and the inject queue's write pointer 49.4 ps from
+the mean at SS), and neither was repaired. Why the write pointer's clock
+came out late was not traced. The tile is not used, and the build folder
+keeps stop-route-13.
+

@@ -221,6 +221,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,899
+   * - stop-route-14
+     - e26b580
+     - ers_stop
+     - synthesis to GDS with the cluster inputs at 470 ps and a minimum of -35 ps, in a separate build folder; sign-off SIGNOFF FAIL on slack (hold -0.47 ps at FF from stop_id[1]) and clocks (port skew 49.4 ps at SS, 30 port registers), 26 checks passed; drop 0.43% VDD, 0.42% VSS; 15.29 mW; not used
+     - +11.4 (final; sign-off +22.2)
+     - 0
+     - +27.7 SS, +4.0 FF (sign-off -0.47 FF)
+     - 0
+     - 0
+     - --
    * - top-route-1
      - 84430bb
      - ers_top

@@ -87,9 +87,14 @@ path from its own reference register with no pessimism removal, so the
 derates act on its whole clock tree: 46 ps of setup at SS and 34 ps of hold
 at FF more than the tile's reading. No cell at the top opens the window.
 The tile's constraints now give the cluster inputs other than the reply
-470 ps (from 420 ps) and a minimum of -35 ps (from 0), and both levels are to be built again
-from them (`runs/repro.rst`, The top with the repairs). The figures below
-for clean builds are from the earlier layouts.
+470 ps (from 420 ps) and a minimum of -35 ps (from 0). A tile built from
+them (stop-route-14, commit e26b580) has timing views whose `cl_inj_valid`
+arcs give about 28 ps more setup at SS and 40 ps more hold at FF, but it
+failed its own sign-off on port skew (49.4 ps at SS at the inject queue's
+write pointer, limit 47.15 ps) and by 0.47 ps of hold at FF from
+`stop_id[1]`, so it is not used and no top was built on it
+(`runs/repro.rst`, The top with the repairs). The figures below for clean
+builds are from the earlier layouts.
 
 Before the repairs, the top passed sign-off on the first clean build
 (top-route-19) and failed it on the second (top-route-20) by 10.5 ps of
@@ -215,8 +220,9 @@ Open:
 
 - The top signed off with the RTL repairs: top-route-22 fails on hold at
   the stops' `cl_inj_valid` and the mesh input, and on one capacitance pin
-  (`signoff/pending`, `top_layout`). The tile with the new cluster input
-  budgets and a top on it are to be built.
+  (`signoff/pending`, `top_layout`). A tile with the new cluster input
+  budgets that signs off (stop-route-14 missed port skew and hold by
+  2.2 ps and 0.47 ps) and a top on it are to be built.
 - A SNOOP that waits in the edge register holds no ID and so does not show
   in INFLIGHT; an ID_RANGE write can then be rejected after INFLIGHT reads
   zero, and is repeated (design review, RV-1). Clearing the present bit
