@@ -161,9 +161,10 @@ derate, against 7.5 to 25 ps on the top's own worst paths.
 `make test` runs its steps in three lanes side by side, at thread counts
 fixed in `scripts/ci_test.sh` that together take the 15 cores of the CI
 machine, with each step's log in `build/ci/` and a summary of every step
-with its time. A trial of `.ci/run` in a clean clone of commit e26b580 with
-an empty HOME passed all 19 steps in 571 s of wall time, beside a tile
-build at 8 threads; one of commit 2f83282 passed them in 615 s; one of commit
+with its time. A trial of `.ci/run` in a clean clone of commit 720548f with
+an empty HOME passed all 19 steps in 607 s of wall time; one of commit
+e26b580 passed them in 571 s beside a tile build at 8 threads, and one of
+commit 2f83282 in 615 s; one of commit
 3b277ca, at the lowest priority beside a clean build, passed them in
 1,066 s; a trial of commit b69fc11 on an idle machine
 passed the 18 steps of then in 623 s. A trial with the whole
