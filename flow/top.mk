@@ -338,10 +338,11 @@ TOP_FLAT_CORNER_SHARES = SS 1.0 FF 0.55
 TOP_SHIFT_SDC = $(ROOT)/constraints/ers_top_shift.sdc
 TOP_FLAT_STOP_FILES = $(TOP_STOP_VIEWS)/6_final.v $(TOP_STOP_VIEWS)/6_final.spef
 TOP_FLAT_ENV = FLAT_HOLD_TARGET=$(TOP_FLAT_HOLD_TARGET) FLAT_SETUP_FLOOR=$(TOP_FLAT_SETUP_FLOOR) \
-  FLAT_ROUNDS=$(TOP_FLAT_ROUNDS) FLAT_CORNER_SHARES='$(TOP_FLAT_CORNER_SHARES)' FLAT_LIST=$(TOP_DIR)/5_6_flat.list
+  FLAT_ROUNDS=$(TOP_FLAT_ROUNDS) FLAT_CORNER_SHARES='$(TOP_FLAT_CORNER_SHARES)' FLAT_CAP_MARGIN=$(TOP_CLOSURE_CAP_MARGIN) FLAT_LIST=$(TOP_DIR)/5_6_flat.list
 $(TOP_DIR)/5_6_flat.inputs: $(TOP_DIR)/5_5_closure.odb FORCE
 	$(call stamp,$@,$(TOP_DIR)/5_5_closure.odb $(TOP_FLAT_STOP_FILES) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_TIMING_LIBS) \
 	  $(FLOW_DIR)/top/extract.tcl $(FLOW_DIR)/top/flat_inputs.tcl $(FLOW_DIR)/top/flat.tcl $(FLOW_DIR)/top/eco_procs.tcl \
+	  $(FLOW_DIR)/top/closure_procs.tcl \
 	  $(FLOW_DIR)/top/trunk.tcl $(ROOT)/scripts/flat_needs.py $(ROOT)/scripts/flat_timing.py $(TOP_STAGE_TCL),$(TOP_PLACE_ENV) \
 	  $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_FLAT_ENV))
 

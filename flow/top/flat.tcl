@@ -13,6 +13,7 @@ source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/top/constraints.tcl
 source $::env(FLOW_DIR)/top/eco_procs.tcl
+source $::env(FLOW_DIR)/top/closure_procs.tcl
 source $::env(FLOW_DIR)/top/reports.tcl
 source $::env(FLOW_DIR)/top/trunk.tcl
 
@@ -117,6 +118,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 start_route_edits
 
+# Drivers within the closure's margin of their capacitance limit on the closure's own wires get a
+# buffer beside them, as the closure gives them on the repair's wires. The closure's routing can
+# lengthen a net that was inside the margin before it: an AOI21x1 into a bridge register went from
+# 19.2 fF of wire on the repair's routing to 23.0 fF on the closure's, and sign-off read 23.52 fF
+# at its pin against the cell's limit of 23.04 fF (run top-route-22).
+buffer_at_drivers [capacitance_pins $::env(FLAT_CAP_MARGIN)] BUFx4_ASAP7_75t_L flat_cap
+puts "flat: after the capacitance buffers"
+report_corner_slack
+
 set start {}
 foreach name [dict keys $short] {
   set pin [get_pins $name]
@@ -126,8 +136,41 @@ foreach name [dict keys $short] {
   dict set start $name [slacks $pin]
 }
 
+# A pin whose hold cell took its setup below the floor tries again on its worst hold path's own
+# branch: the first cell input back from the pin whose own setup slack leaves the floor and the
+# cell's delay at SS. Where an early path joins a late one ahead of a register, a delay after the
+# join costs the late path, and one on the early path's branch ahead of the join costs it nothing.
+# The mesh port's head_valid, where mesh_in_valid joins mesh_peer_up, kept 18.6 ps of setup and no
+# room for a cell at its pin, and sign-off read it 1.4 ps short of hold at FF (run top-route-22).
+proc hold_branch_pin {name delay} {
+  set paths [find_timing_paths -to [get_pins $name] -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return {}
+  }
+  foreach point [lrange [lreverse [get_property [lindex $paths 0] points]] 1 end] {
+    set pin [get_property $point pin]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "" || $db_pin eq "NULL" || ![$db_pin isInputSignal]} continue
+    if {[[[$db_pin getInst] getMaster] isBlock]} continue
+    if {[pin_slack $pin max] >= $::env(FLAT_SETUP_FLOOR) + $delay} {
+      return $pin
+    }
+  }
+  return {}
+}
+
+proc hold_cell_delay {cell} {
+  foreach {name delay} $::env(ECO_HOLD_CELLS) {
+    if {$name eq $cell} {
+      return $delay
+    }
+  }
+  error "no delay listed for hold cell $cell"
+}
+
 set serial 0
 set refused {}
+set branch {}
 set added {}
 for {set round 1} {$round <= $::env(FLAT_ROUNDS)} {incr round} {
   set inserted {}
@@ -147,12 +190,21 @@ for {set round 1} {$round <= $::env(FLAT_ROUNDS)} {incr round} {
       dict unset short $name
       continue
     }
-    set sta_pin [hold_target [get_pins $name]]
+    set cell [flat_hold_cell $shortfalls]
+    if {[dict exists $branch $name]} {
+      set sta_pin [hold_branch_pin $name [hold_cell_delay $cell]]
+      if {$sta_pin eq {}} {
+        dict set refused $name "[dict get $branch $name], and no branch of its hold path leaves room"
+        continue
+      }
+      puts "flat: hold cell for $name on its branch at [get_full_name $sta_pin]"
+    } else {
+      set sta_pin [hold_target [get_pins $name]]
+    }
     set net [get_full_name [get_nets -of_objects $sta_pin]]
     set box [[sta::sta_to_db_pin $sta_pin] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set cell [flat_hold_cell $shortfalls]
     set cell_name flat_hold_[incr serial]
     insert_buffer -buffer_cell $cell -net $net -load_pins [list $sta_pin] -location [list $x $y] \
       -buffer_name $cell_name -net_name ${cell_name}_net
@@ -167,10 +219,22 @@ for {set round 1} {$round <= $::env(FLAT_ROUNDS)} {incr round} {
     set figures [slacks [get_pins $name]]
     set lost [expr {[dict get $start $name $first max] - [dict get $figures $first max]}]
     set room [expr {[dict exists $rooms $name] ? [dict get $rooms $name] : 1e6}]
-    if {[dict get $figures $first max] < $::env(FLAT_SETUP_FLOOR) || $room - $lost < $::env(FLAT_SETUP_FLOOR)} {
+    # A cell on a branch may leave the pin under the floor where it already was, but must not
+    # take the pin's setup any lower (0.5 ps for the new cell's load).
+    set floor $::env(FLAT_SETUP_FLOOR)
+    set room_floor $floor
+    if {[dict exists $branch $name]} {
+      set floor [expr {min($floor, [dict get $start $name $first max] - 0.5)}]
+      set room_floor [expr {min($room_floor, $room - 0.5)}]
+    }
+    if {[dict get $figures $first max] < $floor || $room - $lost < $room_floor} {
       splice_out [[[[sta::sta_to_db_pin $sta_pin] getNet] getFirstOutput] getInst]
-      dict set refused $name [format "setup %.1f ps in the top's view, %.1f ps flat" \
-        [dict get $figures $first max] [expr {$room - $lost}]]
+      set reason [format "setup %.1f ps in the top's view, %.1f ps flat" [dict get $figures $first max] [expr {$room - $lost}]]
+      if {[dict exists $branch $name]} {
+        dict set refused $name "$reason with a cell on its branch"
+      } else {
+        dict set branch $name $reason
+      }
       incr removed
     }
   }
@@ -199,7 +263,7 @@ report_corner_slack
 
 set edited {}
 foreach inst [$block getInsts] {
-  if {![string match flat_hold_* [$inst getName]]} continue
+  if {![regexp {^flat_(hold|cap)_} [$inst getName]]} continue
   lappend added $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -208,8 +272,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "flat: [llength $added] hold cells, [llength [lsort -unique $edited]] nets edited"
-route_edits [lsort -unique $edited] {^flat_hold_} $::env(RESULTS)/5_6_flat_drc.rpt
+puts "flat: [llength $added] hold cells and capacitance buffers, [llength [lsort -unique $edited]] nets edited"
+route_edits [lsort -unique $edited] {^flat_(hold|cap)_} $::env(RESULTS)/5_6_flat_drc.rpt
 check_placement -verbose
 global_connect
 check_supply_pins
