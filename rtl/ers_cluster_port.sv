@@ -41,6 +41,7 @@ module ers_cluster_port
   input  logic                     id_available,
   output logic                     inflight_set,
   output logic [4:0]               inflight_set_tid,
+  output logic                     snoop_waiting,
   output logic                     error_inject,
   output logic                     error_absent_drop,
 
@@ -222,6 +223,8 @@ module ers_cluster_port
   assign inject_push_east = held_send && held_east;
   assign inject_push_west = held_send && !held_east;
   assign inflight_set = held_send && held_snoop;
+  // a SNOOP in the edge register that will need an owned ID to move on
+  assign snoop_waiting = held_valid && held_snoop && held_snoop_enable;
   assign inflight_set_tid = free_id;
   assign error_inject = held_valid && held_drop;
 

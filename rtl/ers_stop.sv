@@ -108,6 +108,7 @@ module ers_stop
   logic [ERR_COUNT-1:0]     error_set;
   logic                     inflight_set;
   logic [4:0]               inflight_set_tid;
+  logic                     snoop_waiting;
   logic                     error_inject;
   logic                     eject_absent_drop;
   logic [1:0][31:0]         config_ack_data;
@@ -430,6 +431,7 @@ module ers_stop
     .id_available    (id_available),
     .inflight_set    (inflight_set),
     .inflight_set_tid(inflight_set_tid),
+    .snoop_waiting   (snoop_waiting),
     .error_inject    (error_inject),
     .error_absent_drop(eject_absent_drop),
     .inject_push_east(inject_push[EAST]),
@@ -473,6 +475,7 @@ module ers_stop
     .hold_cycle        (hold_cycle),
     .inflight_set      (inflight_set),
     .inflight_set_tid  (inflight_set_tid),
+    .snoop_waiting     (snoop_waiting),
     .inflight_clear    (own_combine_done),
     .inflight_clear_tid(head_tid),
     .cluster_present   (cluster_present),

@@ -23,6 +23,7 @@ module ers_stop_regs
   input  logic [1:0]               hold_cycle,
   input  logic                     inflight_set,
   input  logic [4:0]               inflight_set_tid,
+  input  logic                     snoop_waiting,
   input  logic [1:0]               inflight_clear,
   input  logic [1:0][4:0]          inflight_clear_tid,
 
@@ -103,8 +104,11 @@ module ers_stop_regs
     logic [ERR_COUNT-1:0] error_written;
 
     assign range_end = {1'b0, config_write_data[d][4:0]} + {1'b0, config_write_data[d][12:8]};
-    // an ID stamped in this cycle is in flight
-    assign range_reject = (32'(range_end) > COMBINE_DEPTH) || snoop_enable || (inflight != '0) || inflight_set;
+    // An ID stamped in this cycle is in flight. A SNOOP taken while injection was enabled and still
+    // waiting in the cluster port's edge register holds no ID, so a write that would take the last
+    // owned ID from under it is rejected too; a write that gives the stop IDs is not.
+    assign range_reject = (32'(range_end) > COMBINE_DEPTH) || snoop_enable || (inflight != '0) || inflight_set
+                       || (snoop_waiting && (range_count != '0) && (config_write_data[d][12:8] == '0));
 
     assign address = config_address[d];
     assign wdata = config_write_data[d];

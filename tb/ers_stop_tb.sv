@@ -294,6 +294,9 @@ module ers_stop_tb;
 
   flit_t inject_queue [$];
   longint injected_at;
+  // the cycle in which the flit taken last moved on out of the edge register: cl_inj_ready is high
+  // again for the first time after it was taken
+  longint left_at = -1;
   seen_t eject_log [$];
   bit eject_stall = 0;
   bit eject_waiting = 0;
@@ -333,6 +336,7 @@ module ers_stop_tb;
       if (!cl_ring_up && (cl_inj_ready || cl_ej_valid)) fail("cluster port active while cl_ring_up is low");
       if (cl_rep_ready !== (cl_ring_up && ring_rst_n)) fail("cl_rep_ready is not cl_ring_up closed by the reset input");
       if (cl_inj_ready && !(cl_ring_up && ring_rst_n)) fail("cl_inj_ready high with the port closed");
+      if (cl_inj_ready && left_at < injected_at && cycle > injected_at) left_at = cycle;
       if (cl_inj_valid && cl_inj_ready) begin
         void'(inject_queue.pop_front());
         injected_at = cycle;
@@ -806,12 +810,12 @@ module ers_stop_tb;
 
   // A SNOOP taken while snoop injection is enabled can still wait for a full injection queue when
   // software disables injection, reads INFLIGHT as zero and writes an empty range. The queue frees an
-  // entry in a different cycle about the range write at each offset. A write that is accepted must
-  // leave the SNOOP waiting until a range is written again, and a SNOOP that leaves first must have
-  // its write rejected. The offsets must give both outcomes, so that the cycles on either side of the
-  // write are met.
+  // entry in a different cycle about the range write at each offset. The write is rejected at every
+  // offset: for a SNOOP that has left, because its ID is in flight, and for one that still waits,
+  // because the write would leave it no ID. The offsets must meet both, so that the cycles on either
+  // side of the write are covered. The SNOOP then goes on with the first ID of the range, and the
+  // write repeated once INFLIGHT reads zero again is accepted.
   task automatic range_under_snoop_test();
-    flit_t passing [ENTRIES];
     flit_t unicast [4];
     flit_t waiting;
     flit_t snoop;
@@ -819,10 +823,10 @@ module ers_stop_tb;
     logic [31:0] empty_range;
     logic [31:0] rdata;
     bit rejected;
-    int accepted_count;
+    int left_count;
     longint at;
     longint base;
-    longint deadline;
+    longint written_at;
     int d;
     int other;
 
@@ -830,28 +834,9 @@ module ers_stop_tb;
     other = 1 - d;
     own_range = range_value(reset_first(stop), reset_count(stop));
     empty_range = range_value(reset_first(stop), 0);
-    accepted_count = 0;
+    left_count = 0;
     for (int offset = -3; offset <= 3; offset++) begin
-      check_write(other, A_CONTROL, 32'h7, 32'h7);
-      deadline = cycle + 20;
-      while (credit_due[d].size() > 0 && cycle < deadline) tick();
-      tick(2);
-
-      // spend every credit of the output, then fill its injection queue
-      credit_auto[d] = 0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        passing[i] = make_flit(T_REQ, other_stop(i), BRIDGE, 0, new_tag(), {rand64(), rand64()});
-        send_queue[d].push_back(passing[i]);
-      end
-      for (int i = 0; i < ENTRIES; i++) expect_out(d, passing[i], "flit spending a credit", at);
-      for (int i = 0; i < 4; i++) begin
-        unicast[i] = make_flit(T_REQ, dest_on(d), 0, 0, new_tag(), {rand64(), rand64()});
-        inject(unicast[i], "unicast filling the injection queue");
-      end
-      waiting = random_snoop();
-      inject(waiting, "SNOOP behind a full injection queue");
-      check_write(other, A_CONTROL, 32'h5, 32'h5);
-      check_read(other, A_INFLIGHT, 32'd0);
+      snoop_behind_full_queue(d, other, unicast, waiting);
 
       // two credits let one queued flit go
       base = cycle + 6;
@@ -860,18 +845,16 @@ module ers_stop_tb;
       credits_held[d] -= 2;
       wait_until(base - 1);
       config_access(other, 1'b1, A_ID_RANGE, empty_range, rdata, rejected);
+      written_at = sent_at[other] + 1;
       expect_out(d, with_src_tid(unicast[0], stop, 0), "unicast ahead of the waiting SNOOP", at);
       tick(8);
       check(out_log[d].size() == 0, $sformatf("flit sent with one credit, offset %0d", offset));
-      if (rejected) begin
-        check(rdata == own_range, $sformatf("rejected range write acknowledged with %08x", rdata));
-        check_read(other, A_INFLIGHT, 32'h1 << reset_first(stop));
-      end else begin
-        accepted_count++;
-        check(rdata == empty_range, $sformatf("empty range write acknowledged with %08x", rdata));
-        check_read(other, A_INFLIGHT, 32'd0);
-        check_write(other, A_ID_RANGE, own_range, own_range);
-      end
+      check(rejected, $sformatf("empty range write under a waiting SNOOP accepted, offset %0d", offset));
+      check(rdata == own_range, $sformatf("rejected range write acknowledged with %08x", rdata));
+      check(left_at > injected_at, $sformatf("SNOOP still in the edge register with a free queue entry, offset %0d",
+                                             offset));
+      if (left_at <= written_at) left_count++;
+      check_read(other, A_INFLIGHT, 32'h1 << reset_first(stop));
 
       // the SNOOP goes on with the first ID of the range
       credit_auto[d] = 1;
@@ -881,11 +864,103 @@ module ers_stop_tb;
       expect_out(d, snoop, $sformatf("SNOOP waiting through a range write, offset %0d", offset), at);
       return_snoop(snoop, 1'b1, "SNOOP waiting through a range write");
       check_read(other, A_INFLIGHT, 32'd0);
+      check_write(other, A_ID_RANGE, empty_range, empty_range);
+      check_write(other, A_ID_RANGE, own_range, own_range);
     end
-    check(accepted_count > 0 && accepted_count < 7,
-          $sformatf("%0d of 7 range writes accepted, so the queue never freed in the write's cycle", accepted_count));
+    check(left_count > 0 && left_count < 7,
+          $sformatf("the SNOOP left ahead of the range write at %0d of 7 offsets", left_count));
     check_write(other, A_CONTROL, 32'h3, 32'h3);
     expect_quiet("range write under a waiting SNOOP", 4);
+  endtask
+
+  // Fixes the SNOOP direction to the clockwise output, spends its credits, fills its injection queue
+  // with four unicasts, has a SNOOP taken behind them and then disables snoop injection, with the
+  // direction kept, and reads INFLIGHT as zero: the first steps of the ID_RANGE procedure.
+  task automatic snoop_behind_full_queue(int d, int other, output flit_t unicast [4], output flit_t waiting);
+    flit_t passing;
+    longint at;
+    longint deadline;
+
+    check_write(other, A_CONTROL, 32'h7, 32'h7);
+    deadline = cycle + 20;
+    while (credit_due[d].size() > 0 && cycle < deadline) tick();
+    tick(2);
+    credit_auto[d] = 0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      passing = make_flit(T_REQ, other_stop(i), BRIDGE, 0, new_tag(), {rand64(), rand64()});
+      send_queue[d].push_back(passing);
+      expect_out(d, passing, "flit spending a credit", at);
+    end
+    for (int i = 0; i < 4; i++) begin
+      unicast[i] = make_flit(T_REQ, dest_on(d), 0, 0, new_tag(), {rand64(), rand64()});
+      inject(unicast[i], "unicast filling the injection queue");
+    end
+    waiting = random_snoop();
+    inject(waiting, "SNOOP behind a full injection queue");
+    check_write(other, A_CONTROL, 32'h5, 32'h5);
+    check_read(other, A_INFLIGHT, 32'd0);
+  endtask
+
+  // A range write under a waiting SNOOP that gives the stop IDs is accepted, and the SNOOP goes on
+  // with the first ID of the new range. A stop that owns no ID takes a SNOOP, which waits with
+  // cl_inj_ready low; an empty range written then is accepted and leaves it waiting, and a range
+  // that gives the stop IDs lets it go on.
+  task automatic range_gift_test();
+    flit_t unicast [4];
+    flit_t waiting;
+    flit_t snoop;
+    flit_t behind;
+    logic [31:0] own_range;
+    logic [31:0] new_range;
+    logic [31:0] empty_range;
+    longint at;
+    int new_first;
+    int d;
+    int other;
+
+    d = port_of(1'b1);
+    other = 1 - d;
+    own_range = range_value(reset_first(stop), reset_count(stop));
+    empty_range = range_value(reset_first(stop), 0);
+    new_first = (reset_first(stop) + 8) % 24;
+    new_range = range_value(new_first, 2);
+
+    // a new range under a SNOOP that waits for room
+    snoop_behind_full_queue(d, other, unicast, waiting);
+    check_write(other, A_ID_RANGE, new_range, new_range);
+    credit_auto[d] = 1;
+    release_credits(d, credits_held[d]);
+    for (int i = 0; i < 4; i++) expect_out(d, with_src_tid(unicast[i], stop, 0), "queued unicast", at);
+    snoop = stamped_snoop(waiting, new_first);
+    expect_out(d, snoop, "SNOOP with an ID of the range written while it waited", at);
+    return_snoop(snoop, 1'b1, "SNOOP with an ID of the new range");
+    check_read(other, A_INFLIGHT, 32'd0);
+
+    // a stop that owns no ID
+    check_write(other, A_ID_RANGE, empty_range, empty_range);
+    check_write(other, A_CONTROL, 32'h7, 32'h7);
+    waiting = random_snoop();
+    inject(waiting, "SNOOP at a stop that owns no ID");
+    behind = make_flit(T_REQ, dest_on(d), 0, 0, new_tag(), {rand64(), rand64()});
+    inject_queue.push_back(behind);
+    expect_quiet("SNOOP waits at a stop that owns no ID", 10);
+    check(inject_queue.size() == 1, "cl_inj_ready high while a SNOOP waits at a stop that owns no ID");
+    check_write(other, A_CONTROL, 32'h5, 32'h5);
+    check_read(other, A_INFLIGHT, 32'd0);
+    check_write(other, A_ID_RANGE, empty_range, empty_range);
+    expect_quiet("SNOOP waits through an empty range write", 10);
+    check(inject_queue.size() == 1, "cl_inj_ready high after an empty range write at a stop that owns no ID");
+    check_write(other, A_ID_RANGE, own_range, own_range);
+    snoop = stamped_snoop(waiting, reset_first(stop));
+    expect_out(d, snoop, "SNOOP once the stop was given IDs", at);
+    wait_until(cycle + 10);
+    check(inject_queue.size() == 0, "unicast behind the SNOOP not taken once the stop was given IDs");
+    inject_queue.delete();
+    expect_out(d, with_src_tid(behind, stop, 0), "unicast behind the SNOOP", at);
+    return_snoop(snoop, 1'b1, "SNOOP once the stop was given IDs");
+    check_read(other, A_INFLIGHT, 32'd0);
+    check_write(other, A_CONTROL, 32'h3, 32'h3);
+    expect_quiet("range writes that give a stop IDs", 4);
   endtask
 
   // broadcasts of other stops
@@ -1440,6 +1515,7 @@ module ers_stop_tb;
     route_test();
     snoop_test();
     range_under_snoop_test();
+    range_gift_test();
     combine_test();
     reply_test(EAST);
     reply_test(WEST);
