@@ -605,20 +605,29 @@ changes to the documents, made after the review and not reviewed again.
        after the last own ID is freed while it waits, is rejected, where the
        interface manual said the next cycle's write is accepted.
      - The interface manual states both rejections and that a rejected
-       write is repeated once INFLIGHT reads zero again. Before the present
-       bit is cleared, the cluster must have taken the combined response of
-       every request that it issued, which includes a waiting SNOOP. No bit
-       of INFLIGHT was added for the waiting SNOOP, since that would add a
-       register field.
-     - Tile testbench (range write against a waiting SNOOP)
+       write is repeated once INFLIGHT reads zero again. A write of an empty
+       range is also rejected while such a SNOOP waits and the stop owns an
+       ID, since it would leave the SNOOP no ID for good; a write that gives
+       the stop IDs is accepted, and the SNOOP takes one of them. Before the
+       present bit is cleared, the cluster must have taken the combined
+       response of every request that it issued, which includes a waiting
+       SNOOP. No bit of INFLIGHT was added for the waiting SNOOP, since that
+       would add a register field.
+     - Tile testbench (an empty range written against a waiting SNOOP at
+       seven offsets about the cycle in which it takes its ID, all rejected;
+       a new range written under a waiting SNOOP, accepted)
    * - RV-2
      - low
-     - With an empty ID range, a SNOOP taken while injection is enabled
+     - At a stop that owns no ID, a SNOOP taken while injection is enabled
        waits, and ``cl_inj_ready`` stays low, until a range write gives the
        stop an ID or the ring is reset. Before the repair, disabling
-       injection dropped it.
-     - Stated in Eremurus-RS interface, Cluster port.
-     - Not checked by a test
+       injection dropped it. An empty range cannot be written under a
+       waiting SNOOP at a stop that owns an ID, so only a SNOOP taken after
+       the stop's range was emptied waits this way.
+     - Stated in Eremurus-RS interface, Cluster port and Registers.
+     - Tile testbench (a stop with an empty range takes a SNOOP, which
+       waits through a second empty range write and goes on once the stop
+       is given IDs)
    * - RV-3
      - low
      - The bridge status has no pending stage, so a status event in the
@@ -655,3 +664,62 @@ changes to the documents, made after the review and not reviewed again.
      - Listed in ``signoff/pending`` and the integration notes, Status of
        the sign-off.
      - Top testbench, ``stream`` run with a one-way load
+
+Review of the ID_RANGE rejection for a waiting SNOOP
+----------------------------------------------------
+
+An ID_RANGE write of an empty range is rejected while a SNOOP taken with
+injection enabled waits in the edge register and the stop owns an ID
+(commit aae295f). A reviewer given only the requirements, the RTL and the
+document changes read the RTL and ran one testbench of stop 0 in Icarus
+Verilog, with three cases: the change itself, a stop whose range was
+emptied before injection was enabled again, and the present-clear procedure
+under a waiting SNOOP. The change behaved as intended: an empty range was
+rejected under the waiting SNOOP, a range of two IDs was accepted, and the
+SNOOP left with the first of them. All three faults below were reproduced
+in that testbench. The reviewer did not look at the timing of the added
+term or at X propagation. The text fix of RW-3 was made after the review
+and not reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 35 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RW-1
+     - medium
+     - Software empties a stop's range with injection disabled, which is
+       accepted since no SNOOP waits, and then enables injection again. A
+       SNOOP taken then waits for an ID, ``cl_inj_ready`` stays low and no
+       register shows it, so the cluster's later unicasts wait too.
+     - None. This is the stated behaviour of a stop that owns no ID
+       (Eremurus-RS interface, Cluster port, and RV-2 above): the SNOOP goes
+       on once an ID_RANGE write gives the stop IDs, which the rejection does
+       not block. Dropping such a SNOOP would change that rule.
+     - Tile testbench (a stop with an empty range given IDs under a waiting
+       SNOOP)
+   * - RW-2
+     - medium
+     - A SNOOP waits for queue room while the present-clear procedure runs.
+       INFLIGHT reads zero, the present bit is cleared, and the SNOOP is
+       broadcast afterwards, so its combined response is ejected while the
+       cluster is marked absent, or reaches it after the bit is set again.
+     - None in this change. The procedure requires that the cluster has
+       taken the combined response of every request that it issued before
+       the bit is cleared, which includes a waiting SNOOP (RV-1). A cluster
+       that has failed cannot meet that condition, and the manual does not
+       cover a request it left in the edge register.
+     - Not checked by a test
+   * - RW-3
+     - low
+     - The Cluster port text and the ID_RANGE procedure stated the
+       rejection without its condition that the stop owns an ID. At a stop
+       that owns none, an empty range written under a waiting SNOOP is
+       accepted.
+     - Both sentences now state the condition.
+     - Tile testbench (the same empty range write at a stop that owns no
+       ID, accepted)

@@ -359,9 +359,11 @@ enabled, in the direction that CONTROL[3:2] gives in the cycle in which it
 moves on. Its ID comes from the range that stands in that cycle and is in
 flight from that cycle. A waiting SNOOP holds no ID, so INFLIGHT does not
 show it, and it does not move on in the cycle after an accepted ID_RANGE
-write. While the stop owns no ID, a SNOOP taken with injection enabled
-waits, and keeps ``cl_inj_ready`` low, until an ID_RANGE write gives the
-stop an ID.
+write. At a stop that owns an ID, an ID_RANGE write of an empty range is
+rejected while it waits (Registers), so it goes on with an ID of the range
+that stands once it has room. While
+the stop owns no ID, a SNOOP taken with injection enabled waits, and keeps
+``cl_inj_ready`` low, until an ID_RANGE write gives the stop an ID.
 
 The two ejection queues share the eject channel round robin. A flit that the
 merge stage puts into an empty ejection queue in cycle ``M`` is offered on
@@ -444,11 +446,15 @@ own 3 IDs each from ``3s + 4``.
 
 A write to ID_RANGE is rejected, with the error bit set in its CFG_ACK and
 no change, when first plus count exceeds ``COMBINE_DEPTH``, when snoop
-injection is enabled, or when any own ID is in flight. An own ID is freed at
-the end of the cycle in which its COMBINE is ejected, so a write in that
-cycle is rejected. A write in the cycle in which a waiting SNOOP takes an
-ID is rejected too, so a write in the cycle after the last ID is freed can
-still be rejected while a SNOOP taken before injection was disabled waits. A write or read to
+injection is enabled, when any own ID is in flight, or when its count is
+zero while the stop owns an ID and a SNOOP taken with injection enabled
+waits in the edge register. An own ID is freed at the end of the cycle in
+which its COMBINE is ejected, so a write in that cycle is rejected. A write
+in the cycle in which a waiting SNOOP takes an ID is rejected too, so a
+write in the cycle after the last ID is freed can still be rejected while a
+SNOOP taken before injection was disabled waits. A write with a count of
+one or more is not rejected for a waiting SNOOP, which then takes an ID of
+the new range. A write or read to
 an unmapped or unaligned address, or a write to a read-only register, has
 the error bit set in its CFG_ACK and no effect. The CFG_ACK of an accepted
 write holds the register's new contents, and that of a rejected write its
@@ -488,7 +494,10 @@ that it received before it. Setting the bit again then needs no other step.
 To change an ID range, software disables snoop injection on the stop, waits
 until INFLIGHT reads zero, and makes sure no other stop's range holds the
 new IDs. A write that is rejected is repeated once INFLIGHT reads zero
-again. Ranges that overlap through misuse give the error bit in the
+again. At a stop that owns an ID, an empty range is rejected until a SNOOP
+that was taken before injection was disabled has moved on, which needs room
+in its injection queue. Its ID then shows in INFLIGHT until its COMBINE is
+ejected. Ranges that overlap through misuse give the error bit in the
 affected COMBINE flits.
 
 Top ports

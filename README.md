@@ -48,6 +48,11 @@ the SNOOP enable, reset gating, mesh outputs and head clash):
 - A COMBINE held for a full park buffer yields its entry from its second
   cycle at the head, so a held COMBINE no longer blocks the other direction
   when ID ranges overlap.
+- An ID_RANGE write of an empty range is rejected while a SNOOP taken with
+  injection enabled waits in the edge register and the stop owns an ID, so
+  the ID_RANGE procedure can no longer leave that SNOOP without an ID for
+  good (commit aae295f). A write that gives the stop IDs is accepted, and
+  the SNOOP takes one of them.
 
 Each repair has a test that failed on the RTL before it and passes now.
 The tile was laid out again with them (stop-route-13, `make -C flow
@@ -225,10 +230,14 @@ Open:
   budgets that signs off (stop-route-14 missed port skew and hold by
   2.2 ps and 0.47 ps) and a top on it are to be built.
 - A SNOOP that waits in the edge register holds no ID and so does not show
-  in INFLIGHT; an ID_RANGE write can then be rejected after INFLIGHT reads
-  zero, and is repeated (design review, RV-1). Clearing the present bit
-  relies on the cluster's precondition that it has taken the combined
-  response of every request that it issued.
+  in INFLIGHT. An ID_RANGE write can then be rejected after INFLIGHT reads
+  zero, and is repeated; an empty range stays rejected until the SNOOP has
+  moved on (design review, RV-1). Clearing the present bit relies on the
+  cluster's precondition that it has taken the combined response of every
+  request that it issued; a failed cluster that left a SNOOP waiting cannot
+  meet it, and that SNOOP is broadcast after the clear (design review,
+  RW-2). At a stop whose range was emptied before injection was enabled
+  again, a SNOOP waits until the stop is given IDs (RW-1).
 - A clean `make signoff` that passes every step, twice. Run clean-1 failed
   2 of 14 steps and run clean-2 3 of 16 (above). Release 1.0 waits for it.
 - The top's closure on every draw: top-route-22 failed on hold at the
