@@ -116,7 +116,7 @@ $(STOP_DIR)/2_place.odb: $(STOP_DIR)/2_place.inputs
 
 # clock tree and repair
 STOP_CTS_ENV = TIMING_CORNERS='$(STOP_TIMING_CORNERS)' TREE_BUFFER_SIZES='$(STOP_TREE_BUFFER_SIZES)' \
-  TREE_CLUSTER_SIZE=$(STOP_TREE_CLUSTER_SIZE) TREE_CLUSTER_DIAMETER=$(STOP_TREE_CLUSTER_DIAMETER) TREE_FAR_SINK=$(STOP_TREE_FAR_SINK) TREE_OPTIONS='$(STOP_TREE_OPTIONS)' \
+  TREE_CLUSTER_SIZE=$(STOP_TREE_CLUSTER_SIZE) TREE_CLUSTER_DIAMETER=$(STOP_TREE_CLUSTER_DIAMETER) TREE_FAR_SINK=$(STOP_TREE_FAR_SINK) TREE_SPLIT_SPAN=$(STOP_TREE_SPLIT_SPAN) TREE_OPTIONS='$(STOP_TREE_OPTIONS)' \
   SETUP_MARGIN=$(STOP_SETUP_MARGIN) HOLD_MARGIN=$(STOP_HOLD_MARGIN) HOLD_CELLS='$(STOP_HOLD_CELLS)' \
   HOLD_BUFFER_PERCENT=$(STOP_HOLD_BUFFER_PERCENT)
 STOP_REPORTS_TCL = $(FLOW_DIR)/stop/reports.tcl

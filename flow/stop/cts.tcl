@@ -47,6 +47,107 @@ foreach inst [$block getInsts] {
 }
 puts "registers far from their clock driver: $far_leaves, each given a leaf buffer"
 
+# tree nets that span much of the tile
+# A net from one tree buffer to others is one wire from one driver. The first-level net of the
+# ungated registers' tree ran to ten leaf buffers over 47 by 45 um. The placement estimate gave
+# it 7 ps of wire at SS. In run stop-route-14 the detailed router took 32.6 um of it down to M3,
+# and extraction then read 41 ps of wire and 129 ps of slew at its far leaves. Those leaves
+# clocked the inject queue's write pointer 49.4 ps after the mean arrival, against the 47.15 ps
+# that the tile's port registers may lie from it. The same late leaf took the capture clock of
+# stop_id[1] to inject_flit[150] 0.5 ps past hold at FF. So a net between tree buffers whose
+# loads span more than TREE_SPLIT_SPAN (um, half perimeter) is cut in two across its longer side.
+# The driver keeps the half nearer to it. A second driver of the same cell, fed from the same
+# input net, takes the other half from the middle of that half. The tree keeps its depth, and
+# each half has under half of the wire.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc tree_load_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [inst_centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc tree_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [inst_centre [$iterm getInst]] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
+}
+
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    # the tree's dummy loads (clkload*, an output left open) stay with the driver
+    set output [[$iterm getInst] getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set loads {}
+      break
+    }
+    lappend loads $iterm
+  }
+  if {[llength $loads] < 4} continue
+  lassign [tree_load_span $loads] span_x span_y
+  if {$span_x + $span_y > $::env(TREE_SPLIT_SPAN) * $dbu} {
+    lappend wide_nets [list $net $driver $loads [expr {$span_x >= $span_y ? 0 : 1}]]
+  }
+}
+set split_nets 0
+foreach entry $wide_nets {
+  lassign $entry net driver loads axis
+  set sorted [lsort -command [list apply {{axis a b} {
+    set pa [lindex [inst_centre [$a getInst]] $axis]
+    set pb [lindex [inst_centre [$b getInst]] $axis]
+    expr {$pa < $pb ? -1 : ($pa > $pb ? 1 : 0)}
+  }} $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set driver_inst [$driver getInst]
+  set driver_position [inst_centre $driver_inst]
+  set distances {}
+  foreach group [list $low $high] {
+    lassign [tree_centre $group] x y
+    lappend distances [expr {abs($x - [lindex $driver_position 0]) + abs($y - [lindex $driver_position 1])}]
+  }
+  set moved [expr {[lindex $distances 0] > [lindex $distances 1] ? $low : $high}]
+  set master [$driver_inst getMaster]
+  set name tree_split_[incr split_nets]
+  set clone [odb::dbInst_create $block $master $name]
+  lassign [tree_centre $moved] x y
+  $clone setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $clone setPlacementStatus PLACED
+  [$clone findITerm A] connect [[$driver_inst findITerm A] getNet]
+  set clone_net [odb::dbNet_create $block ${name}_net]
+  $clone_net setSigType CLOCK
+  [$clone findITerm Y] connect $clone_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  puts [format "tree net %s: %d loads over %.1f by %.1f um, %d moved to %s" [$net getName] [llength $loads] \
+    {*}[lmap value [tree_load_span $loads] {expr {double($value) / $dbu}}] [llength $moved] $name]
+}
+puts "tree nets split in two: $split_nets"
+
 # scan chains in clock-leaf order
 # Flops on different leaf nets of the tree differ by up to 40 ps at FF, which left nearly every scan
 # input short of hold (7,265 hold buffers). Each chain keeps its flops and its two ends, and is walked

@@ -42,6 +42,8 @@ STOP_TREE_BUFFER_SIZES = 4 8 12
 STOP_TREE_CLUSTER_SIZE = 20
 STOP_TREE_CLUSTER_DIAMETER = 30
 STOP_TREE_FAR_SINK = 45
+# a net between tree buffers whose loads span more than this (um, half perimeter) is cut in two
+STOP_TREE_SPLIT_SPAN = 80
 STOP_TREE_OPTIONS ?=
 STOP_SETUP_MARGIN = 10
 STOP_HOLD_MARGIN = 10
