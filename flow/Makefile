@@ -142,12 +142,12 @@ $(STOP_DIR)/5_route.odb: $(STOP_DIR)/5_route.inputs
 
 # repair on extracted parasitics, and routing of what it changed
 $(STOP_DIR)/5_2_eco.inputs: $(STOP_DIR)/5_route.odb FORCE
-	$(call stamp,$@,$(STOP_DIR)/5_route.odb $(STOP_SDC) $(FLOW_DIR)/stop/eco.tcl $(FLOW_DIR)/stop/extract.tcl $(FLOW_DIR)/stop/reference.tcl $(STOP_REPORTS_TCL) $(COMMON_TCL),$(STOP_PLACE_ENV) $(STOP_ROUTE_ENV) $(STOP_ECO_HOLD_MARGIN) $(STOP_ECO_SETUP_MARGIN))
+	$(call stamp,$@,$(STOP_DIR)/5_route.odb $(STOP_SDC) $(FLOW_DIR)/stop/eco.tcl $(FLOW_DIR)/stop/extract.tcl $(FLOW_DIR)/stop/reference.tcl $(STOP_REPORTS_TCL) $(COMMON_TCL),$(STOP_PLACE_ENV) $(STOP_ROUTE_ENV) $(STOP_ECO_HOLD_MARGIN) $(STOP_ECO_SETUP_MARGIN) $(STOP_ECO_PORT_SKEW))
 
 $(STOP_DIR)/5_2_eco.odb: $(STOP_DIR)/5_2_eco.inputs
 	$(call run,$(STOP_DIR)/5_2_extract.log,env $(STOP_ENV) EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_2_eco.spef \
 	  $(STOP_OPENROAD) $(FLOW_DIR)/stop/extract.tcl)
-	$(call run,$(STOP_DIR)/5_2_eco.log,env $(STOP_ENV) $(STOP_PLACE_ENV) $(STOP_ROUTE_ENV) ECO_HOLD_MARGIN=$(STOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(STOP_ECO_SETUP_MARGIN) \
+	$(call run,$(STOP_DIR)/5_2_eco.log,env $(STOP_ENV) $(STOP_PLACE_ENV) $(STOP_ROUTE_ENV) ECO_HOLD_MARGIN=$(STOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(STOP_ECO_SETUP_MARGIN) ECO_PORT_SKEW=$(STOP_ECO_PORT_SKEW) \
 	  $(STOP_OPENROAD) $(FLOW_DIR)/stop/eco.tcl)
 	@grep -E "^(Design area|SS: |FF: |eco)" $(STOP_DIR)/5_2_eco.log
 

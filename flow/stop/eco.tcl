@@ -22,6 +22,53 @@ foreach corner $::env(TIMING_CORNERS) {
 report_corner_slack
 set offsets [reference_offsets ring_clk]
 report_port_slack_against_signoff $offsets
+
+# port registers' clock arrival against the mean of all registers
+# The same registers as the flow's clock tree report: those on a path from an input other than
+# scan_en, or to an output.
+set port_registers {}
+set skew_inputs [lmap port [all_inputs -no_clocks] {
+  if {[get_full_name $port] eq "scan_en"} continue
+  set port
+}]
+foreach pin [concat [get_fanout -from $skew_inputs -endpoints_only -flat] \
+  [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  dict set port_registers [file dirname [get_full_name $pin]] 1
+}
+
+# each port register's clock offset from the mean (ps, signed), the largest over the corners, and
+# the farthest register as {offset name corner}
+proc port_offsets {port_registers} {
+  set clock_pins [dict get [::clock_arrival::latencies] ring_clk]
+  set arrivals {}
+  dict for {pin corners} $clock_pins {
+    dict set arrivals [file dirname [get_full_name $pin]] $corners
+  }
+  set offsets {}
+  set worst [list 0.0 {} {}]
+  foreach corner [dict keys [lindex [dict values $arrivals] 0]] {
+    set times [lmap {name corners} $arrivals {dict get $corners $corner}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    foreach name [dict keys $port_registers] {
+      if {![dict exists $arrivals $name]} continue
+      set offset [sta::time_sta_ui [expr {[dict get $arrivals $name $corner] - $mean}]]
+      if {![dict exists $offsets $name] || abs($offset) > abs([dict get $offsets $name])} {
+        dict set offsets $name $offset
+      }
+      if {abs($offset) > abs([lindex $worst 0])} {
+        set worst [list $offset $name $corner]
+      }
+    }
+  }
+  return [list $offsets $worst]
+}
+
+proc worst_port_offset {port_registers} {
+  return [lindex [port_offsets $port_registers] 1]
+}
+
+set skew_worst [worst_port_offset $port_registers]
+puts [format "eco: port register clock %.1f ps from the mean at %s (%s)" {*}$skew_worst]
 set later 0.0
 set earlier 0.0
 dict for {name offset} $offsets {
@@ -43,6 +90,9 @@ dict for {name slack} [port_slack_against_signoff $offsets] {
       set clean 0
     }
   }
+}
+if {abs([lindex $skew_worst 0]) > $::env(ECO_PORT_SKEW)} {
+  set clean 0
 }
 foreach name [sta::scenes] {
   set scene [sta::find_scene $name]
@@ -207,6 +257,89 @@ foreach line [split $slew_report "\n"] {
   }
 }
 puts "eco: $slew_swaps drivers swapped to SLVT for slew"
+
+# clock cells of the port registers farthest from the mean
+# A tree net that the router takes partly onto M3 can put a branch 20 ps later on the extracted
+# wires than on the placement estimate (run stop-route-14, 49.4 ps at SS against sign-off's 47.15).
+# The clock cells on the path to the farthest port register swap threshold voltage, the leaf first:
+# to a faster flavour for a late register, a slower one for an early register. Each swap keeps
+# the same footprint and pins, and stays only where the farthest offset shrinks and setup and hold
+# keep their worst slack or the ECO margins.
+proc clock_cells_to {register} {
+  set cells {}
+  set pin [get_pins $register/CLK]
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match BUF* $master]} {
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name == A"]
+    } elseif {[string match ICG* $master]} {
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    } else {
+      break
+    }
+    lappend cells $cell
+  }
+  return $cells
+}
+
+# worst setup and hold slack over the scenes (ps), from the worst paths, as the path reports read
+# them: after the swaps above, the scenes' worst-slack figure read -1136 ps at SS where the worst
+# reported path kept +11.4 ps (run stop-route-14)
+proc worst_slacks {} {
+  set figures {}
+  foreach side {max min} {
+    set worst 1e6
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    lappend figures $worst
+  }
+  return $figures
+}
+
+set clock_faster {R L L SL SL SL}
+set clock_slower {SL L L R R R}
+set skew_swaps 0
+set tried {}
+for {set round 1} {$round <= 200 && abs([lindex $skew_worst 0]) > $::env(ECO_PORT_SKEW)} {incr round} {
+  lassign $skew_worst offset register corner
+  lassign [worst_slacks] setup_before hold_before
+  set swapped 0
+  foreach cell [clock_cells_to $register] {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[dict exists $tried $name $master] || ![regexp {_(R|L|SL)$} $master -> current]} continue
+    dict set tried $name $master 1
+    set target [dict get [expr {$offset > 0 ? $clock_faster : $clock_slower}] $current]
+    if {$target eq $current} continue
+    set other [flavour $master $target]
+    if {![llength $other]} continue
+    replace_cell $cell $other
+    lassign [worst_slacks] setup_after hold_after
+    lassign [port_offsets $port_registers] new_offsets new_worst
+    if {abs([dict get $new_offsets $register]) >= abs($offset) || abs([lindex $new_worst 0]) > abs($offset) ||
+        $setup_after < min($setup_before, $::env(ECO_SETUP_MARGIN)) ||
+        $hold_after < min($hold_before, $::env(ECO_HOLD_MARGIN))} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    puts [format "eco: %s to %s for %s, %.1f ps from the mean at %s, now %.1f ps at %s" $name \
+      [get_name $other] $register $offset $corner [lindex $new_worst 0] [lindex $new_worst 2]]
+    set skew_worst $new_worst
+    incr skew_swaps
+    set swapped 1
+    break
+  }
+  if {!$swapped} {
+    puts "eco: no clock cell on the path to $register left to swap"
+    break
+  }
+}
+puts "eco: $skew_swaps clock cells swapped for port skew"
+puts [format "eco: port register clock %.1f ps from the mean at %s (%s)" {*}$skew_worst]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_corner_slack
 report_port_slack_against_signoff $offsets

@@ -64,6 +64,9 @@ STOP_DESIGN_RULE_MARGIN = 20
 # The flow's final report closes to a guard band over sign-off's zero: setup +12 ps at SS, since
 # sign-off's extraction read up to 1.4 ps worse and builds spread by a few ps, and hold +6 ps.
 STOP_ECO_SETUP_MARGIN = 12
+# Port registers' clock is brought within this of the mean arrival (ps) at SS and FF, inside
+# sign-off's 47.15 ps: final extraction read the same offsets as the ECO's on stop-route-14.
+STOP_ECO_PORT_SKEW = 42
 STOP_ECO_HOLD_MARGIN = 6
 
 # final
