@@ -231,6 +231,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - --
+   * - stop-route-15
+     - 497dd77 (synthesis to routing from the same inputs at f19ac95)
+     - ers_stop
+     - synthesis to GDS with the five RTL repairs, the split tree nets and the clock cell swaps of the ECO; sign-off SIGNOFF PASS, 28 checks; port skew 41.4 ps at SS; drop 0.41% VDD, 0.42% VSS; 15.19 mW
+     - +12.5 (final; sign-off +12.5)
+     - 0
+     - +17.2 SS, +6.5 FF (sign-off +7.5 FF)
+     - 0
+     - 0
+     - 5,928
    * - top-route-1
      - 84430bb
      - ers_top

@@ -230,3 +230,63 @@ mutants                                29 of 30 (86.7% by the tile's own
 The surviving mutant holds a park buffer's ``older`` bit at 1 in reset
 (``rtl/ers_park_buffer.sv``, line 124), in both the full and the control
 draw.
+
+stop-route-15: split tree nets and clock cell swaps
+--------------------------------------------------
+
+The tile with the empty-range rejection of commit aae295f was built from
+synthesis in the build folder at the 8 threads of the tile flow. Two
+changes to the tile flow came from stop-route-14, whose sign-off failed on
+port skew and hold.
+
+On stop-route-14 the first-level net of the ungated registers' tree ran from
+one BUFx12 to ten leaf buffers over 47 by 45 um. The placement estimate gave
+it 7 ps of wire at SS. The detailed router took 32.6 um of it onto M3 (2.0 um
+on stop-route-13, with the same tree), and the extracted net read 41 ps of
+wire and 129 ps of slew at its far leaves. Those leaves held the inject
+queue's write pointer, 49.4 ps after the mean arrival, and the capture
+register of ``stop_id[1]``, whose hold missed by 0.47 ps at FF. The clock
+tree stage now cuts each net between tree buffers whose loads span more than
+80 um in two, with a second driver of the same cell for the half farther from
+the first (``STOP_TREE_SPLIT_SPAN``). On stop-route-15 it split two nets.
+
+The new placement gave a tree whose combine table payload branches came out
+late: 38.8 ps from the mean at SS right after the tree was built, and 37.1 ps
+with no net split in a trial from the same placement, so the split did not
+cause it. The routed tile read 45.4 ps. The ECO now swaps the threshold
+voltage of the clock cells on the path to the port register farthest from
+the mean, leaf first, and keeps a swap only where the offsets shrink and the
+worst setup and hold paths keep their slack or the ECO's margins
+(``STOP_ECO_PORT_SKEW``, 42 ps). On stop-route-14's routed database one swap
+took the offset from 49.4 to 42.8 ps and the FF input hold against
+sign-off's reference from -0.8 to +1.3 ps. On stop-route-15 four leaf
+buffers of payload branches went to SLVT::
+
+   eco: port register clock 45.4 ps from the mean at combine_table.entry_data[717]$_DFF_P_ (SS)
+   eco: 4 clock cells swapped for port skew
+   eco: port register clock 41.4 ps from the mean at combine_table.entry_data[273]$_DFF_P_ (SS)
+
+Sign-off run ``ers_stop`` (``signoff run signoff/ers_stop.toml -j 3``, 41
+minutes) gave SIGNOFF PASS with 28 checks::
+
+   PASS  slack        30 of 30 items passed, 953 s
+   PASS  clocks       10 of 10 items passed, 2182 s
+   PASS  mutants      2 of 2 items passed, 2469 s
+   SIGNOFF PASS ers_stop: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+=====================================  ===============  ===============
+item                                   stop-route-14    stop-route-15
+=====================================  ===============  ===============
+setup at SS, sign-off                  +22.2 ps         +12.5 ps
+hold at FF, sign-off                   -0.47 ps         +7.5 ps
+port skew at SS                        49.4 ps          41.4 ps
+clock slew at TT                       --               36.5 ps
+static drop, VDD and VSS               0.43%, 0.42%     0.41%, 0.42%
+power on the workload                  15.29 mW         15.19 mW
+mutants, full and control draw         --               30 of 30, 19 of 20
+branch coverage                        --               98.6%
+=====================================  ===============  ===============
+
+The static drop meets the goal of 0.45% on both rails. Its peaks lie at the
+east edge, at input buffers of the east ring port.
+
