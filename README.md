@@ -10,7 +10,7 @@ the top (`ers_top`). The kit is ASAP7, and the ring clock is 1.06 GHz at SS,
 
 ![ers_stop routed](doc/images/ers_stop_routed.png)
 
-The picture shows the routed tile (`make -C flow stop-picture`, M1 to M5, run stop-route-13):
+The picture shows the routed tile (`make -C flow stop-picture`, M1 to M5, run stop-route-15):
 the east-bound datapath in the north half, the west-bound one in the south
 half, and the combine table's M5 wiring between them.
 
@@ -22,16 +22,17 @@ channel with the link stages and the ring trunk between them, the vertical
 channels, the bridge and injector in the east end region, and the M6 and
 M7 straps over it all. `doc/images/ers_top_placed.png` shows an earlier
 placed top, `doc/images/ers_stop_ir_VDD.png` and `ers_stop_ir_VSS.png` the
-tile's static drop maps (stop-route-13), and
+tile's static drop maps (stop-route-15), and
 `doc/images/ers_top_ir_VDD.png` and `ers_top_ir_VSS.png` the top's
 (top-route-19, run clean-1).
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been cut. Four RTL
+The design is not signed off, and release 1.0 has not been cut. Five RTL
 repairs changed both levels after their last clean builds (commits 2244336
 to 7f6db2c, reviewed in `doc/design_review.rst`, Review of the repairs of
-the SNOOP enable, reset gating, mesh outputs and head clash):
+the SNOOP enable, reset gating, mesh outputs and head clash, and commit
+aae295f, reviewed in Review of the ID_RANGE rejection for a waiting SNOOP):
 
 - A SNOOP taken in the cluster port's edge register keeps the
   snoop-injection enable of the cycle in which it was taken, so disabling
@@ -55,16 +56,20 @@ the SNOOP enable, reset gating, mesh outputs and head clash):
   the SNOOP takes one of them.
 
 Each repair has a test that failed on the RTL before it and passes now.
-The tile was laid out again with them (stop-route-13, `make -C flow
-stop-gds stop-picture stop-views` from commit 7f6db2c in a build folder
-that started empty, its ECO and later stages again at commit 3fd20c2,
-whose tile flow is the current one) and signs off: SIGNOFF PASS with 28 checks, setup +15.8 ps
-at SS, hold +6.6 ps at FF, port skew 27.3 ps, 15.24 mW, and the guard band
-met in the timing reports. Its static drop, 0.48% on VDD and 0.42% on VSS,
-passes the 0.5% limit but misses the goal of 0.45% on VDD
-(`signoff/pending`, `ir_margin`). Its first ECO left two scan enable tree
-pins over the slew limit (331 ps against 320 ps), which the ECO now
-repairs by swapping their driver to SLVT.
+The tile was laid out again with all five (stop-route-15, `make -C flow
+stop-gds stop-picture stop-views` through routing with the inputs of
+commit f19ac95, its ECO and later stages at commit 497dd77, whose tile flow
+is the current one) and signs off: SIGNOFF PASS with 28 checks, setup
++12.5 ps at SS, hold +7.5 ps at FF, port skew 41.4 ps at SS (limit
+47.15 ps), clock slew 36.5 ps at TT, 15.19 mW, and static drop 0.41% on
+VDD and 0.42% on VSS under the virus, inside the goal of 0.45%
+(`runs/stop_route.rst`, stop-route-15). Two changes to the tile flow came
+from stop-route-14, which had failed on port skew (49.4 ps) and by 0.47 ps
+of hold: the clock tree stage cuts a tree net whose loads span more than
+80 um in two, with a second driver, since the router had taken part of one
+such net onto M3, and the ECO swaps the threshold voltage of the clock cells
+on the path to the port register farthest from the mean arrival (four leaf
+buffers on stop-route-15, from 45.4 to 41.4 ps).
 
 The top was laid out with the repairs and the top flow's changes since
 top-route-21 (top-route-22, `make -C flow top-gds top-picture` at the
@@ -166,8 +171,9 @@ derate, against 7.5 to 25 ps on the top's own worst paths.
 `make test` runs its steps in three lanes side by side, at thread counts
 fixed in `scripts/ci_test.sh` that together take the 15 cores of the CI
 machine, with each step's log in `build/ci/` and a summary of every step
-with its time. A trial of `.ci/run` in a clean clone of commit 720548f with
-an empty HOME passed all 19 steps in 607 s of wall time; one of commit
+with its time. A trial of `.ci/run` in a clean clone of commit 56343bc with
+an empty HOME passed all 19 steps in 701 s of wall time beside a top build
+at 14 threads; one of commit 720548f passed them in 607 s; one of commit
 e26b580 passed them in 571 s beside a tile build at 8 threads, and one of
 commit 2f83282 in 615 s; one of commit
 3b277ca, at the lowest priority beside a clean build, passed them in
@@ -206,10 +212,9 @@ Closed:
 - Two whole `make signoff` runs from a clean checkout have finished (runs
   clean-1 and clean-2); the tile repeats file for file at its pinned thread
   count.
-- The tile: SIGNOFF PASS on stop-route-13 with the RTL repairs, with DRC,
-  LVS and both modes at SS, TT and FF, the guard band met (setup +15.8 ps,
-  hold +6.6 ps), scan shift through its 8 chains, and the layout and
-  floorplan checks on its final database.
+- The tile: SIGNOFF PASS on stop-route-15 with the five RTL repairs, with
+  DRC, LVS and both modes at SS, TT and FF, setup +12.5 ps and hold
+  +7.5 ps, and static drop inside the goal on both rails.
 - The top's static drop under the virus: 1.53% and 1.44% on top-route-19,
   1.51% on the worst rail of top-route-20 and 1.50% on top-route-22, under
   the goal of 1.71%.
