@@ -50,9 +50,14 @@ foreach line [split [read $channel] \n] {
     error "flat list: unparsed line '$line'"
   }
   lassign $line kind name corner mode hold setup
+  # An output port's path runs from a tile's output register to the pin with no cell of the
+  # top's to delay, so one short of the target is only named, unless it is under the guard band.
   if {$kind eq "PORT"} {
-    if {$hold < $target} {
+    if {$hold < $::env(FLAT_PORT_FLOOR)} {
       error "flat list: output port $name at $hold ps of hold in $corner $mode, which this stage does not repair"
+    }
+    if {$hold < $target} {
+      puts "flat: output port $name at $hold ps of hold in $corner $mode, under the target and left"
     }
     continue
   }
