@@ -713,3 +713,53 @@ the mean at SS), and neither was repaired. Why the write pointer's clock
 came out late was not traced. The tile is not used, and the build folder
 keeps stop-route-13.
 
+The top on the tile with the empty-range rejection
+--------------------------------------------------
+
+Run top-route-23 built the top from synthesis on stop-route-15 at the
+pinned 14 threads. Its ECO left one pin short of hold instead of
+top-route-22's seven::
+
+   eco: hold left at u_bridge.u_mesh_port.head_valid$_SDFFE_PN0P_/D, hold -14.3 setup 15.4 ps
+
+The first flat hold stage stopped on its own rule at an output port
+(``cl0_ej_flit[0]``, +13.04 ps of hold at FF against its 14 ps target),
+which has no cell of the top's to delay. The stage now names such a port
+and stops only under the flow's hold guard band of 5 ps (commit 074190e),
+and was run again from the closure's database. It buffered three drivers
+near their capacitance limit, among them top-route-22's AOI21x1, and put
+hold cells on the branches of eight mesh port pins::
+
+   flat: hold cell for u_bridge.u_mesh_port.head_valid$_SDFFE_PN0P_/D on its branch at _24608_/A1
+   flat: 4205 hold cells and capacitance buffers, 7152 nets edited
+
+The closure's own routing had read setup -60.7 ps at SS on a mesh input
+path with five hold cells, whose HB1xp67 cells came out at 57 to 73 ps
+each; after the flat stage's routing the final report read -6.5 ps, on a
+different path. Sign-off (``signoff run signoff/ers_top.toml -j 12``)::
+
+   FAIL  slack        29 of 30 items passed, 317 s
+           fail setup/func/SS: -0.005733 ns (at least 0), mesh_peer_up to u_bridge.u_mesh_port.head_valid$_SDFFE_PN0P_/D; 1 of 20554 endpoints miss, by 0.005733 ns in all
+   PASS  electrical   13 of 13 items passed, 316 s
+
+   SIGNOFF FAIL ers_top (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults
+
+Hold passed at every corner (+6.37 ps at FF), port skew 38.7 ps at SS,
+drop 1.49% and 1.41%, 171.1 mW, and the cell area of 5,885.1 um2 lies
+within 2% of the recorded figure.
+
+The failing path runs from ``mesh_peer_up`` through a rebuffer (an
+HB1xp67 of fanout 9, 75 ps at SS), the AO21 where it joins
+``mesh_in_valid``, and two hold cells of the ECO and repair stages (HB3xp67
+and HB1xp67, 59 ps), to the register. The hold cells serve
+``mesh_in_valid``, which the flat stage's branch cell now serves too.
+
+===================================  ============  ============
+item                                 top-route-22  top-route-23
+===================================  ============  ============
+setup at SS, sign-off                +1.78 ps      -5.73 ps
+hold at FF, sign-off                 -9.57 ps      +6.37 ps
+capacitance                          23.52 fF      passes
+flow's final report, setup at SS     -1.1 ps       -6.5 ps
+cells of the top's own (um2)         5,771         5,884
+===================================  ============  ============

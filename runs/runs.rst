@@ -462,6 +462,17 @@ committed later in changed form, so only their trend is used.
      - 0
      - 5,771
 
+   * - top-route-23
+     - 497dd77 (flat stage and later at 074190e)
+     - ers_top
+     - synthesis to GDS at the pinned 14 threads on stop-route-15, with the flat stage's capacitance buffers and branch hold cells; the first flat stage stopped at an output port 1 ps under its hold target, which the stage now names and leaves; sign-off SIGNOFF FAIL on slack alone (setup -5.73 ps at SS from mesh_peer_up into head_valid, 1 endpoint), 29 checks passed; port skew 38.7 ps at SS; drop 1.49% VDD, 1.41% VSS; 171.1 mW
+     - -6.5 (final; sign-off -5.73; flat -6.5)
+     - -6.5
+     - +23.1 SS, +5.7 FF (sign-off +6.37 FF; flat +5.3 FF)
+     - 0
+     - 0
+     - 5,884
+
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's
 clock tree, routing and ECO in ``runs/stop_cts.rst`` and

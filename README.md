@@ -16,7 +16,7 @@ half, and the combine table's M5 wiring between them.
 
 ![ers_top routed](doc/images/ers_top_routed.png)
 
-The routed top (`make -C flow top-picture`, M2 to M7, run top-route-19):
+The routed top (`make -C flow top-picture`, M2 to M7, run top-route-23):
 the eight tiles in two rows of four, the horizontal
 channel with the link stages and the ring trunk between them, the vertical
 channels, the bridge and injector in the east end region, and the M6 and
@@ -24,7 +24,7 @@ M7 straps over it all. `doc/images/ers_top_placed.png` shows an earlier
 placed top, `doc/images/ers_stop_ir_VDD.png` and `ers_stop_ir_VSS.png` the
 tile's static drop maps (stop-route-15), and
 `doc/images/ers_top_ir_VDD.png` and `ers_top_ir_VSS.png` the top's
-(top-route-19, run clean-1).
+(top-route-23).
 
 ## Status
 
@@ -71,40 +71,42 @@ such net onto M3, and the ECO swaps the threshold voltage of the clock cells
 on the path to the port register farthest from the mean arrival (four leaf
 buffers on stop-route-15, from 45.4 to 41.4 ps).
 
-The top was laid out with the repairs and the top flow's changes since
-top-route-21 (top-route-22, `make -C flow top-gds top-picture` at the
-pinned 14 threads from commit 127c116 on stop-route-13; sign-off at commit
-f6959d7, whose changes are in the testbench alone). The early port
-registers' buffers cured the port skew miss (37.3 ps at SS, limit
-47.15 ps), and the floorplan check passed on the placed and the final top
-(11 items each). Sign-off gave SIGNOFF FAIL on three checks, with 27
-passed:
+The top was laid out again on stop-route-15 (top-route-23, `make -C flow
+top-gds top-picture` at the pinned 14 threads; synthesis to closure with
+the top flow of commit 497dd77, the flat hold stage and later stages at
+commit 074190e). The tile's cluster input budgets removed the hold misses
+at the stops' `cl_inj_valid` that top-route-22 had at FF, and the flat
+hold stage's capacitance buffers removed its capacitance miss. Sign-off
+gave SIGNOFF FAIL with one endpoint of setup short:
 
-| check | result on top-route-22 |
+| check | result on top-route-23 |
 |---|---|
-| slack | hold -9.57 ps at FF from `cl4_inj_valid` into `u_stop4`; 5 endpoints miss (`cl3_inj_valid`, `cl4_inj_valid`, `mesh_in_valid`, `cl2_inj_valid`, `cl5_inj_valid`); setup +1.78 ps at SS |
-| electrical | one AOI21x1 output at 23.52 fF, limit 23.04 fF |
-| record | cell area 5771.3 um2 against the 5905.2 recorded on top-route-19 |
-| ir, power | drop 1.50% on VDD and 1.41% on VSS; 170.6 mW |
-| flat timing | setup -3.7 ps at SS in `func` (`cl1_inj_valid` into the cluster port's edge register clock gate), hold -5.9 ps at FF in `func` and `shift`; SS `shift` passes |
-| guard band | fails on the top (setup +1.8 ps, hold -9.6 ps); scan shift and layout checks pass |
+| slack | setup -5.73 ps at SS, `mesh_peer_up` into the mesh port's `head_valid`, 1 of 20,554 endpoints; hold passes at every corner |
+| electrical | pass (13 items) |
+| flow's final report | setup -6.5 ps at SS (the same path), hold +23.1 ps at SS and +5.7 ps at FF; 39,740 cells of the top's own, 5,884 um2 |
+| flat timing | SS `func` setup -6.5 ps on the same path; hold at SS +13.0 ps |
 
-The cluster inputs' valid pins miss on both sides. Inside the tile,
-`cl_inj_valid` reaches the edge register's clock gate, clocked about
-142 ps before the registers, and `held_valid`. The tile's constraints gave
-that input the window that the tile sees alone, but the top times a port
-path from its own reference register with no pessimism removal, so the
-derates act on its whole clock tree: 46 ps of setup at SS and 34 ps of hold
-at FF more than the tile's reading. No cell at the top opens the window.
-The tile's constraints now give the cluster inputs other than the reply
-470 ps (from 420 ps) and a minimum of -35 ps (from 0). A tile built from
-them (stop-route-14, commit e26b580) has timing views whose `cl_inj_valid`
-arcs give about 28 ps more setup at SS and 40 ps more hold at FF, but it
-failed its own sign-off on port skew (49.4 ps at SS at the inject queue's
-write pointer, limit 47.15 ps) and by 0.47 ps of hold at FF from
-`stop_id[1]`, so it is not used and no top was built on it
-(`runs/repro.rst`, The top with the repairs). The figures below for clean
-builds are from the earlier layouts.
+Of the 29 checks that passed are clocks (port skew 38.7 ps at SS,
+limit 47.15 ps), record (cell area 5,885.1 um2 within 2% of the recorded
+figure), static drop 1.49% on VDD and 1.41% on VSS under the virus (goal
+1.71%), 171.1 mW, mutants 30 of 30 (control 18 of 20), DRC and LVS. Flat
+timing passed SS `shift` and both FF modes (hold +5.3 ps at FF, at a
+cluster eject output). The top's scan shift, timing reports, guard band,
+layout and floorplan checks were not run on top-route-23 before this
+commit.
+
+The setup miss has one cause, read from the final report. At `head_valid`
+the late `mesh_peer_up` path and the early `mesh_in_valid` path join in one
+AO21 gate. The ECO and repair stages put two hold cells (HB3 and HB1, 59 ps
+at SS) between that gate and the register for the hold of `mesh_in_valid`,
+and the late path pays for them. The flat hold stage now puts such a cell
+on the early path's own branch ahead of the join (it did so here), but the
+earlier stages still place theirs at the register's input, and no stage
+takes them out once the branch cell serves. The earlier top, top-route-22
+on stop-route-13, had failed on hold at the stops' `cl_inj_valid`
+(-9.57 ps), at `head_valid` (-1.4 ps) and on one capacitance pin
+(`runs/repro.rst`, The top with the repairs, and The top on the tile with
+the empty-range rejection).
 
 Before the repairs, the top passed sign-off on the first clean build
 (top-route-19) and failed it on the second (top-route-20) by 10.5 ps of
@@ -216,8 +218,8 @@ Closed:
   DRC, LVS and both modes at SS, TT and FF, setup +12.5 ps and hold
   +7.5 ps, and static drop inside the goal on both rails.
 - The top's static drop under the virus: 1.53% and 1.44% on top-route-19,
-  1.51% on the worst rail of top-route-20 and 1.50% on top-route-22, under
-  the goal of 1.71%.
+  1.51% on the worst rail of top-route-20, 1.50% on top-route-22 and 1.49% on
+  top-route-23, under the goal of 1.71%.
 - Scan shift timing: the `shift` constraints time the gated registers and
   count the ports from the functional reference, and the flow's flat hold
   stage repairs `shift` with them.
@@ -229,11 +231,13 @@ Closed:
 
 Open:
 
-- The top signed off with the RTL repairs: top-route-22 fails on hold at
-  the stops' `cl_inj_valid` and the mesh input, and on one capacitance pin
-  (`signoff/pending`, `top_layout`). A tile with the new cluster input
-  budgets that signs off (stop-route-14 missed port skew and hold by
-  2.2 ps and 0.47 ps) and a top on it are to be built.
+- The top signed off with the RTL repairs: top-route-23, on the signed-off
+  tile stop-route-15, misses setup by 5.73 ps at SS on one endpoint
+  (`mesh_peer_up` into the mesh port's `head_valid`), through two hold
+  cells that the ECO and repair stages put at the register's input
+  (`signoff/pending`, `top_layout`). The ECO and repair stages are to place
+  such cells on the early path's branch, as the flat hold stage does, and
+  the top is to be built again.
 - A SNOOP that waits in the edge register holds no ID and so does not show
   in INFLIGHT. An ID_RANGE write can then be rejected after INFLIGHT reads
   zero, and is repeated; an empty range stays rejected until the SNOOP has
