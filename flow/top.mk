@@ -331,9 +331,13 @@ $(TOP_DIR)/5_5_closure.odb: $(TOP_DIR)/5_5_closure.inputs
 # (target 10 ps), pins that took no cell moved by -3.2 ps at the 5th
 # percentile and at worst by -10.9 ps at FF, on the mesh input port paths,
 # whose reference register moved with the routing; the target covers that.
+# A top register's pin under the floor whose earlier hold cells stand ahead
+# of it gives them up where its hold paths' branches can take their hold, and
+# a round serves one branch of a pin, so the rounds allow one more than the
+# three that the pins without such cells needed on top-route-23.
 TOP_FLAT_HOLD_TARGET = 14
 TOP_FLAT_SETUP_FLOOR = 19
-TOP_FLAT_ROUNDS = 3
+TOP_FLAT_ROUNDS = 4
 TOP_FLAT_CORNER_SHARES = SS 1.0 FF 0.55
 TOP_SHIFT_SDC = $(ROOT)/constraints/ers_top_shift.sdc
 TOP_FLAT_STOP_FILES = $(TOP_STOP_VIEWS)/6_final.v $(TOP_STOP_VIEWS)/6_final.spef

@@ -132,15 +132,6 @@ buffer_at_drivers [capacitance_pins $::env(FLAT_CAP_MARGIN)] BUFx4_ASAP7_75t_L f
 puts "flat: after the capacitance buffers"
 report_corner_slack
 
-set start {}
-foreach name [dict keys $short] {
-  set pin [get_pins $name]
-  if {![llength $pin]} {
-    error "flat list: no pin $name in the top"
-  }
-  dict set start $name [slacks $pin]
-}
-
 # A pin whose hold cell took its setup below the floor tries again on its worst hold path's own
 # branch: the first cell input back from the pin whose own setup slack leaves the floor and the
 # cell's delay at SS. Where an early path joins a late one ahead of a register, a delay after the
@@ -173,9 +164,170 @@ proc hold_cell_delay {cell} {
   error "no delay listed for hold cell $cell"
 }
 
+# The cells of the ECO, repair and closure hold rounds that stand alone in a chain ahead of a top
+# register's pin, each driving only the next, from the pin back.
+proc pin_hold_chain {db_pin} {
+  set chain {}
+  set iterm $db_pin
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^(eco|repair|closure)_hold_} [$inst getName]] ||
+        ![regexp {^HB[1-4]xp67_} [[$inst getMaster] getName]]} break
+    lappend chain $inst
+    set iterm [$inst findITerm A]
+  }
+  return $chain
+}
+
+# The hold that each scene's worst hold path into a pin takes through a chain (ps): the arrival at
+# the pin less that at the chain's first input, with the chain listed from the pin back.
+proc chain_delays {chain name} {
+  set first_input "[[lindex $chain end] getName]/A"
+  set delays {}
+  foreach scene [sta::scenes] {
+    set paths [find_timing_paths -to [get_pins $name] -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+    set arrivals {}
+    foreach point [get_property [lindex $paths 0] points] {
+      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    if {![dict exists $arrivals $first_input] || ![dict exists $arrivals $name]} {
+      error "hold path into $name at $scene does not pass $first_input"
+    }
+    dict set delays $scene [expr {[dict get $arrivals $name] - [dict get $arrivals $first_input]}]
+  }
+  return $delays
+}
+
+# Whether each input of the cell that drives a chain can take, on its own branch, the hold that
+# the chain gives the pin: an input whose hold into the pin, less the chain's delay, would be
+# short of the target at a scene needs the least cell that covers it, and setup into the pin
+# through that input must leave the floor and that cell's delay at SS. Returns a reason where
+# an input cannot, and an empty string where all can.
+proc branches_take_chain {chain name target} {
+  set driver [[[[lindex $chain end] findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return "its chain has no driver"
+  }
+  set join [$driver getInst]
+  if {[[$join getMaster] isBlock] || [[$join getMaster] isSequential]} {
+    return "its chain starts at [$join getName], a register or a stop"
+  }
+  set delays [chain_delays $chain $name]
+  set first [lindex [sta::scenes] 0]
+  foreach iterm [$join getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set input "[$join getName]/[[$iterm getMTerm] getName]"
+    set shortfalls {}
+    foreach scene [sta::scenes] {
+      set paths [find_timing_paths -through [get_pins $input] -to [get_pins $name] -path_delay min -scenes $scene \
+        -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} continue
+      set left [expr {[get_property [lindex $paths 0] slack] - [dict get $delays $scene]}]
+      if {$left < $target} {
+        dict set shortfalls $scene [expr {$target - $left}]
+      }
+    }
+    if {![dict size $shortfalls]} continue
+    set cell [flat_hold_cell $shortfalls]
+    set paths [find_timing_paths -through [get_pins $input] -to [get_pins $name] -path_delay max -scenes $first \
+      -group_path_count 1 -endpoint_path_count 1]
+    set room [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+    if {$room < $::env(FLAT_SETUP_FLOOR) + [hold_cell_delay $cell]} {
+      return [format "%s would need %s, and setup through it is %.1f ps" $input $cell $room]
+    }
+  }
+  return ""
+}
+
+# A top register's pin short of the setup floor at SS whose earlier hold cells stand ahead of it
+# loses them, where each input of the cell that drives them can take their hold on its own
+# branch, and its hold is made up on its hold paths' branches in the rounds below: the shortfall
+# that the flat list gave it at each corner grows by the hold that the cells took with them, and
+# a pin that the list did not name is short of the target by the top's own figure. The earlier
+# stages put every hold cell at the pin, where it delays each path that ends there: on run
+# top-route-23 the mesh port's head_valid kept an HB3 and an HB1 (62 ps at SS) after the AO21
+# where mesh_peer_up's late path joins the early paths from mesh_in_valid and from mesh_peer_up's
+# other branch, and sign-off read its setup 5.73 ps short. A pin whose hold and setup paths share
+# one branch keeps its cells.
+set first [lindex $::env(TIMING_CORNERS) 0]
+set branch {}
+set spliced {}
+set floor_pins {}
+foreach path_end [find_timing_paths -path_delay max -scenes $first -slack_max $::env(FLAT_SETUP_FLOOR) \
+  -group_path_count 1000 -endpoint_path_count 1] {
+  lappend floor_pins [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+}
+puts "flat: [expr {[llength $floor_pins] / 2}] endpoints under the setup floor of $::env(FLAT_SETUP_FLOOR) ps at $first"
+foreach {name slack} $floor_pins {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    puts "flat: endpoint $name at [format %.1f $slack] ps of setup is a port, left"
+    continue
+  }
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {[[[$db_pin getInst] getMaster] isBlock]} {
+    puts "flat: endpoint $name at [format %.1f $slack] ps of setup is a stop's pin, left"
+    continue
+  }
+  set chain [pin_hold_chain $db_pin]
+  if {![llength $chain]} {
+    puts "flat: endpoint $name at [format %.1f $slack] ps of setup has no hold cell of its own, left"
+    continue
+  }
+  set cells [lmap inst $chain {format "%s (%s)" [$inst getName] [[$inst getMaster] getName]}]
+  set reason [branches_take_chain $chain $name $target]
+  if {$reason ne ""} {
+    puts [format "flat: endpoint %s at %.1f ps of setup keeps %s: %s" $name $slack [join $cells ", "] $reason]
+    continue
+  }
+  set before [slacks $pin]
+  # each splice takes the net that the one before it returned
+  foreach inst $chain {
+    set net [splice_out $inst]
+  }
+  lappend spliced $net
+  set after [slacks [get_pins $name]]
+  set figures {}
+  foreach corner $::env(TIMING_CORNERS) {
+    set loss [expr {[dict get $before $corner min] - [dict get $after $corner min]}]
+    if {[dict exists $needs $name $corner]} {
+      set need [expr {[dict get $needs $name $corner] + $loss}]
+    } else {
+      set need [expr {$target - [dict get $after $corner min]}]
+    }
+    if {$need > 0} {
+      dict set needs $name $corner $need
+      dict set short $name 1
+    }
+    lappend figures [format "%s hold %.1f to %.1f ps, short %.1f ps" $corner [dict get $before $corner min] \
+      [dict get $after $corner min] $need]
+  }
+  set gain [expr {[dict get $after $first max] - [dict get $before $first max]}]
+  if {[dict exists $rooms $name]} {
+    dict set rooms $name [expr {[dict get $rooms $name] + $gain}]
+  }
+  dict set branch $name [format "its hold cells taken out at %.1f ps of setup" [dict get $before $first max]]
+  puts [format "flat: endpoint %s, setup %.1f to %.1f ps at %s with %s taken out, %s" $name \
+    [dict get $before $first max] [dict get $after $first max] $first [join $cells ", "] [join $figures "; "]]
+}
+puts "flat: after the hold cells taken out for setup"
+report_corner_slack
+
+set start {}
+foreach name [dict keys $short] {
+  set pin [get_pins $name]
+  if {![llength $pin]} {
+    error "flat list: no pin $name in the top"
+  }
+  dict set start $name [slacks $pin]
+}
+
 set serial 0
 set refused {}
-set branch {}
 set added {}
 for {set round 1} {$round <= $::env(FLAT_ROUNDS)} {incr round} {
   set inserted {}
@@ -266,7 +418,7 @@ foreach name [dict keys $short] {
 puts "flat: after hold"
 report_corner_slack
 
-set edited {}
+set edited $spliced
 foreach inst [$block getInsts] {
   if {![regexp {^flat_(hold|cap)_} [$inst getName]]} continue
   lappend added $inst
