@@ -763,3 +763,58 @@ capacitance                          23.52 fF      passes
 flow's final report, setup at SS     -1.1 ps       -6.5 ps
 cells of the top's own (um2)         5,771         5,884
 ===================================  ============  ============
+
+The top with the hold cells moved to their branches
+---------------------------------------------------
+
+Run top-route-24 ran the flat hold stage and the later stages of
+top-route-23 again, on the same closure database, with the stage of commit
+6d30eac (``make -C flow top-gds top-picture`` at the pinned 14 threads).
+Before its hold rounds the stage now takes the earlier stages' hold cells
+out from ahead of a top register's pin that is under its setup floor of
+19 ps at SS, where each input of the gate that drives them can take their
+hold on its own branch with setup to spare. Of the 77 endpoints under the
+floor in the stage's own view, 50 had such cells; one passed that test::
+
+   flat: endpoint u_bridge.u_mesh_port.head_valid$_SDFFE_PN0P_/D, setup -38.3 to 36.8 ps at SS with repair_hold_4611837 (HB1xp67_ASAP7_75t_L), eco_hold_117910949 (HB3xp67_ASAP7_75t_L) taken out, SS hold 39.3 to -33.3 ps, short 47.3 ps; FF hold -1.2 to -39.3 ps, short 53.8 ps
+
+The others keep their cells, since setup through the gate's other input
+leaves no room, as at the write pointers of the mesh port's buffer::
+
+   flat: endpoint u_bridge.u_mesh_port.u_buffer.write_pointer[3]$_SDFFE_PN0P_/D at -14.4 ps of setup keeps eco_hold_71310483 (HB1xp67_ASAP7_75t_L): _22539_/A1 would need HB2xp67_ASAP7_75t_L, and setup through it is 47.6 ps
+
+A first trial of the stage without that test, on the same database, took
+the cells from all 50 and left 44 of them short of hold with no branch to
+serve them, and was stopped. The hold rounds then served
+``head_valid`` on the AO21's ``A1`` (``mesh_in_valid``) in rounds 1 and 3
+and on its ``B`` (``mesh_peer_up``'s early branch) in round 2. Detailed
+routing ended with no violation, and the final report read setup +7.4 ps
+at SS and hold +20.1 ps at SS and +5.3 ps at FF, with 39,744 cells of the
+top's own (5,884 um2).
+
+Sign-off (``signoff run signoff/ers_top.toml -j 12``, 24 minutes) gave
+SIGNOFF PASS with 30 checks::
+
+   setup/func/SS 0.006507 ns (at least 0), mesh_peer_up to u_bridge.u_mesh_port.u_buffer.g_entry[1].entry_gate.gate/ENA
+   hold/func/FF 0.005556 ns (at least 0), mesh_in_flit[115] to u_bridge.u_mesh_port.u_buffer.g_entry[1].entry_data[115]$_DFF_P_/D
+   port_skew/func/SS/ring_clk 0.039984 ns (at most 0.04715), mesh_out_flit[8]$_DFF_P_/CLK at 0.8037, mean 0.7637; 0 of 1243 port registers over
+   drop/VDD 1.4936 % (at most 1.9), 10.5 mV at u_stop5 (335.33, 139.32)
+   drop/VSS 1.411 % (at most 1.9), 9.88 mV at u_stop2 (335.311, 46.44)
+   SIGNOFF PASS ers_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+At ``head_valid`` sign-off reads setup +48.8 ps at SS and hold +24.4 ps
+at FF. The next commit changed only comments in the stage's script; the
+flat and final stages were run again with it from the same closure
+database, and the final DEF and netlist came out the same byte for byte,
+and the SPEF the same but for its date line. Power is 171.1 mW, the cell area 5,885.4 um2, and mutants 30 of 30
+(control 18 of 20).
+
+===================================  ============  ============
+item                                 top-route-23  top-route-24
+===================================  ============  ============
+setup at SS, sign-off                -5.73 ps      +6.51 ps
+hold at FF, sign-off                 +6.37 ps      +5.56 ps
+``head_valid`` setup at SS           -5.73 ps      +48.8 ps
+flow's final report, setup at SS     -6.5 ps       +7.4 ps
+cells of the top's own (um2)         5,884         5,884
+===================================  ============  ============

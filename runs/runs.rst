@@ -472,6 +472,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,884
+   * - top-route-24
+     - 6d30eac
+     - ers_top
+     - flat hold stage and later stages again on top-route-23's closure database, the stage first taking the earlier hold cells from ahead of a setup-short top register where its hold branches can take them (head_valid's HB3 and HB1, then three branch cells); sign-off SIGNOFF PASS with 30 checks; port skew 40.0 ps at SS; drop 1.49% VDD, 1.41% VSS; 171.1 mW
+     - +7.4 (final; sign-off +6.51; flat +7.1)
+     - 0
+     - +20.1 SS, +5.3 FF (sign-off +5.56 FF; flat +6.1 FF)
+     - 0
+     - 0
+     - 5,884
 
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's

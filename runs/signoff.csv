@@ -4,18 +4,18 @@ ers_stop,bench_stop_gbps,135.728
 ers_stop,bench_virus_end_ns,16676.5
 ers_stop,bench_virus_schedule_match,1
 ers_stop,bench_virus_start_ns,2342.9
-ers_stop,cell_area_um2,5915.79
+ers_stop,cell_area_um2,5927.53
 ers_stop,core_area_um2,9758.51
 ers_stop,die_area_um2,9824
 ers_stop,excepted_endpoints,0
 ers_stop,exceptions,2
-ers_stop,hold_slack_ns,0.007096
+ers_stop,hold_slack_ns,0.007469
 ers_stop,period_ns,0.943
-ers_stop,power_mw,15.4923
-ers_stop,setup_slack_ns,0.016854
-ers_stop,synth_cells,27290
-ers_stop,timed_endpoints,36790
-ers_stop,wire_length_um,312397
+ers_stop,power_mw,15.1917
+ers_stop,setup_slack_ns,0.012501
+ers_stop,synth_cells,27154
+ers_stop,timed_endpoints,36802
+ers_stop,wire_length_um,312461
 ers_top,bench_cycles,18587
 ers_top,bench_stop_gbps,135.728
 ers_top,bench_virus_end_ns,16676.5

@@ -7,8 +7,11 @@
 # own loads, and of every register input of the top, at each corner in both
 # modes; each pin short of the target gets hold cells on the top's side until
 # the delay that they add at each corner covers its shortfall there, while
-# its flat setup slack at SS keeps the floor. Only the new cells' nets get
-# new guides; every net is then routed again in detail.
+# its flat setup slack at SS keeps the floor. A top register's pin under the
+# setup floor first gives up the earlier stages' hold cells that stand ahead
+# of it, where its hold paths' own branches can take their hold. Only the new
+# cells' nets and the nets that took the removed cells' loads get new guides;
+# every net is then routed again in detail.
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/top/constraints.tcl
@@ -249,10 +252,10 @@ proc branches_take_chain {chain name target} {
 # that the flat list gave it at each corner grows by the hold that the cells took with them, and
 # a pin that the list did not name is short of the target by the top's own figure. The earlier
 # stages put every hold cell at the pin, where it delays each path that ends there: on run
-# top-route-23 the mesh port's head_valid kept an HB3 and an HB1 (62 ps at SS) after the AO21
-# where mesh_peer_up's late path joins the early paths from mesh_in_valid and from mesh_peer_up's
-# other branch, and sign-off read its setup 5.73 ps short. A pin whose hold and setup paths share
-# one branch keeps its cells.
+# top-route-23 the mesh port's head_valid kept an HB3 and an HB1 (59 ps at SS in sign-off) after
+# the AO21 where mesh_peer_up's late path joins the early paths from mesh_in_valid and from
+# mesh_peer_up's other branch, and sign-off read its setup 5.73 ps short. A pin whose hold and
+# setup paths share one branch keeps its cells.
 set first [lindex $::env(TIMING_CORNERS) 0]
 set branch {}
 set spliced {}

@@ -16,7 +16,7 @@ half, and the combine table's M5 wiring between them.
 
 ![ers_top routed](doc/images/ers_top_routed.png)
 
-The routed top (`make -C flow top-picture`, M2 to M7, run top-route-23):
+The routed top (`make -C flow top-picture`, M2 to M7, run top-route-24):
 the eight tiles in two rows of four, the horizontal
 channel with the link stages and the ring trunk between them, the vertical
 channels, the bridge and injector in the east end region, and the M6 and
@@ -24,12 +24,15 @@ M7 straps over it all. `doc/images/ers_top_placed.png` shows an earlier
 placed top, `doc/images/ers_stop_ir_VDD.png` and `ers_stop_ir_VSS.png` the
 tile's static drop maps (stop-route-15), and
 `doc/images/ers_top_ir_VDD.png` and `ers_top_ir_VSS.png` the top's
-(top-route-23).
+(top-route-24).
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been cut. Five RTL
-repairs changed both levels after their last clean builds (commits 2244336
+Both levels give SIGNOFF PASS with the five RTL repairs below (tile
+stop-route-15, top top-route-24), and the top's guard band check of the
+project's own fails on setup (below). Release 1.0 has not been cut, since
+no clean `make signoff` has passed every step. Five RTL repairs changed
+both levels after their last clean builds (commits 2244336
 to 7f6db2c, reviewed in `doc/design_review.rst`, Review of the repairs of
 the SNOOP enable, reset gating, mesh outputs and head clash, and commit
 aae295f, reviewed in Review of the ID_RANGE rejection for a waiting SNOOP):
@@ -72,41 +75,46 @@ on the path to the port register farthest from the mean arrival (four leaf
 buffers on stop-route-15, from 45.4 to 41.4 ps).
 
 The top was laid out again on stop-route-15 (top-route-23, `make -C flow
-top-gds top-picture` at the pinned 14 threads; synthesis to closure with
-the top flow of commit 497dd77, the flat hold stage and later stages at
-commit 074190e). The tile's cluster input budgets removed the hold misses
-at the stops' `cl_inj_valid` that top-route-22 had at FF, and the flat
-hold stage's capacitance buffers removed its capacitance miss. Sign-off
-gave SIGNOFF FAIL with one endpoint of setup short:
+top-gds top-picture` at the pinned 14 threads, synthesis to closure with
+the top flow of commit 497dd77), and its flat hold stage and later stages
+were run again on the same closure database with the stage of commit
+6d30eac (top-route-24). Sign-off of top-route-24 gave SIGNOFF PASS with 30
+checks:
 
-| check | result on top-route-23 |
+| check | result on top-route-24 |
 |---|---|
-| slack | setup -5.73 ps at SS, `mesh_peer_up` into the mesh port's `head_valid`, 1 of 20,554 endpoints; hold passes at every corner |
-| electrical | pass (13 items) |
-| flow's final report | setup -6.5 ps at SS (the same path), hold +23.1 ps at SS and +5.7 ps at FF; 39,740 cells of the top's own, 5,884 um2 |
-| flat timing | SS `func` setup -6.5 ps on the same path; hold at SS +13.0 ps |
+| slack | setup +6.51 ps at SS (`mesh_peer_up` into the mesh port buffer's entry 1 clock gate), hold +5.56 ps at FF (`mesh_in_flit[115]` into that entry), in both modes |
+| clocks | ring port skew 40.0 ps at SS (limit 47.15 ps) |
+| IR drop | 1.49% on VDD, 1.41% on VSS under the virus (goal 1.71%) |
+| power, record | 171.1 mW; cell area 5,885.4 um2, within 2% of the recorded figure |
+| mutants | 85% (control 70%) | top 30 of 30, one proved equivalent (18 of 20); tile 30 of 30, two proved equivalent (19 of 20) | sign-off on top-route-24 and stop-route-15 |
+| flow's final report | setup +7.4 ps at SS, hold +20.1 ps at SS and +5.3 ps at FF; 39,744 cells of the top's own, 5,884 um2 |
 
-Of the 29 checks that passed are clocks (port skew 38.7 ps at SS,
-limit 47.15 ps), record (cell area 5,885.1 um2 within 2% of the recorded
-figure), static drop 1.49% on VDD and 1.41% on VSS under the virus (goal
-1.71%), 171.1 mW, mutants 30 of 30 (control 18 of 20), DRC and LVS. Flat
-timing passed SS `shift` and both FF modes (hold +5.3 ps at FF, at a
-cluster eject output). The top's scan shift, timing reports, guard band,
-layout and floorplan checks were not run on top-route-23 before this
-commit.
+The project's own checks on top-route-24 (flat timing in four sessions,
+the top's scan shift, its timing reports, the guard band, the layout,
+floorplan and four-state reset checks) all pass except the guard band:
+the top's final reports read setup +6.5 ps at a clock gate's enable and
++7.4 ps at a register, under its +10 ps (`signoff/pending`, `guard_band`).
+Flat timing reads setup +7.1 ps at SS and hold +11.2 ps at SS and +6.1 ps
+at FF (+7.7 ps across the levels), the layout check 0.6% SLVT and channels
+of 10.044 and 11.880 um, and the floorplan check passes its 11 items.
 
-The setup miss has one cause, read from the final report. At `head_valid`
-the late `mesh_peer_up` path and the early `mesh_in_valid` path join in one
-AO21 gate. The ECO and repair stages put two hold cells (HB3 and HB1, 59 ps
-at SS) between that gate and the register for the hold of `mesh_in_valid`,
-and the late path pays for them. The flat hold stage now puts such a cell
-on the early path's own branch ahead of the join (it did so here), but the
-earlier stages still place theirs at the register's input, and no stage
-takes them out once the branch cell serves. The earlier top, top-route-22
-on stop-route-13, had failed on hold at the stops' `cl_inj_valid`
-(-9.57 ps), at `head_valid` (-1.4 ps) and on one capacitance pin
-(`runs/repro.rst`, The top with the repairs, and The top on the tile with
-the empty-range rejection).
+Top-route-23 had missed setup by 5.73 ps at SS at the mesh port's
+`head_valid`, where the late `mesh_peer_up` path and the early paths from
+`mesh_in_valid` and from `mesh_peer_up`'s other branch join in one AO21.
+The ECO and repair stages had put two hold cells (HB3 and HB1, 59 ps at
+SS) between that gate and the register, and the late path paid for them.
+The flat hold stage now takes such cells from ahead of a top register
+under its setup floor, where each input of the gate that drives them can
+take their hold on its own branch with setup to spare, and serves the
+branches in its hold rounds: at `head_valid` sign-off reads setup
++48.8 ps and hold +24.4 ps at FF. Of the 50 pins under the floor with such
+cells, the other 49 keep them, since their hold and setup paths share a
+branch without room (`runs/repro.rst`, The top with the hold cells moved to
+their branches). The ECO and repair stages still put every hold cell at the
+register's input. The earlier top, top-route-22 on stop-route-13, had
+failed on hold at the stops' `cl_inj_valid` (-9.57 ps) and on one
+capacitance pin, both removed on top-route-23.
 
 Before the repairs, the top passed sign-off on the first clean build
 (top-route-19) and failed it on the second (top-route-20) by 10.5 ps of
@@ -218,9 +226,13 @@ Closed:
 - The tile: SIGNOFF PASS on stop-route-15 with the five RTL repairs, with
   DRC, LVS and both modes at SS, TT and FF, setup +12.5 ps and hold
   +7.5 ps, and static drop inside the goal on both rails.
+- The top: SIGNOFF PASS on top-route-24, on stop-route-15, with the five
+  RTL repairs: setup +6.51 ps at SS, hold +5.56 ps at FF, port skew
+  40.0 ps, drop 1.49% and 1.41%; flat timing, scan shift, timing reports,
+  layout, floorplan and reset checks pass on it.
 - The top's static drop under the virus: 1.53% and 1.44% on top-route-19,
   1.51% on the worst rail of top-route-20, 1.50% on top-route-22 and 1.49% on
-  top-route-23, under the goal of 1.71%.
+  top-route-23 and top-route-24, under the goal of 1.71%.
 - Scan shift timing: the `shift` constraints time the gated registers and
   count the ports from the functional reference, and the flow's flat hold
   stage repairs `shift` with them.
@@ -232,13 +244,11 @@ Closed:
 
 Open:
 
-- The top signed off with the RTL repairs: top-route-23, on the signed-off
-  tile stop-route-15, misses setup by 5.73 ps at SS on one endpoint
-  (`mesh_peer_up` into the mesh port's `head_valid`), through two hold
-  cells that the ECO and repair stages put at the register's input
-  (`signoff/pending`, `top_layout`). The ECO and repair stages are to place
-  such cells on the early path's branch, as the flat hold stage does, and
-  the top is to be built again.
+- The top's guard band: top-route-24 passes sign-off with setup +6.51 ps
+  at SS, under the flow's guard band of +10 ps that `scripts/guard_band.py`
+  holds the final reports to (`signoff/pending`, `guard_band`). The ECO
+  and repair stages still put every hold cell at the register's input, and
+  only the flat hold stage moves such cells to their branches.
 - A SNOOP that waits in the edge register holds no ID and so does not show
   in INFLIGHT. An ID_RANGE write can then be rejected after INFLIGHT reads
   zero, and is repeated; an empty range stays rejected until the SNOOP has
@@ -250,7 +260,9 @@ Open:
   again, a SNOOP waits until the stop is given IDs (RW-1).
 - A clean `make signoff` that passes every step, twice. Run clean-1 failed
   2 of 14 steps and run clean-2 3 of 16 (above). Release 1.0 waits for it.
-- The top's closure on every draw: top-route-22 failed on hold at the
+- The top's closure on every draw: top-route-23 missed setup by 5.73 ps
+  at `head_valid` until its flat stage ran again (top-route-24);
+  top-route-22 failed on hold at the
   cluster inputs (above) and on one capacitance pin, whose extracted load
   came out 2% over the limit that the closure had repaired to on its own
   parasitics; top-route-21 failed sign-off on port
@@ -317,35 +329,35 @@ Open:
 
 ## Targets and results
 
-Tile figures come from the sign-off run `ers_stop` on stop-route-13
-(commit 3fd20c2, the RTL and testbench of the repairs). Top figures come
-from the sign-off run `ers_top` on top-route-22 (commit 127c116 on
-stop-route-13, signed off at commit f6959d7), with those of top-route-19
-(run clean-1, on stop-route-11, RTL before the repairs, which passed)
-beside them.
+Tile figures come from the sign-off run `ers_stop` on stop-route-15 (the
+tile of commit 497dd77). Top figures come from the sign-off run `ers_top`
+on top-route-24 (on stop-route-15; synthesis to closure at commit 497dd77,
+the flat hold stage and later stages at commit 6d30eac), with those of
+top-route-19 (run clean-1, on stop-route-11, RTL before the repairs)
+beside them where named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ring clock, tile | 0.943 ns at SS, every mode and corner | setup +15.8 ps at SS, hold +6.6 ps at FF (func and shift) | stop-route-13, sign-off |
-| ring and fabric clocks, top | 0.943 and 0.833 ns at SS, hold at every corner | top-route-22: setup +1.78 ps at SS (+118.2 ps TT, +180.6 ps FF), hold +12.0 ps SS, +10.8 ps TT, -9.57 ps FF in both modes (fail, 5 endpoints). top-route-19: setup +11.9 ps, hold +7.05 ps at FF | top-route-22 and top-route-19, sign-off |
-| guard band of the final reports | setup +10 ps at SS, hold +5 ps at every corner and mode | tile setup +15.8 ps, hold +6.6 ps (stop-route-13, pass); top-route-22 setup +1.8 ps, hold -9.6 ps (fail) | `scripts/guard_band.py` |
-| flat timing across both levels | as each level | top-route-22: setup -3.7 ps at SS in func (fail), +4,160.9 ps in shift; hold +17.3 ps SS, -5.9 ps FF in both modes (fail) | `scripts/flat_timing.py` |
+| ring clock, tile | 0.943 ns at SS, every mode and corner | setup +12.5 ps at SS, hold +7.5 ps at FF (func and shift) | stop-route-15, sign-off |
+| ring and fabric clocks, top | 0.943 and 0.833 ns at SS, hold at every corner | setup +6.51 ps at SS (+117.4 ps TT, +179.7 ps FF), hold +18.6 ps SS, +19.2 ps TT, +5.56 ps FF in both modes. top-route-19: setup +11.9 ps, hold +7.05 ps at FF | top-route-24 and top-route-19, sign-off |
+| guard band of the final reports | setup +10 ps at SS, hold +5 ps at every corner and mode | tile setup +12.5 ps, hold +7.5 ps (stop-route-15, pass); top-route-24 setup +6.5 ps (fail), hold +5.6 ps | `scripts/guard_band.py` |
+| flat timing across both levels | as each level | top-route-24: setup +7.1 ps at SS in func, +3,988.3 ps in shift; hold +11.2 ps SS, +6.1 ps FF in both modes (pass) | `scripts/flat_timing.py` |
 | instances, eight tiles and the top | about 240,000 | 307,346 placed cells without fillers and taps on stop-route-11 and top-route-19 (table below) | `scripts/instance_count.py` on both final databases |
-| tile outline | 9,825 um2 at RTL freeze | 121.284 x 81.000 um (9,824 um2), 60.5% of the core in cells | stop-route-13, layout check |
-| top outline | 106,320 um2 at RTL freeze | 572.346 x 185.76 um (106,319 um2) | top-route-22, sign-off |
-| channels | at most 12 um | 10.044 um vertical, 11.88 um horizontal | layout check on top-route-22 |
-| SLVT share | at most 32% of cells | tile 7.2% (2,382 of 33,086, stop-route-13), top 0.5% (198 of 38,087, top-route-22) | layout check |
-| tile port skew | 5% of the period (47.15 ps) | 27.3 ps | stop-route-13, sign-off |
-| top port skew | 47.15 and 41.65 ps | ring 37.3 ps at SS, fabric 21.3 ps at FF on top-route-22; 34.8 ps on top-route-19 | sign-off |
-| clock slew at TT | at most 60 ps | tile 39.0 ps, top 47.9 ps | stop-route-13, top-route-22, sign-off |
+| tile outline | 9,825 um2 at RTL freeze | 121.284 x 81.000 um (9,824 um2), 60.7% of the core in cells | stop-route-15, layout check |
+| top outline | 106,320 um2 at RTL freeze | 572.346 x 185.76 um (106,319 um2) | top-route-24, sign-off |
+| channels | at most 12 um | 10.044 um vertical, 11.88 um horizontal | layout check on top-route-24 |
+| SLVT share | at most 32% of cells | tile 7.8% (2,608 of 33,439, stop-route-15), top 0.6% (234 of 39,768, top-route-24) | layout check |
+| tile port skew | 5% of the period (47.15 ps) | 41.4 ps at SS | stop-route-15, sign-off |
+| top port skew | 47.15 and 41.65 ps | ring 40.0 ps, fabric 36.6 ps at SS on top-route-24; 34.8 ps on top-route-19 | sign-off |
+| clock slew at TT | at most 60 ps | tile 36.5 ps, top 47.3 ps | stop-route-15, top-route-24, sign-off |
 | data rate per stop direction | 135.6 Gb/s | 135.73 Gb/s on the specification's workload (lowest of sixteen) | `workload` run, sign-off bench |
 | stop crossing | at most 3 cycles | 2 cycles by design (`stream` run) | bench |
 | fabric bus latency | exactly 3 fabric cycles | 3, checked every cycle | `fabric_reset` and `workload` runs |
-| power at TT on the virus | | tile 15.24 mW (stop-route-13), top 170.6 mW with the eight tiles of stop-route-13 (top-route-22) | sign-off |
-| static IR drop, tile | 0.5% per rail (goal 0.45%) | VDD 0.48% (3.34 mV at 0.4 x 29.2 um, over the goal), VSS 0.42% (2.96 mV at 0.4 x 28.9 um) | stop-route-13, sign-off |
-| static IR drop, top | 1.9% per rail (goal 1.71%) | VDD 1.50% (10.5 mV at `u_stop5`, 335.3 x 139.3 um), VSS 1.41% (9.9 mV at `u_stop2`, 335.3 x 46.4 um) | top-route-22, sign-off |
-| mutants | 85% (control 70%) | top 30 of 30, one proved equivalent (18 of 20), at commit 12e1b09; tile 30 of 30, two proved equivalent (19 of 20) at commit 7f6db2c | `--only` mutants runs at 12e1b09 (top) and 7f6db2c (tile); tile sign-off on stop-route-13 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks, stop-route-13); top FAIL on top-route-22 (slack, electrical, record; 27 checks passed), PASS on top-route-19 (29 checks, with `--record`); `signoff/pending` lists the guard band, flat timing, the clean build, the one-way rate, the top's layout with the repairs and the tile's drop margin | sign-off |
+| power at TT on the virus | | tile 15.19 mW (stop-route-15), top 171.1 mW with the eight tiles of stop-route-15 (top-route-24) | sign-off |
+| static IR drop, tile | 0.5% per rail (goal 0.45%) | VDD 0.41% (2.87 mV at 121.0 x 10.8 um), VSS 0.42% (2.94 mV at 121.0 x 28.4 um) | stop-route-15, sign-off |
+| static IR drop, top | 1.9% per rail (goal 1.71%) | VDD 1.49% (10.5 mV at `u_stop5`, 335.3 x 139.3 um), VSS 1.41% (9.9 mV at `u_stop2`, 335.3 x 46.4 um) | top-route-24, sign-off |
+| mutants | 85% (control 70%) | top 30 of 30, one proved equivalent (18 of 20); tile 30 of 30, two proved equivalent (19 of 20) | sign-off on top-route-24 and stop-route-15 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (stop-route-15, 28 checks; 27 in its `--record` run, whose record is written and not compared); top PASS (top-route-24, 30 checks); `signoff/pending` lists the guard band, the clean build and the one-way rate | sign-off |
 
 ### Placed instances
 
