@@ -299,3 +299,26 @@ reads the top as that report does in ``func`` (setup +10.05 ps at SS, hold
 one corner a session, reads +7.05 ps and the timing report of run reports-4
 +0.1 ps. A chip that times the block by its hand-off SDC in ``shift`` at FF
 with all corners loaded would see that miss. It is listed as open.
+
+Run handoff-5
+-------------
+
+``make -C flow handoff`` with ``HANDOFF_STOP_DIR`` and ``HANDOFF_TOP_DIR``
+set to folders of links to the final files of stop-route-15 and
+top-route-24 (the levels with the five RTL repairs, both SIGNOFF PASS)
+built the views of both levels at commit 7fa1374, and every read-back
+passed::
+
+    netlist plain: ers_top, ers_stop with 1074 port bits, 33439 cells and 0 blocks, ers_top with 4209 port bits, 39768 cells and 8 blocks, 307280 cells in all, every cell type defined
+    lef: ers_top, 572.346 x 185.760 um, 4209 signal pins (M4 1009, M5 3200), by side (east 697, north 1600, south 1600, west 312)
+    timing func SS: setup 8.00 ps, hold 20.18 ps
+    timing func TT: setup 117.84 ps, hold 18.30 ps
+    timing func FF: setup 180.77 ps, hold 5.40 ps
+    timing shift SS: setup 3958.39 ps, hold 20.18 ps
+    timing shift TT: setup 4686.01 ps, hold 18.30 ps
+    timing shift FF: setup 4726.92 ps, hold 5.40 ps
+
+The tile's read-back gave setup +12.50 ps at SS and hold +7.62 ps at FF in
+``func``, and hold +13.70 ps at FF in ``shift``. The top's read-back in
+``shift`` at FF, with the three corners loaded, now gives hold +5.40 ps,
+the figure of ``func``, where handoff-4 read -1.32 ps.

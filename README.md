@@ -236,11 +236,13 @@ Closed:
 - Scan shift timing: the `shift` constraints time the gated registers and
   count the ports from the functional reference, and the flow's flat hold
   stage repairs `shift` with them.
-- Hand-off views of both levels (`make handoff`, run handoff-4), timing and
-  clock reports with flat timing and the virus's activity
-  (`make timing-reports`, run reports-4), and the top's drop maps
-  (`make ir-maps`), all from run clean-1's databases, which hold the tile
-  stop-route-11.
+- Hand-off views of both levels from the signed-off stop-route-15 and
+  top-route-24 (`make handoff`, run handoff-5, every read-back passes,
+  `runs/handoff.rst`), and the top's drop maps from top-route-24's
+  sign-off. The timing and clock reports with flat timing and the virus's
+  activity (`make timing-reports`, run reports-4) come from run clean-1's
+  databases, which hold the tile stop-route-11; on top-route-24 the top's
+  timing reports were made for the guard band check alone.
 
 Open:
 
@@ -270,9 +272,10 @@ Open:
   guard band check fails on it (setup +5.75 ps at SS at a mesh input, hold
   +0.24 ps at FF); top-route-20 missed setup by 10.5 ps at the mesh port
   buffer's entry 1 clock gate, and top-route-19 passed.
-- The hand-off views, timing reports and integration figures come from
-  run clean-1's databases (tile stop-route-11); they are to be built again
-  from the release run.
+- The timing reports (run reports-4) and the integration figures come
+  from run clean-1's databases (tile stop-route-11), and the hand-off
+  views from stop-route-15 and top-route-24 (run handoff-5); all are to be
+  built again from the release run.
 - The final threshold swaps judge hold with the flow's constraints only;
   with the `shift` reference fixed, a port path counts from the same
   register in both modes, and no swap was judged in `shift` itself.
