@@ -818,3 +818,27 @@ hold at FF, sign-off                 +6.37 ps      +5.56 ps
 flow's final report, setup at SS     -6.5 ps       +7.4 ps
 cells of the top's own (um2)         5,884         5,884
 ===================================  ============  ============
+
+A trial against the guard band
+------------------------------
+
+The top's guard band check fails on top-route-24's setup of +6.5 ps at the
+mesh port buffer's entry clock gates. Run top-route-25 tried, on the same
+closure database, a flat stage that also swapped the timing repair's
+rebuffers that are delay cells, on paths under its setup floor, to BUFx2
+cells of their flavour, and added the hold that each register behind them
+lost to its shortfall. It swapped three::
+
+   flat: rebuffer rebuffer7274 (HB1xp67_ASAP7_75t_L) to BUFx2_ASAP7_75t_L, setup through it -14.4 to 37.8 ps at SS, 37 registers, 4 of them newly short of hold
+   flat: rebuffer rebuffer9770 (HB1xp67_ASAP7_75t_SL) to BUFx2_ASAP7_75t_SL, setup through it 15.1 to 17.2 ps at SS, 28 registers, 0 of them newly short of hold
+   flat: rebuffer rebuffer9750 (HB1xp67_ASAP7_75t_L) to BUFx2_ASAP7_75t_L, setup through it 19.2 to 23.2 ps at SS, 5 registers, 0 of them newly short of hold
+
+Its final report read setup +7.4 ps at SS, as top-route-24's, and hold
++22.5 ps at SS and +5.9 ps at FF. The worst path does not pass the
+rebuffers: it runs from ``mesh_peer_up`` through ``_22533_`` (OA21), a
+NAND2 and a NOR2 to the enable of entry 1's clock gate, whose clock
+arrives 606 ps after the edge against 812 ps at the register that the
+mesh inputs' delay counts from, so that the gate's setup time of 41 ps at
+SS and the clock's spread leave 7.4 ps. The change was not kept, no
+sign-off was run on it, and the build folder holds top-route-24 again.
+The flat stage's script of the trial is not in the tree.

@@ -482,6 +482,16 @@ committed later in changed form, so only their trend is used.
      - 0
      - 0
      - 5,884
+   * - top-route-25
+     - working tree (6d30eac with a rebuffer swap in the flat stage)
+     - ers_top
+     - flat and final stages again on top-route-23's closure database, three delay-cell rebuffers swapped to BUFx2; the worst path does not pass them, so setup stayed; stopped at the GDS, not kept, no sign-off
+     - +7.4 (final)
+     - 0
+     - +22.5 SS, +5.9 FF
+     - 0
+     - 0
+     - 5,885
 
 The protocol model runs are recorded in ``runs/models.rst``; the placement
 records in ``runs/stop_place.rst`` and ``runs/top_place.rst``; the tile's
