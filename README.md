@@ -87,7 +87,7 @@ checks:
 | clocks | ring port skew 40.0 ps at SS (limit 47.15 ps) |
 | IR drop | 1.49% on VDD, 1.41% on VSS under the virus (goal 1.71%) |
 | power, record | 171.1 mW; cell area 5,885.4 um2, within 2% of the recorded figure |
-| mutants | 85% (control 70%) | top 30 of 30, one proved equivalent (18 of 20); tile 30 of 30, two proved equivalent (19 of 20) | sign-off on top-route-24 and stop-route-15 |
+| mutants | 30 of 30, one more proved equivalent (control 18 of 20) |
 | flow's final report | setup +7.4 ps at SS, hold +20.1 ps at SS and +5.3 ps at FF; 39,744 cells of the top's own, 5,884 um2 |
 
 The project's own checks on top-route-24 (flat timing in four sessions,
@@ -95,6 +95,12 @@ the top's scan shift, its timing reports, the guard band, the layout,
 floorplan and four-state reset checks) all pass except the guard band:
 the top's final reports read setup +6.5 ps at a clock gate's enable and
 +7.4 ps at a register, under its +10 ps (`signoff/pending`, `guard_band`).
+The worst is `mesh_peer_up` into the enables of the mesh port buffer's
+entry clock gates, whose clock arrives about 200 ps before that of the
+register that the mesh inputs' delay counts from. A flat stage that also
+swapped three delay-cell rebuffers on such paths to BUFx2 left it at
++7.4 ps, since the path does not pass them, and was not kept (top-route-25,
+`runs/repro.rst`, A trial against the guard band).
 Flat timing reads setup +7.1 ps at SS and hold +11.2 ps at SS and +6.1 ps
 at FF (+7.7 ps across the levels), the layout check 0.6% SLVT and channels
 of 10.044 and 11.880 um, and the floorplan check passes its 11 items.
@@ -249,9 +255,11 @@ Open:
 
 - The top's guard band: top-route-24 passes sign-off with setup +6.51 ps
   at SS, under the flow's guard band of +10 ps that `scripts/guard_band.py`
-  holds the final reports to (`signoff/pending`, `guard_band`). The ECO
-  and repair stages still put every hold cell at the register's input, and
-  only the flat hold stage moves such cells to their branches.
+  holds the final reports to (`signoff/pending`, `guard_band`), at the
+  enables of the mesh port buffer's entry clock gates, which are clocked
+  early. The ECO and repair stages still put every hold cell at the
+  register's input, and only the flat hold stage moves such cells to their
+  branches.
 - A SNOOP that waits in the edge register holds no ID and so does not show
   in INFLIGHT. An ID_RANGE write can then be rejected after INFLIGHT reads
   zero, and is repeated; an empty range stays rejected until the SNOOP has
