@@ -187,9 +187,9 @@ derate, against 7.5 to 25 ps on the top's own worst paths.
 `make test` runs its steps in three lanes side by side, at thread counts
 fixed in `scripts/ci_test.sh` that together take the 15 cores of the CI
 machine, with each step's log in `build/ci/` and a summary of every step
-with its time. A trial of `.ci/run` in a clean clone of commit e6a2308 with
-an empty HOME passed all 19 steps in 514 s of wall time; one of commit
-3c57083 in 570 s; one of commit
+with its time. A trial of `.ci/run` in a clean clone of commit 013d756 with
+an empty HOME passed all 19 steps in 526 s of wall time; one of commit
+e6a2308 in 514 s; one of commit 3c57083 in 570 s; one of commit
 56343bc passed them in 701 s beside a top build at 14 threads; one of
 commit 720548f in 607 s; one of commit
 e26b580 passed them in 571 s beside a tile build at 8 threads, and one of
