@@ -356,3 +356,18 @@ hold +5.6 ps at SS, +14.3 ps at TT and +7.8 ps at FF in both modes, power
 137.5 mW on the workload, drop 8.11 mV (1.16%) on VDD at ``u_stop5`` and
 7.64 mV (1.09%) on VSS at ``u_stop0``, cell area 5,872.5 um2, within 2% of
 the recorded figures of top-route-17.
+
+Hold cells moved to their branches (top-route-24)
+-------------------------------------------------
+
+The ECO, repair and closure stages put each hold cell at the register's
+input, where it delays every path that ends there. Since commit 6d30eac
+the flat stage first takes such cells from ahead of a top register under
+its setup floor (19 ps at SS), where each input of the gate that drives
+them can take their hold on its own branch with the floor and the cell's
+delay to spare, adds the hold that they gave to the pin's shortfall, and
+then serves the branches in its hold rounds, of which there are now four.
+On top-route-24 it moved the two cells of the mesh port's ``head_valid``
+and kept those of the other 49 such pins; sign-off read setup +48.8 ps at
+``head_valid`` against -5.73 ps on top-route-23 (``runs/repro.rst``, The
+top with the hold cells moved to their branches).
