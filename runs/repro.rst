@@ -842,3 +842,11 @@ mesh inputs' delay counts from, so that the gate's setup time of 41 ps at
 SS and the clock's spread leave 7.4 ps. The change was not kept, no
 sign-off was run on it, and the build folder holds top-route-24 again.
 The flat stage's script of the trial is not in the tree.
+
+A timing session on top-route-24's final database with the five entry
+clock gates swapped from ICGx3_ASAP7_75t_L to the SLVT flavour (no wire
+changes) read the gates' enables at +14.5 ps at SS against +7.4 ps, but
+the gates' registers then clocked about 4 ps earlier, and setup at their
+data inputs from the mesh pins fell from +11.3 to +8.1 ps at SS, while
+hold there at FF rose from +5.3 to +6.6 ps. The swap moves the guard band
+miss rather than removing it, and was not made.

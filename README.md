@@ -257,7 +257,9 @@ Open:
   at SS, under the flow's guard band of +10 ps that `scripts/guard_band.py`
   holds the final reports to (`signoff/pending`, `guard_band`), at the
   enables of the mesh port buffer's entry clock gates, which are clocked
-  early. The ECO and repair stages still put every hold cell at the
+  early. A faster flavour of those gates moves the miss to their
+  registers' data inputs from the mesh pins (+8.1 ps in a timing session;
+  `runs/repro.rst`, A trial against the guard band). The ECO and repair stages still put every hold cell at the
   register's input, and only the flat hold stage moves such cells to their
   branches.
 - A SNOOP that waits in the edge register holds no ID and so does not show
